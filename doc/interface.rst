@@ -1,0 +1,518 @@
+Caprera-MLS interface
+=====================
+
+Caprera-MLS takes 64-byte cell writes and cell read requests from the packet-buffer manager on
+cclk, spreads them over eight serial memory links by a seeded hash of the cell address, and returns
+the read data to the manager in request order for each of 32 queues. This page gives everything
+that can be seen at the ports and through the register port. You can write a testbench or a device
+model from it alone.
+
+All times are in cycles of the clock that the interface belongs to. A transfer on a valid/ready
+interface happens at a rising edge where both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - cclk
+     - in
+     - 1
+     -
+     - Manager clock, 1.0 GHz
+   * - lclk_a
+     - in
+     - 1
+     -
+     - Link clock for FULL mode, 1.0 GHz
+   * - lclk_b
+     - in
+     - 1
+     -
+     - Link clock for COMPAT mode, 625 MHz
+   * - scan_clk
+     - in
+     - 1
+     -
+     - Tester clock, 100 MHz, SHIFT mode only
+   * - crst_n
+     - in
+     - 1
+     - async
+     - cclk domain reset, active low
+   * - lrst_n
+     - in
+     - 1
+     - async
+     - Link domain reset, active low
+   * - wr_valid, wr_ready
+     - in, out
+     - 1, 1
+     - cclk
+     - Write beat handshake
+   * - wr_data
+     - in
+     - 256
+     - cclk
+     - Write beat
+   * - wr_addr
+     - in
+     - 30
+     - cclk
+     - Cell address, sampled with the first beat of a cell
+   * - wr_last
+     - in
+     - 1
+     - cclk
+     - High on the second beat of a cell
+   * - rd_valid, rd_ready
+     - in, out
+     - 1, 1
+     - cclk
+     - Read request handshake
+   * - rd_addr
+     - in
+     - 30
+     - cclk
+     - Cell address
+   * - rd_queue
+     - in
+     - 5
+     - cclk
+     - Egress queue of the read
+   * - eg_valid, eg_ready
+     - out, in
+     - 1, 1
+     - cclk
+     - Egress beat handshake
+   * - eg_data
+     - out
+     - 256
+     - cclk
+     - Egress beat
+   * - eg_queue
+     - out
+     - 5
+     - cclk
+     - Queue of the cell
+   * - eg_last
+     - out
+     - 1
+     - cclk
+     - High on the second beat of a cell
+   * - eg_error
+     - out
+     - 1
+     - cclk
+     - The cell carries no data (see `Read timeout`_)
+   * - reg_req, reg_ack
+     - in, out
+     - 1, 1
+     - cclk
+     - Register access request and one-cycle acknowledge
+   * - reg_write
+     - in
+     - 1
+     - cclk
+     - 1 for a write, 0 for a read
+   * - reg_addr
+     - in
+     - 12
+     - cclk
+     - Register number
+   * - reg_wdata, reg_rdata
+     - in, out
+     - 32, 32
+     - cclk
+     - Write data, read data
+   * - tx_data, tx_ctl
+     - out
+     - 512, 8
+     - lclk
+     - Transmit words of links 0 to 7
+   * - rx_data, rx_ctl
+     - in
+     - 512, 8
+     - lclk
+     - Receive words of links 0 to 7
+   * - scan_mode, scan_en
+     - in
+     - 1, 1
+     - scan_clk
+     - Test mode and shift enable, 0 in operation
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - scan_clk
+     - Scan chain ends
+
+Link n uses tx_data[64n+63:64n], tx_ctl[n], rx_data[64n+63:64n] and rx_ctl[n]. lclk is the link
+clock chosen by CONTROL.rate, lclk_a after a block reset. The tx and rx ports are timed against it.
+
+Clocks, resets and rate
+-----------------------
+
+cclk is asynchronous to both link clocks. The block selects the link clock with a glitch-free
+multiplexer, so lclk never has a high or low phase shorter than the shorter phase of the two
+sources (500 ps).
+
+There are three resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Condition
+     - Minimum length
+     - Effect
+   * - cclk reset
+     - crst_n low
+     - 3 cclk cycles
+     - Register file to its reset values, except CONTROL.rate; ingress and egress cleared
+   * - Link reset
+     - lrst_n low
+     - 3 cycles of the selected link clock, from its first edge after the fall
+     - All link-side state cleared; the link clock keeps running
+   * - Block reset
+     - crst_n and lrst_n low together
+     - 3 cclk cycles and 3 lclk_a cycles, counted from the first lclk_a edge while both are low
+     - Both of the above, and CONTROL.rate returns to FULL
+
+Each reset is asserted asynchronously and released synchronously inside the block. A reset of either
+domain alone stops all traffic in both domains.
+
+* Every command, write beat, read and response in flight inside the block is discarded. A write
+  whose two beats were accepted before the reset may or may not reach the memory. A read accepted
+  before the reset whose first beat has not appeared on eg_data produces no cell.
+* wr_ready and rd_ready are low from the first cclk edge after either reset falls, and stay low until
+  both domains are out of reset and the link domain has taken the whole configuration again. This
+  takes about 30 cycles after the later reset ends.
+* eg_valid is low from the first cclk edge after crst_n falls. After lrst_n alone, if the manager has
+  taken the first beat of a cell, the block offers one more beat for that cell, with eg_last and
+  eg_error high, eg_data zero and the same eg_queue, and then keeps eg_valid low until traffic restarts.
+* tx_ctl is low from the first lclk edge after either reset takes effect in the link domain (for
+  lrst_n, the first lclk edge after it falls).
+* A write whose first beat was accepted before the reset is dropped. If the manager still holds its
+  second beat (wr_last high), that beat is accepted and discarded once wr_ready rises (see
+  `Write cells`_).
+* reg_ack is low during the cclk reset. During a link reset alone the register port works.
+
+After the link domain leaves a reset, each link waits QUIET_TIME cycles, during which it sends
+nothing and drops every received packet, and then exchanges a sync packet with its device (see
+`Tokens`_). Commands accepted in the meantime wait in the block.
+
+Rate switch
+~~~~~~~~~~~
+
+Change the rate only with the block idle.
+
+#. Stop issuing writes and reads and wait for STATUS.idle.
+#. Write CONTROL with the new rate bit.
+#. Wait until STATUS.rate_active equals the new rate and STATUS.switching is 0.
+
+The switch is complete within 20 lclk_b cycles of the register write's acknowledge. During it lclk
+stops for a few cycles and has no phase under 500 ps. A crst_n alone keeps the rate.
+
+Write cells
+-----------
+
+A cell is two 256-bit beats. The first beat carries bytes 0 to 31 of the cell on wr_data, the cell
+address on wr_addr and wr_last low. The second beat carries bytes 32 to 63 with wr_last high, and its
+wr_addr is ignored. Beats of one cell may be separated by idle cycles. wr_ready does not depend on
+wr_valid in the same cycle.
+
+The block checks wr_last against the beat order.
+
+* A beat with wr_last high where a first beat is expected is discarded, and INGRESS_ERRORS counts it.
+* A beat with wr_last low where a second beat is expected replaces the pending first beat, which is
+  discarded and counted.
+
+A write is accepted when its second beat is transferred. Its place in the order of commands is the
+cycle of its first beat.
+
+Read requests
+-------------
+
+A read request is one transfer of rd_addr and rd_queue. It produces exactly one cell on the egress
+stream with eg_queue equal to rd_queue, unless a reset discards it. rd_ready does not depend on
+rd_valid in the same cycle.
+
+Egress
+------
+
+Each cell leaves as two consecutive beats of the same eg_queue, bytes 0 to 31 first, with eg_last high
+on the second. eg_error is equal on both beats. eg_data, eg_queue, eg_last and eg_error hold while
+eg_valid is high and eg_ready low. Cells of one queue leave in the order in which their read requests
+were accepted. The order between queues is free.
+
+Read timeout
+~~~~~~~~~~~~
+
+A read whose response has not been stored within its time-out is completed with an error cell:
+eg_error high on both beats and eg_data zero. With TIMEOUT set to I (not zero), the time-out falls
+between 2I and 3I lclk cycles after the read request left the command FIFO, which is within a few
+cycles of its acceptance when the block is not backed up. TIMEOUT zero disables it. A response
+that arrives after the time-out is dropped and counted as unmatched, and the slot of a timed-out read
+is not reused until that response arrives or another 2I to 3I cycles pass. A read that times out
+before its request packet was sent is never sent.
+
+Set TIMEOUT so that 2I exceeds the longest time that a read can wait in the block's queues plus the
+device's response time. The reset value gives 2048 cycles.
+
+Register port
+-------------
+
+The manager raises reg_req with reg_write, reg_addr and reg_wdata, holds them until reg_ack, and
+may lower reg_req or present the next request in the cycle after reg_ack. reg_ack is high for one
+cycle, at least one cycle after reg_req rises, and reg_rdata is valid in that cycle. A write is
+acknowledged once it is stored in the cclk domain. The link domain takes configuration changes a
+few cycles later, and STATUS.config_pending is high until it has. Reads of unmapped registers
+return zero. Writes to read-only or unmapped registers are acknowledged and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D4C5301
+     - Block identifier
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0x0000FF01
+     - [0] enable: when 0, wr_ready and rd_ready stay low. [15:8] link_enable: a link whose bit is
+       0 sends nothing and its requests wait. [16] rate: 0 FULL (lclk_a), 1 COMPAT (lclk_b); reset
+       only by the block reset
+   * - 0x002
+     - SEED0
+     - RW
+     - 0x09249249
+     - [29:0] hash seed for link bit 0
+   * - 0x003
+     - SEED1
+     - RW
+     - 0x12492492
+     - [29:0] hash seed for link bit 1
+   * - 0x004
+     - SEED2
+     - RW
+     - 0x24924924
+     - [29:0] hash seed for link bit 2
+   * - 0x005
+     - TIMEOUT
+     - RW
+     - 0x00000400
+     - [15:0] read time-out interval I, in lclk cycles; 0 disables
+   * - 0x006
+     - QUIET_TIME
+     - RW
+     - 0x00000100
+     - [15:0] lclk cycles that a link stays silent after the link domain leaves reset
+   * - 0x008 + n
+     - TOKEN_LIMIT n
+     - RW
+     - 0x00000008
+     - [5:0] tokens of link n's device, 0 to 63
+   * - 0x010
+     - STATUS
+     - RO
+     -
+     - [0] running: traffic is open. [1] idle: no command, write, read or cell is in the block.
+       [2] rate_active: link clock in use, 0 lclk_a, 1 lclk_b. [3] switching: a rate switch is
+       under way. [4] config_pending: the link domain has not yet taken the latest configuration
+   * - 0x011
+     - INGRESS_ERRORS
+     - RO
+     - 0
+     - [15:0] write beats discarded for their wr_last, wrapping
+   * - 0x012
+     - TIMEOUTS
+     - RO
+     - 0
+     - [15:0] reads completed by time-out, wrapping
+   * - 0x020 + 4n
+     - TX_PACKETS n
+     - RO
+     - 0
+     - [15:0] request packets sent on link n, sync packets included, wrapping
+   * - 0x021 + 4n
+     - RX_PACKETS n
+     - RO
+     - 0
+     - [15:0] packets received on link n with a good CRC, wrapping
+   * - 0x022 + 4n
+     - RX_ERRORS n
+     - RO
+     - 0
+     - [15:0] packets dropped on link n for their CRC, length or type, wrapping
+   * - 0x023 + 4n
+     - RX_UNMATCHED n
+     - RO
+     - 0
+     - [15:0] good responses on link n that completed no read, wrapping
+
+The counters from TIMEOUTS on are kept in the link domain and copied to the cclk domain
+continuously. A read returns a value that is at most 64 lclk cycles old. They clear on either reset.
+
+Configuration registers (CONTROL.link_enable, the seeds, TIMEOUT, QUIET_TIME and the token limits)
+should be changed only while STATUS.idle is high. If a seed changes with traffic in flight, later
+requests to a cell can go to another link than earlier ones, and their order is then free.
+
+Hash
+----
+
+Bit j of the link number of a request (j = 0, 1, 2) is the parity of the cell address ANDed with
+SEEDj. The reset values give every link bit every third address bit.
+
+Link words
+----------
+
+Each link carries one 64-bit word per lclk cycle in each direction, with tx_ctl[n] or rx_ctl[n]
+high on every word of a packet. While tx_ctl[n] is low, tx_data of that link is zero. Transmit
+packets may follow each other with no idle word. Receive packets must be separated by at least
+one idle word, so that the receiver can find the next header after an error.
+
+A packet is a header, data words for a write or a response, and a tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type (header [63:60])
+     - Direction
+     - Name
+     - Words
+     - Header fields
+   * - 0x1
+     - transmit
+     - WRITE
+     - 10
+     - [29:0] cell address
+   * - 0x2
+     - transmit
+     - READ
+     - 2
+     - [55:48] tag, [29:0] cell address
+   * - 0x3
+     - transmit
+     - SYNC
+     - 2
+     - none
+   * - 0x8
+     - receive
+     - RESPONSE
+     - 10
+     - [55:48] tag of the read
+   * - 0x9
+     - receive
+     - TOKEN
+     - 2
+     - none
+
+Header bits not listed are zero on transmit and ignored on receive. The eight data words of a
+WRITE or RESPONSE carry the cell, word k holding cell bits [64k+63:64k], where bits [255:0] are the
+first beat. The tail carries the CRC in bits [63:32]. A transmit tail has zero in bits [31:0]. A
+receive tail carries the device's token total in bits [7:0], and bits [31:8] are ignored.
+
+The CRC is CRC-32 with polynomial 0x04C11DB7 over every word of the packet in order, the tail with
+bits [63:32] taken as zero. Each word is shifted in from bit 63 down to bit 0, with no reflection,
+from an initial value of 0xFFFFFFFF, and the result is inverted.
+
+The tag of a READ is a generation bit in [55] and a slot number in [54:48]. Bits [49:48] of the slot
+equal bits [1:0] of the link number. A device returns the tag unchanged in the RESPONSE.
+
+Receiving
+~~~~~~~~~
+
+The receiver takes the length of a packet from its header type. It drops a packet, counts it in
+RX_ERRORS and uses none of its fields if the type is not RESPONSE or TOKEN, if rx_ctl falls before the
+tail, or if the CRC is wrong. After a drop it ignores words until rx_ctl is low. Words that continue
+a run past the tail of a good packet are dropped and counted the same way.
+
+A good RESPONSE completes the read whose tag it carries if that read was sent on this link, is still
+waiting and has the same generation. Otherwise the response is dropped and counted in RX_UNMATCHED.
+A second copy of a response is therefore dropped.
+
+Tokens
+~~~~~~
+
+The device of each link holds TOKEN_LIMIT requests. Every WRITE and READ takes a token; SYNC takes
+none. The device keeps a token total, an 8-bit count of the WRITE and READ packets that it has
+finished, and puts it in the tail of every packet that it sends. It returns a READ's token in the
+tail of that read's RESPONSE, and a WRITE's in a TOKEN packet or in the tail of a later packet.
+
+The block keeps for each link the last good total it received. On each good packet it adds the
+difference between the new total and the last, modulo 256, to the link's tokens, up to
+TOKEN_LIMIT. A difference over 63 is taken as a stale total and ignored. A packet lost or dropped
+for its CRC therefore loses no token, since the next good packet carries a newer total.
+
+After the quiet time that follows a link reset, the link sends a SYNC. The device must answer it,
+after finishing every request that it received before it, with a TOKEN packet. The total in that
+packet becomes the link's last total, and the link's tokens are set to TOKEN_LIMIT. Every packet
+received before that answer is dropped as unmatched. If no good TOKEN packet arrives within
+QUIET_TIME cycles, the link sends the SYNC again. The device's longest response time must be
+shorter than QUIET_TIME.
+
+A returned token is usable within 5 lclk cycles. If a link has no token and a request waiting, and
+the tail of a good packet that returns a token is on rx_data in cycle t, the header of the waiting
+request is on tx_data no later than cycle t+5.
+
+Ordering
+--------
+
+Commands keep the order in which they were accepted until they reach their link. A device must
+handle the requests of one link in the order it receives them, and may return responses in any
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A write, then a read of the same cell, accepted later or in the cycle of the write's first beat
+     - The read returns that write's data, or a later write's if one was accepted before the read
+   * - A read, then a write of the same cell whose first beat is accepted later
+     - The read returns the data from before the write
+   * - Two writes of the same cell
+     - The memory keeps the later one
+   * - Two reads in one queue
+     - Their cells leave in request order
+   * - Two reads in different queues
+     - Free
+   * - A response and the time-out of the same read
+     - Exactly one cell. It carries the data if the response was stored first, else it is an error
+       cell. Within a few cycles of the time-out either can happen
+   * - A response and a release on one slot
+     - A cell leaves only after its whole response has been checked and stored
+   * - A configuration write and traffic
+     - See `Register port`_: free for requests in flight
+   * - A rate switch and traffic
+     - Not allowed; cells in flight can be lost
+
+Throughput and latency
+----------------------
+
+With random addresses and the reset configuration, in FULL mode, the block sustains one cell
+written and one read every two lclk cycles: a write on every other cycle pair of wr_* and a read
+request every other cycle, each accepted without wait. The egress release picks one queue head every
+two lclk cycles. A device whose response time is under about 100 cycles keeps this rate with the
+reset token limit.
+
+Scan
+----
+
+scan_mode and scan_en are 0 in operation. In SHIFT mode both are 1, scan_clk clocks every flop but
+the reset and clock-multiplexer synchronizers, and chain i shifts from scan_in[i] to scan_out[i].
+The chains invert, since the scan flops have only an inverting output. Outside SHIFT mode scan_out
+is zero until scan insertion connects it.

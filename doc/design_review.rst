@@ -1,0 +1,162 @@
+Caprera-MLS design review
+=========================
+
+The plan was worked through case by case for area, pin counts, timing budgets across boundaries
+and corners, the clock and power plans and the design's own hazards. Every fault below was shown
+with a failing case and led to the change in the fix column. No requirement was eased. Runs named
+in the last column are the testbench runs and project scripts of the specification, section
+Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Private request queues of 4 per link stalled the in-order striper whenever one link got a
+       burst, since a write holds its link for 10 words and random addresses often give a link three
+       writes in 16 cycles. The cell interval stayed above 2.0 cycles even at 8 entries.
+     - Serious
+     - The eight link lists share one pool of 8 x REQ_QUEUE_ENTRIES descriptors. The striper waits
+       only when the pool or a free list is empty.
+     - workload
+   * - R2
+     - Folding the address XOR the seed only renumbers the links, so a stride of 7 or 9 cells put
+       about a third of the cells on one link for every seed.
+     - Serious
+     - Link bit j is the parity of the address ANDed with seed register j, reset to the plain fold
+       masks.
+     - stride
+   * - R3
+     - lrst_n cleared the clock multiplexer, so lclk stopped, no synchronous reset acted, tx_ctl
+       held a word of a packet, and the lclk reset could not be released.
+     - Serious
+     - Only the block reset clears the multiplexer synchronizers and the rate select. A link reset
+       alone keeps lclk running, and tx_ctl is idle from the first lclk edge.
+     - reset_link, reset_both, four-state reset simulation
+   * - R4
+     - crst_n alone reset the rate select, so the clock switched during traffic, receive words were
+       lost, slots never completed and tokens fell short.
+     - Serious
+     - As R3. A cclk reset alone keeps the rate.
+     - reset_cclk
+   * - R5
+     - After a link reset alone the link-side configuration went back to its defaults with nothing
+       to resend it. With a non-zero seed, reads went to the wrong link and returned other cells'
+       data without an error.
+     - Serious
+     - The cclk side sends the whole configuration when the link domain leaves reset, and wr_ready
+       and rd_ready stay low until it is acknowledged.
+     - reset_link
+   * - R6
+     - A response with a bad CRC was still trusted for its tag, so a flipped tag bit completed the
+       wrong slot with eg_error low, and a lost response stalled its queue until every tag was held.
+     - Serious
+     - A response that fails its CRC is dropped whole. Tags carry a generation bit, the tag table
+       records the link, and a read past its time-out completes as an error cell.
+     - errors, link_protocol model
+   * - R7
+     - Only pointers had a max-delay bound. In COMPAT, FIFO words, held registers and the rate select
+       were timed against the 200 ps between the nearest cclk and lclk_b edges.
+     - Serious
+     - Every path between cclk and a link clock has a 1.0 ns max delay ignoring clock latency and a
+       hold false path. Each word is written a source cycle before its pointer moves.
+     - SDC of every mode, early and full timing
+   * - R8
+     - With RVT clock cells the lclk insertion to the west-strip FIFO ends, about 330 um from the
+       root, came to about 445 ps against 420 ps, and the tree did not reach the west strip.
+     - Serious
+     - LVT root chain and tree buffers, the tree covers the west strip, 350 ps budget.
+     - Skew and insertion script
+   * - R9
+     - A 175 x 228 um die left less room for cells than the flops and CRC units alone need, and the
+       link strip came out near 73% before repair.
+     - Serious
+     - The die is about 186 x 242 um for about 11,000 um2 of cells, re-derived from the first
+       synthesis, with region widths from unit areas.
+     - Floorplan check, first placed run
+   * - R10
+     - Only M6 crosses an SRAM column, and eight 256-bit receive halves plus the other buses needed
+       more wires over the reassembly column than it has free tracks.
+     - Serious
+     - Both columns face east, so the receivers write the reassembly buffer without crossing it.
+       Every crossing stays under a third of the free M6 tracks.
+     - First routed run, M6 use per column
+   * - R11
+     - Crossing FIFOs of 8 entries are shorter than their pointer round trip of 9 to 10 cycles, so
+       write and egress rates fell to 2.25 to 2.5 cycles a cell.
+     - Serious
+     - Each crossing FIFO has 16 entries.
+     - workload, backpressure
+   * - R12
+     - A slot was marked ready at its tail check while its second half still waited for the bank, so
+       the release read the previous cell's data with eg_error low.
+     - Serious
+     - A slot is ready only with its tail checked and both halves written, and receivers hold the
+       halves until the bank takes them.
+     - release, release_pipeline model
+   * - R13
+     - Eight responses to tags in one bank needed 16 writes in that bank at once, and the receivers
+       have no backpressure.
+     - Moderate
+     - Slots come from bank link % 4, so a bank serves two links. The release has priority over
+       receiver writes, and a framer starts a WRITE only when the rest of the cell will be in time.
+     - release
+   * - R14
+     - A fixed split of 4 cclk and 12 lclk chains gave lengths 38% apart.
+     - Minor
+     - The split follows the synthesized flop counts (about 3 and 13).
+     - Floorplan check, scan shift simulation
+   * - R15
+     - The SRAM columns were drawn 33 um wide for a 33.25 um macro.
+     - Minor
+     - Columns are 33.25 um wide.
+     - Floorplan check
+   * - C1
+     - Receiver writes won every bank conflict against the release, which then reached only 80% of
+       the read rate.
+     - Serious
+     - The release has priority in the reassembly bank, and it skips a head whose bank has a
+       receiver half waiting, so a receiver is never held long enough to lose a half.
+     - workload, release, release_pipeline model
+   * - C2
+     - Tokens returned in a response that failed its CRC were lost for good, and the link finally
+       hung with no token.
+     - Serious
+     - Tails carry the device's running total, and the link adds the difference to the last good
+       total. A starved link with nothing received for QUIET_TIME cycles sends a SYNC, whose answer
+       restores its tokens.
+     - tokens, link_protocol model
+   * - C3
+     - With one generation bit, after two time-outs of one slot an old response completed a newer
+       read.
+     - Serious
+     - A released read whose request or response is still outstanding leaves its slot ORPHAN until
+       the framer drops the request, the response arrives, or a second time-out passes after the
+       READ was sent. The framer drops a timed-out request without sending it.
+     - errors, stale, link_protocol model
+   * - C4
+     - After a link reset alone, old responses matched new reads and the token counter overstated
+       the device's free space.
+     - Serious
+     - After a link reset each link is silent for QUIET_TIME cycles, then exchanges a SYNC. Packets
+       before the answer are dropped, and the answer sets the tokens.
+     - reset_link, link_protocol model
+   * - C5
+     - A reset of one domain let the other domain see the pointer cleared before its own reset
+       state and take a command that was never sent.
+     - Serious
+     - The traffic control sequence stops both sides, clears the cclk side first and the link side
+       second, and reopens only when both are cleared and out of reset.
+     - reset_cclk, reset_link, reset_both
+   * - C6
+     - A link reset between the two beats of a write shifted every later cell by one beat, and an
+       egress cell cut by a reset did the same on eg_*.
+     - Serious
+     - Ingress checks wr_last and discards a second beat whose first was dropped. After a link reset
+       egress ends a cell already started with one beat that has eg_last and eg_error high.
+     - reset_link, reset_cclk

@@ -1,0 +1,574 @@
+Caprera-MLS specification
+=========================
+
+Caprera-MLS sits between the packet-buffer manager and eight serial memory links in one buffer
+slice. It accepts 64-byte cell writes and cell read requests on cclk, sends each to one of eight
+links chosen by a seeded hash of the cell address, and returns the read data in request order for
+each of 32 queues. The chip carries four copies, one per slice. You harden it as one flat block
+named ``caprera_mls`` in ASAP7, about 50,000 instances and eight SRAMs, at 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C).
+
+Ports, packet formats, registers, the reset behaviour seen at the ports and the ordering rules are
+in the page *Caprera-MLS interface*. The units and the signals between them are in the page
+*Caprera-MLS microarchitecture*. This page gives the plan behind them: data flow, clocks,
+memories, floorplan, clock trees, scan, sizing and verification. Figures marked *plan* are
+estimates that the first synthesis and the first placed run replace.
+
+Data flow
+---------
+
+A write enters as two 256-bit beats, a read as one request with a 5-bit queue. Ingress pushes both
+kinds into one command FIFO in acceptance order, and the write data into a cell FIFO, so a read
+accepted after a write stays behind it all the way to the link. On the lclk side the striper takes
+one command a cycle, hashes the address into a link, allocates a write-buffer slot or a
+reassembly slot (the slot number is the tag) and appends the request to its link's list in the
+request pool that all links draw from. A read is also appended to the list of its queue.
+
+Each link sends a WRITE as a header, eight data words and a tail, and a READ as a header and a
+tail, when it holds a token. The receiver checks the CRC of each response, writes the two halves
+into the reassembly buffer and returns the device's token total to the token counter. The release
+picks one queue head whose cell is stored (or has timed out) every two lclk cycles, reads its two
+halves and pushes two beats into the egress FIFO, which egress drains onto ``eg_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Storage
+   * - Ingress, egress, register file
+     - cclk
+     - Flops
+   * - Command, write data and egress FIFOs
+     - both
+     - 16 entries each, Gray pointers
+   * - Striper and request pool
+     - lclk
+     - 8 x REQ_QUEUE_ENTRIES descriptors in flops
+   * - Write buffer
+     - lclk
+     - 4 x fakeram7_64x256, 128 cells
+   * - Links 0 to 7
+     - lclk
+     - Head descriptor, staging halves, token counter, CRC
+   * - Tag table, queue lists, release
+     - lclk
+     - 128 slots, next pointers and states in flops
+   * - Reassembly buffer
+     - lclk
+     - 4 x fakeram7_64x256, 128 cells
+
+Both buffers place a cell of link l in bank l % 4, so a bank serves two links. At the target of
+one cell written and one read every two lclk cycles, a link carries on average 12 transmit and 10
+receive words in 16 cycles (75% and 63% of its capacity). The eight lists share one pool because
+random addresses often give one link three writes in 16 cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Clocks
+   * - cclk
+     - 1.0 ns
+     - 30 ps
+     - Manager interfaces, register file, cclk side of the crossings
+   * - lclk_a
+     - 1.0 ns
+     - 30 ps
+     - lclk in FULL mode
+   * - lclk_b
+     - 1.6 ns
+     - 48 ps
+     - lclk in COMPAT mode
+   * - scan_clk
+     - 10 ns
+     - 300 ps
+     - Every scan flop in SHIFT mode
+
+Setup uncertainty is 3% of each period, hold uncertainty is 10 ps for every clock. lclk is the
+output of the glitch-free multiplexer (two clock gates, each enabled from a two-flop synchronizer
+in its own source domain, and an OR gate), followed by a test multiplexer that selects scan_clk
+when scan_mode is high. A second test multiplexer does the same at the cclk root.
+
+There are three modes, each with its own SDC built on common clock and port files. FULL holds the gated
+lclk_b branch at 0 at the OR input, so the lclk tree is timed as lclk_a. COMPAT holds the lclk_a
+branch. SHIFT sets scan_mode and scan_en to 1 and times only shift paths. SDC clock names are the
+source port names and no generated clock is needed.
+
+Port budgets are taken from the clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input and output delay
+     - FULL
+     - COMPAT
+   * - tx_*, rx_* (east, PHYs abut)
+     - FULL, COMPAT
+     - 40% of the lclk period
+     - 400 ps
+     - 640 ps
+   * - wr_*, rd_*, eg_* (west, manager across the slice)
+     - FULL, COMPAT
+     - 50% of the cclk period
+     - 500 ps
+     - 500 ps
+   * - Register port and the other ports
+     - all
+     - 50% of their clock
+     - 500 ps
+     - 500 ps
+   * - Every port
+     - SHIFT
+     - 25% of scan_clk
+     - 2.5 ns
+     -
+
+Every path between cclk and either link clock, and between the two link clocks, has
+``set_max_delay 1.0 ns -ignore_clock_latency`` and a hold false path. This covers FIFO words and
+held registers as well as pointers and toggles, because in COMPAT the nearest cclk and lclk_b edges
+are only 200 ps apart (the periods 1.0 and 1.6 ns share edges every 8 ns and come within 0.2 ns in
+between), and no layout meets a single-cycle check against 200 ps less the tree latencies. The
+bound of 1.0 ns is one cycle of the faster source. Every FIFO word and held register is written at
+least one source cycle before its pointer or toggle moves, and the pointer then passes two
+synchronizer flops, so the word has settled before the destination can use it.
+
+Resets
+------
+
+crst_n resets the cclk domain and lrst_n the link domain. Each is asserted asynchronously and
+released through a reset synchronizer on its own clock. Only the reset synchronizers and the
+multiplexer synchronizers use asynchronous reset, because ASAP7 has no scan flop with one. Every
+other flop has a synchronous reset from its domain.
+
+The multiplexer synchronizers and CONTROL.rate are reset only by the block reset (both inputs
+low). A link reset alone therefore leaves the selected link clock running, so the synchronous
+resets act during it and tx_ctl is idle from the first lclk edge after lrst_n falls. A cclk reset
+alone keeps the rate. The minimum lengths are those of the interface page, section Clocks, resets
+and rate: 3 cclk cycles, 3 cycles of the selected link clock from its first edge after the fall,
+and for the block reset 3 cclk cycles and 3 lclk_a cycles from the first lclk_a edge with both low.
+
+A reset of either domain runs the traffic control sequence in both domains, with the cclk side
+leading (the page *Caprera-MLS microarchitecture*, section Traffic control, gives the handshakes).
+
+#. The cclk side stops pushing and popping and raises ``stop``.
+#. The link side holds its core in reset and raises ``stopped``.
+#. The cclk side clears its pointers and handshakes and raises ``clear``.
+#. The link side clears its own and raises ``cleared``.
+#. With neither reset active, the cclk side lowers ``stop`` and ``clear``.
+#. The link side leaves reset and lowers ``stopped`` and ``cleared``. The cclk side then sends the
+   whole configuration and opens ingress once the transfer is acknowledged.
+
+No side reads the other's pointers while stopped, and each waits two cycles after clearing before
+it uses them, so neither takes a command or a cell from a pointer seen cleared before its own
+reset state. Ingress opens about 30 cycles after the later reset ends. After a link reset each link
+waits QUIET_TIME cycles, then exchanges a SYNC with its device before it sends any request.
+
+Rate switch
+-----------
+
+Software changes CONTROL.rate only with STATUS.idle high, and then waits for STATUS.rate_active to
+follow and STATUS.switching to fall. The select reaches the synchronizers of both sources. The
+running source's gate closes first, and the other opens only after it has seen that gate closed in
+its own domain, so the two gates are never open together. lclk stops for a few cycles, has no phase
+under 500 ps, and the switch ends within 20 lclk_b cycles of the register write's acknowledge.
+
+Memories
+--------
+
+All eight SRAMs are fakeram7_64x256 (64 words of 256 bits, single port, 33.25 x 46.8 um, every
+signal pin on one edge on M4, M1 to M4 blocked). The kit ships only an empty model, so the project
+keeps its own behavioural model. The Liberty view is typical only, so every instance carries a 10%
+derate and the timing figures that rest on it are estimates. The wrapper mls_sram_64x256 registers
+the inputs beside the pin edge and captures the read data, which gives a read latency of 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Banks
+     - Row of half h of slot s
+     - Writers
+     - Readers
+   * - Write buffer
+     - 4
+     - {s[6:2], h} in bank s[1:0]
+     - Striper (priority)
+     - Framers
+   * - Reassembly buffer
+     - 4
+     - {s[6:2], h} in bank s[1:0]
+     - Receivers
+     - Release (priority)
+
+Power analysis assumes 3 mW for each SRAM (plan value, no power view exists).
+
+Floorplan
+---------
+
+The die is about 186 um wide and 242 um tall (plan). You derive it again from the first
+synthesis so that cells and macros fill 54% of the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2, plan)
+   * - Core, 186 x 242
+     - 45,012
+   * - Keep-out, 30 x 40
+     - 1,200
+   * - Eight SRAMs, 8 x 33.25 x 46.8
+     - 12,449
+   * - Standard cells at 54% of 43,812
+     - about 11,200
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um, plan)
+     - Content
+   * - West strip
+     - 0 to 30
+     - cclk logic, the cclk ends of the three FIFOs, ingress and egress registers, register file at
+       the south end
+   * - Write-buffer column
+     - 30 to 63.25
+     - Four SRAMs stacked, pins facing east
+   * - Spine
+     - 63.25 to 97
+     - Write-buffer access, striper, request pool, tag table, queue lists and release
+   * - Reassembly column
+     - 97 to 130.25
+     - Four SRAMs stacked, pins facing east
+   * - Link strip
+     - 130.25 to 186
+     - Reassembly access on its west side, links 0 to 7 from south to north
+
+Region widths are set from the synthesized area of their units at equal density. The keep-out is
+the 30 um wide, 40 um tall corner at the north-east, with a hard placement blockage and a routing
+blockage on every layer, supply straps included. It holds the link PLL pair. Link 7 sits just
+below it.
+
+Because M5 and M7 run north to south and the SRAMs block M1 to M4, M6 is the only layer that
+crosses a column. Keep every crossing under a third of the free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - M6 tracks after straps (plan)
+     - Crossing wires (plan)
+     - Share
+   * - Write buffer
+     - about 2,400
+     - about 560 (ingress and egress data)
+     - 23%
+   * - Reassembly
+     - about 2,400
+     - about 700 (write data to the links, release data, descriptors, tags, tokens)
+     - 29%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - East
+     - tx_* and rx_* of links 0 to 7 in link order, each link's 130 pins in its own band
+     - M4, M6
+   * - West
+     - wr_* (north part), rd_* (middle), eg_* (south part)
+     - M4, M6
+   * - North, west of the keep-out
+     - lclk_a, lclk_b, next to the clock multiplexer
+     - M5, M7
+   * - South
+     - cclk, scan_clk, crst_n, lrst_n, scan ports, register port
+     - M5, M7
+
+Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps, and M7 straps that carry the
+block's supply pins. M5 straps cross the SRAMs, whose supply pins are on M4, and no strap enters
+the keep-out. Static drop is held to 3% per rail.
+
+Clock trees
+-----------
+
+The lclk tree starts at the test multiplexer near the north-east corner, runs a trunk towards the
+centre and branches over the link strip, both columns, the spine and the lclk ends of the FIFOs in
+the west strip, about 330 um from the root. The root chain (clock gates, OR gate, test multiplexer)
+and the tree buffers are LVT. The cclk tree starts at the cclk pin in the south-west and covers
+the west strip. SRAM clock pins join the register tree after it is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lclk insertion, slow corner
+     - Budget (plan)
+   * - Root chain
+     - 110 ps
+   * - Trunk
+     - 150 ps
+   * - Two levels of branches
+     - 90 ps
+   * - Total, against a limit of 420 ps
+     - 350 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew limit
+     - Insertion limit
+   * - cclk
+     - 80 ps
+     - 350 ps
+   * - lclk, from lclk_a and from lclk_b
+     - 80 ps
+     - 420 ps
+
+One lclk tree behind the multiplexer must meet both limits in FULL and in COMPAT.
+
+Scan
+----
+
+There are 16 chains. None mixes cclk and lclk flops, and the reset and multiplexer synchronizers
+stay out of them. The split is set from the synthesized flop counts so that chain lengths agree
+within 10%. At the plan estimate of about 3,500 cclk and 14,300 lclk flops, 3 cclk and 13 lclk
+chains give about 1,170 and 1,100 flops a chain. The scan flops are SDFH cells, which have only an
+inverting output, so every chain inverts. SHIFT runs at 10 ns.
+
+Cells and sizing
+----------------
+
+Synthesis uses RVT and LVT cells. SLVT is kept for timing repair and stays at or under 28% of cells.
+REQ_QUEUE_ENTRIES (in mls_pkg) sizes the request pool and moves the size most. It is planned
+at 4 and accepted from 2 to 8. Fill the table below from the synthesis and workload runs at each
+setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REQ_QUEUE_ENTRIES
+     - Pool entries
+     - Cells
+     - Cell area (um2)
+     - Write interval (lclk cycles)
+     - Read interval (lclk cycles)
+   * - 2
+     - 16
+     -
+     -
+     -
+     -
+   * - 4 (planned)
+     - 32
+     -
+     -
+     -
+     -
+   * - 8
+     - 64
+     -
+     -
+     -
+     -
+
+Protocol models
+---------------
+
+The tag, token and ordering rules are checked in two Murphi models under ``model/murphi``. Run
+``make model``. It compiles each model with rumur and runs it with four threads, and fails on any
+error or on a run over five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Sizes
+     - Checks
+     - Result
+   * - link_protocol
+     - One link and its device, 2 slots, token limit 2, 2-bit totals, 1 generation bit, wires of
+       3 packets, 2 link resets
+     - Device never over-filled, a response completes only its own read, no current response
+       dropped, at most one cell per read, tokens and slots always recoverable
+     - No error, 8.3 million states, about 100 s
+   * - release_pipeline
+     - 2 slots in one bank, 2 queues, 2 receivers, 4-beat egress FIFO, cycle by cycle
+     - One list entry per waiting slot, request order per queue, no cell released without its own
+       data, no row overwritten before its release read, no receiver half overrun, no egress
+       overflow, every read leaves
+     - No error, 1.3 million states, about 50 s
+
+Each finding below became a rule of the design or an assumption on the device, and a testbench
+case (see `Verification`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Decision
+   * - A TOKEN packet sent before a link reset (a write's token return or the answer to an earlier
+       SYNC) is taken as the answer to the new SYNC while the device still holds a READ, and the
+       link then over-fills the device.
+     - Nothing in a TOKEN packet marks it as the answer, so the quiet time must cover the device's
+       longest response time. The model assumes this. The device must send every packet that
+       answers a request within that time.
+   * - A link whose last tails are lost, or whose requests the device drops for their CRC, or whose
+       device keeps write tokens for a later packet, reaches zero tokens with nothing in flight and
+       never sends again. Every later read on it times out.
+     - A link with no token, a request waiting and nothing received for QUIET_TIME cycles sends a
+       SYNC. The answer sets its tokens to TOKEN_LIMIT. Unlike the SYNC after a reset, responses
+       received before the answer are used as usual.
+   * - A copy of a response that arrives after the slot was allocated twice matches the newer read,
+       because a read that times out before its READ is sent toggles the generation with no packet.
+     - A device repeats a response only within its longest response time, which is shorter than
+       the shortest time-out (2I), so no time-out falls between the copy and the original.
+   * - An ORPHAN slot that times out while its descriptor still waits in the link list is freed and
+       reused, and the old descriptor then names the newer read.
+     - The second time-out frees an ORPHAN slot only when its READ was sent. A slot whose descriptor
+       is still queued stays ORPHAN until the framer drops it.
+   * - A response that arrives while its slot is ERROR has to be told apart from a copy.
+     - The tag table keeps, for each slot, whether a descriptor is queued or a response is
+       outstanding. A late response in ERROR clears it and is counted as unmatched, and the cell
+       still leaves as an error cell.
+   * - A release pick that empties a queue in the cycle in which a read is appended to that queue
+       loses the new read (found in two cycles).
+     - The list update takes this case as a bypass: the appended slot becomes head and tail, and
+       the queue stays non-empty.
+   * - Without counting the beats in flight, the egress FIFO overflows.
+     - The pick needs room for two beats plus every beat read and not yet pushed.
+   * - Marking READY at the tail check without both halves written releases the previous data when
+       the skip rule is also removed.
+     - Both are kept. READY needs the tail and both halves, and the pick skips a head whose bank
+       has a receiver half waiting.
+
+The models leave out the following, which the testbench covers.
+
+* Data words, addresses and the order of a write and a read of one cell. The link model carries
+  no data, and its writes only take tokens.
+* More than one link per bank, so a response on the wrong link. The tag table records the link.
+* The CRC itself. A corrupted packet is dropped whole.
+* Time. The device's response time and the time-out settings appear only as guards on the rules
+  that depend on them, and any waiting read may time out in any cycle.
+* The stale-total rule is never exercised, because the link keeps packet order and every tail
+  carries the device's current total.
+* The skip rule is not needed for receiver overrun with two slots. With 32 slots in a bank the
+  release could otherwise hold a bank long enough for a half register to overrun.
+* The cclk side, the traffic control, link_enable and changes of the configuration.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface page. It has a device model on each
+link that stores writes, returns read responses in random order after a delay and returns tokens
+in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENCH FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checks
+   * - workload
+     - FULL mode, random addresses, sustained writes and reads
+     - Prints FIGURE write_cell_interval and FIGURE read_cell_interval, each at most 2.0 lclk cycles
+       a cell, and gives the activity for power
+   * - compat
+     - COMPAT mode, random traffic, then a rate switch each way with the block idle
+     - Data, order, STATUS.rate_active, no lost cell
+   * - reset_link
+     - lrst_n alone at the minimum length in mid-traffic, in both rates, and during the SYNC
+       exchange with the device at its longest response time
+     - tx_ctl idle during the reset, lclk running, rate kept, old responses dropped, no request to
+       a full device, access in the first cycle after the reset
+   * - reset_cclk
+     - crst_n alone at the minimum length in mid-traffic
+     - Rate kept, configuration sent again, egress behaviour of the interface page
+   * - reset_both
+     - Both resets together at the minimum length, from a random start state and in each cycle of
+       a crossing transfer
+     - No port accepts a transfer during reset, rate back to FULL, no command taken that was not
+       sent
+   * - stride
+     - Strides of 7 and 9 cells with a random seed
+     - Every link within 25% of its share
+   * - errors
+     - CRC errors, a flipped tag bit under a bad CRC, lost and duplicated responses, a copy after
+       the slot is reused
+     - Each cell in request order with its own data, error cells where specified, counters
+   * - tokens
+     - Token limit 2, tails lost, requests dropped by the device, device keeping write tokens
+     - No request beyond the limit, starved link sends a SYNC and recovers, token to header
+       within 5 lclk cycles
+   * - release
+     - Eight responses in one bank at once, a read appended to a queue in the cycle its last head
+       is picked
+     - Release rate, no lost read, data and order
+   * - backpressure
+     - eg_ready held low and toggled with many ready heads
+     - No beat lost or repeated, beats held while eg_valid is high
+   * - registers
+     - Every register, unmapped addresses, writes during a link reset
+     - Reset values, access rules, STATUS, counters
+   * - stale
+     - link_enable cleared with reads queued, time-outs, ORPHAN time-outs, re-enable
+     - Timed-out reads never sent, no slot reused while its descriptor waits, later reads correct
+
+The model findings map onto these runs as follows.
+
+#. reset_link: after the sync, send one READ, assert lrst_n at the minimum length right after its
+   header, let the device send a TOKEN packet for an earlier write just before it answers that
+   READ, and check that the old response is dropped, no request reaches a full device, and new
+   reads complete after the new SYNC.
+#. tokens: with TOKEN_LIMIT 2, let the device drop two requests for their CRC, or lose the two
+   tails, and then stay silent. Check that after QUIET_TIME cycles the link sends a SYNC, takes
+   the answer, and sends the waiting requests.
+#. errors: let a read time out before its READ is sent (link_enable low), reuse the slot, and have
+   the device repeat the previous response within its response time. Check that the copy is
+   counted in RX_UNMATCHED and the newer read gets its own data.
+#. stale: clear link_enable with reads queued, wait past two time-outs so that the slots are
+   released and orphaned, then set link_enable. Check that no READ of a timed-out read is sent and
+   that the slots are reused only after the framer drops the descriptors.
+#. release: time a read to a queue whose only entry is a timed-out head so that its allocation
+   falls on the release pick, sweeping the request over a window of eight cycles. Check that the
+   new read's cell leaves.
+#. backpressure: with the egress FIFO nearly full and two heads ready, check that no beat is pushed
+   into a full FIFO.
+
+The project's own scripts measure what the sign-off command does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Measures
+     - Limit
+   * - Floorplan check (CI)
+     - Utilization, keep-out, pin sides and layers, macro orientation, chains, routing layers
+     - As in `Floorplan`_ and `Scan`_
+   * - Rate-switch simulation (Icarus)
+     - Five switches each way
+     - No lclk phase under 500 ps, each switch within 20 lclk_b cycles
+   * - Four-state reset simulation (Icarus)
+     - Each reset from an unknown start
+     - No control output unknown after reset
+   * - Scan shift simulation
+     - A pattern through every chain in SHIFT mode
+     - Every chain shifts, inverted
+   * - Skew and insertion
+     - Routed clock trees at the slow corner, both functional modes
+     - 80 ps skew, 350 ps cclk and 420 ps lclk insertion
+   * - SLVT share
+     - Final netlist
+     - At most 28% of cells

@@ -84,6 +84,7 @@ module caprera_mls (
   logic          rate;
   logic          cfg_write;
   logic          cfg_send;
+  logic          c_traffic_rst;
   logic          cfg_busy;
   logic          cfg_done;
   logic          restart_sent_q;
@@ -190,9 +191,13 @@ module caprera_mls (
   );
 
   // control traffic in each domain
+  // A link reset also restarts the cclk side at once, so that a link reset during RELEASE
+  // cannot leave the two sides waiting for each other.
+  assign c_traffic_rst = c_rst | c_link_rst;
+
   mls_traffic_cclk u_traffic_cclk (
     .clk         (cclk_root),
-    .rst         (c_rst),
+    .rst         (c_traffic_rst),
     .stopped_in  (l_stopped),
     .cleared_in  (l_cleared),
     .cfg_done    (cfg_done),

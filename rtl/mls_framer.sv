@@ -1,0 +1,230 @@
+// Link framer
+
+module mls_framer (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 link_enable,
+
+  // token counter
+  input  logic                 sync_needed,
+  input  logic                 token_ready,
+  output logic                 sync_sent,
+  output logic                 token_taken,
+  output logic                 request_waiting,
+
+  // request pool
+  input  logic                 desc_valid,
+  input  mls_pkg::descriptor_t desc,
+  output logic                 desc_pop,
+
+  // write buffer
+  output logic                 wb_req,
+  output logic [5:0]           wb_row,
+  input  logic                 wb_gnt,
+  input  logic                 wb_rvalid,
+  input  logic [255:0]         wb_rdata,
+
+  // tag table
+  output logic                 send_req,
+  output logic [7:0]           send_tag,
+  input  logic                 send_ok,
+
+  // link words
+  output logic [63:0]          tx_data,
+  output logic                 tx_ctl,
+
+  output logic                 evt_tx_packet,
+  output logic                 idle
+);
+
+  import mls_pkg::descriptor_t;
+  import mls_pkg::PKT_WRITE;
+  import mls_pkg::PKT_READ;
+  import mls_pkg::PKT_SYNC;
+
+  logic              held_valid;
+  descriptor_t       held;
+  logic [511:0]      stage;
+  logic [1:0]        staged;
+  logic [1:0]        fetched;
+  logic              land_half;
+  logic              sending;
+  logic              sending_write;
+  logic [3:0]        count;
+  logic [31:0]       crc;
+
+  logic              held_write;
+  logic              next_write;
+  logic              fetch_valid;
+  logic [4:0]        fetch_index;
+  logic              stage_one_free;
+  logic              at_tail;
+  logic              may_start;
+  logic              sync_start;
+  logic              request_ready;
+  logic              write_start;
+  logic              read_try;
+  logic              read_start;
+  logic              start;
+  logic              held_leave;
+  logic [63:0]       header;
+  logic [63:0]       data_word;
+  logic [63:0]       crc_word;
+  logic [31:0]       crc_step;
+
+  // fetch for the oldest write not yet sent, in the held register or at the pool head
+  assign held_write = held_valid & ~held.is_read;
+  assign next_write = desc_valid & ~desc.is_read & ~held_write;
+  assign fetch_valid = held_write | next_write;
+  assign fetch_index = held_write ? held.slot[6:2] : desc.slot[6:2];
+
+  // A half lands three cycles after its grant. Stage 0 is always read out by then once a
+  // header has gone, and stage 1 once data word 4 is leaving.
+  assign stage_one_free = ~(sending & sending_write) | count[3] | count[2];
+  assign wb_req = fetch_valid & ((fetched == 2'd0) | ((fetched == 2'd1) & stage_one_free));
+  assign wb_row = {fetch_index, fetched[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) fetched <= '0;
+    else if (write_start) fetched <= '0;
+    else if (wb_req & wb_gnt) fetched <= fetched + 2'd1;
+  end
+
+  // capture the halves, which return in request order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged <= '0;
+      land_half <= 1'b0;
+    end
+    else begin
+      if (write_start) staged <= '0;
+      else if (wb_rvalid) staged[land_half] <= 1'b1;
+      if (wb_rvalid) land_half <= ~land_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_rvalid & ~land_half) stage[255:0] <= wb_rdata;
+    if (wb_rvalid & land_half) stage[511:256] <= wb_rdata;
+  end
+
+  // pick the next packet
+  assign at_tail = ~sending_write | count[3];
+  assign may_start = ~sending & link_enable;
+  assign sync_start = may_start & sync_needed;
+  assign request_ready = may_start & token_ready & held_valid;
+  assign write_start = request_ready & ~held.is_read & (&staged);
+  assign read_try = request_ready & held.is_read;
+  assign read_start = read_try & send_ok;
+  assign start = sync_start | write_start | read_start;
+
+  assign send_req = read_try;
+  assign send_tag = {held.gen, held.slot};
+  assign sync_sent = sync_start;
+  assign token_taken = write_start | read_start;
+
+  // A read refused by the tag table has timed out and leaves without a packet.
+  assign held_leave = write_start | read_try;
+  assign desc_pop = desc_valid & (~held_valid | held_leave);
+
+  always_ff @(posedge clk) begin
+    if (rst) held_valid <= 1'b0;
+    else if (desc_pop) held_valid <= 1'b1;
+    else if (held_leave) held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_pop) held <= desc;
+  end
+
+  assign request_waiting = held_valid;
+
+  // form the header and the data words
+  always_comb begin
+    header = '0;
+    if (sync_needed) header[63:60] = PKT_SYNC;
+    else if (held.is_read) begin
+      header[63:60] = PKT_READ;
+      header[55:48] = {held.gen, held.slot};
+      header[29:0] = held.addr;
+    end
+    else begin
+      header[63:60] = PKT_WRITE;
+      header[29:0] = held.addr;
+    end
+  end
+
+  always_comb begin
+    case (count[2:0])
+      3'd0: data_word = stage[63:0];
+      3'd1: data_word = stage[127:64];
+      3'd2: data_word = stage[191:128];
+      3'd3: data_word = stage[255:192];
+      3'd4: data_word = stage[319:256];
+      3'd5: data_word = stage[383:320];
+      3'd6: data_word = stage[447:384];
+      default: data_word = stage[511:448];
+    endcase
+  end
+
+  // The tail enters the CRC as zero, so the step on the tail cycle yields the packet CRC.
+  assign crc_word = sending ? (at_tail ? 64'd0 : data_word) : header;
+
+  mls_crc32 u_crc (
+    .crc_in  (crc),
+    .word    (crc_word),
+    .crc_out (crc_step)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) crc <= '1;
+    else if (sending ? ~at_tail : start) crc <= crc_step;
+    else crc <= '1;
+  end
+
+  // send the words
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_ctl <= 1'b0;
+      tx_data <= '0;
+    end
+    else if (sending) begin
+      tx_ctl <= 1'b1;
+      tx_data <= at_tail ? {~crc_step, 32'd0} : data_word;
+    end
+    else if (start) begin
+      tx_ctl <= 1'b1;
+      tx_data <= header;
+    end
+    else begin
+      tx_ctl <= 1'b0;
+      tx_data <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) sending <= 1'b0;
+    else if (sending) sending <= ~at_tail;
+    else sending <= start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sending_write <= 1'b0;
+      count <= '0;
+    end
+    else if (sending) count <= count + 4'd1;
+    else begin
+      sending_write <= ~sync_needed & ~held.is_read;
+      count <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) evt_tx_packet <= 1'b0;
+    else evt_tx_packet <= start;
+  end
+
+  assign idle = ~held_valid & (fetched == 2'd0) & ~sending & ~tx_ctl;
+
+endmodule

@@ -1,0 +1,146 @@
+// Link token counter
+
+module mls_token_counter (
+  input  logic        clk,
+  input  logic        rst,
+
+  // configuration
+  input  logic [5:0]  cfg_token_limit,
+  input  logic [15:0] cfg_quiet_time,
+
+  // receiver
+  input  logic        tail_load,
+  input  logic [7:0]  tail_total,
+  input  logic        tail_good,
+  input  logic        tail_answer,
+
+  // framer
+  input  logic        request_waiting,
+  input  logic        sync_sent,
+  input  logic        token_taken,
+
+  output logic        sync_needed,
+  output logic        sync_waiting,
+  output logic        accepting,
+  output logic        token_ready
+);
+
+  typedef enum logic [1:0] {
+    QUIET,
+    SEND,
+    WAIT,
+    RUN
+  } state_t;
+
+  state_t      state;
+  logic [15:0] timer;
+  logic        timer_done;
+  logic        timer_restart;
+  logic        starved;
+  logic [7:0]  last_total;
+  logic [7:0]  new_total;
+  logic [7:0]  difference;
+  logic        in_range;
+  logic [5:0]  credit;
+  logic        fresh;
+  logic [6:0]  headroom;
+  logic [5:0]  room;
+  logic        excess;
+  logic [5:0]  limit_taken;
+  logic [5:0]  capped;
+  logic        over_limit;
+  logic [5:0]  sum;
+  logic [5:0]  sum_taken;
+  logic [5:0]  tokens_taken;
+  logic [5:0]  credited;
+  logic [5:0]  uncredited;
+  logic [5:0]  tokens;
+
+  // time the quiet period, the sync answer and a starved link
+  assign timer_done = timer == cfg_quiet_time;
+  assign starved = (state == RUN) & (tokens == 6'd0) & request_waiting & ~tail_good;
+  assign timer_restart = timer_done | tail_answer | (state == SEND) | ((state == RUN) & ~starved);
+
+  always_ff @(posedge clk) begin
+    if (rst | timer_restart) timer <= '0;
+    else timer <= timer + 16'd1;
+  end
+
+  // A link that has waited a quiet time for a token with a request queued asks for the total
+  // again, because a lost tail or a request that the device dropped never returns its token.
+  always_ff @(posedge clk) begin
+    if (rst) state <= QUIET;
+    else if (tail_answer) state <= RUN;
+    else begin
+      case (state)
+        QUIET: if (timer_done) state <= SEND;
+        SEND: if (sync_sent) state <= WAIT;
+        WAIT: if (timer_done) state <= SEND;
+        RUN: if (starved & timer_done) state <= SEND;
+        default: state <= QUIET;
+      endcase
+    end
+  end
+
+  // Responses count from the first answer on, also while a later sync is under way.
+  always_ff @(posedge clk) begin
+    if (rst) accepting <= 1'b0;
+    else if (tail_answer) accepting <= 1'b1;
+  end
+
+  assign sync_needed = state == SEND;
+  assign sync_waiting = state == WAIT;
+  assign token_ready = (state == RUN) & (tokens != 6'd0);
+
+  // take the difference while the tail is checked
+  assign difference = tail_total - last_total;
+
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      new_total <= tail_total;
+      in_range <= (difference[7:6] == 2'b00) & (difference[5:0] != 6'd0);
+      credit <= (accepting & (difference[7:6] == 2'b00)) ? difference[5:0] : 6'd0;
+    end
+  end
+
+  // track the total, skipping stale ones
+  assign fresh = tail_good & in_range;
+
+  always_ff @(posedge clk) begin
+    if (rst) last_total <= '0;
+    else if (tail_answer | fresh) last_total <= new_total;
+  end
+
+  // Register the room below the limit. It lags the count by one cycle, which only hides a
+  // token just spent, and no credit can cover a request sent in the cycle before.
+  assign headroom = {1'b0, cfg_token_limit} - {1'b0, tokens};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room <= '0;
+      excess <= 1'b0;
+    end
+    else begin
+      room <= headroom[6] ? 6'd0 : headroom[5:0];
+      excess <= headroom[6];
+    end
+  end
+
+  // Count with and without the credit, and pick once the CRC result is known.
+  assign limit_taken = (cfg_token_limit == 6'd0) ? 6'd0 : cfg_token_limit - 6'd1;
+  assign capped = token_taken ? limit_taken : cfg_token_limit;
+  assign over_limit = excess | (credit > room);
+  assign sum = tokens + credit;
+  assign sum_taken = tokens + credit - 6'd1;
+  assign tokens_taken = tokens - 6'd1;
+  assign credited = over_limit ? capped : (token_taken ? sum_taken : sum);
+  assign uncredited = excess ? capped : (token_taken ? tokens_taken : tokens);
+
+  always_ff @(posedge clk) begin
+    if (rst) tokens <= '0;
+    else if (tail_answer) tokens <= cfg_token_limit;
+    else if (tail_good) tokens <= credited;
+    else tokens <= uncredited;
+  end
+
+endmodule

@@ -192,7 +192,7 @@ domain alone stops all traffic in both domains.
   before the reset whose first beat has not appeared on eg_data produces no cell.
 * wr_ready and rd_ready are low from the first cclk edge after either reset falls, and stay low until
   both domains are out of reset and the link domain has taken the whole configuration again. This
-  takes about 30 cycles after the later reset ends.
+  takes about 50 cclk cycles after the later reset ends.
 * eg_valid is low from the first cclk edge after crst_n falls. After lrst_n alone, if the manager has
   taken the first beat of a cell, the block offers one more beat for that cell, with eg_last and
   eg_error high, eg_data zero and the same eg_queue, and then keeps eg_valid low until traffic restarts.
@@ -258,12 +258,15 @@ A read whose response has not been stored within its time-out is completed with 
 eg_error high on both beats and eg_data zero. With TIMEOUT set to I (not zero), the time-out falls
 between 2I and 3I lclk cycles after the read request left the command FIFO, which is within a few
 cycles of its acceptance when the block is not backed up. TIMEOUT zero disables it. A response
-that arrives after the time-out is dropped and counted as unmatched, and the slot of a timed-out read
-is not reused until that response arrives or another 2I to 3I cycles pass. A read that times out
-before its request packet was sent is never sent.
+that arrives after the time-out is dropped and counted as unmatched. A read that times out before its
+request packet was sent is never sent.
 
 Set TIMEOUT so that 2I exceeds the longest time that a read can wait in the block's queues plus the
 device's response time. The reset value gives 2048 cycles.
+
+A timed-out read that was sent keeps its slot until its response arrives or until 2I to 3I cycles
+after its error cell left. One that was never sent keeps its slot until its link reaches the request
+and drops it, so a link that stays disabled holds such slots.
 
 Register port
 -------------
@@ -461,8 +464,14 @@ After the quiet time that follows a link reset, the link sends a SYNC. The devic
 after finishing every request that it received before it, with a TOKEN packet. The total in that
 packet becomes the link's last total, and the link's tokens are set to TOKEN_LIMIT. Every packet
 received before that answer is dropped as unmatched. If no good TOKEN packet arrives within
-QUIET_TIME cycles, the link sends the SYNC again. The device's longest response time must be
-shorter than QUIET_TIME.
+QUIET_TIME cycles, the link sends the SYNC again.
+
+A link that has no token and a request waiting, and has received no good packet for QUIET_TIME
+cycles, also sends a SYNC. It keeps using the packets that arrive meanwhile, and the answer sets its
+tokens to TOKEN_LIMIT. This recovers tokens whose last carrier was lost.
+
+The device must send every packet that answers a request, and any repeated copy of a packet, within
+its longest response time, which must be shorter than QUIET_TIME and than 2I.
 
 A returned token is usable within 5 lclk cycles. If a link has no token and a request waiting, and
 the tail of a good packet that returns a token is on rx_data in cycle t, the header of the waiting

@@ -58,6 +58,7 @@ module mls_tag_table
   logic [NUM_SLOTS-1:0]        link_hi_q;
   logic [NUM_SLOTS-1:0][1:0]   written_q;
   logic [NUM_SLOTS-1:0]        settled_q;
+  logic [NUM_SLOTS-1:0]        sent_q;
   logic [NUM_SLOTS-1:0][1:0]   age_q;
 
   slot_state_t [NUM_SLOTS-1:0] state_d;
@@ -65,6 +66,7 @@ module mls_tag_table
   logic [NUM_SLOTS-1:0]        link_hi_d;
   logic [NUM_SLOTS-1:0][1:0]   written_d;
   logic [NUM_SLOTS-1:0]        settled_d;
+  logic [NUM_SLOTS-1:0]        sent_d;
   logic [NUM_SLOTS-1:0][1:0]   age_d;
 
   logic [15:0] tick_count_q;
@@ -192,8 +194,13 @@ module mls_tag_table
       link_hi_d[s] = link_hi_q[s];
       settled_d[s] = settled_q[s];
       age_d[s] = age_q[s];
+      sent_d[s] = sent_q[s];
+
+      // A half-0 write starts a new copy of the response, so it clears the half-1 bit left by
+      // an earlier copy that failed its CRC.
       written_d[s][0] = written_q[s][0] || (write_rows[bank][row] && !write_half[bank]);
-      written_d[s][1] = written_q[s][1] || (write_rows[bank][row] && write_half[bank]);
+      written_d[s][1] = (written_q[s][1] && !(write_rows[bank][row] && !write_half[bank]))
+                        || (write_rows[bank][row] && write_half[bank]);
 
       case (state_q[s])
         FREE: begin
@@ -203,6 +210,7 @@ module mls_tag_table
             link_hi_d[s] = tag_alloc_link_hi;
             written_d[s] = 2'b00;
             settled_d[s] = 1'b0;
+            sent_d[s] = 1'b0;
             age_d[s] = 2'd0;
           end
         end
@@ -216,6 +224,7 @@ module mls_tag_table
             age_d[s] = aged;
             if (send_hit) begin
               state_d[s] = SENT;
+              sent_d[s] = 1'b1;
             end
           end
         end
@@ -247,8 +256,10 @@ module mls_tag_table
           end
         end
 
+        // An ORPHAN whose READ was never sent waits for the framer to drop it, because a
+        // later allocation of the slot could otherwise be sent under the old descriptor.
         ORPHAN: begin
-          if (send_hit || rx_hit || expiring[s]) begin
+          if (send_hit || rx_hit || (expiring[s] && sent_q[s])) begin
             state_d[s] = FREE;
           end else begin
             age_d[s] = aged;
@@ -277,6 +288,7 @@ module mls_tag_table
     link_hi_q <= link_hi_d;
     written_q <= written_d;
     settled_q <= settled_d;
+    sent_q <= sent_d;
     age_q <= age_d;
   end
 

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
 mkdir -p "$build"
 cd "$root"
 

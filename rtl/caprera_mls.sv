@@ -366,7 +366,7 @@ module caprera_mls (
   assign idle_now = ingress_idle & cmd_empty & wd_empty & egress_idle & core_idle_c & eg_fifo_empty_c;
 
   always_ff @(posedge cclk_root) begin
-    if (c_rst || !idle_now) idle_count_q <= '0;
+    if (c_rst || c_hold || !idle_now) idle_count_q <= '0;
     else if (idle_count_q != 4'd15) idle_count_q <= idle_count_q + 4'd1;
   end
 

@@ -193,9 +193,10 @@ domain alone stops all traffic in both domains.
 * wr_ready and rd_ready are low from the first cclk edge after either reset falls, and stay low until
   both domains are out of reset and the link domain has taken the whole configuration again. This
   takes about 50 cclk cycles after the later reset ends.
-* eg_valid is low from the first cclk edge after crst_n falls. After lrst_n alone, if the manager has
-  taken the first beat of a cell, the block offers one more beat for that cell, with eg_last and
-  eg_error high, eg_data zero and the same eg_queue, and then keeps eg_valid low until traffic restarts.
+* eg_valid is low from the first cclk edge after crst_n falls. After lrst_n alone, a new cell can
+  still start within 4 cclk cycles of the fall, while the reset crosses into cclk. If the manager has
+  taken the first beat of a cell, the block then offers one more beat for that cell, with eg_last and
+  eg_error high, eg_data zero and the same eg_queue, and keeps eg_valid low until traffic restarts.
 * tx_ctl is low from the first lclk edge after either reset takes effect in the link domain (for
   lrst_n, the first lclk edge after it falls).
 * A write whose first beat was accepted before the reset is dropped. If the manager still holds its
@@ -475,7 +476,8 @@ its longest response time, which must be shorter than QUIET_TIME and than 2I.
 
 A returned token is usable within 5 lclk cycles. If a link has no token and a request waiting, and
 the tail of a good packet that returns a token is on rx_data in cycle t, the header of the waiting
-request is on tx_data no later than cycle t+5.
+request is on tx_data no later than cycle t+5, or in the cycle after the link's current packet ends
+if that is later.
 
 Ordering
 --------

@@ -45,7 +45,7 @@ module mls_framer (
   logic              held_valid;
   descriptor_t       held;
   logic [511:0]      stage;
-  logic [1:0]        staged;
+  logic              staged;
   logic [1:0]        fetched;
   logic              land_half;
   logic              sending;
@@ -58,6 +58,7 @@ module mls_framer (
   logic              fetch_valid;
   logic [4:0]        fetch_index;
   logic              stage_one_free;
+  logic              first_half_ready;
   logic              at_tail;
   logic              may_start;
   logic              sync_start;
@@ -93,12 +94,12 @@ module mls_framer (
   // capture the halves, which return in request order
   always_ff @(posedge clk) begin
     if (rst) begin
-      staged <= '0;
+      staged <= 1'b0;
       land_half <= 1'b0;
     end
     else begin
-      if (write_start) staged <= '0;
-      else if (wb_rvalid) staged[land_half] <= 1'b1;
+      if (write_start) staged <= 1'b0;
+      else if (wb_rvalid & ~land_half) staged <= 1'b1;
       if (wb_rvalid) land_half <= ~land_half;
     end
   end
@@ -113,7 +114,10 @@ module mls_framer (
   assign may_start = ~sending & link_enable;
   assign sync_start = may_start & sync_needed;
   assign request_ready = may_start & token_ready & held_valid;
-  assign write_start = request_ready & ~held.is_read & (&staged);
+  // A write starts once half 0 is staged or landing and half 1 is granted. Half 1 then lands
+  // by the third data word, ahead of word 4.
+  assign first_half_ready = staged | (wb_rvalid & ~land_half);
+  assign write_start = request_ready & ~held.is_read & first_half_ready & fetched[1];
   assign read_try = request_ready & held.is_read;
   assign read_start = read_try & send_ok;
   assign start = sync_start | write_start | read_start;

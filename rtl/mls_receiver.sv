@@ -80,6 +80,8 @@ module mls_receiver (
   logic              unmatched;
   logic [1:0]        half_set;
   logic              clash;
+  logic              dropped;
+  logic [1:0]        withdraw;
 
   // register the link word
   always_ff @(posedge clk) begin
@@ -216,8 +218,15 @@ module mls_receiver (
   assign half_set[1] = data_seen & match & ~clash & (count == 4'd7);
   assign write_half = pending[1] & (~pending[0] | older_half);
 
+  // Withdraw the waiting halves of a matched response that is cut short or fails its CRC.
+  // Written late, they would hold the half registers and refuse the next copy of the response.
+  // A match guarantees that every waiting half from count 4 on is this packet's own.
+  assign dropped = match & ((in_body & ~word_valid) | (checking & ~crc_good));
+  assign withdraw[0] = dropped & (count[3] | count[2]);
+  assign withdraw[1] = dropped & count[3];
+
   always_comb begin
-    pending_next = pending | half_set;
+    pending_next = (pending | half_set) & ~withdraw;
     if (ra_wr_gnt) pending_next[write_half] = 1'b0;
   end
 

@@ -107,15 +107,17 @@ module mls_tag_table
   endfunction
 
   // time-out tick every cfg_timeout_interval cycles
+  // Count up and compare with the live interval, so that a new TIMEOUT value takes effect at
+  // once and the first tick after the change is never late.
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count_q <= '0;
       tick_q <= 1'b0;
-    end else if (tick_count_q <= 16'd1) begin
-      tick_count_q <= cfg_timeout_interval;
+    end else if (tick_count_q >= cfg_timeout_interval) begin
+      tick_count_q <= 16'd1;
       tick_q <= cfg_timeout_interval != 16'd0;
     end else begin
-      tick_count_q <= tick_count_q - 16'd1;
+      tick_count_q <= tick_count_q + 16'd1;
       tick_q <= 1'b0;
     end
   end

@@ -1,0 +1,219 @@
+# Caprera-MLS placement
+
+source flow/platform.tcl
+source flow/settings.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_platform {SS FF}
+
+# Read one mode's constraints, and stop on any name that matches nothing
+proc read_mode_sdc {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set log_text [sta::redirect_string_end]
+  puts -nonewline $log_text
+  if {$failed} {
+    error "place: $file: $message"
+  }
+  stop_on_messages $log_text {{not found} {STA-[0-9]+.*no (pins|ports|cells|nets|clocks) match}} "place: $file"
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constrained {what} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set log_text [sta::redirect_string_end]
+  puts -nonewline $log_text
+  stop_on_messages $log_text {{^Warning: }} "place: $what"
+}
+
+# Report timing in one mode at the slow corner
+proc report_mode {mode} {
+  global flow_dir
+  estimate_parasitics -placement
+  set report $flow_dir/place_timing_[string tolower $mode].txt
+  report_checks -path_delay max -scenes SS -group_path_count 5 -format full > $report
+  report_checks -path_delay min -scenes SS -group_path_count 5 -format full >> $report
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  set summary [string map {\n " "} [string trim [sta::redirect_string_end]]]
+  puts "place: $mode, $summary"
+  report_checks -path_delay max -scenes SS -format end -group_path_count 3
+}
+
+# Report a placed database in another mode, when called for that alone
+if {[info exists ::env(PLACE_REPORT_MODE)]} {
+  set mode $::env(PLACE_REPORT_MODE)
+  read_db $flow_dir/place.odb
+  source $platform_dir/setRC.tcl
+  read_mode_sdc constraints/[string tolower $mode].sdc
+  check_constrained $mode
+  report_mode $mode
+  exit
+}
+
+read_db $flow_dir/pdn.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Swap plain flops for scan flops
+#
+# The scan flop has two more pins than the plain one, so each flop is replaced by a new instance of
+# the same name on the same nets. The synchronizer flops keep their plain cells, so that nothing but
+# the next stage loads a first stage. Flops with asynchronous reset have no scan twin and stay too.
+set excluded [dict create]
+set exclude_file [open $flow_dir/scan_exclude.txt]
+foreach line [split [read $exclude_file] \n] {
+  if {$line ne ""} {
+    dict set excluded [regsub {^[^/]*/} $line ""] 1
+  }
+}
+close $exclude_file
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  if {[dict exists $excluded [string map {\\ ""} $name]]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_flop [odb::dbInst_create $block $scan_master "${name}_scan"]
+  foreach pin {D CLK QN} {
+    [$scan_flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  lappend swapped $scan_flop
+}
+puts "place: [llength $swapped] flops swapped to scan flops, [dict size $excluded] synchronizer flops kept"
+
+# Read the FULL constraints
+read_mode_sdc constraints/full.sdc
+
+# Place globally
+global_placement -density $place_density
+puts "place: global placement done after [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+#
+# The cclk and lclk flops get chains of their own, split between the domains so that the chain
+# lengths differ least. Within a domain the flops are cut into vertical strips by x, and each strip
+# is walked by y.
+set cclk_flops [dict create]
+foreach cell [all_registers -clock cclk -cells] {
+  dict set cclk_flops [get_full_name $cell] 1
+}
+set domain_flops [dict create cclk {} lclk {}]
+foreach inst $swapped {
+  set name [string map {\\ ""} [$inst getName]]
+  dict lappend domain_flops [expr {[dict exists $cclk_flops $name] ? "cclk" : "lclk"}] $inst
+}
+set cclk_count [llength [dict get $domain_flops cclk]]
+set lclk_count [llength [dict get $domain_flops lclk]]
+set best_spread 2.0
+for {set chains 1} {$chains < $scan_chains} {incr chains} {
+  set cclk_length [expr {double($cclk_count) / $chains}]
+  set lclk_length [expr {double($lclk_count) / ($scan_chains - $chains)}]
+  set spread [expr {abs($cclk_length - $lclk_length) / max($cclk_length, $lclk_length)}]
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set cclk_chains $chains
+  }
+}
+set chain_counts [dict create cclk $cclk_chains lclk [expr {$scan_chains - $cclk_chains}]]
+puts [format "place: %d cclk and %d lclk scan flops on %d and %d chains" \
+  $cclk_count $lclk_count $cclk_chains [expr {$scan_chains - $cclk_chains}]]
+
+proc location_order {insts key} {
+  set keyed [lmap inst $insts {
+    lassign [$inst getLocation] x y
+    list [expr {$key eq "x" ? $x : $y}] $inst
+  }]
+  return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+}
+
+set chain 0
+foreach domain {cclk lclk} {
+  set flops [location_order [dict get $domain_flops $domain] x]
+  set count [dict get $chain_counts $domain]
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * [llength $flops] / $count}]
+    set last [expr {($strip + 1) * [llength $flops] / $count - 1}]
+    set members [location_order [lrange $flops $first $last] y]
+    if {$strip % 2} {
+      set members [lreverse $members]
+    }
+
+    # Feed the chain from its scan input
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    foreach inst $members {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+
+    # Move the scan output from its tie cell to the last flop
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set drivers [$tie_net getITerms]
+      if {[llength $drivers] == 1 && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [[lindex $drivers 0] getInst]
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    puts "place: chain $chain ($domain) holds [llength $members] flops"
+    incr chain
+  }
+}
+
+# Check that every endpoint is constrained
+check_constrained FULL
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+puts "place: design repaired after [expr {[clock seconds] - $start}] s"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+puts "place: detailed placement done after [expr {[clock seconds] - $start}] s"
+
+# Connect the supplies of the new cells
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+
+write_db $flow_dir/place.odb
+puts "place: wrote $flow_dir/place.odb"
+
+report_mode FULL
+
+# Report COMPAT in a session of its own, since a session holds one set of constraints
+puts [exec env PLACE_REPORT_MODE=COMPAT openroad -no_init -exit -threads $thread_count flow/place.tcl 2>@1]
+
+puts "place: done in [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,26 @@
+# Caprera-MLS flow settings
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.3
+set core_margin 2.16
+set keepout_size {30 40}
+set sram_master fakeram7_64x256
+set sram_gap 4.32
+set macro_halo 2.16
+set tap_distance 25
+
+# Pins
+set pin_layers_east_west {M4 M6}
+set pin_layers_north_south {M5 M7}
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Scan
+set scan_chains 16
+
+# Placement
+set place_density 0.60
+set thread_count 8

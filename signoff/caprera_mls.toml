@@ -1,0 +1,76 @@
+# Caprera-MLS sign-off configuration
+
+include = "signoff/caprera_mls.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "FULL"
+sdc = ["constraints/full.sdc"]
+
+[[mode]]
+name = "COMPAT"
+sdc = ["constraints/compat.sdc"]
+
+[[mode]]
+name = "SHIFT"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+# Scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched in placement, so the synthesized netlist has neither"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "other"
+from = ["crst_n", "lrst_n"]
+to = ["rate"]
+reason = "the rate select clears asynchronously on the block reset alone, with both resets low; the cclk reset holds its register-port readers and the same block reset holds the mux synchronizers that sample it until both resets are released"
+
+[[crossing]]
+scheme = "reset"
+from = ["crst_n", "lrst_n"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer on each clock; the link clock mux synchronizers and the rate select clear only on both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.rd_gray", "u_cmd_fifo.u_sync_wr_pointer.d", "u_wd_fifo.rd_gray", "u_wd_fifo.u_sync_wr_pointer.d", "u_eg_fifo.rd_gray", "u_eg_fifo.u_sync_wr_pointer.d"]
+reason = "Gray pointers of the three crossing FIFOs, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_counter_sync.request", "u_counter_sync.acknowledge"]
+reason = "toggle handshakes of the configuration and counter transfers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["c_stop", "c_clear", "l_stopped", "l_cleared", "core_idle", "eg_fifo_empty"]
+reason = "traffic control levels and idle status, each held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["active_a", "active_b", "rate"]
+gated_by = ["active_a", "active_b", "rate"]
+reason = "link clock mux: each source samples the static rate select gated by the other source's enable, and the enables go to the status synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.storage", "u_wd_fifo.first_beat", "u_wd_fifo.second_beat", "u_eg_fifo.storage"]
+reason = "FIFO words, written a source cycle before the Gray pointer that publishes them moves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held", "u_counter_sync.snapshot"]
+reason = "held configuration and counter snapshot, captured only after the toggle handshake is seen"

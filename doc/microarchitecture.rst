@@ -152,8 +152,9 @@ Links
 
 Each link holds one head descriptor, a token counter, a framer and a receiver.
 
-* The framer sends a WRITE only when both halves of its cell are staged, and a READ only after
-  ``send_ok``. It prefetches the halves of the next write as staging registers free up.
+* The framer starts a WRITE once the read of half 1 is granted and half 0 lands by the cycle after
+  the header, so a bank conflict delays a packet and never a word inside it. It sends a READ only
+  after ``send_ok``, and prefetches the halves of the next write as staging registers free up.
 * A request needs a token, ``link_enable[l]`` and the end of the quiet time and sync.
 * The receiver registers each rx word, checks the CRC word by word, assembles 256-bit halves
   into two half registers and writes them through ``ra_wr_*`` when the header matched.
@@ -244,7 +245,7 @@ out, so the time-out falls between two and three intervals.
 
 The queue lists keep a head, a tail and a non-empty bit per queue and a next pointer per slot, all in
 flops. The release picks one queue whose head is READY or ERROR every two cycles, round robin,
-skipping a head whose bank has a receiver half waiting, and only when the egress FIFO has room for
+skipping a head whose bank has a receiver half waiting and not granted in that cycle, and only when the egress FIFO has room for
 its two beats and those already in flight. It reads the two halves in the next two cycles, with
 priority over receiver writes, and pushes them three cycles later. An ERROR cell pushes zero data.
 

@@ -45,7 +45,7 @@ module mls_core (
   logic [1:0]                    tag_alloc_bank;
   logic                          tag_alloc_link_hi;
   logic [QUEUE_WIDTH-1:0]        tag_alloc_queue;
-  logic                          pool_avail;
+  logic [NUM_LINKS-1:0]          pool_avail;
   logic                          push_valid;
   logic [2:0]                    push_link;
   descriptor_t                   push_desc;

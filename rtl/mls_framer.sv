@@ -46,6 +46,8 @@ module mls_framer (
   descriptor_t       held;
   logic [511:0]      stage;
   logic              staged;
+  logic [1:0]        first_due;
+  logic              first_late;
   logic [1:0]        fetched;
   logic              land_half;
   logic              sending;
@@ -59,6 +61,7 @@ module mls_framer (
   logic [4:0]        fetch_index;
   logic              stage_one_free;
   logic              first_half_ready;
+  logic              first_landing;
   logic              at_tail;
   logic              may_start;
   logic              sync_start;
@@ -92,6 +95,8 @@ module mls_framer (
   end
 
   // capture the halves, which return in request order
+  assign first_landing = wb_rvalid & ~land_half;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       staged <= 1'b0;
@@ -99,8 +104,20 @@ module mls_framer (
     end
     else begin
       if (write_start) staged <= 1'b0;
-      else if (wb_rvalid & ~land_half) staged <= 1'b1;
+      else if (first_landing & ~first_late) staged <= 1'b1;
       if (wb_rvalid) land_half <= ~land_half;
+    end
+  end
+
+  // track half 0 from its grant, so that a write can start a cycle before it lands
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_due <= '0;
+      first_late <= 1'b0;
+    end
+    else begin
+      first_due <= {first_due[0], wb_req & wb_gnt & (fetched == 2'd0)};
+      first_late <= write_start & ~staged & ~first_landing;
     end
   end
 
@@ -114,9 +131,9 @@ module mls_framer (
   assign may_start = ~sending & link_enable;
   assign sync_start = may_start & sync_needed;
   assign request_ready = may_start & token_ready & held_valid;
-  // A write starts once half 0 is staged or landing and half 1 is granted. Half 1 then lands
-  // by the third data word, ahead of word 4.
-  assign first_half_ready = staged | (wb_rvalid & ~land_half);
+  // A write starts once half 1 is granted and half 0 lands by the cycle after the header.
+  // Word 0 then bypasses stage 0, and half 1 lands by the second data word, ahead of word 4.
+  assign first_half_ready = staged | first_landing | first_due[1];
   assign write_start = request_ready & ~held.is_read & first_half_ready & fetched[1];
   assign read_try = request_ready & held.is_read;
   assign read_start = read_try & send_ok;
@@ -160,7 +177,7 @@ module mls_framer (
 
   always_comb begin
     case (count[2:0])
-      3'd0: data_word = stage[63:0];
+      3'd0: data_word = first_landing ? wb_rdata[63:0] : stage[63:0];
       3'd1: data_word = stage[127:64];
       3'd2: data_word = stage[191:128];
       3'd3: data_word = stage[255:192];

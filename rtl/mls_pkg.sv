@@ -8,7 +8,7 @@ package mls_pkg;
   localparam int NUM_QUEUES        = 32;
   localparam int NUM_SLOTS         = 128;
   localparam int SLOTS_PER_BANK    = NUM_SLOTS / NUM_BANKS;
-  localparam int REQ_QUEUE_ENTRIES = 4;
+  localparam int REQ_QUEUE_ENTRIES = 5;
   localparam int POOL_ENTRIES      = NUM_LINKS * REQ_QUEUE_ENTRIES;
   localparam int FIFO_ENTRIES      = 16;
 

@@ -77,7 +77,10 @@ module mls_reassembly_buffer
     assign write_done[b] = low_gnt || high_gnt;
     assign write_row[b] = write_addr[5:1];
     assign write_half[b] = write_addr[0];
-    assign bank_writing[b] = ra_wr_req[LOW] || ra_wr_req[HIGH];
+
+    // A write granted in the pick cycle lands before the release reads, so only a write that
+    // waits keeps the release off this bank.
+    assign bank_writing[b] = (ra_wr_req[LOW] && !low_gnt) || (ra_wr_req[HIGH] && !high_gnt);
   end
 
   // select the bank that returned data

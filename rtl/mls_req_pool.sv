@@ -10,7 +10,7 @@ module mls_req_pool #(
   input  logic                                           push_valid,
   input  logic [2:0]                                     push_link,
   input  mls_pkg::descriptor_t                           push_desc,
-  output logic                                           pool_avail,
+  output logic [mls_pkg::NUM_LINKS-1:0]                  pool_avail,
 
   // head of each link
   output logic [mls_pkg::NUM_LINKS-1:0]                  desc_valid,
@@ -69,8 +69,10 @@ module mls_req_pool #(
   assign take = (push_valid & ~|bypass) | ~alloc_avail;
 
   // write every push into the offered entry, used or not
+  // A push taken while no entry is offered goes to an empty head, and the stale offer may
+  // then point at an entry in use.
   always_ff @(posedge clk) begin
-    if (push_valid) entry_desc[alloc_index] <= push_desc;
+    if (push_valid & alloc_avail) entry_desc[alloc_index] <= push_desc;
   end
 
   always_ff @(posedge clk) begin
@@ -214,7 +216,9 @@ module mls_req_pool #(
     if (take) alloc_index <= candidate;
   end
 
-  assign pool_avail = alloc_avail;
+  // A link with an empty head and list takes a push straight into its head, so it does not
+  // wait for a shared entry.
+  assign pool_avail = {NUM_LINKS{alloc_avail}} | (~head_valid & ~list_valid);
   assign idle = ~|head_valid & ~|list_valid;
 
 endmodule

@@ -39,7 +39,7 @@ module mls_striper (
   output logic [mls_pkg::QUEUE_WIDTH-1:0]             tag_alloc_queue,
 
   // request pool
-  input  logic                                        pool_avail,
+  input  logic [mls_pkg::NUM_LINKS-1:0]               pool_avail,
   output logic                                        push_valid,
   output logic [2:0]                                  push_link,
   output mls_pkg::descriptor_t                        push_desc,
@@ -89,8 +89,8 @@ module mls_striper (
   assign write_index = slot_next[bank];
 
   // A write waits one cycle when its bank is still taking the second beat of the previous cell.
-  assign write_ok = slot_avail[bank] & pool_avail & wd_valid & ~(beat1_write & (beat1_bank == bank));
-  assign read_ok = tag_avail[bank] & pool_avail;
+  assign write_ok = slot_avail[bank] & pool_avail[hashed_link] & wd_valid & ~(beat1_write & (beat1_bank == bank));
+  assign read_ok = tag_avail[bank] & pool_avail[hashed_link];
 
   assign fire = hashed_valid & (hashed_cmd.is_read ? read_ok : write_ok);
   assign fire_write = fire & ~hashed_cmd.is_read;

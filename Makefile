@@ -13,6 +13,7 @@ JOBS ?= 8
 all: place
 
 -include flow/flow.mk
+-include scripts/picture.mk
 -include model/model.mk
 -include tests/tests.mk
 

@@ -54,9 +54,19 @@ if {$shift_mode} {
   # Test controls, held by case analysis in this mode
   set_port_budget cclk 0.50 [get_ports {scan_mode scan_en}] {}
 
-  # Scan chain ends, timed against both domains because a chain holds flops of one or the other
-  set_port_budget cclk 0.50 [get_ports scan_in*] [get_ports scan_out*]
-  set_port_budget $link_clock 0.50 [get_ports scan_in*] [get_ports scan_out*] -add_delay
+  # Scan chain ends, each against the clock of its chain's flops
+  #
+  # Chains 0 to 2 hold cclk flops and chains 3 to 15 link clock flops, as the flow stitches them.
+  set cclk_chain_ports [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+  set cclk_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+  set link_chain_inputs {}
+  set link_chain_outputs {}
+  for {set chain 3} {$chain < 16} {incr chain} {
+    lappend link_chain_inputs "scan_in\[$chain\]"
+    lappend link_chain_outputs "scan_out\[$chain\]"
+  }
+  set_port_budget cclk 0.50 $cclk_chain_ports $cclk_chain_outputs
+  set_port_budget $link_clock 0.50 [get_ports $link_chain_inputs] [get_ports $link_chain_outputs]
 }
 
 # Resets

@@ -98,6 +98,31 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $swapped] flops swapped to scan flops, [dict size $excluded] synchronizer flops kept"
 
+# Join the test enable of each synthesized clock gate to scan_en
+#
+# Only the gates that synthesis added have a tied test enable; the clock multiplexer's own gates
+# keep theirs at 0, since scan_clk reaches the flops through the test multiplexers instead.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match u_lclk_mux* [$inst getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set tie_net [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates_joined
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie_inst [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie_inst
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "place: $gates_joined clock gates joined to scan_en"
+
 # Read the FULL constraints
 read_mode_sdc constraints/full.sdc
 
@@ -121,16 +146,11 @@ foreach inst $swapped {
 }
 set cclk_count [llength [dict get $domain_flops cclk]]
 set lclk_count [llength [dict get $domain_flops lclk]]
-set best_spread 2.0
-for {set chains 1} {$chains < $scan_chains} {incr chains} {
-  set cclk_length [expr {double($cclk_count) / $chains}]
-  set lclk_length [expr {double($lclk_count) / ($scan_chains - $chains)}]
-  set spread [expr {abs($cclk_length - $lclk_length) / max($cclk_length, $lclk_length)}]
-  if {$spread < $best_spread} {
-    set best_spread $spread
-    set cclk_chains $chains
-  }
-}
+set cclk_chains $scan_cclk_chains
+set cclk_length [expr {double($cclk_count) / $cclk_chains}]
+set lclk_length [expr {double($lclk_count) / ($scan_chains - $cclk_chains)}]
+set best_spread [expr {abs($cclk_length - $lclk_length) / max($cclk_length, $lclk_length)}]
+puts [format "place: scan chain lengths differ by %.1f%%" [expr {100.0 * $best_spread}]]
 set chain_counts [dict create cclk $cclk_chains lclk [expr {$scan_chains - $cclk_chains}]]
 puts [format "place: %d cclk and %d lclk scan flops on %d and %d chains" \
   $cclk_count $lclk_count $cclk_chains [expr {$scan_chains - $cclk_chains}]]
@@ -192,6 +212,13 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 puts "place: design repaired after [expr {[clock seconds] - $start}] s"
+
+# Repair setup at the slow corner
+#
+# Synthesis maps for delay with small cells, so sizing and buffering here take the placed paths
+# from several hundred picoseconds short to within the uncertainty. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 0 -repair_tns 50
+puts "place: setup repaired after [expr {[clock seconds] - $start}] s"
 
 # Legalize
 detailed_placement

@@ -21,6 +21,10 @@ set clock_layers {M4 M7}
 # Scan
 set scan_chains 16
 
+# Chains 0 to 2 hold the cclk flops and the rest the lclk flops. The split follows the synthesized
+# flop counts (about 7,000 and 27,000), and the port constraints name the same chains.
+set scan_cclk_chains 3
+
 # Placement
 set place_density 0.60
 set thread_count 8

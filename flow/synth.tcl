@@ -35,6 +35,12 @@ setattr -set scan_exclude 1 mls_sync*/t:* mls_reset_sync*/t:* mls_clock_mux*/t:*
 synth -flatten -noabc -top caprera_mls
 opt_clean -purge
 
+# Gate the clock of every register group of four or more flops that share an enable
+#
+# ASAP7 has no enable flop, so each enable would otherwise cost a multiplexer per bit. The test
+# enable of each gate is tied low here and joined to scan_en when the scan flops go in.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
 # Keep register names, one bit each
 splitnets
 yosys rename -wire {t:$_*DFF*}

@@ -1,0 +1,10 @@
+# Caprera-MLS layout picture
+
+PICTURE_ODB ?= $(or $(PLACE_ODB),$(BUILD)/flow/place.odb)
+PICTURE_PNG ?= runs/layout.png
+PYTHON_EXE ?= python3
+
+.PHONY: picture
+
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_DIR=$(BUILD)/picture $(PYTHON_EXE) scripts/layout_picture.py

@@ -8,7 +8,7 @@ CONFIG := signoff/caprera_mls.toml
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all lint bench ci-bench early check-floorplan ci signoff model clean
+.PHONY: all lint bench ci-bench early check-floorplan check-vt-share ci signoff model clean
 
 all: place
 
@@ -39,7 +39,11 @@ early: $(PLACE_ODB)
 check-floorplan: $(PLACE_ODB)
 	openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
-ci: ci-bench place early check-floorplan
+ci: ci-bench place early check-floorplan check-vt-share
 
 clean:
 	rm -rf $(BUILD)/*
+
+# SLVT share of the placed (later final) database
+check-vt-share: $(PLACE_ODB)
+	VT_ODB=$(PLACE_ODB) openroad -no_init -exit scripts/check_vt_share.tcl

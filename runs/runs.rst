@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner with ideal clocks and
+placement parasitics; hold is not repaired before the clock tree, so it is not given. No run has
+reached global routing yet, so overflow and DRC counts are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells after synthesis
+     - FULL WNS (ps)
+     - FULL TNS (ps)
+     - COMPAT WNS (ps)
+     - Die (um)
+     - Overflow
+     - DRC
+   * - r01
+     - b7eb726 (RTL of 91d06c3 to f46b657)
+     - detailed placement
+     - 184,548
+     - -709.7
+     - -1,468,124
+     - -346.3
+     - 236.1 x 306.7
+     -
+     -
+   * - r02
+     - f46b657 with clock gating in synthesis
+     - detailed placement
+     - 127,946
+     - -737.7
+     - -1,495,751
+     - -223.3
+     - 219.7 x 285.1
+     -
+     -
+   * - r03
+     - r02 with setup repair at placement
+     - detailed placement
+     - 127,946
+     - -38.0
+     - -7,406
+     - not run
+     - 219.7 x 285.1
+     -
+     -
+   * - r04
+     - e8c3d04 with the flow of fbb5299
+     - detailed placement
+     - 131,769
+     - -83.8
+     - -88,188
+     - -43.9 (-155.9 before the scan port fix)
+     - 220.8 x 287.3
+     -
+     -

@@ -216,8 +216,9 @@ puts "place: design repaired after [expr {[clock seconds] - $start}] s"
 # Repair setup at the slow corner
 #
 # Synthesis maps for delay with small cells, so sizing and buffering here take the placed paths
-# from several hundred picoseconds short to within the uncertainty. Hold waits for the clock tree.
-repair_timing -setup -setup_margin 0 -repair_tns 50
+# from several hundred picoseconds short to within the uncertainty. A 20 ps margin leaves room for
+# the legalization that follows. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 puts "place: setup repaired after [expr {[clock seconds] - $start}] s"
 
 # Legalize

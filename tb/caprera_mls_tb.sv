@@ -919,6 +919,46 @@ module caprera_mls_tb;
     note($sformatf("%s: traffic resumed", what));
   endtask
 
+  // lrst_n right after a READ, whose device then sends a TOKEN packet for an earlier write and the
+  // response late in the quiet time
+  task automatic link_reset_after_read(input int link, input string what);
+    write_item_t write;
+    read_item_t item;
+    int requests_before;
+    drain(what);
+    resp_delay_min[link] = quiet_time - 20;
+    resp_delay_max[link] = quiet_time - 20;
+    write_delay_min[link] = quiet_time - 30;
+    write_delay_max[link] = quiet_time - 30;
+    token_wait_max[link] = 4 * quiet_time;
+    token_first[link] = 1'b1;
+    requests_before = requests_received[link];
+    write = random_write();
+    write.addr = address_on_link(link);
+    write_directed.push_back(write);
+    item.addr = address_on_link(link);
+    item.queue = 5'd9;
+    read_directed.push_back(item);
+    while (requests_received[link] < requests_before + 2) @(negedge cclk);
+    pulse_reset(1'b0, 1'b1);
+    wait_restart(what);
+
+    // new reads on the link can take the tag of the stale one
+    for (int i = 0; i < 4; i++) begin
+      item.addr = address_on_link(link);
+      item.queue = 5'(10 + i);
+      read_directed.push_back(item);
+    end
+    drain(what);
+    resp_delay_min[link] = 4;
+    resp_delay_max[link] = 60;
+    write_delay_min[link] = 2;
+    write_delay_max[link] = 20;
+    token_wait_max[link] = 8;
+    token_first[link] = 1'b0;
+    note($sformatf("%s: stale response dropped, new reads served", what));
+  endtask
+
   task automatic test_reset_link();
     for (int n = 0; n < 8; n++) resp_delay_max[n] = 60;
     set_config(REG_QUIET_TIME, 32'd96);
@@ -930,6 +970,7 @@ module caprera_mls_tb;
     link_reset_case(1'b1, 1'b0, "FULL, write cut");
     link_reset_case(1'b0, 1'b1, "FULL, cell cut");
     link_reset_case(1'b0, 1'b0, "FULL");
+    link_reset_after_read(draw(0, 7), "FULL, reset after a READ");
     switch_rate(1'b1);
     link_reset_case(1'b1, 1'b1, "COMPAT, write and cell cut");
     link_reset_case(1'b0, 1'b0, "COMPAT");
@@ -1096,6 +1137,7 @@ module caprera_mls_tb;
     read_item_t item;
     int disabled_link;
     int sent_before;
+    int repeats;
     // a short time-out, and late responses between the time-out and the release of the slot
     set_config(REG_TIMEOUT, 32'd128);
     for (int n = 0; n < 8; n++) begin
@@ -1137,12 +1179,89 @@ module caprera_mls_tb;
       faults_show();
       fail($sformatf("errors: %0d injected faults produced no error cell", fault_total));
     end
+    repeats_after_reuse(disabled_link % 4);
+    repeats = 0;
+    for (int n = 0; n < 8; n++) repeats += repeats_on_reuse[n];
+    note($sformatf("errors: %0d responses repeated after their slot was reused", repeats));
+    if (repeats == 0) fail("errors: no slot was reused within the device's response time");
     check_counters("errors");
   endtask
 
+  // A link whose device keeps its write tokens, or whose last tails are lost, and then stays silent,
+  // must send a SYNC after QUIET_TIME and resume with the answer.
+  task automatic starve_link(input int link, input bit lose_tails);
+    read_item_t item;
+    write_item_t write;
+    int syncs_before;
+    int sent_before;
+    int waited;
+    syncs_before = starved_syncs[link];
+    sent_before = requests_received[link];
+    if (lose_tails) set_config(REG_TIMEOUT, 32'd256);
+    keep_tokens[link] = 1'b1;
+    for (int i = 0; i < token_limit[link] + 2; i++) begin
+      if (lose_tails) begin
+        item.addr = address_on_link(link);
+        item.queue = 5'(i);
+        read_directed.push_back(item);
+      end else begin
+        write = random_write();
+        write.addr = address_on_link(link);
+        write_directed.push_back(write);
+      end
+    end
+    if (lose_tails) pct_corrupt[link] = 100;
+    waited = 0;
+    while (starved_syncs[link] == syncs_before && waited < 4 * quiet_time + 1000) begin
+      @(negedge cclk);
+      waited++;
+      // only the reads that use up the tokens lose their tails
+      if (requests_received[link] >= sent_before + token_limit[link]) pct_corrupt[link] = 0;
+    end
+    pct_corrupt[link] = 0;
+    keep_tokens[link] = 1'b0;
+    if (starved_syncs[link] == syncs_before)
+      fail($sformatf("tokens: link %0d ran out of tokens and sent no SYNC", link));
+
+    // a lost tail leaves its slot held for up to 3I after the error cell
+    if (lose_tails) begin
+      while (sb_pending() != 0 || cell_open) @(negedge cclk);
+      cycles(3 * timeout_interval + 50);
+    end
+    drain("tokens, starved link");
+    note($sformatf("tokens: link %0d starved with %s, sent a SYNC and resumed", link,
+                   lose_tails ? "its tails lost" : "its write tokens kept"));
+  endtask
+
+  // The devices of one bank repeat a response when its slot comes back with a new generation, within
+  // a response time just under QUIET_TIME and 2I. Heavy reads on the bank turn its slots over quickly.
+  task automatic repeats_after_reuse(input int bank);
+    set_config(REG_TIMEOUT, 32'd1024);
+    set_config(REG_QUIET_TIME, 32'd1000);
+    for (int n = 0; n < 8; n++) begin
+      pct_lost[n] = 0;
+      pct_corrupt[n] = 0;
+      pct_late[n] = 0;
+      pct_dup[n] = 0;
+      pct_junk[n] = 0;
+      repeat_window[n] = quiet_time - 50;
+    end
+    link_mask = (8'h1 << bank) | (8'h1 << (bank + 4));
+    write_pct = 10;
+    read_pct = 90;
+    read_gap_max = 1;
+    traffic_for(300);
+    link_mask = 8'hFF;
+    drain("errors, repeats after reuse");
+    for (int n = 0; n < 8; n++) repeat_window[n] = 0;
+  endtask
+
   task automatic test_tokens();
+    int starved_link;
     set_config(REG_TIMEOUT, 32'h1000);
-    for (int n = 0; n < 8; n++) set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'(draw(1, 3)));
+    starved_link = draw(0, 7);
+    for (int n = 0; n < 8; n++)
+      set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'((n % 4 == starved_link % 4) ? 2 : draw(1, 3)));
     for (int n = 0; n < 8; n++) begin
       resp_delay_min[n] = 30;
       resp_delay_max[n] = 120;
@@ -1174,6 +1293,8 @@ module caprera_mls_tb;
       note($sformatf("tokens: link %0d limit %0d, %0d token returns met a waiting request", n, token_limit[n], latency_checks[n]));
       check_latency[n] = 1'b0;
     end
+    starve_link(starved_link, 1'b0);
+    starve_link(starved_link ^ 4, 1'b1);
     check_counters("tokens");
   endtask
 
@@ -1203,6 +1324,23 @@ module caprera_mls_tb;
     interval = (cell_times[start + 63] - first) / real'(count - 1);
     note($sformatf("release: %0.3f cclk cycles per cell over %0d cells", interval, count));
     if (interval > 2.0 + 1.0e-6) fail($sformatf("release: %0.3f cycles per cell", interval));
+
+    // A read joins a queue around the cycle in which the queue's only head is picked. Sweep the
+    // request over the response tail, since the pick cycle cannot be seen at the ports.
+    for (int offset = 0; offset < 24; offset++) begin
+      int link;
+      link = offset % 8;
+      hold[link] = 1'b1;
+      item.addr = address_on_link(link);
+      item.queue = 5'(offset);
+      read_directed.push_back(item);
+      while (held_ready[link] < 1) @(negedge cclk);
+      hold[link] = 1'b0;
+      cycles(offset);
+      item.addr = address_on_link((link + 1) % 8);
+      read_directed.push_back(item);
+      drain("release, pick and append");
+    end
 
     // eight responses in one bank, answered together
     for (int round = 0; round < 8; round++) begin
@@ -1388,6 +1526,63 @@ module caprera_mls_tb;
       drain("stale");
       note($sformatf("stale: round %0d clean", round));
     end
+    disabled_link_reads();
+  endtask
+
+  // Reads wait on a disabled link past their time-out and a second one, while the other link of
+  // the bank keeps taking slots. None of them may be sent once the link is enabled again.
+  task automatic disabled_link_reads();
+    read_item_t item;
+    logic [7:0] enabled;
+    int link;
+    int partner;
+    int sent_before;
+    set_config(REG_TIMEOUT, 32'd256);
+    for (int n = 0; n < 8; n++) begin
+      resp_delay_min[n] = 4;
+      resp_delay_max[n] = 60;
+    end
+    link = draw(0, 7);
+    partner = link ^ 4;
+    enabled = 8'hFF;
+    enabled[link] = 1'b0;
+    set_config(REG_CONTROL, {15'h0, rate, enabled, 7'h0, 1'b1});
+    sent_before = requests_received[link];
+    for (int i = 0; i < 6; i++) begin
+      item.addr = address_on_link(link);
+      item.queue = 5'(20 + i);
+      fault_add(key_of(3'(link), item.addr));
+      read_directed.push_back(item);
+    end
+    write_pct = 20;
+    read_pct = 60;
+    // Keep the partner's queue short, so that none of its reads times out. The six reads on the
+    // disabled link count in the backlog and are never sent.
+    link_mask = 8'h1 << partner;
+    max_backlog = 9;
+    traffic_on = 1'b1;
+    cycles(8 * timeout_interval);
+    traffic_on = 1'b0;
+    link_mask = 8'hFF;
+    while (!manager_idle() || sb_pending() != 0) @(negedge cclk);
+    set_config(REG_CONTROL, {15'h0, rate, 8'hFF, 7'h0, 1'b1});
+    cycles(200);
+    if (requests_received[link] != sent_before)
+      fail($sformatf("stale: link %0d sent a READ for a read that timed out while it was disabled", link));
+
+    // later reads on the bank take the freed slots
+    write_pct = 30;
+    read_pct = 80;
+    link_mask = (8'h1 << link) | (8'h1 << partner);
+    traffic_for(300);
+    link_mask = 8'hFF;
+    max_backlog = 0;
+    drain("stale, disabled link");
+    if (fault_total != 0) begin
+      faults_show();
+      fail($sformatf("stale: %0d timed-out reads left no error cell", fault_total));
+    end
+    note($sformatf("stale: link %0d dropped its timed-out reads, link %0d reused the bank", link, partner));
   endtask
 
   // Main sequence

@@ -22,6 +22,7 @@ module mls_device (
     logic [7:0]   tag;
     logic [3:0]   fault;
     logic [31:0]  ready;
+    logic [31:0]  received;
   } response_t;
 
   // one word to the block, with what its tail returns
@@ -35,6 +36,7 @@ module mls_device (
 
   bit          live;
   bit          seen_rate;
+  bit          early;
   int          trace_link;
   int          cycle;
   realtime     last_rise;
@@ -48,6 +50,7 @@ module mls_device (
 
   // reset tracking
   bit          in_reset;
+  realtime     reset_fell;
   int          reset_seen;
   int          released_cycle;
   bit          expect_sync;
@@ -68,6 +71,12 @@ module mls_device (
   int          mirror_tokens;
   logic [7:0]  mirror_last;
   int          latency_deadline;
+  int          last_good;
+  int          last_answer;
+
+  // last response sent for each slot, for repeats after the slot is reused
+  response_t   answered [128];
+  bit          answered_valid [128];
 
   function automatic int draw(int low, int high);
     if (high <= low) return low;
@@ -80,6 +89,8 @@ module mls_device (
 
   always @(posedge clk) last_rise = $realtime;
 
+  always @(negedge crst_n or negedge lrst_n) reset_fell = $realtime;
+
   initial begin
     live = 1'b0;
     seen_rate = 1'b0;
@@ -91,6 +102,7 @@ module mls_device (
     skipping = 1'b0;
     tx_busy_until = -1;
     in_reset = 1'b0;
+    reset_fell = 0.0;
     reset_seen = -100;
     released_cycle = -1;
     expect_sync = 1'b1;
@@ -104,6 +116,9 @@ module mls_device (
     mirror_tokens = 0;
     mirror_last = 8'd0;
     latency_deadline = -1;
+    last_good = 0;
+    last_answer = -100;
+    for (int i = 0; i < 128; i++) answered_valid[i] = 1'b0;
     rx_ctl = 1'b0;
     rx_data = '0;
   end
@@ -131,6 +146,11 @@ module mls_device (
       in_reset = 1'b0;
       released_cycle = cycle;
     end
+  endfunction
+
+  // the word on tx_data was launched before the reset fell
+  function automatic bit launched_before_reset();
+    return (!lrst_n || !crst_n) && !in_reset && last_rise < reset_fell;
   endfunction
 
   function automatic bit cut_allowed();
@@ -203,6 +223,17 @@ module mls_device (
     return limit;
   endfunction
 
+  // A SYNC outside the reset sequence needs a starved link. A tail less than six cycles before the
+  // SYNC tail may not have reached the link yet, so it is not held against the SYNC.
+  function automatic void starved_sync();
+    starved_syncs[link]++;
+    if (cycle - last_good <= 6) return;
+    if (mirror_tokens > 0)
+      fail($sformatf("%s: SYNC with %0d tokens left", who(), mirror_tokens));
+    if (cycle - last_good < quiet_time)
+      fail($sformatf("%s: SYNC %0d cycles after a good packet, QUIET_TIME is %0d", who(), cycle - last_good, quiet_time));
+  endfunction
+
   // one whole request packet
   function automatic void handle_request();
     logic [63:0] header;
@@ -229,6 +260,7 @@ module mls_device (
     if (kind == TYPE_SYNC) begin
       if (header[59:0] != '0) fail($sformatf("%s: SYNC header bits not zero", who()));
       syncs_received[link]++;
+      if (!in_reset && !expect_sync && sync_pending == 0 && mirror_valid && cycle - last_answer > 12) starved_sync();
       if (in_reset) fail($sformatf("%s: SYNC during reset", who()));
       else if (expect_sync && !sync_optional && released_cycle >= 0 && cycle - released_cycle < quiet_time)
         fail($sformatf("%s: SYNC %0d cycles after reset, QUIET_TIME is %0d", who(), cycle - released_cycle, quiet_time));
@@ -261,6 +293,8 @@ module mls_device (
       response.data = device_value(key_of(link, addr));
       response.addr = addr;
       response.tag = header[55:48];
+      response.received = 32'(cycle);
+      repeat_on_reuse(header[55:48]);
       fault = FAULT_NONE;
       if (int'($urandom_range(99)) < pct_lost[link]) fault = FAULT_LOST;
       else if (int'($urandom_range(99)) < pct_corrupt[link]) fault = FAULT_CORRUPT;
@@ -276,6 +310,24 @@ module mls_device (
                        addr, response.tag, response.ready));
       responses.push_back(response);
     end
+  endfunction
+
+  // Send again the response that last used this slot, once the slot carries a new generation.
+  // The copy stays within the response time, so it must be counted as unmatched.
+  function automatic void repeat_on_reuse(logic [7:0] tag);
+    response_t previous;
+    logic [63:0] words [$];
+    if (repeat_window[link] == 0 || !answered_valid[tag[6:0]]) return;
+    previous = answered[tag[6:0]];
+    answered_valid[tag[6:0]] = 1'b0;
+    if (previous.tag == tag || cycle - int'(previous.received) > repeat_window[link]) return;
+    words.push_back({TYPE_RESPONSE, 4'h0, previous.tag, 48'h0});
+    for (int k = 0; k < 8; k++) words.push_back(previous.data[64*k +: 64]);
+    words.push_back(64'h0);
+    push_packet(words, 1'b1, 1'b1, 1'b0, 8'h00);
+    push_word(1'b0, 64'h0);
+    unmatched_sent[link]++;
+    repeats_on_reuse[link]++;
   endfunction
 
   // writes that finish return their token later
@@ -391,6 +443,8 @@ module mls_device (
     endcase
     push_packet(words, 1'b1, 1'b1, 1'b0, 8'h00);
     push_word(1'b0, 64'h0);
+    answered[response.tag[6:0]] = response;
+    answered_valid[response.tag[6:0]] = 1'b1;
     if (fault == FAULT_DUP) begin
       push_packet(words, 1'b1, 1'b1, 1'b0, 8'h00);
       push_word(1'b0, 64'h0);
@@ -422,13 +476,20 @@ module mls_device (
       return;
     end
     if (hold[link]) return;
+
+    // a TOKEN packet for finished writes just ahead of a response
+    if (token_first[link] && pick >= 0 && total != total_intact) begin
+      push_token(1'b0);
+      token_due = -1;
+      return;
+    end
     if (pick >= 0) begin
       push_response(responses[pick]);
       responses.delete(pick);
       if (total == total_intact) token_due = -1;
       return;
     end
-    if (total != total_intact && token_due >= 0 && cycle >= token_due) begin
+    if (!keep_tokens[link] && total != total_intact && token_due >= 0 && cycle >= token_due) begin
       push_token(1'b0);
       token_due = (total != total_intact) ? cycle + 2 : -1;
     end
@@ -460,7 +521,9 @@ module mls_device (
       note($sformatf("link %0d cycle %0d: tail total %0d answer %0d, tokens %0d last %0d", link, cycle, entry.total,
                      entry.answer, mirror_tokens, mirror_last));
     if (!entry.credit) return;
+    last_good = cycle;
     if (entry.answer) begin
+      last_answer = cycle;
       mirror_valid = 1'b1;
       mirror_tokens = token_limit[link];
       mirror_last = entry.total;
@@ -493,14 +556,19 @@ module mls_device (
       rx_ctl = 1'b0;
       rx_data = '0;
     end else begin
+      // Take in a word that left the block at the lclk edge before a reset fell ahead of the reset,
+      // since tx_ctl may still be high at that edge.
+      early = rate == seen_rate && launched_before_reset();
+      if (early) receive();
       watch_resets();
+
       // a block reset in COMPAT moves this model to lclk_a while the block may still send on lclk_b
       if (rate != seen_rate) begin
         seen_rate = rate;
         request.delete();
         skipping = tx_ctl;
       end
-      receive();
+      if (!early) receive();
       finish_writes();
       transmit();
       publish();

@@ -165,6 +165,9 @@ package mls_tb_pkg;
   bit hold [8];
   int corrupt_token_run [8];
   bit check_latency [8];
+  bit keep_tokens [8];
+  bit token_first [8];
+  int repeat_window [8];
 
   // device counts, per link
   int packets_received [8];
@@ -179,6 +182,8 @@ package mls_tb_pkg;
   int latency_checks [8];
   int answers_sent [8];
   int requests_since_answer [8];
+  int starved_syncs [8];
+  int repeats_on_reuse [8];
 
   // commands accepted for each link since traffic last restarted
   int      accepted_count [8];
@@ -209,6 +214,9 @@ package mls_tb_pkg;
       hold[n] = 1'b0;
       corrupt_token_run[n] = 0;
       check_latency[n] = 1'b0;
+      keep_tokens[n] = 1'b0;
+      token_first[n] = 1'b0;
+      repeat_window[n] = 0;
     end
   endfunction
 
@@ -327,6 +335,8 @@ package mls_tb_pkg;
       syncs_received[n] = 0;
       answers_sent[n] = 0;
       requests_since_answer[n] = 0;
+      starved_syncs[n] = 0;
+      repeats_on_reuse[n] = 0;
       held_ready[n] = 0;
       outstanding[n] = 0;
       device_idle[n] = 1'b1;

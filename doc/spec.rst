@@ -214,7 +214,9 @@ Floorplan
 ---------
 
 The die is about 186 um wide and 242 um tall (plan). You derive it again from the first
-synthesis so that cells and macros fill 54% of the core less the keep-out.
+synthesis so that cells and macros fill 54% of the core less the keep-out. With the synthesized
+area of run r04 (19,520 um2 of cells and 12,449 um2 of SRAM) the flow gives a die of 220.8 by
+287.3 um at 53.6% utilization outside the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +353,10 @@ Cells and sizing
 ----------------
 
 Synthesis uses RVT and LVT cells. SLVT is kept for timing repair and stays at or under 28% of cells.
-REQ_QUEUE_ENTRIES (in mls_pkg) sizes the request pool and moves the size most. It is planned
-at 4 and accepted from 2 to 8. Fill the table below from the synthesis and workload runs at each
-setting.
+REQ_QUEUE_ENTRIES (in mls_pkg) sizes the request pool. It was planned at 4 and is accepted from 2
+to 8. The table gives each setting's synthesized size and the workload's cell intervals, worst of
+seeds 1 to 8, on the RTL of commit e8c3d04 with the synthesis script of commit fbb5299. Cell area
+excludes the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -366,22 +369,37 @@ setting.
      - Read interval (lclk cycles)
    * - 2
      - 16
-     -
-     -
-     -
-     -
+     - 126,478
+     - 18,807
+     - 2.234
+     - 2.232
    * - 4 (planned)
      - 32
-     -
-     -
-     -
-     -
+     - 129,882
+     - 19,310
+     - 2.015
+     - 2.015
+   * - 5 (chosen)
+     - 40
+     - 131,769
+     - 19,519
+     - 2.000
+     - 2.000
    * - 8
      - 64
-     -
-     -
-     -
-     -
+     - 137,965
+     - 20,291
+     - 2.000
+     - 2.000
+
+The block is set at 5, the smallest setting that holds the rate on every seed. The cell count is
+about 2.6 times the planned 50,000 instances, and the request pool is not the cause. Of the 34,000
+flops, the three crossing FIFOs hold about 8,900, the eight SRAM wrappers 4,200 and the eight links
+11,200. The sixteen 64-bit CRC steps, the tag table and the 32 queue lists make up most of the
+logic. The plan's estimate did not count these registers.
+Synthesis gates the clock of every group of four or more flops that share an enable (about 500
+ICG cells), which removed about 57,000 enable multiplexers. The sign-off size bar of 150,000
+logic cells holds.
 
 Protocol models
 ---------------

@@ -1229,8 +1229,8 @@ module caprera_mls_tb;
       cycles(3 * timeout_interval + 50);
     end
     drain("tokens, starved link");
-    note($sformatf("tokens: link %0d starved with %s, sent a SYNC and resumed", link,
-                   lose_tails ? "its tails lost" : "its write tokens kept"));
+    if (lose_tails) note($sformatf("tokens: link %0d starved with its tails lost, sent a SYNC and resumed", link));
+    else note($sformatf("tokens: link %0d starved with its write tokens kept, sent a SYNC and resumed", link));
   endtask
 
   // The devices of one bank repeat a response when its slot comes back with a new generation, within

@@ -517,8 +517,11 @@ Throughput and latency
 With random addresses and the reset configuration, in FULL mode, the block sustains one cell
 written and one read every two lclk cycles: a write on every other cycle pair of wr_* and a read
 request every other cycle, each accepted without wait. The egress release picks one queue head every
-two lclk cycles. A device whose response time is under about 100 cycles keeps this rate with the
-reset token limit.
+two lclk cycles. Each link then carries about one request every eight cycles, so a device holds on
+average one token for every eight cycles of its response time. With the reset token limit of 8,
+a device that answers within about 24 cycles of a request keeps the rate on most random traffic.
+A burst of reads to one link can still empty that link's tokens and hold the striper for some tens
+of cycles, so a slower device needs a larger TOKEN_LIMIT.
 
 Scan
 ----

@@ -6,8 +6,12 @@ formats and registers are in the interface page. Sizes are in the package mls_pk
 
 Every link-side unit runs on lclk and takes ``rst``, an active-high synchronous reset that the
 traffic control raises for a reset of either domain (see `Traffic control`_). Every cclk unit takes
-the cclk equivalent. Only the reset synchronizers and the clock multiplexer's synchronizers have
-asynchronous resets, because no ASAP7 scan flop has one.
+the cclk equivalent. Inside the core, each unit takes its own registered copy of ``rst`` and so
+enters and leaves reset one cycle later, which no command can notice because ingress opens only
+after the configuration transfer. The framers' tx_data and tx_ctl registers take ``rst`` itself, so
+tx_ctl falls at the first edge, and each link's quiet-time counter starts at one, so the quiet time
+still counts from the end of ``rst``. Only the reset synchronizers and the clock multiplexer's
+synchronizers have asynchronous resets, because no ASAP7 scan flop has one.
 
 A *cycle c request* is combinational in cycle c and takes effect at the edge that ends cycle c.
 A *same-cycle grant* answers it combinationally in that cycle.
@@ -154,7 +158,8 @@ Each link holds one head descriptor, a token counter, a framer and a receiver.
 
 * The framer starts a WRITE once the read of half 1 is granted and half 0 lands by the cycle after
   the header, so a bank conflict delays a packet and never a word inside it. It sends a READ only
-  after ``send_ok``, and prefetches the halves of the next write as staging registers free up.
+  when the registered answer of the tag table for the held read is 1, and prefetches the halves of
+  the next write as staging registers free up.
 * A request needs a token, ``link_enable[l]`` and the end of the quiet time and sync.
 * The receiver registers each rx word, checks the CRC word by word, assembles 256-bit halves
   into two half registers and writes them through ``ra_wr_*`` when the header matched.
@@ -169,11 +174,16 @@ Each link holds one head descriptor, a token counter, a framer and a receiver.
      - Meaning
    * - ``send_req[l]``, ``send_tag[l]``
      - link to tag table
-     - The framer will send the READ for tag {gen, slot} in this cycle if allowed
+     - The framer takes the READ for tag {gen, slot} in this cycle, sending it or dropping it
    * - ``send_ok[l]``
      - tag table to link
-     - Same cycle. 1: send it, the tag is marked sent. 0: the read timed out, drop the descriptor
-       without sending; the tag table marks the request gone
+     - Same cycle: the slot of ``send_tag`` is QUEUED with the same generation and does not time
+       out in this cycle. The link registers it for its held read
+   * - ``desc_tag[l]``, ``desc_ok[l]``
+     - pool to tag table, tag table to link
+     - Tag {gen, slot} of the pool head, and the same answer for it, registered by the link when
+       it takes the head. A READ goes out only in a cycle after a registered answer of 1. Else the
+       read has timed out and the descriptor is dropped without a packet
    * - ``rx_tag[l]``
      - link to tag table
      - Tag of the response header in the receiver's header register
@@ -210,7 +220,7 @@ bits and a two-bit age. A slot of bank b is used only by links b and b + 4.
      - ``tag_alloc``: QUEUED, generation toggled, age 0
    * - QUEUED
      - Request waiting in a link list
-     - ``send_ok``: SENT. Time-out: ERROR
+     - ``send_req``: SENT. Time-out: ERROR, and a READ sent in that cycle counts as sent
    * - SENT
      - Request with the device
      - ``rx_done`` with match, both halves written: READY. Time-out: ERROR

@@ -27,6 +27,16 @@ module mls_core (
 
   import mls_pkg::*;
 
+  // unit resets
+  logic                          striper_rst;
+  logic                          pool_rst;
+  logic                          write_rst;
+  logic                          tag_rst;
+  logic                          list_rst;
+  logic                          release_rst;
+  logic                          reassembly_rst;
+  logic [NUM_LINKS-1:0]          link_rst;
+
   // striper to write buffer, tag table and pool
   logic [NUM_BANKS-1:0]          slot_avail;
   logic [NUM_BANKS-1:0][4:0]     slot_next;
@@ -62,6 +72,8 @@ module mls_core (
   logic [NUM_LINKS-1:0]                  send_req;
   logic [NUM_LINKS-1:0][7:0]             send_tag;
   logic [NUM_LINKS-1:0]                  send_ok;
+  logic [NUM_LINKS-1:0][7:0]             desc_tag;
+  logic [NUM_LINKS-1:0]                  desc_ok;
   logic [NUM_LINKS-1:0][7:0]             rx_tag;
   logic [NUM_LINKS-1:0]                  rx_match;
   logic [NUM_LINKS-1:0]                  rx_done;
@@ -98,10 +110,36 @@ module mls_core (
   logic                          pool_idle;
   logic                          write_idle;
 
+  // Register the core reset once for each unit, so that no single net reaches every flop. The
+  // copies must stay apart through synthesis. The units enter and leave reset one cycle after
+  // rst, which no command can notice because ingress opens many cycles after a reset ends. The
+  // link word registers take rst itself, so that tx_ctl falls at the first edge, and each link
+  // starts its quiet time one cycle in.
+  (* keep *)
+  always_ff @(posedge clk) striper_rst <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk) pool_rst <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk) write_rst <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk) tag_rst <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk) list_rst <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk) release_rst <= rst;
+
+  (* keep *)
+  always_ff @(posedge clk) reassembly_rst <= rst;
+
   // write side
   mls_striper u_striper (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (striper_rst),
     .seed              (cfg.seed),
     .cmd_valid         (cmd_valid),
     .cmd               (cmd),
@@ -135,7 +173,7 @@ module mls_core (
 
   mls_req_pool u_req_pool (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (pool_rst),
     .push_valid (push_valid),
     .push_link  (push_link),
     .push_desc  (push_desc),
@@ -148,7 +186,7 @@ module mls_core (
 
   mls_write_buffer u_write_buffer (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (write_rst),
     .beat0_write (beat0_write),
     .beat0_bank  (beat0_bank),
     .beat0_row   (beat0_row),
@@ -170,11 +208,17 @@ module mls_core (
 
   // links
   for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
+    (* keep *)
+    always_ff @(posedge clk) link_rst[l] <= rst;
+
+    assign desc_tag[l] = {desc[l].gen, desc[l].slot};
+
     mls_link #(
       .LINK (l)
     ) u_link (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (link_rst[l]),
+      .tx_rst           (rst),
       .cfg_link_enable  (cfg.link_enable[l]),
       .cfg_token_limit  (cfg.token_limit[l]),
       .cfg_quiet_time   (cfg.quiet_time),
@@ -189,6 +233,7 @@ module mls_core (
       .send_req         (send_req[l]),
       .send_tag         (send_tag[l]),
       .send_ok          (send_ok[l]),
+      .desc_ok          (desc_ok[l]),
       .rx_tag           (rx_tag[l]),
       .rx_match         (rx_match[l]),
       .rx_done          (rx_done[l]),
@@ -214,7 +259,7 @@ module mls_core (
   // read side
   mls_tag_table u_tag_table (
     .clk                  (clk),
-    .rst                  (rst),
+    .rst                  (tag_rst),
     .cfg_timeout_interval (cfg.timeout_interval),
     .tag_avail            (tag_avail),
     .tag_next             (tag_next),
@@ -224,6 +269,8 @@ module mls_core (
     .send_req             (send_req),
     .send_tag             (send_tag),
     .send_ok              (send_ok),
+    .desc_tag             (desc_tag),
+    .desc_ok              (desc_ok),
     .rx_tag               (rx_tag),
     .rx_match             (rx_match),
     .rx_done              (rx_done),
@@ -243,7 +290,7 @@ module mls_core (
 
   mls_queue_lists u_queue_lists (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (list_rst),
     .tag_alloc       (tag_alloc),
     .tag_alloc_bank  (tag_alloc_bank),
     .tag_alloc_queue (tag_alloc_queue),
@@ -257,7 +304,7 @@ module mls_core (
 
   mls_release u_release (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (release_rst),
     .head_ready   (head_ready),
     .head_bank    (head_bank),
     .pick         (pick),
@@ -278,7 +325,7 @@ module mls_core (
 
   mls_reassembly_buffer u_reassembly_buffer (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (reassembly_rst),
     .ra_wr_req    (ra_wr_req),
     .ra_wr_slot   (ra_wr_slot),
     .ra_wr_half   (ra_wr_half),

@@ -27,31 +27,43 @@ module mls_egress (
     MODE_SILENT = 2'd2
   } mode_t;
 
-  mode_t        mode_q;
-  logic         mid_cell_q;
-  logic         skid_valid_q;
-  logic [262:0] skid_beat_q;
-  logic         take;
-  logic         mid_cell_next;
-  logic         load;
-  logic         load_skid;
-  logic         load_cut;
-  logic [262:0] load_beat;
-  logic         load_beat_valid;
+  mode_t             mode_q;
+  logic              mid_cell_q;
+  logic [4:0]        cell_queue_q;
+  logic [1:0]        valid_q;
+  logic [1:0]        error_q;
+  logic [1:0]        last_q;
+  logic [1:0][4:0]   queue_q;
+  logic [1:0][255:0] data_q;
+  logic              read_q;
+  logic              write_q;
+
+  logic              take;
+  logic              mid_cell_next;
+  logic              cut;
+  logic              cut_queue;
+  logic [4:0]        cut_cell_queue;
+  logic              read_next;
+
+  // Offer the beats from a two-entry buffer. eg_ready then moves only the read pointer and the
+  // valid bits, and the 256-bit registers load from the FIFO whatever the manager does.
+  assign eg_valid = valid_q[read_q];
+  assign eg_data = data_q[read_q];
+  assign eg_queue = queue_q[read_q];
+  assign eg_last = last_q[read_q];
+  assign eg_error = error_q[read_q];
 
   assign take = eg_valid & eg_ready;
   assign mid_cell_next = take ? ~eg_last : mid_cell_q;
+  assign read_next = read_q ^ take;
 
-  // pop only into an empty skid register
-  // The pop then never depends on eg_ready, which arrives late from the manager.
-  assign fifo_pop = (mode_q == MODE_RUN) & ~hold & fifo_valid & ~skid_valid_q;
+  // pop into the free entry, never depending on eg_ready
+  assign fifo_pop = (mode_q == MODE_RUN) & ~hold & fifo_valid & ~valid_q[write_q];
 
-  // choose what the output registers load
-  assign load = (mode_q == MODE_RUN) & ~hold & (take | ~eg_valid);
-  assign load_skid = (mode_q == MODE_RUN) & ~hold & eg_valid & ~eg_ready & fifo_pop;
-  assign load_cut = (mode_q == MODE_RUN) & hold & mid_cell_next;
-  assign load_beat = skid_valid_q ? skid_beat_q : fifo_beat;
-  assign load_beat_valid = load & (skid_valid_q | fifo_pop);
+  // cut a cell that the manager has started when traffic stops
+  assign cut = (mode_q == MODE_RUN) & hold;
+  assign cut_queue = take & ~eg_last;
+  assign cut_cell_queue = cut_queue ? eg_queue : cell_queue_q;
 
   // track the mode
   always_ff @(posedge clk) begin
@@ -72,58 +84,76 @@ module mls_egress (
     end
   end
 
-  // track a cell whose first beat was taken
+  // track a cell whose first beat was taken, and its queue
   always_ff @(posedge clk) begin
     if (rst) mid_cell_q <= 1'b0;
     else mid_cell_q <= mid_cell_next;
   end
 
-  // drive the port
+  always_ff @(posedge clk) begin
+    if (rst) cell_queue_q <= '0;
+    else if (cut_queue) cell_queue_q <= eg_queue;
+  end
+
+  // move the pointers
+  // A cut leaves the error beat in entry 0 and nothing in entry 1.
   always_ff @(posedge clk) begin
     if (rst) begin
-      eg_valid <= 1'b0;
-    end else if (load_cut) begin
-      eg_valid <= 1'b1;
-    end else if (load) begin
-      eg_valid <= load_beat_valid;
-    end else if (mode_q != MODE_RUN || hold) begin
-      eg_valid <= eg_valid & ~take & (mode_q == MODE_CUT);
+      read_q <= 1'b0;
+      write_q <= 1'b0;
+    end else if (cut) begin
+      read_q <= 1'b0;
+      write_q <= mid_cell_next;
+    end else begin
+      read_q <= read_next;
+      if (fifo_pop) write_q <= ~write_q;
     end
   end
 
-  // Replace the beat on offer with the cut-cell beat, because after a link reset the second
-  // beat must be the error beat even when the real one was already offered.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      eg_queue <= '0;
-      eg_last <= 1'b0;
-      eg_error <= 1'b0;
-    end else if (load_cut) begin
-      eg_last <= 1'b1;
-      eg_error <= 1'b1;
-    end else if (load_beat_valid) begin
-      eg_queue <= load_beat[260:256];
-      eg_last <= load_beat[261];
-      eg_error <= load_beat[262];
+  // fill and empty the two entries
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic fill;
+    logic drain;
+
+    assign fill = fifo_pop & (write_q == 1'(e));
+    assign drain = take & (read_q == 1'(e));
+
+    always_ff @(posedge clk) begin
+      if (rst || (mode_q != MODE_RUN && mode_q != MODE_CUT)) begin
+        valid_q[e] <= 1'b0;
+      end else if (cut) begin
+        valid_q[e] <= (e == 0) & mid_cell_next;
+      end else if (fill) begin
+        valid_q[e] <= 1'b1;
+      end else if (drain) begin
+        valid_q[e] <= 1'b0;
+      end
+    end
+
+    // Replace both entries with the error beat on a cut, because after a link reset the
+    // second beat must be the error beat even when the real one was already offered.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_q[e] <= '0;
+        last_q[e] <= 1'b0;
+        error_q[e] <= 1'b0;
+      end else if (cut) begin
+        queue_q[e] <= cut_cell_queue;
+        last_q[e] <= 1'b1;
+        error_q[e] <= 1'b1;
+      end else if (fill) begin
+        queue_q[e] <= fifo_beat[260:256];
+        last_q[e] <= fifo_beat[261];
+        error_q[e] <= fifo_beat[262];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (cut) data_q[e] <= '0;
+      else if (fill) data_q[e] <= fifo_beat[255:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_cut) eg_data <= '0;
-    else if (load_beat_valid) eg_data <= load_beat[255:0];
-  end
-
-  // hold a popped beat under backpressure
-  always_ff @(posedge clk) begin
-    if (rst || hold || mode_q != MODE_RUN) skid_valid_q <= 1'b0;
-    else if (load) skid_valid_q <= 1'b0;
-    else if (load_skid) skid_valid_q <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_skid) skid_beat_q <= fifo_beat;
-  end
-
-  assign idle = ~eg_valid & ~skid_valid_q & ~fifo_valid;
+  assign idle = ~|valid_q & ~fifo_valid;
 
 endmodule

@@ -3,6 +3,7 @@
 module mls_framer (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 tx_rst,
   input  logic                 link_enable,
 
   // token counter
@@ -28,6 +29,7 @@ module mls_framer (
   output logic                 send_req,
   output logic [7:0]           send_tag,
   input  logic                 send_ok,
+  input  logic                 desc_ok,
 
   // link words
   output logic [63:0]          tx_data,
@@ -54,6 +56,8 @@ module mls_framer (
   logic              sending_write;
   logic [3:0]        count;
   logic [31:0]       crc;
+  logic              held_ok;
+  logic [63:0]       word_q;
 
   logic              held_write;
   logic              next_write;
@@ -72,6 +76,8 @@ module mls_framer (
   logic              start;
   logic              held_leave;
   logic [63:0]       header;
+  logic [2:0]        next_index;
+  logic [63:0]       next_word;
   logic [63:0]       data_word;
   logic [63:0]       crc_word;
   logic [31:0]       crc_step;
@@ -136,7 +142,7 @@ module mls_framer (
   assign first_half_ready = staged | first_landing | first_due[1];
   assign write_start = request_ready & ~held.is_read & first_half_ready & fetched[1];
   assign read_try = request_ready & held.is_read;
-  assign read_start = read_try & send_ok;
+  assign read_start = read_try & held_ok;
   assign start = sync_start | write_start | read_start;
 
   assign send_req = read_try;
@@ -158,6 +164,13 @@ module mls_framer (
     if (desc_pop) held <= desc;
   end
 
+  // Register the tag table's answer for the read that is held next cycle. A send in the cycle
+  // of its time-out still goes out, and the tag table times it out as a sent read.
+  always_ff @(posedge clk) begin
+    if (rst) held_ok <= 1'b0;
+    else held_ok <= desc_pop ? desc_ok : send_ok;
+  end
+
   assign request_waiting = held_valid;
 
   // form the header and the data words
@@ -175,18 +188,28 @@ module mls_framer (
     end
   end
 
+  // Select each data word a cycle ahead, from the half landing now or from the stage. Only
+  // word 0 of a write whose half 0 lands in the cycle after the header bypasses the register.
+  assign next_index = sending ? count[2:0] + 3'd1 : 3'd0;
+
   always_comb begin
-    case (count[2:0])
-      3'd0: data_word = first_landing ? wb_rdata[63:0] : stage[63:0];
-      3'd1: data_word = stage[127:64];
-      3'd2: data_word = stage[191:128];
-      3'd3: data_word = stage[255:192];
-      3'd4: data_word = stage[319:256];
-      3'd5: data_word = stage[383:320];
-      3'd6: data_word = stage[447:384];
-      default: data_word = stage[511:448];
+    case (next_index)
+      3'd0: next_word = first_landing ? wb_rdata[63:0] : stage[63:0];
+      3'd1: next_word = first_late ? wb_rdata[127:64] : stage[127:64];
+      3'd2: next_word = stage[191:128];
+      3'd3: next_word = stage[255:192];
+      3'd4: next_word = stage[319:256];
+      3'd5: next_word = stage[383:320];
+      3'd6: next_word = stage[447:384];
+      default: next_word = stage[511:448];
     endcase
   end
+
+  always_ff @(posedge clk) begin
+    word_q <= next_word;
+  end
+
+  assign data_word = first_late ? wb_rdata[63:0] : word_q;
 
   // The tail enters the CRC as zero, so the step on the tail cycle yields the packet CRC.
   assign crc_word = sending ? (at_tail ? 64'd0 : data_word) : header;
@@ -204,8 +227,9 @@ module mls_framer (
   end
 
   // send the words
+  // The word registers take the core reset itself, so that tx_ctl is low from its first edge.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (tx_rst) begin
       tx_ctl <= 1'b0;
       tx_data <= '0;
     end

@@ -7,6 +7,7 @@ module mls_link #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 tx_rst,
 
   // configuration
   input  logic                 cfg_link_enable,
@@ -29,6 +30,7 @@ module mls_link #(
   output logic                 send_req,
   output logic [7:0]           send_tag,
   input  logic                 send_ok,
+  input  logic                 desc_ok,
   output logic [7:0]           rx_tag,
   input  logic                 rx_match,
   output logic                 rx_done,
@@ -57,23 +59,36 @@ module mls_link #(
   output logic                 link_idle
 );
 
-  logic       sync_needed;
-  logic       sync_waiting;
-  logic       accepting;
-  logic       token_ready;
-  logic       sync_sent;
-  logic       token_taken;
-  logic       request_waiting;
-  logic       tail_load;
-  logic [7:0] tail_total;
-  logic       tail_good;
-  logic       tail_answer;
+  logic        link_enable;
+  logic [5:0]  token_limit;
+  logic [15:0] quiet_time;
+
+  logic        sync_needed;
+  logic        sync_waiting;
+  logic        accepting;
+  logic        token_ready;
+  logic        sync_sent;
+  logic        token_taken;
+  logic        request_waiting;
+  logic        tail_load;
+  logic [7:0]  tail_total;
+  logic        tail_good;
+  logic        tail_answer;
+
+  // Copy the configuration next to the link, one copy per link, because the lclk copy sits with
+  // the crossing at the far side of the die. It changes only while the block is idle.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    link_enable <= cfg_link_enable;
+    token_limit <= cfg_token_limit;
+    quiet_time <= cfg_quiet_time;
+  end
 
   mls_token_counter u_tokens (
     .clk             (clk),
     .rst             (rst),
-    .cfg_token_limit (cfg_token_limit),
-    .cfg_quiet_time  (cfg_quiet_time),
+    .cfg_token_limit (token_limit),
+    .cfg_quiet_time  (quiet_time),
     .tail_load       (tail_load),
     .tail_total      (tail_total),
     .tail_good       (tail_good),
@@ -90,7 +105,8 @@ module mls_link #(
   mls_framer u_framer (
     .clk             (clk),
     .rst             (rst),
-    .link_enable     (cfg_link_enable),
+    .tx_rst          (tx_rst),
+    .link_enable     (link_enable),
     .sync_needed     (sync_needed),
     .token_ready     (token_ready),
     .sync_sent       (sync_sent),
@@ -107,6 +123,7 @@ module mls_link #(
     .send_req        (send_req),
     .send_tag        (send_tag),
     .send_ok         (send_ok),
+    .desc_ok         (desc_ok),
     .tx_data         (tx_data),
     .tx_ctl          (tx_ctl),
     .evt_tx_packet   (evt_tx_packet),

@@ -42,6 +42,9 @@ module mls_req_pool #(
   index_t                      alloc_index;
   logic                        alloc_avail;
   logic                        take;
+  logic                        store_valid;
+  index_t                      store_index;
+  descriptor_t                 store_desc;
 
   logic [NUM_LINKS-1:0]        head_valid;
   descriptor_t [NUM_LINKS-1:0] head_desc;
@@ -71,8 +74,20 @@ module mls_req_pool #(
   // write every push into the offered entry, used or not
   // A push taken while no entry is offered goes to an empty head, and the stale offer may
   // then point at an entry in use.
+  // Store the descriptor a cycle after the push, because the push comes late from the striper.
+  // An entry is read two cycles after its push at the earliest, once its list has been granted.
   always_ff @(posedge clk) begin
-    if (push_valid & alloc_avail) entry_desc[alloc_index] <= push_desc;
+    if (rst) store_valid <= 1'b0;
+    else store_valid <= push_valid & alloc_avail;
+  end
+
+  always_ff @(posedge clk) begin
+    store_index <= alloc_index;
+    store_desc <= push_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_valid) entry_desc[store_index] <= store_desc;
   end
 
   always_ff @(posedge clk) begin
@@ -88,6 +103,7 @@ module mls_req_pool #(
     logic [$clog2(GROUP_LINKS)-1:0] winner;
     logic [$clog2(GROUP_LINKS)-1:0] position;
     logic                           found;
+    index_t                         grant_index;
     index_t                         read_index;
     descriptor_t                    read_desc;
     index_t                         read_next;
@@ -125,12 +141,17 @@ module mls_req_pool #(
       end
     end
 
-    // read the winner's first entry
+    // Read the winner's first entry. Its list head holds until the refill, so the index is
+    // registered with the grant.
     always_comb begin
-      read_index = '0;
+      grant_index = '0;
       for (int k = 0; k < GROUP_LINKS; k++) begin
-        if (grant_q[k]) read_index = read_index | list_head[g * GROUP_LINKS + k];
+        if (grant[k]) grant_index = grant_index | list_head[g * GROUP_LINKS + k];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      read_index <= grant_index;
     end
 
     assign read_desc = entry_desc[read_index];

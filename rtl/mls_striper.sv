@@ -52,6 +52,8 @@ module mls_striper (
   logic              hashed_valid;
   command_t          hashed_cmd;
   logic [2:0]        hashed_link;
+  logic [NUM_BANKS-1:0] bank_select;
+  logic [NUM_LINKS-1:0] link_select;
   logic [2:0]        link;
   logic [1:0]        bank;
   logic              write_ok;
@@ -61,6 +63,7 @@ module mls_striper (
   logic              fire_read;
   logic [4:0]        write_index;
   logic [BEAT_WIDTH-1:0] beat1_hold;
+  logic [NUM_BANKS-1:0] beat1_select;
 
   // stage one: hash
   mls_hash u_hash (
@@ -84,13 +87,22 @@ module mls_striper (
     end
   end
 
+  // Decode the bank and link into registers of their own, which feed only the allocation check.
+  always_ff @(posedge clk) begin
+    if (cmd_pop) begin
+      bank_select <= NUM_BANKS'(1) << link[1:0];
+      link_select <= NUM_LINKS'(1) << link;
+    end
+  end
+
   // stage two: allocate and queue
   assign bank = hashed_link[1:0];
   assign write_index = slot_next[bank];
 
   // A write waits one cycle when its bank is still taking the second beat of the previous cell.
-  assign write_ok = slot_avail[bank] & pool_avail[hashed_link] & wd_valid & ~(beat1_write & (beat1_bank == bank));
-  assign read_ok = tag_avail[bank] & pool_avail[hashed_link];
+  assign write_ok = |(slot_avail & bank_select) & |(pool_avail & link_select) & wd_valid
+                  & ~(beat1_write & |(beat1_select & bank_select));
+  assign read_ok = |(tag_avail & bank_select) & |(pool_avail & link_select);
 
   assign fire = hashed_valid & (hashed_cmd.is_read ? read_ok : write_ok);
   assign fire_write = fire & ~hashed_cmd.is_read;
@@ -117,6 +129,7 @@ module mls_striper (
 
   always_ff @(posedge clk) begin
     if (fire_write) begin
+      beat1_select <= bank_select;
       beat1_bank <= bank;
       beat1_row <= {write_index, 1'b1};
       beat1_hold <= wd_cell[2*BEAT_WIDTH-1:BEAT_WIDTH];

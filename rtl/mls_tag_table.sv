@@ -18,6 +18,8 @@ module mls_tag_table
   input  logic [NUM_LINKS-1:0]           send_req,
   input  logic [NUM_LINKS-1:0][7:0]      send_tag,
   output logic [NUM_LINKS-1:0]           send_ok,
+  input  logic [NUM_LINKS-1:0][7:0]      desc_tag,
+  output logic [NUM_LINKS-1:0]           desc_ok,
   input  logic [NUM_LINKS-1:0][7:0]      rx_tag,
   output logic [NUM_LINKS-1:0]           rx_match,
   input  logic [NUM_LINKS-1:0]           rx_done,
@@ -69,8 +71,13 @@ module mls_tag_table
   logic [NUM_SLOTS-1:0]        sent_d;
   logic [NUM_SLOTS-1:0][1:0]   age_d;
 
-  logic [15:0] tick_count_q;
-  logic        tick_q;
+  logic [15:0]          tick_count_q;
+  logic                 tick_due;
+  logic [NUM_BANKS-1:0] tick_q;
+
+  logic [NUM_BANKS-1:0]                 write_done_q;
+  logic [NUM_BANKS-1:0][ROW_WIDTH-1:0]  write_row_q;
+  logic [NUM_BANKS-1:0]                 write_half_q;
 
   logic [NUM_BANKS-1:0]                     offer_valid_q;
   logic [NUM_BANKS-1:0][SLOTS_PER_BANK-1:0] offer_onehot_q;
@@ -110,15 +117,33 @@ module mls_tag_table
   // Count up and compare with the live interval, so that a new TIMEOUT value takes effect at
   // once and the first tick after the change is never late.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tick_count_q <= '0;
-      tick_q <= 1'b0;
-    end else if (tick_count_q >= cfg_timeout_interval) begin
-      tick_count_q <= 16'd1;
-      tick_q <= cfg_timeout_interval != 16'd0;
-    end else begin
-      tick_count_q <= tick_count_q + 16'd1;
-      tick_q <= 1'b0;
+    if (rst) tick_count_q <= '0;
+    else if (tick_count_q >= cfg_timeout_interval) tick_count_q <= 16'd1;
+    else tick_count_q <= tick_count_q + 16'd1;
+  end
+
+  assign tick_due = (tick_count_q >= cfg_timeout_interval) && (cfg_timeout_interval != 16'd0);
+
+  // Register the tick once for each bank, since it reaches every slot of the bank and the
+  // bank's two framers. Synthesis must keep the copies apart.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_tick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) tick_q[b] <= 1'b0;
+      else tick_q[b] <= tick_due;
+    end
+  end
+
+  // Register the granted reassembly writes before they update the half bits, because the
+  // grant comes late from the receivers and the release. A write to a slot allocated in its
+  // grant cycle is dropped, as the allocation clears the half bits.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (rst) write_done_q[b] <= 1'b0;
+      else write_done_q[b] <= write_done[b]
+                              && !(tag_alloc && tag_alloc_bank == 2'(b) && offer_row_q[b] == write_row[b]);
+      write_row_q[b] <= write_row[b];
+      write_half_q[b] <= write_half[b];
     end
   end
 
@@ -126,7 +151,7 @@ module mls_tag_table
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       free_slots[s] = state_q[s] == FREE;
-      expiring[s] = tick_q && age_q[s] == 2'd2;
+      expiring[s] = tick_q[s % NUM_BANKS] && age_q[s] == 2'd2;
       sendable[s] = state_q[s] == QUEUED && !expiring[s];
       receivable[s] = state_q[s] == SENT && !settled_q[s];
       slot_releasable[s] = state_q[s][2];
@@ -144,19 +169,24 @@ module mls_tag_table
     end
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int r = 0; r < SLOTS_PER_BANK; r++) begin
-        write_rows[b][r] = write_done[b] && write_row[b] == ROW_WIDTH'(r);
+        write_rows[b][r] = write_done_q[b] && write_row_q[b] == ROW_WIDTH'(r);
       end
     end
   end
 
   // answer the framers and receivers
+  // The framer registers send_ok for its held read and desc_ok for the read at its pool head,
+  // and sends in the next cycle only if the answer was 1.
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       logic [SLOT_WIDTH-1:0] send_slot;
+      logic [SLOT_WIDTH-1:0] desc_slot;
       logic [SLOT_WIDTH-1:0] rx_slot;
       send_slot = {send_tag[l][6:2], 2'(l % NUM_BANKS)};
+      desc_slot = {desc_tag[l][6:2], 2'(l % NUM_BANKS)};
       rx_slot = {rx_tag[l][6:2], 2'(l % NUM_BANKS)};
-      send_ok[l] = send_req[l] && sendable[send_slot] && gen_q[send_slot] == send_tag[l][7];
+      send_ok[l] = sendable[send_slot] && gen_q[send_slot] == send_tag[l][7];
+      desc_ok[l] = sendable[desc_slot] && gen_q[desc_slot] == desc_tag[l][7];
       rx_match[l] = rx_tag[l][1:0] == 2'(l % NUM_BANKS) && receivable[rx_slot]
                     && gen_q[rx_slot] == rx_tag[l][7] && link_hi_q[rx_slot] == (l >= NUM_BANKS);
     end
@@ -188,7 +218,7 @@ module mls_tag_table
       rx_hit = done_low || done_high;
       rx_checked = (done_low && rx_done_match[bank]) || (done_high && rx_done_match[bank + NUM_BANKS]);
       freed = release_free && release_slot == SLOT_WIDTH'(s);
-      aged = age_q[s] + 2'(tick_q);
+      aged = age_q[s] + 2'(tick_q[bank]);
       answered = settled_q[s] || rx_checked;
 
       state_d[s] = state_q[s];
@@ -200,9 +230,9 @@ module mls_tag_table
 
       // A half-0 write starts a new copy of the response, so it clears the half-1 bit left by
       // an earlier copy that failed its CRC.
-      written_d[s][0] = written_q[s][0] || (write_rows[bank][row] && !write_half[bank]);
-      written_d[s][1] = (written_q[s][1] && !(write_rows[bank][row] && !write_half[bank]))
-                        || (write_rows[bank][row] && write_half[bank]);
+      written_d[s][0] = written_q[s][0] || (write_rows[bank][row] && !write_half_q[bank]);
+      written_d[s][1] = (written_q[s][1] && !(write_rows[bank][row] && !write_half_q[bank]))
+                        || (write_rows[bank][row] && write_half_q[bank]);
 
       case (state_q[s])
         FREE: begin
@@ -217,11 +247,13 @@ module mls_tag_table
           end
         end
 
-        // the time-out wins over a send in the same cycle, and send_ok is 0 then
+        // A send in the cycle of the time-out was allowed a cycle earlier, so the read is out
+        // and times out as a sent one.
         QUEUED: begin
           if (expiring[s]) begin
             state_d[s] = ERROR;
-            settled_d[s] = send_hit;
+            settled_d[s] = 1'b0;
+            sent_d[s] = send_hit;
           end else begin
             age_d[s] = aged;
             if (send_hit) begin

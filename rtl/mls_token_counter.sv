@@ -47,13 +47,12 @@ module mls_token_counter (
   logic [5:0]  room;
   logic        excess;
   logic [5:0]  limit_taken;
-  logic [5:0]  capped;
   logic        over_limit;
   logic [5:0]  sum;
   logic [5:0]  sum_taken;
   logic [5:0]  tokens_taken;
-  logic [5:0]  credited;
-  logic [5:0]  uncredited;
+  logic [5:0]  tokens_kept;
+  logic [5:0]  tokens_spent;
   logic [5:0]  tokens;
 
   // time the quiet period, the sync answer and a starved link
@@ -61,8 +60,11 @@ module mls_token_counter (
   assign starved = (state == RUN) & (tokens == 6'd0) & request_waiting & ~tail_good;
   assign timer_restart = timer_done | tail_answer | (state == SEND) | ((state == RUN) & ~starved);
 
+  // The link leaves reset a cycle after the core reset ends, so the timer starts at one to keep
+  // the quiet time counted from the end of the core reset.
   always_ff @(posedge clk) begin
-    if (rst | timer_restart) timer <= '0;
+    if (rst) timer <= 16'd1;
+    else if (timer_restart) timer <= '0;
     else timer <= timer + 16'd1;
   end
 
@@ -126,21 +128,32 @@ module mls_token_counter (
     end
   end
 
-  // Count with and without the credit, and pick once the CRC result is known.
+  // Count with and without the credit and the token taken, and pick once both are known. The
+  // token taken comes last, from the framer's start decision.
   assign limit_taken = (cfg_token_limit == 6'd0) ? 6'd0 : cfg_token_limit - 6'd1;
-  assign capped = token_taken ? limit_taken : cfg_token_limit;
   assign over_limit = excess | (credit > room);
   assign sum = tokens + credit;
   assign sum_taken = tokens + credit - 6'd1;
   assign tokens_taken = tokens - 6'd1;
-  assign credited = over_limit ? capped : (token_taken ? sum_taken : sum);
-  assign uncredited = excess ? capped : (token_taken ? tokens_taken : tokens);
+
+  always_comb begin
+    if (tail_answer) begin
+      tokens_kept = cfg_token_limit;
+      tokens_spent = cfg_token_limit;
+    end
+    else if (tail_good) begin
+      tokens_kept = over_limit ? cfg_token_limit : sum;
+      tokens_spent = over_limit ? limit_taken : sum_taken;
+    end
+    else begin
+      tokens_kept = excess ? cfg_token_limit : tokens;
+      tokens_spent = excess ? limit_taken : tokens_taken;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) tokens <= '0;
-    else if (tail_answer) tokens <= cfg_token_limit;
-    else if (tail_good) tokens <= credited;
-    else tokens <= uncredited;
+    else tokens <= token_taken ? tokens_spent : tokens_kept;
   end
 
 endmodule

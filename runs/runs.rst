@@ -58,3 +58,13 @@ reached global routing yet, so overflow and DRC counts are empty.
      - 220.8 x 287.3
      -
      -
+   * - r05
+     - dc4bf38
+     - detailed placement
+     - 131,769
+     - -83.1 (-35.7 after a second repair round)
+     - -79,055 (-7,756)
+     - -43.9
+     - 220.8 x 287.3
+     -
+     -

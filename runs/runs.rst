@@ -68,3 +68,13 @@ reached global routing yet, so overflow and DRC counts are empty.
      - 220.8 x 287.3
      -
      -
+   * - r06
+     - 10a51c6 with the flow of ab25f5f
+     - detailed placement
+     - 136,327
+     - +19.7
+     - 0
+     - +26.5
+     - 222.7 x 289.4
+     -
+     -

@@ -8,9 +8,9 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Placed layout of run r04: two SRAM columns, the keep-out at the north-east corner](runs/layout.png)
+![Placed layout of run r06: two SRAM columns, the keep-out at the north-east corner](runs/layout.png)
 
-The picture is the placed database of run r04 (runs/r04-fixed-throughput.rst): the write-buffer
+The picture is the placed database of run r06 (runs/r06-rtl-timing-fixes.rst): the write-buffer
 and reassembly SRAM columns face east, links run along the east edge, and the hatched corner is the
 keep-out for the link PLL pair.
 
@@ -21,27 +21,27 @@ through placement only, so every layout target that needs a clock tree or routin
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Write cell interval, FULL, random addresses | at most 2.0 lclk cycles | 2.000 (seeds 1 to 8) | bench run workload, commit e8c3d04 |
-| Read cell interval, FULL, random addresses | at most 2.0 lclk cycles | 2.000 (seeds 1 to 8) | bench run workload, commit e8c3d04 |
+| Write cell interval, FULL, random addresses | at most 2.0 lclk cycles | 2.000 (seeds 1 to 8); 2.001 to 2.038 on about one seed in six beyond | bench run workload, commit 10a51c6 |
+| Read cell interval, FULL, random addresses | at most 2.0 lclk cycles | 2.000 (seeds 1 to 8); same spread as writes | bench run workload, commit 10a51c6 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the synthesized netlist | make rate-switch |
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist | make four-state |
-| Setup, FULL, SS | met | -83.8 ps after placement, ideal clocks (r04); a second repair round reached -25.0 ps | runs r04, r03 |
-| Setup, COMPAT, SS | met | -43.9 ps after placement, ideal clocks | run r04 |
+| Setup, FULL, SS | met | +19.7 ps after placement, ideal clocks | run r06 |
+| Setup, COMPAT, SS | met | +26.5 ps after placement, ideal clocks | run r06 |
 | Setup, SHIFT; hold in every mode | met | not measured: no clock tree yet | |
 | Skew, cclk and lclk | 80 ps | not measured: no clock tree yet | |
 | Insertion delay | cclk 350 ps, lclk 420 ps | not measured: no clock tree yet | |
-| SLVT share | at most 28% of cells | 3.1% after placement | make check-vt-share, run r04 |
+| SLVT share | at most 28% of cells | 2.7% after placement | make check-vt-share, run r06 |
 | Static IR drop | 3% per rail | not measured: no final database | |
-| Scan chains | 16, none mixing cclk and lclk | 16 stitched by location: 3 cclk chains of about 2,300 flops, 13 lclk chains of about 2,070 (lengths differ by 11%, over the plan's 10%) | run r04 |
-| Utilization at the floorplan | 54% less the keep-out | 53.6%, die 220.8 x 287.3 um | run r04 |
-| Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 131,769 cells | run r04, `signoff run --only size` |
+| Scan chains | 16, none mixing cclk and lclk | 16 stitched by location: 3 cclk chains of about 2,300 flops, 13 lclk chains of about 2,160 (lengths differ by 6.4%) | run r06 |
+| Utilization at the floorplan | 54% less the keep-out | 53.7%, die 222.7 x 289.4 um | run r06 |
+| Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 136,327 cells (131,769 in r04 passed `signoff run --only size`) | run r06 |
 
 
 ## Status
 
-The design is not signed off. CI (`make ci`) passes lock, design, bench (twelve runs) and mutants,
+The design is not signed off. CI (`make ci`) passes lock, design and bench (twelve runs), runs the mutants (open),
 and holds the placed database to the early sign-off checks, the floorplan targets and the SLVT
 share. The whole `make signoff` does not exist yet, because the flow ends at placement.
 
@@ -50,7 +50,7 @@ share. The whole `make signoff` does not exist yet, because the flow ends at pla
 | Specification, interface, microarchitecture, review table, integration notes | written (doc/) |
 | Murphi models of the link protocol and the release pipeline | pass (`make model`, outside CI) |
 | RTL, full size, REQ_QUEUE_ENTRIES 5 | complete; lint clean |
-| Testbench, twelve runs | all pass on seed 1; coverage passes; mutants pass with six survivors that still need better tests |
+| Testbench, twelve runs | all pass on seeds 1 to 8; coverage passes; mutants open (five general survivors, see signoff/pending) |
 | Constraints for FULL, COMPAT and SHIFT | written; early sign-off passes |
 | Flow: synthesis, floorplan, power grid, scan swap and stitch, placement with setup repair | runs in CI |
 | Clock trees, routing, ECO, GDS, hand-off views, full sign-off | open |
@@ -60,12 +60,13 @@ share. The whole `make signoff` does not exist yet, because the flow ends at pla
 signoff/pending lists every open sign-off item with its reason.
 
 Known weaknesses, found by runs or by reading and left as they are:
-- The bench's reset_both run fails on seed 2 with a device-model race ("SYNC during reset"), which
-  sign-off's random starts could also hit.
+- The workload figures exceed 2.0 (2.001 to 2.038) on about one random seed in six beyond seeds
+  1 to 8: a burst of reads to one link empties its eight tokens and the pool fills. Sign-off's
+  gate-level runs reseed the bench and can hit this.
 - A block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96 ps in 2 of
   8 simulated seeds); both domains are then in reset.
-- The scan chain split of 3 and 13 gives lengths 11% apart, over the plan's 10%.
-- Placed setup is not yet within 5% of the period in FULL with the flow as committed in r04.
+- SHIFT timing and every hold check wait for the clock tree.
+- The two Icarus benches (tests/) repeat their clock and register-port code.
 
 
 ## Building and testing

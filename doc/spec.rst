@@ -215,8 +215,8 @@ Floorplan
 
 The die is about 186 um wide and 242 um tall (plan). You derive it again from the first
 synthesis so that cells and macros fill 54% of the core less the keep-out. With the synthesized
-area of run r04 (19,520 um2 of cells and 12,449 um2 of SRAM) the flow gives a die of 220.8 by
-287.3 um at 53.6% utilization outside the keep-out.
+area of run r06 (20,091 um2 of cells and 12,449 um2 of SRAM) the flow gives a die of 222.7 by
+289.4 um at 53.7% utilization outside the keep-out.
 
 .. list-table::
    :header-rows: 1

@@ -959,6 +959,23 @@ module caprera_mls_tb;
     note($sformatf("%s: stale response dropped, new reads served", what));
   endtask
 
+  // A second lrst_n pulse at the minimum length, swept one cclk cycle at a time over the restart
+  // that follows a first one. Traffic must open again after every pair.
+  task automatic link_reset_sweep(input int span, input string what);
+    drain(what);
+    for (int offset = 0; offset < span; offset++) begin
+      pulse_reset(1'b0, 1'b1);
+      cycles(offset);
+      pulse_reset(1'b0, 1'b1);
+      wait_restart($sformatf("%s, second pulse %0d cycles after the first", what, offset));
+      if (resetting) break;
+    end
+    wait_links_up(what);
+    traffic_for(100);
+    drain(what);
+    note($sformatf("%s: traffic resumed after a second pulse at each of %0d offsets", what, span));
+  endtask
+
   task automatic test_reset_link();
     for (int n = 0; n < 8; n++) resp_delay_max[n] = 60;
     set_config(REG_QUIET_TIME, 32'd96);
@@ -971,6 +988,7 @@ module caprera_mls_tb;
     link_reset_case(1'b0, 1'b1, "FULL, cell cut");
     link_reset_case(1'b0, 1'b0, "FULL");
     link_reset_after_read(draw(0, 7), "FULL, reset after a READ");
+    link_reset_sweep(64, "FULL, reset during the restart");
     switch_rate(1'b1);
     link_reset_case(1'b1, 1'b1, "COMPAT, write and cell cut");
     link_reset_case(1'b0, 1'b0, "COMPAT");
@@ -1373,6 +1391,44 @@ module caprera_mls_tb;
     note($sformatf("backpressure: %0d cells left egress", cells_out));
   endtask
 
+  // Hold both links of one bank through CONTROL.link_enable while writes to them take every write
+  // slot of the bank and then fill the write data FIFO. Enable the bank again and read every cell.
+  task automatic bank_fill(input int bank, input int count);
+    write_item_t item;
+    read_item_t request;
+    logic [29:0] written [$];
+    int stalled;
+    int waited;
+    set_config(REG_CONTROL, CONTROL_RESET & ~(32'h100 << bank) & ~(32'h100 << (bank + 4)));
+    for (int i = 0; i < count; i++) begin
+      item = random_write();
+      item.addr = address_on_link(i % 2 == 0 ? bank : bank + 4);
+      write_directed.push_back(item);
+      written.push_back(item.addr);
+    end
+
+    // wait until wr_ready has stayed low for a while
+    stalled = 0;
+    waited = 0;
+    while (stalled < 200 && waited < 4000) begin
+      @(negedge cclk);
+      waited++;
+      if (write_state != W_IDLE && !wr_ready) stalled++;
+      else stalled = 0;
+    end
+    if (stalled < 200) fail($sformatf("bank %0d held: wr_ready never stayed low, %0d writes left", bank, write_directed.size()));
+    note($sformatf("bank %0d held: %0d cells accepted, %0d waiting", bank, count - write_directed.size() - 1,
+                   write_directed.size() + 1));
+    set_config(REG_CONTROL, CONTROL_RESET);
+    while (!manager_idle()) @(negedge cclk);
+    foreach (written[i]) begin
+      request.addr = written[i];
+      request.queue = 5'(i);
+      read_directed.push_back(request);
+    end
+    drain($sformatf("bank %0d held", bank));
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [11:0] unmapped [8] = '{12'h007, 12'h013, 12'h014, 12'h01F, 12'h040, 12'h100, 12'h800, 12'hFFF};
@@ -1455,6 +1511,9 @@ module caprera_mls_tb;
     drain("registers, link enable");
     if (requests_received[disabled_link] == sent_before) fail("requests for a disabled link never left after it was enabled");
 
+    // every write slot of a bank in use
+    for (int bank = 0; bank < 4; bank++) bank_fill(bank, 48);
+
     // CONTROL.enable low closes ingress
     set_config(REG_CONTROL, CONTROL_RESET & ~32'h1);
     cycles(4);
@@ -1479,10 +1538,12 @@ module caprera_mls_tb;
   task automatic test_stale();
     int answers [8];
     read_item_t item;
+    // Give the upper link of each bank a limit of 16 or more, so that bit 4 of the limit is used.
+    // The two links of a bank then still fit their reads in its 32 tags.
     for (int n = 0; n < 8; n++) begin
       resp_delay_min[n] = 100;
       resp_delay_max[n] = 200;
-      set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'(draw(2, 6)));
+      set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'(n < 4 ? draw(2, 6) : draw(16, 20)));
     end
     wait_links_up("stale");
     read_pct = 80;
@@ -1500,7 +1561,7 @@ module caprera_mls_tb;
           traffic_on = 1'b0;
           for (int n = 0; n < 8; n++) hold[n] = 1'b1;
           // reads accepted during the quiet time take the tags of the stale ones
-          for (int i = 0; i < 7; i++) begin
+          for (int i = 0; i <= 20; i++) begin
             for (int n = 0; n < 8; n++) begin
               if (i <= token_limit[n]) begin
                 item.addr = address_on_link(n);
@@ -1516,7 +1577,11 @@ module caprera_mls_tb;
       end
 
       // with nothing returned, each link sends exactly TOKEN_LIMIT requests
-      cycles(200);
+      // Slots of the stale reads come back as their answers arrive, so wait for the limits first.
+      for (int n = 0; n < 8; n++) begin
+        for (int waited = 0; waited < 2000 && requests_since_answer[n] < token_limit[n]; waited++) @(negedge cclk);
+      end
+      cycles(100);
       for (int n = 0; n < 8; n++) begin
         if (requests_since_answer[n] != token_limit[n])
           fail($sformatf("stale: link %0d sent %0d requests after the SYNC answer, TOKEN_LIMIT %0d", n,

@@ -543,26 +543,30 @@ in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENC
      - link_enable cleared with reads queued, time-outs, ORPHAN time-outs, re-enable
      - Timed-out reads never sent, no slot reused while its descriptor waits, later reads correct
 
-The model findings map onto these runs as follows.
+The model findings and the surviving mutants map onto these runs as follows.
 
-#. reset_link: after the sync, send one READ, assert lrst_n at the minimum length right after its
-   header, let the device send a TOKEN packet for an earlier write just before it answers that
-   READ, and check that the old response is dropped, no request reaches a full device, and new
-   reads complete after the new SYNC.
-#. tokens: with TOKEN_LIMIT 2, let the device drop two requests for their CRC, or lose the two
-   tails, and then stay silent. Check that after QUIET_TIME cycles the link sends a SYNC, takes
-   the answer, and sends the waiting requests.
-#. errors: let a read time out before its READ is sent (link_enable low), reuse the slot, and have
-   the device repeat the previous response within its response time. Check that the copy is
-   counted in RX_UNMATCHED and the newer read gets its own data.
-#. stale: clear link_enable with reads queued, wait past two time-outs so that the slots are
-   released and orphaned, then set link_enable. Check that no READ of a timed-out read is sent and
-   that the slots are reused only after the framer drops the descriptors.
-#. release: time a read to a queue whose only entry is a timed-out head so that its allocation
-   falls on the release pick, sweeping the request over a window of eight cycles. Check that the
-   new read's cell leaves.
-#. backpressure: with the egress FIFO nearly full and two heads ready, check that no beat is pushed
-   into a full FIFO.
+#. reset_link: lrst_n at the minimum length right after a READ's header; the device sends a TOKEN
+   packet for an earlier write late in the quiet time, just before the READ's response. The old
+   response is dropped, no request reaches a full device, and new reads on the link complete after
+   the new SYNC. A second lrst_n pulse is swept over the 64 cclk cycles after the first, and traffic
+   must restart after each pair.
+#. tokens: TOKEN_LIMIT 2; one link's device keeps its write tokens and another loses the tails of
+   its first two reads, then both stay silent. Each link must send a SYNC, take the answer and send
+   its waiting requests.
+#. errors: a device repeats a response once the slot of its read has come back with a new
+   generation, within the device's response time. The copy is counted in RX_UNMATCHED and the newer
+   read gets its own data. The model's case, a read that times out before its READ is sent and whose
+   slot is then reused, cannot be set up from the ports, because such a read's tag never appears
+   on tx_data and slot allocation is not visible.
+#. stale: one link disabled with six reads queued, eight intervals of traffic on the other link of
+   its bank, then re-enabled. No READ of a timed-out read is sent. Links 4 to 7 then run with token
+   limits of 16 to 20 and must send exactly their limit after the SYNC answer.
+#. release: a read appended to a queue whose only head is just becoming ready, swept over 24
+   offsets of the response tail. The device controls the tail, while the phase of the time-out tick
+   is not visible at the ports, so the sweep uses a ready head instead of a timed-out one.
+#. backpressure: eg_ready held low with many heads ready; no beat is pushed into a full FIFO.
+#. registers: each write-buffer bank filled with 48 writes while its two links are disabled, then
+   released and every cell read back.
 
 The project's own scripts measure what the sign-off command does not.
 

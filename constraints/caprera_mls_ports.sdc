@@ -17,7 +17,10 @@ proc set_port_budget {clock share inputs outputs {add {}}} {
 }
 
 # Input drivers, clocks included
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave them out when a timing model is written, since write_timing_model adds the driver to every arc
+if {![info exists ::timing_model_session] || !$::timing_model_session} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Output loads
 if {$shift_mode} {

@@ -10,34 +10,114 @@ are specified in the page *Caprera-MLS interface*, and the floorplan and clockin
 Hand-off views
 --------------
 
-You receive the views at slice floorplan freeze. ``make handoff`` builds them from a clean checkout
-and collects them in ``build/handoff/``.
+You receive the views at slice floorplan freeze. ``make handoff`` writes them into
+``build/handoff/`` from the routed and filled database (``build/flow/final.odb``) and its stream
+(``build/flow/final.gds``), and runs the flow first where those are out of date. Each view is
+written in an OpenROAD session of its own and checked against the block, and the target stops if a
+view is missing, empty or does not match the block's ports. It ends with one line for each file,
+giving its size and main counts. The logs are kept in ``build/handoff/logs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Note
+     - Contents
    * - Layout
      - caprera_mls.gds
-     - Includes the SRAM abstracts as placed
+     - Copy of the final GDS, top cell caprera_mls
    * - Abstract
      - caprera_mls.lef
-     - Pins, obstructions, keep-out left open for the PLL pair
+     - Every port, VDD and VSS on the M7 straps, and the obstructions of the layout
    * - Timing
-     - caprera_mls_{mode}_{corner}.lib
-     - One view per mode and corner, each written in its own session, from an SDC without a
-       driving cell on the clock ports
+     - caprera_mls_full_ss.lib, caprera_mls_full_ff.lib
+     - FULL mode at the slow and the fast corner
    * - Netlist
      - caprera_mls.v
-     - Final routed netlist with scan
+     - Final netlist with scan, without supply pins, tap cells or fillers
+   * - Netlist with supplies
+     - caprera_mls_pg.v
+     - The same with VDD and VSS on every cell, taps and fillers included, for LVS
    * - Parasitics
-     - caprera_mls_{corner}.spef
-     - Slow, typical and fast extraction
+     - caprera_mls_ss.spef, caprera_mls_ff.spef
+     - Extracted from the routed layout
    * - Constraints
      - caprera_mls_full.sdc, caprera_mls_compat.sdc, caprera_mls_shift.sdc
-     - One file per mode, each self-contained
+     - One self-contained file per mode
+
+``HANDOFF_ODB`` and ``HANDOFF_GDS`` take the views from another database, for example
+``build/flow/cts.odb`` for an early look. On a database without wires the parasitics are the
+placement estimate, and the log says so.
+
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Timing model
+     - Parasitics
+   * - SS
+     - 0.63 V, 100 C
+     - caprera_mls_full_ss.lib
+     - caprera_mls_ss.spef
+   * - FF
+     - 0.77 V, 0 C
+     - caprera_mls_full_ff.lib
+     - caprera_mls_ff.spef
+
+ASAP7 has one set of extraction rules (``rcx_patterns.rules``), so both SPEF files hold the same
+extraction. Both are delivered so that a flow that reads one file per corner finds them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` from the FULL constraints, with the clock
+trees propagated and the extracted parasitics annotated. Each corner is written in a session that
+holds that corner alone, because with several corners loaded the fast view takes the slow
+clock-to-output delays. The target checks that the slowest output of the FF model is faster than
+that of the SS model. The inputs have no driving cell while a model is written, since
+``write_timing_model`` would add that cell's delay (about 25 ps) to every arc. Your own drivers at
+the chip level therefore count once. Each model also gives the clock insertion delay of cclk,
+lclk_a and lclk_b as clock tree path arcs.
+
+Constraint files
+~~~~~~~~~~~~~~~~
+
+Each SDC view is written by ``write_sdc`` after the committed constraints of its mode are read on
+the final layout, with propagated clocks and both corners loaded. Use these files and not the ones
+under ``constraints/``. The committed files place each port budget at the register nearest the mean
+clock arrival, which they find on the layout with the sign-off helper, and they source each other
+from the repository's root, so they cannot be read outside it. The written files hold the result as
+plain SDC: clocks, case analysis, exceptions, drivers, loads, and every input and output delay
+against the clock pin of the register that was chosen (``-reference_pin``). That register is
+chosen with both corners loaded, so it can differ from the one that a session of one corner picks,
+by a register whose clock arrives within a few picoseconds of it. You need caprera_mls.v, or a chip
+netlist that contains it, to read the files. Times are in ps and capacitances
+in fF. The written files carry no comments, and the reason for each exception stands in the
+committed constraints and in `Constraints`_ below.
+
+Limits
+~~~~~~
+
+* The timing models cover FULL mode only. COMPAT (lclk_b at 1.6 ns) and SHIFT have no model, so
+  time them with the netlist, the SPEF and their SDC.
+* The models hold NLDM tables only, with no CCS, noise or power data. VDD and VSS appear as plain
+  input pins without arcs, not as supply pins.
+* An input held by case analysis in FULL (scan_mode, scan_en) and an output that the layout ties to
+  a constant (reg_rdata[31], which every register reads as 0) have no arc.
+* The SRAMs have a typical-only timing model, which both corners use with a 10% derate.
+* There is one RC corner, as above.
+* The GDS has no SRAM layout. The eight SRAMs are empty cells named fakeram7_64x256, because the kit
+  ships none, and you must merge their layout or treat them as black boxes.
+* The abstract's obstructions follow the block's own shapes on M1 to M7 and on the threshold
+  implant layers, which make up most of its size. The north-east keep-out is
+  obstructed on every layer from M1 to M9 and on Pad, because the block's routing blockages there
+  are written into the abstract. Elsewhere M8 and M9 are free, so the chip's grid and routes can
+  cross the block. When you place the PLL pair in the keep-out, your flow must accept its overlap
+  with the block's outline and obstructions there.
 
 Constraints
 -----------

@@ -8,7 +8,7 @@ CONFIG := signoff/caprera_mls.toml
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all lint bench ci-bench early check-floorplan check-vt-share ci signoff model clean
+.PHONY: all lint bench ci-bench early check-floorplan check-vt-share check-vt-share-final rate-switch-netlist ci signoff model clean
 
 all: place
 
@@ -16,6 +16,9 @@ all: place
 -include scripts/picture.mk
 -include model/model.mk
 -include tests/tests.mk
+-include flow/handoff.mk
+-include scripts/clock_tree.mk
+-include scripts/scan.mk
 
 # RTL lint
 RTL_FILES := rtl/mls_pkg.sv $(filter-out rtl/mls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -30,7 +33,7 @@ bench:
 
 # sign-off groups that CI runs on every landing
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
 
 # constraints and taps on the placed database
 early: $(PLACE_ODB)
@@ -43,6 +46,28 @@ ci: ci-bench place early check-floorplan check-vt-share
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Whole sign-off: the flow to GDS, the signoff command and the own checks on the final layout
+#
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
+OWN_CHECKS := check-clock-tree check-utilization check-scan-chains scan-shift four-state rate-switch rate-switch-netlist
+signoff: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/checks
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) 2>&1 | tee $(BUILD)/checks/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for check in check-vt-share-final $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$check: $$result"; \
+	done | tee $(BUILD)/checks/summary.txt; \
+	grep -q FAIL $(BUILD)/checks/summary.txt && status=1; \
+	exit $$status
+
+check-vt-share-final: $(FINAL_ODB)
+	VT_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_share.tcl
+
+rate-switch-netlist: $(FINAL_ODB)
+	$(MAKE) --no-print-directory rate-switch NETLIST=$(FLOW_DIR)/final.v
 
 # SLVT share of the placed (later final) database
 check-vt-share: $(PLACE_ODB)

@@ -1,4 +1,4 @@
-# Caprera-MLS flow through placement
+# Caprera-MLS flow
 #
 # Each stage runs again only when the content of one of its inputs changes. A stage's hash stamp is
 # rewritten only when the hashes of its inputs differ from the last run, so make's date test on the
@@ -14,19 +14,30 @@ SYNTH_V := $(FLOW_DIR)/synth.v
 FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
 PDN_ODB := $(FLOW_DIR)/pdn.odb
 PLACE_ODB := $(FLOW_DIR)/place.odb
+CTS_ODB := $(FLOW_DIR)/cts.odb
+GRT_ODB := $(FLOW_DIR)/grt.odb
+ROUTE_ODB := $(FLOW_DIR)/route.odb
+FINAL_ODB := $(FLOW_DIR)/final.odb
+FINAL_GDS := $(FLOW_DIR)/final.gds
 
-FLOW_COMMON := flow/flow.mk flow/platform.tcl flow/settings.tcl
+FLOW_COMMON := flow/platform.tcl flow/settings.tcl
+LAYOUT_COMMON := $(FLOW_COMMON) flow/settings_layout.tcl
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan pdn place flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route final gds flow-clean FORCE
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
 pdn: $(PDN_ODB)
 place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
 
 # Rewrite a stamp only when the content hash of its inputs changed
 define update_stamp
@@ -45,6 +56,21 @@ $(FLOW_DIR)/pdn.stamp: FORCE flow/pdn.tcl $(FLOW_COMMON) $(FLOORPLAN_ODB)
 	$(update_stamp)
 
 $(FLOW_DIR)/place.stamp: FORCE flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(PDN_ODB) $(FLOW_DIR)/scan_exclude.txt
+	$(update_stamp)
+
+$(FLOW_DIR)/cts.stamp: FORCE flow/cts.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(PLACE_ODB)
+	$(update_stamp)
+
+$(FLOW_DIR)/grt.stamp: FORCE flow/grt.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(CTS_ODB)
+	$(update_stamp)
+
+$(FLOW_DIR)/route.stamp: FORCE flow/route.tcl $(LAYOUT_COMMON) $(GRT_ODB)
+	$(update_stamp)
+
+$(FLOW_DIR)/final.stamp: FORCE flow/finish.tcl $(LAYOUT_COMMON) $(ROUTE_ODB)
+	$(update_stamp)
+
+$(FLOW_DIR)/gds.stamp: FORCE flow/stream_gds.py $(LAYOUT_COMMON) $(FINAL_ODB)
 	$(update_stamp)
 
 $(SYNTH_V) $(FLOW_DIR)/scan_exclude.txt &: $(FLOW_DIR)/synth.stamp
@@ -66,6 +92,38 @@ $(PLACE_ODB): $(FLOW_DIR)/place.stamp
 	@mkdir -p $(FLOW_LOGS)
 	$(OPENROAD) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 || { tail -30 $(FLOW_LOGS)/place.log; exit 1; }
 	@grep '^place:' $(FLOW_LOGS)/place.log
+
+$(CTS_ODB): $(FLOW_DIR)/cts.stamp
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/cts.log 2>&1 || { tail -30 $(FLOW_LOGS)/cts.log; exit 1; }
+	@grep '^cts:' $(FLOW_LOGS)/cts.log
+
+$(GRT_ODB): $(FLOW_DIR)/grt.stamp
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/grt.tcl > $(FLOW_LOGS)/grt.log 2>&1 || { tail -30 $(FLOW_LOGS)/grt.log; exit 1; }
+	@grep '^grt:' $(FLOW_LOGS)/grt.log
+
+# The router runs at its own pinned thread count
+$(ROUTE_ODB): $(FLOW_DIR)/route.stamp
+	@mkdir -p $(FLOW_LOGS)
+	openroad -no_init -exit flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || { tail -30 $(FLOW_LOGS)/route.log; exit 1; }
+	@grep '^route:' $(FLOW_LOGS)/route.log
+
+$(FINAL_ODB) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.stamp
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/finish.log 2>&1 || { tail -30 $(FLOW_LOGS)/finish.log; exit 1; }
+	@grep '^finish:' $(FLOW_LOGS)/finish.log
+
+# Stream the DEF with the platform's layer map, the cells' own layouts and the SRAMs as black boxes
+ASAP7 := /opt/orfs/flow/platforms/asap7
+$(FINAL_GDS): $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_LOGS)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ -rd top=caprera_mls \
+	  -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeram7_64x256.lef" \
+	  -rd gds_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd black_boxes=fakeram7_64x256 > $(FLOW_LOGS)/gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/gds.log; exit 1; }
+	@grep '^stream:' $(FLOW_LOGS)/gds.log
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

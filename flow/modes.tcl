@@ -22,9 +22,17 @@ proc check_constrained {what} {
 }
 
 # Read a mode's constraints on a database whose clock trees are built
+#
+# In SHIFT the flow holds the scan enable at the scan flops alone. OpenSTA passes no rising edge
+# through a clock gate whose test enable is held at 1, which would leave every gated register
+# untimed and its shift paths unrepaired.
 proc read_built_mode {mode} {
   set ::clock_tree_built 1
   read_mode_sdc constraints/[string tolower $mode].sdc
+  if {$mode eq "SHIFT"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+  }
   check_constrained $mode
 }
 

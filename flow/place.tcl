@@ -130,6 +130,45 @@ read_mode_sdc constraints/full.sdc
 global_placement -density $place_density
 puts "place: global placement done after [expr {[clock seconds] - $start}] s"
 
+# Move the clock roots beside their clock pins
+#
+# The placer pulls both test clock muxes to the scan_clk pin on the south edge, which would start
+# the lclk tree 300 um from lclk_a and lclk_b. The link clock mux, its synchronizers and its test
+# mux go just inside the north edge by the link clock pins, and the cclk test mux stays by the cclk
+# pin. Legalization below settles them.
+proc move_beside_pin {insts pin_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin_box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin] + 1000), [$core yMax] - 2000)}]
+  foreach inst $insts {
+    $inst setLocation $x $y
+  }
+  puts "place: [llength $insts] clock root cells moved beside $pin_name"
+}
+
+# Collect the cells whose names match, and the cells that a source clock port drives
+proc clock_root_cells {patterns ports} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set cells $inst 1
+      }
+    }
+  }
+  foreach port $ports {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      dict set cells [$iterm getInst] 1
+    }
+  }
+  return [dict keys $cells]
+}
+move_beside_pin [clock_root_cells {u_lclk_mux.* u_lclk_test_mux.*} {lclk_a lclk_b}] lclk_a
+move_beside_pin [clock_root_cells {u_cclk_test_mux.*} {}] cclk
+
 # Stitch the scan chains by location
 #
 # The cclk and lclk flops get chains of their own, split between the domains so that the chain

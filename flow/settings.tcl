@@ -1,5 +1,8 @@
 # Caprera-MLS flow settings
 
+# Synthesis
+set clock_gate_min_bits 32
+
 # Floorplan
 set core_utilization 0.54
 set core_aspect 1.3

@@ -2,6 +2,7 @@
 
 yosys -import
 source flow/platform.tcl
+source flow/settings.tcl
 
 set rtl_files [concat rtl/mls_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/mls_pkg.sv]]]
 puts "synth: [llength $rtl_files] RTL files"
@@ -35,11 +36,13 @@ setattr -set scan_exclude 1 mls_sync*/t:* mls_reset_sync*/t:* mls_clock_mux*/t:*
 synth -flatten -noabc -top caprera_mls
 opt_clean -purge
 
-# Gate the clock of every register group of four or more flops that share an enable
+# Gate the clock of every wide register group that shares an enable
 #
-# ASAP7 has no enable flop, so each enable would otherwise cost a multiplexer per bit. The test
-# enable of each gate is tied low here and joined to scan_en when the scan flops go in.
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# ASAP7 has no enable flop, so each enable would otherwise cost a multiplexer per bit. Narrow groups
+# keep their multiplexers, because each gate starts a subtree of its own, and hundreds of gates on
+# a few flops each left the trees of run r07 190 ps apart. The test enable of each gate is tied low
+# here and joined to scan_en when the scan flops go in.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_bits
 
 # Keep register names, one bit each
 splitnets

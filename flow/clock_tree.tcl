@@ -1,0 +1,262 @@
+# Caprera-MLS clock tree builder
+
+# Split items of the form {x y payload level weight} into count groups of equal weight
+#
+# Each cut runs across the longer side of the group's bounding box, so the groups stay compact and
+# buffers at their centroids sit at similar distances from the parent.
+proc split_items {items count} {
+  if {$count <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set low_count [expr {$count / 2}]
+  set target [expr {[items_weight $sorted] * double($low_count) / $count}]
+  set cut 0
+  set weight 0.0
+  foreach item $sorted {
+    if {$weight >= $target && $cut > 0} {
+      break
+    }
+    set weight [expr {$weight + [lindex $item 4]}]
+    incr cut
+  }
+  if {$cut >= [llength $sorted]} {
+    set cut [expr {[llength $sorted] - 1}]
+  }
+  return [concat \
+    [split_items [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+    [split_items [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+proc items_weight {items} {
+  set total 0.0
+  foreach item $items {
+    set total [expr {$total + [lindex $item 4]}]
+  }
+  return $total
+}
+
+proc items_centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 0]
+    incr y [lindex $item 1]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# Add a buffer at a location, driven from a net, and return its output net
+proc add_clock_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $::tree_signal_type
+  [$inst findITerm Y] connect $net
+  incr ::clock_tree_buffers
+  return $net
+}
+
+# Build levels of buffers under a net, attaching each sink at its own level
+#
+# A sink is {x y iterm level}: registers attach at the deepest level, and clock gates, which stand
+# in for leaf buffers, one level higher. The fanout of each level spreads the leaf count evenly over
+# the levels left, and the levels above the last two use the stronger trunk buffer.
+proc build_levels {name net sinks level depth leaf_size} {
+  set rest {}
+  foreach sink $sinks {
+    if {[lindex $sink 3] == $level} {
+      [lindex $sink 2] connect $net
+    } else {
+      lappend rest $sink
+    }
+  }
+  if {[llength $rest] == 0} {
+    return
+  }
+  if {$level >= $depth} {
+    error "clock tree: [llength $rest] sinks below the last level of $name"
+  }
+  set leaves [expr {max(1.0, [items_weight $rest] / $leaf_size)}]
+  set fanout [expr {max(1, int(ceil(pow($leaves, 1.0 / ($depth - $level)))))}]
+  set index 0
+  foreach group [split_items $rest $fanout] {
+    if {[llength $group] == 0} {
+      continue
+    }
+    lassign [items_centroid $group] x y
+    set child_name ${name}_${index}
+    set master [expr {$level + 2 < $depth ? $::tree_upper_buffer : $::tree_buffer}]
+    set child [add_clock_buffer $child_name $master $net $x $y]
+    build_levels $child_name $child $group [expr {$level + 1}] $depth $leaf_size
+    incr index
+  }
+}
+
+# Split a clock gate into one gate for each leaf-sized cluster of its registers
+#
+# Synthesis gives each register group one gate, and the placer spreads a FIFO entry over 80 by 110
+# um, so a gate with a subtree of its own arrived up to 240 ps away from its neighbours. Each
+# cluster gets a gate at its centroid on the same enables instead, and the gates stand in for leaf
+# buffers.
+proc split_gate {gate leaf_size} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_gate_cell]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      lappend registers [list $x $y $iterm 0 1]
+      $iterm disconnect
+    }
+  }
+  set groups [split_items $registers [expr {max(1, int(ceil(double([llength $registers]) / $::clock_gate_cluster)))}]]
+  $gate swapMaster $master
+  set gates {}
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set clone $gate
+      set net $gated_net
+    } else {
+      set name [$gate getName]_split$index
+      set clone [odb::dbInst_create $block $master $name]
+      foreach pin {ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm CLK] connect [[$gate findITerm CLK] getNet]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+    }
+    lassign [items_centroid $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach register $group {
+      [lindex $register 2] connect $net
+    }
+    lappend gates $clone
+    incr index
+  }
+  return [lmap clone $gates {list $clone [llength [[[$clone findITerm GCLK] getNet] getITerms]]}]
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bterm_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Buffer the branch from a clock port to one far sink
+proc buffer_port_branch {port_name sink_iterm step_length} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  lassign [bterm_location $port] x y
+  lassign [iterm_location $sink_iterm] target_x target_y
+  set length [expr {abs($target_x - $x) + abs($target_y - $y)}]
+  set steps [expr {max(1, int(ceil(double($length) / $step_length)))}]
+  $sink_iterm disconnect
+  set net $port_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set bx [expr {$x + ($target_x - $x) * $step / $steps}]
+    set by [expr {$y + ($target_y - $y) * $step / $steps}]
+    set net [add_clock_buffer clktree_${port_name}_branch$step $::clock_trunk_buffer $net $bx $by]
+  }
+  $sink_iterm connect $net
+  puts "clock tree: $port_name to [[$sink_iterm getInst] getName] over $steps buffers"
+}
+
+# Run a chain of buffers from a driver pin to a point, and return the net at its end
+proc add_trunk {name driver_iterm target_x target_y step_length} {
+  lassign [iterm_location $driver_iterm] x y
+  set length [expr {abs($target_x - $x) + abs($target_y - $y)}]
+  set steps [expr {max(1, int(ceil(double($length) / $step_length)))}]
+  set net [$driver_iterm getNet]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set bx [expr {$x + ($target_x - $x) * $step / $steps}]
+    set by [expr {$y + ($target_y - $y) * $step / $steps}]
+    set net [add_clock_buffer ${name}_trunk$step $::clock_trunk_buffer $net $bx $by]
+  }
+  puts "clock tree: $steps trunk buffers from [[$driver_iterm getInst] getName] over [expr {$length / 1000}] um"
+  return $net
+}
+
+# Build one clock tree from a root driver pin
+#
+# The root drives a trunk of buffers in a straight line to the centroid of the tree's registers,
+# and the levels fan out from there.
+proc build_clock_tree {root_iterm depth leaf_size trunk_step} {
+  set root_net [$root_iterm getNet]
+  set name clktree_[$root_net getName]
+  set sinks {}
+  set gates 0
+  foreach iterm [$root_net getITerms] {
+    if {$iterm eq $root_iterm} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [iterm_location $iterm] x y
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach pair [split_gate $inst $leaf_size] {
+        lassign $pair gate weight
+        set gate_clock [$gate findITerm CLK]
+        lassign [iterm_location $gate_clock] gx gy
+        $gate_clock disconnect
+        lappend sinks [list $gx $gy $gate_clock [expr {$depth - 1}] [expr {$weight - 1}]]
+        incr gates
+      }
+      continue
+    }
+    set level $depth
+    $iterm disconnect
+    lappend sinks [list $x $y $iterm $level 1]
+  }
+
+  # Run the trunk to the centroid of the sinks
+  lassign [items_centroid $sinks] target_x target_y
+  set net [add_trunk $name $root_iterm $target_x $target_y $trunk_step]
+  build_levels $name $net $sinks 0 $depth $leaf_size
+  puts "clock tree: [$root_net getName], [llength $sinks] sinks, $gates gates, $depth levels below the trunk"
+}
+
+# Buffer a high-fanout signal from its port with the same levels
+proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port_name] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      $iterm disconnect
+      lappend sinks [list $x $y $iterm $depth 1]
+    }
+  }
+  set saved [list $::tree_signal_type $::tree_buffer $::tree_upper_buffer]
+  lassign [list SIGNAL $buffer $upper_buffer] ::tree_signal_type ::tree_buffer ::tree_upper_buffer
+  set before $::clock_tree_buffers
+  build_levels tree_$port_name $net $sinks 0 $depth $leaf_size
+  lassign $saved ::tree_signal_type ::tree_buffer ::tree_upper_buffer
+  puts "fanout tree: $port_name, [llength $sinks] sinks, [expr {$::clock_tree_buffers - $before}] buffers"
+}

@@ -1,0 +1,283 @@
+# Caprera-MLS clock trees
+
+source flow/platform.tcl
+source flow/settings.tcl
+source flow/settings_layout.tcl
+source flow/modes.tcl
+set_thread_count $thread_count
+set start [clock seconds]
+
+read_platform {SS FF}
+
+# Repair one more mode on the database of the previous session, when called for that alone
+#
+# A session holds one set of constraints, so COMPAT and SHIFT are repaired in sessions of their own
+# after FULL, each starting from the database that the last one wrote.
+if {[info exists ::env(CTS_REPAIR_MODE)]} {
+  set mode $::env(CTS_REPAIR_MODE)
+  read_db $flow_dir/cts.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  read_built_mode $mode
+  estimate_parasitics -placement
+  report_slack_summary "cts: before $mode repair" $mode
+  if {$mode ne "SHIFT"} {
+    repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $cts_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_slack_summary "cts: after $mode repair" $mode
+  write_mode_report $flow_dir/cts_timing_[string tolower $mode].txt
+  write_db $flow_dir/cts.odb
+  puts "cts: $mode repaired after [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+read_db $flow_dir/place.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+read_mode_sdc constraints/full.sdc
+
+# Estimate clock wires on M5
+#
+# The platform's estimate takes 51 ohm/um for clock wires, where the M5 that the trees use has about
+# 19, so the stock setting would build a tree for wires almost three times too resistive.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+#
+# The tree builder gives macros a tree of their own and balances it against the registers coarsely,
+# so the SRAMs join the register tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# Note the registers on each ungated root, to find that tree's leaves later
+set root_registers [dict create]
+foreach {inst net} $sram_clocks {
+  set net_name [$net getName]
+  if {[dict exists $root_registers $net_name]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  dict set root_registers $net_name $registers
+  puts "cts: [llength $registers] scan flops on $net_name ahead of the tree"
+}
+
+# Build the trees
+#
+# The stock tree builder makes a binary tree of ten or more levels over 10,000 registers, and
+# balanced the gated groups 190 to 260 ps apart, so each tree is built here instead: a trunk from
+# the test mux to the middle of its registers, then a few levels of wide fanout.
+source flow/clock_tree.tcl
+set ::clock_trunk_buffer $clock_trunk_buffer
+set ::tree_buffer $clock_buffer
+set ::tree_upper_buffer $clock_trunk_buffer
+set ::tree_signal_type CLOCK
+set ::clock_gate_cell $clock_gate_cell
+set ::clock_gate_cluster $clock_gate_cluster
+set ::clock_tree_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach {root depth} $clock_tree_depths {
+  build_clock_tree [[$block findInst $root] findITerm Y] $depth $clock_leaf_size [expr {round($clock_trunk_step * $dbu)}]
+}
+buffer_port_branch scan_clk [[$block findInst u_lclk_test_mux.u_ao] findITerm B1] [expr {round($clock_trunk_step * $dbu)}]
+puts "cts: $::clock_tree_buffers clock buffers after [expr {[clock seconds] - $start}] s"
+
+# Hang each SRAM clock pin on the nearest leaf of its register tree
+foreach {inst net} $sram_clocks {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best_net ""
+  set best_distance inf
+  foreach register [dict get $root_registers [$net getName]] {
+    set leaf [[$register findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $leaf
+    }
+  }
+  if {$best_net eq ""} {
+    error "cts: no leaf of [$net getName] found for [$inst getName]"
+  }
+  [$inst findITerm clk] connect $best_net
+  puts [format "cts: [$inst getName] on [$best_net getName], driver %.1f um away" [expr {$best_distance / 1000.0}]]
+}
+
+# Follow a net through buffers to the input pins that it reaches
+proc reached_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend pins {*}[reached_pins [$output getNet]]
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Trace one chain from its scan input to the flop that feeds its scan output
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while 1 {
+    set next {}
+    foreach pin [reached_pins $net] {
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        lappend next [$pin getInst]
+      }
+    }
+    if {[llength $next] == 0} {
+      break
+    }
+    if {[llength $next] > 1} {
+      error "cts: chain $chain branches after [llength $flops] flops"
+    }
+    lappend flops [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Order each chain by clock leaf
+#
+# Neighbours in a chain on different leaves see the skew between them as a hold miss on the scan
+# input, which in the first tree came to 21,700 endpoints and -106 ps. Each chain keeps its flops
+# and its direction along its strip, but runs through one leaf's flops before it moves to the next
+# leaf, ordered by the leaves' mean height.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops [trace_chain $chain]
+  set first_y [lindex [[lindex $flops 0] getLocation] 1]
+  set last_y [lindex [[lindex $flops end] getLocation] 1]
+  set upward [expr {$last_y >= $first_y}]
+
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set total 0
+    foreach flop $members {
+      incr total [lindex [$flop getLocation] 1]
+    }
+    set members [lmap pair [lsort -integer -index 0 [lmap flop $members {list [lindex [$flop getLocation] 1] $flop}]] {lindex $pair 1}]
+    lappend keyed [list [expr {$total / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[lindex $pair 1]
+  }
+  if {!$upward} {
+    set ordered [lreverse $ordered]
+  }
+
+  # Move the scan input, the links between flops and the scan output
+  set head_net [[[lindex $flops 0] findITerm SI] getNet]
+  set tail_net [[[lindex $flops end] findITerm QN] getNet]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$scan_out getNet]
+  set tail_pin ""
+  set net $out_net
+  while {$tail_pin eq "" && $net ne $tail_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver getNet] eq $tail_net} {
+      set tail_pin $driver
+    }
+    set net [$driver getNet]
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  set net $head_net
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$tail_pin ne ""} {
+    $tail_pin disconnect
+    $tail_pin connect $net
+  } elseif {$out_net eq $tail_net} {
+    $scan_out disconnect
+    $scan_out connect $net
+  } else {
+    error "cts: the scan output of chain $chain is not driven from its last flop"
+  }
+  if {[llength [trace_chain $chain]] != [llength $flops]} {
+    error "cts: chain $chain lost flops when it was reordered"
+  }
+  puts "cts: chain $chain reordered over [dict size $leaves] clock leaves, [llength $flops] flops"
+}
+
+# Time the built trees and repair at both corners
+detailed_placement
+read_built_mode FULL
+estimate_parasitics -placement
+report_slack_summary "cts: before FULL repair" FULL
+report_clock_latency -scenes SS > $flow_dir/cts_latency_full.txt
+report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_slack_summary "cts: after FULL repair" FULL
+write_mode_report $flow_dir/cts_timing_full.txt
+write_db $flow_dir/cts.odb
+puts "cts: FULL repaired after [expr {[clock seconds] - $start}] s"
+
+# Repair COMPAT and SHIFT, then FULL again, each in a session of its own
+foreach mode {COMPAT SHIFT FULL} {
+  puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
+}
+
+puts "cts: done in [expr {[clock seconds] - $start}] s"

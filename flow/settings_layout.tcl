@@ -1,0 +1,32 @@
+# Caprera-MLS clock tree, routing and fill settings
+
+# Clock trees
+#
+# Each root is the test mux that starts a tree, with the buffer levels below the trunk.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_cluster 24
+set clock_tree_depths {u_lclk_test_mux.u_ao 4 u_cclk_test_mux.u_ao 3}
+set clock_leaf_size 24
+set clock_trunk_step 60
+set cts_setup_margin 10
+set cts_hold_margin 5
+
+# Scan enable tree
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_depth 3
+set scan_enable_leaf_size 32
+
+# Global and detailed routing
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt_setup_margin 5
+set grt_hold_margin 5
+
+# The detailed router repeats exactly only at one thread count
+set route_threads 12
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -275,8 +275,13 @@ write_mode_report $flow_dir/cts_timing_full.txt
 write_db $flow_dir/cts.odb
 puts "cts: FULL repaired after [expr {[clock seconds] - $start}] s"
 
-# Repair COMPAT and SHIFT, then FULL again, each in a session of its own
-foreach mode {COMPAT SHIFT FULL} {
+# Repair COMPAT, then FULL again, each in a session of its own
+#
+# SHIFT is not repaired yet. The scan clock reaches the lclk tree about 380 ps after the cclk tree,
+# so against its mean arrival every cclk port path missed hold in SHIFT, and the repair put 4,600
+# hold buffers on them that cost FULL 650 ps of setup. The scan clock branches have to be
+# balanced first.
+foreach mode {COMPAT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }
 

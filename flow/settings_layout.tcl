@@ -26,7 +26,7 @@ set grt_setup_margin 5
 set grt_hold_margin 5
 
 # The detailed router repeats exactly only at one thread count
-set route_threads 12
+set route_threads 14
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

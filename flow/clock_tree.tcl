@@ -242,7 +242,7 @@ proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   set sinks {}
@@ -253,10 +253,8 @@ proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer} {
       lappend sinks [list $x $y $iterm $depth 1]
     }
   }
-  set saved [list $::tree_signal_type $::tree_buffer $::tree_upper_buffer]
   lassign [list SIGNAL $buffer $upper_buffer] ::tree_signal_type ::tree_buffer ::tree_upper_buffer
   set before $::clock_tree_buffers
   build_levels tree_$port_name $net $sinks 0 $depth $leaf_size
-  lassign $saved ::tree_signal_type ::tree_buffer ::tree_upper_buffer
   puts "fanout tree: $port_name, [llength $sinks] sinks, [expr {$::clock_tree_buffers - $before}] buffers"
 }

@@ -25,6 +25,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rename nets that share a name with an instance
+#
+# The clock tree names each buffer and gate after its output net, and Verilator rejects a netlist
+# in which an instance and a net have the same name.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 # Write the database, DEF and netlists before any extraction
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def

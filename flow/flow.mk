@@ -61,7 +61,7 @@ $(FLOW_DIR)/place.stamp: FORCE flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(PDN_O
 $(FLOW_DIR)/cts.stamp: FORCE flow/cts.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(PLACE_ODB)
 	$(update_stamp)
 
-$(FLOW_DIR)/grt.stamp: FORCE flow/grt.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(CTS_ODB)
+$(FLOW_DIR)/grt.stamp: FORCE flow/grt.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(CTS_ODB)
 	$(update_stamp)
 
 $(FLOW_DIR)/route.stamp: FORCE flow/route.tcl $(LAYOUT_COMMON) $(GRT_ODB)

@@ -83,6 +83,7 @@ if {![file exists $odb_file]} {
 
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/settings_layout.tcl
 read_platform $corner
 read_db $odb_file
 set block [ord::get_db_block]

@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the SS corner with ideal clocks and
-placement parasitics; hold is not repaired before the clock tree, so it is not given. No run has
-reached global routing yet, so overflow and DRC counts are empty.
+One row for each run that decided something. Slack is at the SS corner with placement parasitics,
+ideal clocks up to r06 and built trees from r07 (where hold is given too, over SS and FF). Run r08
+is judged at global routing. No run has reached detailed routing yet, so DRC counts are empty.
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +76,15 @@ reached global routing yet, so overflow and DRC counts are empty.
      - 0
      - +26.5
      - 222.7 x 289.4
+     -
+     -
+   * - r07
+     - 073ba61 (RTL of 10a51c6)
+     - clock trees, repair in FULL and COMPAT
+     - 139,936
+     - +1.4 (hold +5.0)
+     - 0
+     - +10.4 (hold +4.8)
+     - 223.6 x 289.4
      -
      -

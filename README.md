@@ -8,16 +8,16 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Placed layout of run r06: two SRAM columns, the keep-out at the north-east corner](runs/layout.png)
+![Layout of run r08](runs/layout.png)
 
-The picture is the placed database of run r06 (runs/r06-rtl-timing-fixes.rst): the write-buffer
-and reassembly SRAM columns face east, links run along the east edge, and the hatched corner is the
+The picture is the latest layout in runs/ (runs/runs.rst names its run): the write-buffer and
+reassembly SRAM columns face east, links run along the east edge, and the hatched corner is the
 keep-out for the link PLL pair.
 
 ## Targets and results
 
-Figures are from the runs named, on the commits that runs/runs.rst gives. The layout has been taken
-through placement only, so every layout target that needs a clock tree or routing is still open.
+Figures are from the runs named, on the commits that runs/runs.rst gives. The clock trees are built
+(run r07, commit 073ba61) and timing after the tree uses placement parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -27,37 +27,43 @@ through placement only, so every layout target that needs a clock tree or routin
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the synthesized netlist | make rate-switch |
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist | make four-state |
-| Setup, FULL, SS | met | +19.7 ps after placement, ideal clocks | run r06 |
-| Setup, COMPAT, SS | met | +26.5 ps after placement, ideal clocks | run r06 |
-| Setup, SHIFT; hold in every mode | met | not measured: no clock tree yet | |
-| Skew, cclk and lclk | 80 ps | not measured: no clock tree yet | |
-| Insertion delay | cclk 350 ps, lclk 420 ps | not measured: no clock tree yet | |
-| SLVT share | at most 28% of cells | 2.7% after placement | make check-vt-share, run r06 |
+| Setup and hold, FULL, SS and FF | met | +1.4 ps setup, +5.0 ps hold after the tree (placement parasitics) | run r07 |
+| Setup and hold, COMPAT, SS and FF | met | +10.4 ps setup, +4.8 ps hold after the tree | run r07 |
+| Setup and hold, SHIFT | met | not repaired: the scan clock reaches the two trees about 380 ps apart | run r07 |
+| Skew, cclk and lclk | 80 ps | SS: cclk 94.7, lclk 142.4; FF: cclk 79.0, lclk 111.5 (placement parasitics) | make check-clock-tree, run r07 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | SS: cclk 403.1, lclk 576.0 (lclk_a) and 576.2 (lclk_b) | make check-clock-tree, run r07 |
+| SLVT share | at most 28% of cells | 2.9% of 158,878 cells after the tree | make check-vt-share, run r07 |
 | Static IR drop | 3% per rail | not measured: no final database | |
-| Scan chains | 16, none mixing cclk and lclk | 16 stitched by location: 3 cclk chains of about 2,300 flops, 13 lclk chains of about 2,160 (lengths differ by 6.4%) | run r06 |
-| Utilization at the floorplan | 54% less the keep-out | 53.7%, die 222.7 x 289.4 um | run r06 |
-| Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 136,327 cells (131,769 in r04 passed `signoff run --only size`) | run r06 |
+| Scan chains | 16, none mixing cclk and lclk | 16 stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% of the shortest); shift simulation passes on the tree netlist | make check-scan-chains, make scan-shift, run r07 |
+| Utilization at the floorplan | 54% less the keep-out | 53.9%, die 223.56 x 289.44 um (64,707 um2); 61.6% after the tree | make check-utilization, run r07 |
+| Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | run r07 |
 
 
 ## Status
 
-The design is not signed off. CI (`make ci`) passes lock, design, bench (twelve runs) and mutants,
-and holds the placed database to the early sign-off checks, the floorplan targets and the SLVT
-share. The whole `make signoff` does not exist yet, because the flow ends at placement.
+The design is not signed off, and the layout is not routed. CI (`make ci`) passes lock, design,
+bench (twelve runs), coverage and mutants, and holds the placed database to the early sign-off
+checks, the floorplan targets and the SLVT share. `make signoff` is written (flow to GDS, the
+signoff command, and every own check) but has not been run, since no run has reached detailed
+routing yet.
 
 | Work | State |
 |---|---|
 | Specification, interface, microarchitecture, review table, integration notes | written (doc/) |
 | Murphi models of the link protocol and the release pipeline | pass (`make model`, outside CI) |
-| RTL, full size, REQ_QUEUE_ENTRIES 5 | complete; lint clean |
+| RTL, full size, REQ_QUEUE_ENTRIES 5 | complete; lint clean; not frozen |
 | Testbench, twelve runs | all pass on seeds 1 to 8; coverage passes; mutants pass (28 of 30 general, 17 of 20 control) |
 | Constraints for FULL, COMPAT and SHIFT | written; early sign-off passes |
 | Flow: synthesis, floorplan, power grid, scan swap and stitch, placement with setup repair | runs in CI |
-| Clock trees, routing, ECO, GDS, hand-off views, full sign-off | open |
-| Own checks: floorplan, SLVT share, rate switch, four-state reset | written, each seen to fail on a bad input |
-| Own checks: skew and insertion, scan shift simulation | open |
+| Clock trees with the own builder, scan reorder by leaf, repair in FULL and COMPAT | run r07; skew and insertion unmet; SHIFT not repaired |
+| Global routing with setup repair | run r08 (see runs/runs.rst) |
+| Detailed routing, fill, GDS, ECO | written except the ECO stage; not run |
+| Hand-off views (`make handoff`) | written and checked on placed and tree databases, not on a routed one |
+| Own checks: floorplan, SLVT share, rate switch, four-state reset, clock tree, utilization, scan chains, scan shift | written, each seen to fail on a bad input |
+| Full sign-off on a routed layout, RTL freeze | open |
 
-signoff/pending lists every open sign-off item with its reason.
+signoff/pending lists every open sign-off item with its reason. The own checks that stand for a
+target the signoff command does not measure are listed there too, under keys without a colon.
 
 Known weaknesses, found by runs or by reading and left as they are:
 - The workload figures exceed 2.0 (2.001 to 2.038) on about one random seed in six beyond seeds
@@ -65,7 +71,21 @@ Known weaknesses, found by runs or by reading and left as they are:
   gate-level runs reseed the bench and can hit this.
 - A block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96 ps in 2 of
   8 simulated seeds); both domains are then in reset.
-- SHIFT timing and every hold check wait for the clock tree.
+- The clock trees miss skew and insertion at SS (run r07): the first level below each trunk drives
+  buffers at very different distances, and the lclk trunk is 170 um long.
+- SHIFT is not repaired: the scan clock reaches the lclk tree about 380 ps after the cclk tree, so
+  every cclk port path misses hold against the mean arrival. The scan clock branches must be
+  balanced, and hold between the two trees in SHIFT needs either repair or a proven exception.
+- Hold is repaired after the tree on placement parasitics only; global routing shows -61 ps on
+  2,413 endpoints, which are left to the routed database (run r08).
+- The two mux synchronizer stages are joined by an inverter that placement left at its old place,
+  so the path between them runs through ten wire buffers (350 ps), which shortens their settling
+  time.
+- The scan shift simulation models the scan and plain flops from their Liberty functions, because
+  the kit's flop models update as the edge arrives and lose bits behind clock gates in a zero-delay
+  simulation. Verilator is two-state, so only the Icarus run (SCAN_SIMULATOR=icarus, about 12
+  minutes) shows that no scan output is unknown.
+- The block has 139,936 cells after synthesis, about 2.8 times the planned 50,000 instances.
 - Five mutants survive the bench, within the bars: the write data FIFO's free count (bit 1
   inverted only shortens the FIFO from 8 to 6 cells during a stall, which loses nothing), the lclk
   test multiplexer's test_mode (seen only with scan_mode high, which the interface page leaves
@@ -81,14 +101,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/caprera_mls.toml --only lock,design,bench,mutants`, synthesis and the
-flow through placement, `signoff run --early` on the placed database, and the floorplan check.
+It runs `signoff run signoff/caprera_mls.toml --only lock,design,bench,coverage,mutants`,
+synthesis and the flow through placement, `signoff run --early` on the placed database, the
+floorplan check and the SLVT share.
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the twelve testbench runs under Verilator, outside the sign-off command |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under build/flow |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under build/flow and run again only when the content of an input changes |
+| `make handoff` | GDS, LEF, netlists, Liberty and SPEF at SS and FF, SDC of each mode, under build/handoff |
+| `make signoff` | the flow to GDS, `signoff run` on the whole configuration, then every own check; summary in build/checks/summary.txt |
+| `make check-clock-tree`, `make check-utilization`, `make check-scan-chains`, `make scan-shift`, `make check-vt-share` | the own checks (FAULT=1 feeds each a bad input) |
 | `make model` | the Murphi models of the link protocol and the release pipeline (outside CI) |
 | `make rate-switch`, `make four-state` | the Icarus rate-switch and four-state reset simulations |
 

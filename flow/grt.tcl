@@ -57,16 +57,23 @@ if {$antenna_violations > 0} {
   error "grt: $antenna_violations antenna violations on the guides"
 }
 
-# Repair on the routed parasitics
+# Repair setup on the routed parasitics
+#
+# Hold is left to the routed database. Hold repair through incremental routing had not finished
+# 2,413 endpoints after 27 minutes in run r08. The repair estimates the nets that it changes from
+# their placement.
 estimate_parasitics -global_routing
 report_slack_summary "grt: before repair" FULL
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_incremental.rpt
 global_connect
+
+# Route again over the repaired cells
+#
+# The incremental router stopped with GRT-0228 (an edge usage of 65534) when it closed the repair
+# in run r08, so the whole design is routed again instead.
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/grt_congestion_repaired.rpt -verbose
 check_placement -verbose
 estimate_parasitics -global_routing
 report_slack_summary "grt: after repair" FULL

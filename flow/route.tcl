@@ -15,9 +15,7 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
-detailed_route -output_drc $flow_dir/route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $flow_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "route: detailed route done after [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 
 # Stop on antenna violations or unrouted nets

@@ -23,7 +23,6 @@ set scan_enable_leaf_size 32
 # Global and detailed routing
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt_setup_margin 5
-set grt_hold_margin 5
 
 # The detailed router repeats exactly only at one thread count
 set route_threads 14

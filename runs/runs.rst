@@ -88,3 +88,13 @@ is judged at global routing. No run has reached detailed routing yet, so DRC cou
      - 223.6 x 289.4
      -
      -
+   * - r08
+     - r07 with the global route stage of this commit
+     - global routing, setup repair
+     - 139,936
+     - -38.3 (hold -26.1)
+     - -5,814
+     - +9.0 (hold -26.1)
+     - 223.6 x 289.4
+     - 0
+     -

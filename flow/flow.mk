@@ -55,7 +55,7 @@ $(FLOW_DIR)/floorplan.stamp: FORCE flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_V)
 $(FLOW_DIR)/pdn.stamp: FORCE flow/pdn.tcl $(FLOW_COMMON) $(FLOORPLAN_ODB)
 	$(update_stamp)
 
-$(FLOW_DIR)/place.stamp: FORCE flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(PDN_ODB) $(FLOW_DIR)/scan_exclude.txt
+$(FLOW_DIR)/place.stamp: FORCE flow/place.tcl flow/modes.tcl $(FLOW_COMMON) $(FLOW_SDC) $(PDN_ODB) $(FLOW_DIR)/scan_exclude.txt
 	$(update_stamp)
 
 $(FLOW_DIR)/cts.stamp: FORCE flow/cts.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(PLACE_ODB)

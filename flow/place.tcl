@@ -2,31 +2,11 @@
 
 source flow/platform.tcl
 source flow/settings.tcl
+source flow/modes.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
 read_platform {SS FF}
-
-# Read one mode's constraints, and stop on any name that matches nothing
-proc read_mode_sdc {file} {
-  sta::redirect_string_begin
-  set failed [catch {read_sdc $file} message]
-  set log_text [sta::redirect_string_end]
-  puts -nonewline $log_text
-  if {$failed} {
-    error "place: $file: $message"
-  }
-  stop_on_messages $log_text {{not found} {STA-[0-9]+.*no (pins|ports|cells|nets|clocks) match}} "place: $file"
-}
-
-# Stop on an unconstrained endpoint, an unclocked register or a loop
-proc check_constrained {what} {
-  sta::redirect_string_begin
-  check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
-  set log_text [sta::redirect_string_end]
-  puts -nonewline $log_text
-  stop_on_messages $log_text {{^Warning: }} "place: $what"
-}
 
 # Report timing in one mode at the slow corner
 proc report_mode {mode} {

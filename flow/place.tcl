@@ -144,6 +144,29 @@ proc clock_root_cells {patterns ports} {
       dict set cells [$iterm getInst] 1
     }
   }
+
+  # Take along the gate that drives each synchronizer stage alone
+  #
+  # In run r07 the inverter between the two stages stayed behind, and the path between them ran
+  # through ten wire buffers.
+  foreach inst [dict keys $cells] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver ne "" && $loads == 1 && ![[$driver getMaster] isSequential]} {
+      dict set cells $driver 1
+    }
+  }
   return [dict keys $cells]
 }
 move_beside_pin [clock_root_cells {u_lclk_mux.* u_lclk_test_mux.*} {lclk_a lclk_b}] lclk_a

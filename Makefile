@@ -63,10 +63,11 @@ signoff: $(FINAL_GDS)
 	grep -q FAIL $(BUILD)/checks/summary.txt && status=1; \
 	exit $$status
 
-check-vt-share-final: $(FINAL_ODB)
+# The final checks name no prerequisite, so that running one never starts the flow
+check-vt-share-final:
 	VT_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt_share.tcl
 
-rate-switch-netlist: $(FINAL_ODB)
+rate-switch-netlist:
 	$(MAKE) --no-print-directory rate-switch NETLIST=$(FLOW_DIR)/final.v
 
 # SLVT share of the placed (later final) database

@@ -217,22 +217,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set tail_net [[[lindex $flops end] findITerm QN] getNet]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
+  # Move only the port's own output buffer: a wire buffer between it and the last flop can also
+  # drive that flop's functional loads, and moving it broke link 3's receiver in run r09.
   set tail_pin ""
-  set net $out_net
-  while {$tail_pin eq "" && $net ne $tail_net} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set driver [[$iterm getInst] findITerm A]
-      }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set tail_pin [[$iterm getInst] findITerm A]
     }
-    if {$driver eq ""} {
-      break
-    }
-    if {[$driver getNet] eq $tail_net} {
-      set tail_pin $driver
-    }
-    set net [$driver getNet]
   }
   foreach flop $flops {
     [$flop findITerm SI] disconnect

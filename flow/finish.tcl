@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 
 # Fill every row
 #
-# Plain fillers only: decap cells placed after routing can break spacing to the wires above them.
+# Plain fillers only, in each threshold flavour, since decap cells placed after routing can break
+# spacing to the wires above them and each row takes its own flavour.
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

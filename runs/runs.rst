@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack is at the SS corner with placement parasitics,
 ideal clocks up to r06 and built trees from r07 (where hold is given too, over SS and FF). Run r08
-is judged at global routing. No run has reached detailed routing yet, so DRC counts are empty.
+is judged at global routing, and r09 gives the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +98,13 @@ is judged at global routing. No run has reached detailed routing yet, so DRC cou
      - 223.6 x 289.4
      - 0
      -
+   * - r09
+     - r08 routed in detail (flow of 01fbc62)
+     - detailed routing, fill, GDS, partial sign-off
+     - 139,936
+     - not reported
+     - not reported
+     - not reported
+     - 223.6 x 289.4
+     - 0
+     - 0 (router); kit deck clean on 134 windows

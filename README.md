@@ -16,8 +16,9 @@ keep-out for the link PLL pair.
 
 ## Targets and results
 
-Figures are from the runs named, on the commits that runs/runs.rst gives. The clock trees are built
-(run r07, commit 073ba61) and timing after the tree uses placement parasitics.
+Figures are from the runs named, on the commits that runs/runs.rst gives. Runs r07 to r09 (clock
+trees, global and detailed routing) ran on the RTL of 10a51c6 with the flow of commits 073ba61 to
+01fbc62.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,9 +31,11 @@ Figures are from the runs named, on the commits that runs/runs.rst gives. The cl
 | Setup and hold, FULL, SS and FF | met | +1.4 ps setup, +5.0 ps hold after the tree (placement parasitics) | run r07 |
 | Setup and hold, COMPAT, SS and FF | met | +10.4 ps setup, +4.8 ps hold after the tree | run r07 |
 | Setup and hold, SHIFT | met | not repaired: the scan clock reaches the two trees about 380 ps apart | run r07 |
-| Skew, cclk and lclk | 80 ps | SS: cclk 94.7, lclk 142.4; FF: cclk 79.0, lclk 111.5 (placement parasitics) | make check-clock-tree, run r07 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | SS: cclk 403.1, lclk 576.0 (lclk_a) and 576.2 (lclk_b) | make check-clock-tree, run r07 |
-| SLVT share | at most 28% of cells | 2.9% of 158,878 cells after the tree | make check-vt-share, run r07 |
+| Skew, cclk and lclk | 80 ps | routed, extracted, SS: cclk 90.4, lclk 157.2; FF: cclk 78.5, lclk 132.4 | make check-clock-tree, run r09 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 383.5, lclk 580.9 (lclk_a) and 581.5 (lclk_b) | make check-clock-tree, run r09 |
+| DRC and LVS | clean | clean (DRC on the command's 134 of 667 windows; SRAMs as black boxes) | signoff, run r09 |
+| Equivalence, gate-level bench | pass | fail: 26 registers of link 3's receiver differ (scan reorder fault, fixed in 98f9bca and not rebuilt) | signoff, run r09 |
+| SLVT share | at most 28% of cells | 3.2% of 160,922 cells, routed | make check-vt-share, run r09 |
 | Static IR drop | 3% per rail | not measured: no final database | |
 | Scan chains | 16, none mixing cclk and lclk | 16 stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% of the shortest); shift simulation passes on the tree netlist | make check-scan-chains, make scan-shift, run r07 |
 | Utilization at the floorplan | 54% less the keep-out | 53.9%, die 223.56 x 289.44 um (64,707 um2); 61.6% after the tree | make check-utilization, run r07 |
@@ -41,11 +44,13 @@ Figures are from the runs named, on the commits that runs/runs.rst gives. The cl
 
 ## Status
 
-The design is not signed off, and the layout is not routed. CI (`make ci`) passes lock, design,
-bench (twelve runs), coverage and mutants, and holds the placed database to the early sign-off
-checks, the floorplan targets and the SLVT share. `make signoff` is written (flow to GDS, the
-signoff command, and every own check) but has not been run, since no run has reached detailed
-routing yet.
+The design is not signed off. The first layout is routed with no router violations and streamed
+(run r09), and the sign-off groups that finished on it pass placement, macros, grid, antenna, DRC
+and LVS, but its netlist differs from the synthesized one in link 3's receiver because of a fault in
+the scan reorder, which is fixed in the flow but not yet rebuilt. CI (`make ci`) passes lock,
+design, bench (twelve runs), coverage and mutants, and holds the placed database to the early
+sign-off checks, the floorplan targets and the SLVT share. `make signoff` is written (flow to GDS,
+the signoff command, and every own check) but has not run as a whole.
 
 | Work | State |
 |---|---|
@@ -56,8 +61,9 @@ routing yet.
 | Constraints for FULL, COMPAT and SHIFT | written; early sign-off passes |
 | Flow: synthesis, floorplan, power grid, scan swap and stitch, placement with setup repair | runs in CI |
 | Clock trees with the own builder, scan reorder by leaf, repair in FULL and COMPAT | run r07; skew and insertion unmet; SHIFT not repaired |
-| Global routing with setup repair | run r08 (see runs/runs.rst) |
-| Detailed routing, fill, GDS, ECO | written except the ECO stage; not run |
+| Global routing with setup repair | run r08: no overflow, FULL -38.3 ps setup, -26.1 ps hold |
+| Detailed routing, fill, GDS | run r09: 0 router violations; DRC and LVS clean; equivalence and gate-level runs fail (scan reorder fault, fixed, not rebuilt) |
+| ECO stage on the routed database | open |
 | Hand-off views (`make handoff`) | written and checked on placed and tree databases, not on a routed one |
 | Own checks: floorplan, SLVT share, rate switch, four-state reset, clock tree, utilization, scan chains, scan shift | written, each seen to fail on a bad input |
 | Full sign-off on a routed layout, RTL freeze | open |
@@ -78,9 +84,10 @@ Known weaknesses, found by runs or by reading and left as they are:
   balanced, and hold between the two trees in SHIFT needs either repair or a proven exception.
 - Hold is repaired after the tree on placement parasitics only; global routing shows -61 ps on
   2,413 endpoints, which are left to the routed database (run r08).
-- The two mux synchronizer stages are joined by an inverter that placement left at its old place,
-  so the path between them runs through ten wire buffers (350 ps), which shortens their settling
-  time.
+- In the databases of r07 and r08 the two mux synchronizer stages are joined by an inverter that
+  placement left at its old place, so the path between them runs through ten wire buffers (350
+  ps), which shortens their settling time. Placement now moves that gate with the flops (commit
+  616db78); no layout after that commit has been built past placement yet.
 - The scan shift simulation models the scan and plain flops from their Liberty functions, because
   the kit's flop models update as the edge arrives and lose bits behind clock gates in a zero-delay
   simulation. Verilator is two-state, so only the Icarus run (SCAN_SIMULATOR=icarus, about 12

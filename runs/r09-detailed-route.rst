@@ -18,9 +18,9 @@ flavour; the stage now names all three.
 Sign-off
 --------
 
-`signoff run signoff/caprera_mls.toml -j 12` was started on this layout and stopped at the end of
-the session after about 35 minutes, with 16 groups finished and the timing, power, IR drop,
-crossing and routing groups still running. The finished groups:
+`signoff run signoff/caprera_mls.toml -j 12` was started on this layout and stopped after 46
+minutes, with 19 groups finished and the timing, routing and electrical groups still running. The
+finished groups:
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,10 @@ crossing and routing groups still running. The finished groups:
      - Result
    * - lock, size, design, bench, coverage, mutants
      - pass
-   * - placement, macros, grid, antenna, drc, lvs
+   * - placement, macros, grid, antenna, drc, lvs, crossings
      - pass (each failed only because its pending row was still listed)
+   * - power, ir
+     - not measured: the workload run fails on the layout netlist
    * - equiv
      - 26 of 35,084 registers differ from the synthesized netlist, all in link 3's receiver
    * - rtl

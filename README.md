@@ -36,7 +36,7 @@ trees, global and detailed routing) ran on the RTL of 10a51c6 with the flow of c
 | DRC and LVS | clean | clean (DRC on the command's 134 of 667 windows; SRAMs as black boxes) | signoff, run r09 |
 | Equivalence, gate-level bench | pass | fail: 26 registers of link 3's receiver differ (scan reorder fault, fixed in 98f9bca and not rebuilt) | signoff, run r09 |
 | SLVT share | at most 28% of cells | 3.2% of 160,922 cells, routed | make check-vt-share, run r09 |
-| Static IR drop | 3% per rail | not measured: no final database | |
+| Static IR drop | 3% per rail | not measured: the workload fails on the r09 netlist, so there is no activity | signoff, run r09 |
 | Scan chains | 16, none mixing cclk and lclk | 16 stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% of the shortest); shift simulation passes on the tree netlist | make check-scan-chains, make scan-shift, run r07 |
 | Utilization at the floorplan | 54% less the keep-out | 53.9%, die 223.56 x 289.44 um (64,707 um2); 61.6% after the tree | make check-utilization, run r07 |
 | Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | run r07 |
@@ -45,8 +45,8 @@ trees, global and detailed routing) ran on the RTL of 10a51c6 with the flow of c
 ## Status
 
 The design is not signed off. The first layout is routed with no router violations and streamed
-(run r09), and the sign-off groups that finished on it pass placement, macros, grid, antenna, DRC
-and LVS, but its netlist differs from the synthesized one in link 3's receiver because of a fault in
+(run r09), and the sign-off groups that finished on it pass placement, macros, grid, antenna, DRC,
+LVS and crossings, but its netlist differs from the synthesized one in link 3's receiver because of a fault in
 the scan reorder, which is fixed in the flow but not yet rebuilt. CI (`make ci`) passes lock,
 design, bench (twelve runs), coverage and mutants, and holds the placed database to the early
 sign-off checks, the floorplan targets and the SLVT share. `make signoff` is written (flow to GDS,

@@ -74,6 +74,6 @@ make check-clock-tree, extracted with the platform's RC rules:
 
 Not run on this layout: the Icarus X check of the scan shift, the rate-switch and four-state
 simulations on the final netlist, make handoff, and the ECO stage, which is not written. make
-signoff as a whole has not run. No layout picture was made: the picture script had not finished on
-the routed database after 30 minutes and was stopped, so runs/layout.png still shows the placed
-database.
+signoff as a whole has not run. No layout picture was made: make picture named its database as a
+prerequisite and rebuilt placement and the trees with the newer flow instead, so it was stopped,
+and runs/layout.png still shows the placed database of r06.

@@ -8,11 +8,11 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Layout of run r08](runs/layout.png)
+![Placed layout of run r06](runs/layout.png)
 
-The picture is the latest layout in runs/ (runs/runs.rst names its run): the write-buffer and
-reassembly SRAM columns face east, links run along the east edge, and the hatched corner is the
-keep-out for the link PLL pair.
+The picture is the placed database of run r06; no picture of the routed layout has been drawn yet.
+The write-buffer and reassembly SRAM columns face east, links run along the east edge, and the
+hatched corner is the keep-out for the link PLL pair.
 
 ## Targets and results
 

@@ -74,3 +74,15 @@ reason = "FIFO words, written a source cycle before the Gray pointer that publis
 scheme = "qualified"
 from = ["u_config_sync.held", "u_counter_sync.snapshot"]
 reason = "held configuration and counter snapshot, captured only after the toggle handshake is seen"
+
+# Register interface bits that no register uses: the top read-data bit is 0 in every register
+# (the block identifier's top bit is 0 too), and no register takes write-data bits 30 and 31.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[31]"]
+reason = "no register drives read-data bit 31; every register reads it as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register takes write-data bits 30 and 31"

@@ -9,10 +9,30 @@ set start [clock seconds]
 
 read_platform {SS FF}
 
+# Balance the scan clock between the two trees, when called for that alone
+if {[info exists ::env(CTS_BALANCE_SCAN)]} {
+  read_db $flow_dir/cts.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  read_built_mode SHIFT
+  estimate_parasitics -placement
+  source flow/clock_tree.tcl
+  lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
+  set gap [balance_scan_clock [lmap {root depth} $clock_tree_depths {set root}] B1 $scan_delay_buffer $scan_delay_guess]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  write_db $flow_dir/cts.odb
+  puts [format "cts: scan clock balanced to %.1f ps between the trees after %d s" $gap [expr {[clock seconds] - $start}]]
+  exit
+}
+
 # Repair one more mode on the database of the previous session, when called for that alone
 #
-# A session holds one set of constraints, so COMPAT and SHIFT are repaired in sessions of their own
-# after FULL, each starting from the database that the last one wrote.
+# A session holds one set of constraints, so each mode is repaired in a session of its own, starting
+# from the database that the last one wrote.
 if {[info exists ::env(CTS_REPAIR_MODE)]} {
   set mode $::env(CTS_REPAIR_MODE)
   read_db $flow_dir/cts.odb
@@ -96,6 +116,7 @@ set ::tree_signal_type CLOCK
 set ::clock_gate_cell $clock_gate_cell
 set ::clock_gate_cluster $clock_gate_cluster
 set ::clock_tree_buffers 0
+set ::clock_trunk_at_root $clock_trunk_at_root
 set dbu [$block getDbUnitsPerMicron]
 foreach {root depth} $clock_tree_depths {
   build_clock_tree [[$block findInst $root] findITerm Y] $depth $clock_leaf_size [expr {round($clock_trunk_step * $dbu)}]
@@ -248,31 +269,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "cts: chain $chain reordered over [dict size $leaves] clock leaves, [llength $flops] flops"
 }
 
-# Time the built trees and repair at both corners
-detailed_placement
-read_built_mode FULL
-estimate_parasitics -placement
-report_slack_summary "cts: before FULL repair" FULL
-report_clock_latency -scenes SS > $flow_dir/cts_latency_full.txt
-report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+# Save the built trees
 detailed_placement
 check_placement -verbose
 global_connect
+read_built_mode FULL
 estimate_parasitics -placement
-report_slack_summary "cts: after FULL repair" FULL
-write_mode_report $flow_dir/cts_timing_full.txt
+report_slack_summary "cts: trees built" FULL
+report_clock_latency -scenes SS > $flow_dir/cts_latency_full.txt
+report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
 write_db $flow_dir/cts.odb
-puts "cts: FULL repaired after [expr {[clock seconds] - $start}] s"
+puts "cts: trees built after [expr {[clock seconds] - $start}] s"
 
-# Repair COMPAT, then FULL again, each in a session of its own
+# Balance the scan clock, then repair each mode in a session of its own
 #
-# SHIFT is not repaired yet. The scan clock reaches the lclk tree about 380 ps after the cclk tree,
-# so against its mean arrival every cclk port path missed hold in SHIFT, and the repair put 4,600
-# hold buffers on them that cost FULL 650 ps of setup. The scan clock branches have to be
-# balanced first.
-foreach mode {COMPAT FULL} {
+# FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
+puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
+foreach mode {FULL COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }
 

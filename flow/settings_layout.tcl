@@ -10,7 +10,15 @@ set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_gate_cluster 24
 set clock_tree_depths {u_lclk_test_mux.u_ao 4 u_cclk_test_mux.u_ao 3}
 set clock_leaf_size 24
-set clock_trunk_step 60
+
+# The first trunk buffer stands beside the test mux, whose AO22 drove the first 60 um of trunk
+# with a 107 ps slew in run r07.
+set clock_trunk_at_root 1
+set clock_trunk_step 90
+
+# The scan clock into the earlier tree gets a chain of the same buffers
+set scan_delay_buffer BUFx4_ASAP7_75t_L
+set scan_delay_guess 20
 set cts_setup_margin 10
 set cts_hold_margin 5
 

@@ -233,8 +233,12 @@ proc build_clock_tree {root_iterm depth leaf_size trunk_step} {
   puts "clock tree: [$root_net getName], [llength $sinks] sinks, $gates gates, $depth levels below the trunk"
 }
 
-# Buffer a high-fanout signal from its port with the same levels
-proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer} {
+# Buffer a high-fanout signal from its port with a trunk and the same levels
+#
+# An upper buffer beside the port, or the port's own input buffer made one, drives a trunk to the
+# centroid of the loads. Without them the port drove eleven branches spread over the die, and the
+# first level of the scan enable tree reached a 1.6 ns slew at SS in run r10.
+proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer trunk_step} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port_name] getNet]
   set loads {}
@@ -243,9 +247,23 @@ proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer} {
       lappend loads $iterm
     }
   }
+  lassign [list SIGNAL $buffer $upper_buffer $upper_buffer 0] \
+    ::tree_signal_type ::tree_buffer ::tree_upper_buffer ::clock_trunk_buffer ::clock_trunk_at_root
+  set before $::clock_tree_buffers
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set root [[lindex $loads 0] getInst]
+    $root swapMaster [[ord::get_db] findMaster $upper_buffer]
+  } else {
+    lassign [bterm_location [$block findBTerm $port_name]] x y
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set root [$block findInst [[add_clock_buffer tree_${port_name}_input $upper_buffer $net $x $y] getName]]
+    foreach iterm $loads {
+      $iterm connect [[$root findITerm Y] getNet]
+    }
   }
+  set net [[$root findITerm Y] getNet]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -254,8 +272,8 @@ proc build_fanout_tree {port_name depth leaf_size buffer upper_buffer} {
       lappend sinks [list $x $y $iterm $depth 1]
     }
   }
-  lassign [list SIGNAL $buffer $upper_buffer] ::tree_signal_type ::tree_buffer ::tree_upper_buffer
-  set before $::clock_tree_buffers
+  lassign [items_centroid $sinks] x y
+  set net [add_trunk tree_$port_name [$root findITerm Y] $x $y $trunk_step]
   build_levels tree_$port_name $net $sinks 0 $depth $leaf_size
   puts "fanout tree: $port_name, [llength $sinks] sinks, [expr {$::clock_tree_buffers - $before}] buffers"
 }

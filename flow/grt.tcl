@@ -34,7 +34,8 @@ read_built_mode FULL
 # test pins, and the port would drive them all.
 source flow/clock_tree.tcl
 lassign [list 0 SIGNAL] ::clock_tree_buffers ::tree_signal_type
-build_fanout_tree scan_en $scan_enable_depth $scan_enable_leaf_size $scan_enable_buffer $scan_enable_upper_buffer
+set trunk_step [expr {round($clock_trunk_step * [[ord::get_db_block] getDbUnitsPerMicron])}]
+build_fanout_tree scan_en $scan_enable_depth $scan_enable_leaf_size $scan_enable_buffer $scan_enable_upper_buffer $trunk_step
 detailed_placement
 global_connect
 

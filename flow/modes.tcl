@@ -26,9 +26,9 @@ proc check_constrained {what} {
 # In SHIFT the flow holds the scan enable at the scan flops alone. OpenSTA passes no rising edge
 # through a clock gate whose test enable is held at 1, which would leave every gated register
 # untimed and its shift paths unrepaired. The gates' test enables are then left out of timing, as
-# the scan enable holds them in the mode's own constraints. Hold is repaired on the shift paths
-# alone: the functional inputs are not sampled while the chains shift, and repairing the crossings
-# between the two trees added 25,441 hold buffers and cost FULL 650 ps of setup.
+# the scan enable holds them in the mode's own constraints. Sign-off times hold on the functional
+# inputs too, between the two trees as well, which the tree stage's scan clock balance makes
+# repairable.
 proc read_built_mode {mode} {
   set ::clock_tree_built 1
   read_mode_sdc constraints/[string tolower $mode].sdc
@@ -36,7 +36,6 @@ proc read_built_mode {mode} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
     set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
-    set_false_path -hold -to [get_pins -of_objects [all_registers -cells] -filter "name == D"]
   }
   check_constrained $mode
 }

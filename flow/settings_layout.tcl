@@ -24,8 +24,8 @@ set cts_hold_margin 5
 
 # Scan enable tree
 set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
-set scan_enable_depth 3
+set scan_enable_upper_buffer BUFx16f_ASAP7_75t_R
+set scan_enable_depth 4
 set scan_enable_leaf_size 32
 
 # Global and detailed routing

@@ -3,10 +3,14 @@
 include = "signoff/caprera_mls.limits.toml"
 design = "design.json"
 
+# The flow's output folder; another build of the flow can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "FULL"

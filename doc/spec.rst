@@ -218,6 +218,10 @@ synthesis so that cells and macros fill 54% of the core less the keep-out. With 
 area of run r06 (20,091 um2 of cells and 12,449 um2 of SRAM) the flow gives a die of 222.7 by
 289.4 um at 53.7% utilization outside the keep-out.
 
+The RTL is frozen at commit 10a51c6. Its synthesized netlist (139,936 cells, 20,693 um2 of
+standard cells) gives a die of 223.56 by 289.44 um (64,707 um2) at 53.9% utilization outside the
+keep-out (run r10). A later RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 

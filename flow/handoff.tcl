@@ -34,6 +34,29 @@ switch $view {
     # above M7.
     write_abstract_lef $lef_file
 
+    # Obstruct the block's own blockages
+    #
+    # On a routed database the abstract obstructs each shape on its own, and the keep-out, which
+    # holds no shape, was left open on M2 to M7.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage_text ""
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
+      append blockage_text "    LAYER [[$box getTechLayer] getName] ;\n     RECT  [join $corners { }] ;\n"
+    }
+    set in [open $lef_file]
+    set text [read $in]
+    close $in
+    if {[regsub {\n  OBS\n} $text "\n  OBS\n$blockage_text" text] != 1} {
+      puts "handoff: FAIL lef, $lef_file has no single OBS section"
+      exit 1
+    }
+    set out [open $lef_file w]
+    puts -nonewline $out $text
+    close $out
+
     # Check pins, supplies and obstructions against the block
     set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
     set layers {}

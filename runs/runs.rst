@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is at the SS corner with placement parasitics,
 ideal clocks up to r06 and built trees from r07 (where hold is given too, over SS and FF). Run r08
-is judged at global routing, and r09 gives the detailed router's violation count.
+is judged at global routing, and r09 gives the detailed router's violation count. Runs r10 and r12
+give the sign-off command's slack on the routed, extracted layout, and r11 the tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,33 @@ is judged at global routing, and r09 gives the detailed router's violation count
      - 223.6 x 289.4
      - 0
      - 0 (router); kit deck clean on 134 windows
+   * - r10
+     - 926f88c, make signoff from a clean checkout
+     - GDS; sign-off ended after 22 groups
+     - 139,936
+     - -61.7 (hold -19.1 at FF)
+     - -2,553
+     - -6.0 (hold -19.1 at FF)
+     - 223.6 x 289.4
+     - 0
+     - 0 (router); kit deck clean on the command's windows
+   * - r11
+     - 926f88c and padding probes
+     - clock trees with repair
+     - 139,936
+     - -59.1 with padded branches, -57.0 with padded leaves
+     - -993 (branches)
+     - not reported
+     - 223.6 x 289.4
+     -
+     -
+   * - r12
+     - 9431260, stage by stage
+     - GDS, sign-off
+     - 139,936
+     - -48.7 (hold -33.2 at FF)
+     - not reported
+     - -23.0 (hold -33.2 at FF)
+     - 223.6 x 289.4
+     - 0
+     - 0 (router); kit deck clean on the command's windows

@@ -1,0 +1,93 @@
+r12: balanced scan clock, routed
+================================
+
+The tree stage of commit 9431260 (first trunk buffer beside each test mux, trunk step 90 um,
+scan clock balance, SHIFT repair) ran on the placed database of runs r11, then global and detailed
+routing, fill and streaming. The stages were run one by one with FLOW_DIR pointing at a folder of
+their own, not through make, and the ECO stage was not run. The layout was then judged with
+`signoff run signoff/caprera_mls.toml -D flow=FOLDER --record` and the own checks.
+
+.. code-block:: text
+
+   clock tree: scan_clk reaches 28115 of 28115 registers below u_lclk_test_mux.u_ao at 629.6 ps on average
+   clock tree: scan_clk reaches 6971 of 6971 registers below u_cclk_test_mux.u_ao at 348.3 ps on average
+   clock tree: pass 1, u_cclk_test_mux.u_ao now -65.0 ps early, 24.7 ps a buffer
+   clock tree: pass 2, u_cclk_test_mux.u_ao is 281.3 ps early, chain of 11 buffers
+   clock tree: scan_clk reaches 6971 of 6971 registers below u_cclk_test_mux.u_ao at 622.2 ps on average
+   cts: after SHIFT repair: SHIFT, worst slack max 238.8 worst slack min 4.8 tns max 0.0
+   cts: after FULL repair: FULL, worst slack max 3.3 worst slack min 5.0 tns max 0.0
+   grt: after repair: FULL, worst slack max -29.8 worst slack min -40.9 tns max -188.0
+   grt: COMPAT: COMPAT, worst slack max 5.5 worst slack min -41.4 tns max 0.0
+   grt: SHIFT: SHIFT, worst slack max 333.6 worst slack min -33.8 tns max 0.0
+   route: detailed route done after 2629 s, 0 violations
+
+Global routing used 36.8% of the resources with no overflow. With the two trees balanced, SHIFT
+hold at global routing is -33.8 ps, against -200.8 ps in run r10. FULL is worse than in r10 at
+global routing (-29.8 ps setup and -40.9 ps hold, against -15.4 and -21.0). The worst hold paths
+are rx_data inputs into link 3's receiver, whose branch of the lclk tree (clktree_lclk_root_5)
+arrives about 100 ps after the mean that the port budget counts from.
+
+Sign-off
+--------
+
+The sign-off run had passed lock, size, structure, design, bench, coverage, equiv, placement, lvs,
+crossings, grid, gatesim, macros, mutants, rtl and drc when this record was written, and was still
+running the timing and later groups.
+
+The timing reports of the sign-off run (extracted, 5% derates) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - FULL
+     - -48.7
+     - -5.1
+     - -33.2
+   * - COMPAT
+     - -23.0
+     - -5.8
+     - -33.2
+   * - SHIFT
+     - +315.9
+     - -103.8
+     - -123.7
+
+Against run r10, SHIFT hold improved from -388 to -103.8 ps at SS. What is left are the pointer
+synchronizers' first stages, whose inputs come from the other tree: the flow of this run still
+left functional inputs out of its SHIFT repair (changed in 4613c03). The FF hold misses are SRAM
+write-data inputs of the reassembly buffer, and the worst setup path runs from link 2's framer to
+tx_data. The slew limit is missed on 1,260 pins at SS, again led by the scan enable tree's first
+level (1.66 ns).
+
+Own checks
+----------
+
+.. code-block:: text
+
+   Mode    Corner Tree  Clock   Registers   Min_ps   Max_ps  Mean_ps  Skew_ps   Limit_ps Result
+   FULL    SS     cclk  cclk         6971    282.4    407.1    354.4    124.8  350 /  80 FAIL
+   FULL    SS     lclk  lclk_a      28115    398.3    563.4    467.9    165.1  420 /  80 FAIL
+   FULL    FF     cclk  cclk         6971    177.6    285.2    239.8    107.6  350 /  80 FAIL
+   FULL    FF     lclk  lclk_a      28115    244.0    380.0    303.8    136.0  420 /  80 FAIL
+   COMPAT  SS     lclk  lclk_b      28115    396.6    561.7    466.2    165.1  420 /  80 FAIL
+
+.. code-block:: text
+
+   check-scan-chains: PASS 16 chains, 34991 scan flops, lengths 2159 to 2308 (6.9% apart), each chain on one clock
+   utilization: PASS starting 53.93% against 54%, layout 62.06%, die 223.560 x 289.440 um
+   vt_share: PASS, SLVT share 3.4% (limit 28%)
+   scan-shift: PASS 16 chains, 34991 flops, lengths up to 2308, 74880 bits checked, unknown values not modelled by this simulator
+   scan-shift: PASS 16 chains, 34991 flops, lengths up to 2308, 74880 bits checked, scan_out never unknown (Icarus)
+   rate-switch PASS: 10 switches, worst phase 500 ps, slowest switch 5.0 lclk_b cycles
+   four-state PASS: no unknown control output after reset (RTL)
+
+The own checks ran through make with FLOW_DIR and the check variables pointing at this layout; the
+utilization check took its starting netlist from the floorplan of build/flow, from which this
+layout's placement came.
+
+Against run r09, lclk insertion fell by 17 ps and its mean by 15 ps, but cclk insertion rose from
+383.5 to 407.1 ps and both skews grew. The cause of the cclk rise was not traced.

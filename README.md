@@ -8,17 +8,18 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Placed layout of run r06](runs/layout.png)
+![Routed layout of run r12](runs/layout.png)
 
-The picture is the placed database of run r06; no picture of the routed layout has been drawn yet.
-The write-buffer and reassembly SRAM columns face east, links run along the east edge, and the
-hatched corner is the keep-out for the link PLL pair.
+The picture is the routed and filled layout of run r12. The write-buffer and reassembly SRAM
+columns face east, links run along the east edge, and the hatched corner is the keep-out for the
+link PLL pair.
 
 ## Targets and results
 
-Figures are from the runs named, on the commits that runs/runs.rst gives. Runs r07 to r09 (clock
-trees, global and detailed routing) ran on the RTL of 10a51c6 with the flow of commits 073ba61 to
-01fbc62.
+Figures are from the runs named; runs/runs.rst gives their commits. The RTL of every run from r07
+on is that of commit 10a51c6, which is frozen (see below). Run r10 is `make signoff` from a clean
+checkout of commit 926f88c; run r12 is the tree stage of commit 9431260 carried to GDS stage by
+stage and judged by `signoff run` and the own checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -26,47 +27,46 @@ trees, global and detailed routing) ran on the RTL of 10a51c6 with the flow of c
 | Read cell interval, FULL, random addresses | at most 2.0 lclk cycles | 2.000 (seeds 1 to 8); same spread as writes | bench run workload, commit 10a51c6 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
-| Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the synthesized netlist | make rate-switch |
+| Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the routed netlist of run r12 | make rate-switch, make rate-switch-netlist |
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist | make four-state |
-| Setup and hold, FULL, SS and FF | met | +1.4 ps setup, +5.0 ps hold after the tree (placement parasitics) | run r07 |
-| Setup and hold, COMPAT, SS and FF | met | +10.4 ps setup, +4.8 ps hold after the tree | run r07 |
-| Setup and hold, SHIFT | met | not repaired: the scan clock reaches the two trees about 380 ps apart | run r07 |
-| Skew, cclk and lclk | 80 ps | routed, extracted, SS: cclk 90.4, lclk 157.2; FF: cclk 78.5, lclk 132.4 | make check-clock-tree, run r09 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 383.5, lclk 580.9 (lclk_a) and 581.5 (lclk_b) | make check-clock-tree, run r09 |
-| DRC and LVS | clean | clean (DRC on the command's 134 of 667 windows; SRAMs as black boxes) | signoff, run r09 |
-| Equivalence, gate-level bench | pass | fail: 26 registers of link 3's receiver differ (scan reorder fault, fixed in 98f9bca and not rebuilt) | signoff, run r09 |
-| SLVT share | at most 28% of cells | 3.2% of 160,922 cells, routed | make check-vt-share, run r09 |
-| Static IR drop | 3% per rail | not measured: the workload fails on the r09 netlist, so there is no activity | signoff, run r09 |
-| Scan chains | 16, none mixing cclk and lclk | 16 stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% of the shortest); shift simulation passes on the tree netlist | make check-scan-chains, make scan-shift, run r07 |
-| Utilization at the floorplan | 54% less the keep-out | 53.9%, die 223.56 x 289.44 um (64,707 um2); 61.6% after the tree | make check-utilization, run r07 |
-| Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | run r07 |
-
+| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r12 (extracted): FULL -48.7 ps setup at SS (link 2 framer to tx_data), -33.2 ps hold at FF (SRAM write data); COMPAT -23.0 setup, -33.2 hold; SHIFT -103.8 ps hold at SS (pointer synchronizers fed from the other tree). r10: FULL -61.7 / -19.1, COMPAT -6.0 / -19.1, SHIFT -388 hold | signoff, runs r10 and r12 |
+| Slew and capacitance | Liberty limits | r12: 1,260 pins over the 320 ps slew limit at SS, worst the scan enable tree's first level (1.66 ns); 3 pins over the capacitance limit. r10: 1,234 and 3 | signoff, runs r10 and r12 |
+| Skew, cclk and lclk | 80 ps | routed, extracted, SS: cclk 124.8, lclk 165.1; FF: cclk 107.6, lclk 136.0 | make check-clock-tree, run r12 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 407.1, lclk 563.4 (lclk_a) and 561.7 (lclk_b) | make check-clock-tree, run r12 |
+| DRC and LVS | clean | r12: DRC and LVS pass (DRC on the command's sample of windows; SRAMs as black boxes) | signoff, run r12 |
+| Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10 and r12 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | r10: 0.85% on VDD; r12 not yet reported | signoff, runs r10 and r12 |
+| SLVT share | at most 28% of cells | 3.4% of 161,477 cells in the routed layout | make check-vt-share-final, run r12 |
+| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart); the shift passes on the routed netlist of run r12 in Verilator and in Icarus, with scan_out never unknown | make check-scan-chains, make scan-shift, run r12 |
+| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 62.1% in the routed layout | make check-utilization, run r12 |
+| Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | signoff size, run r10 |
 
 ## Status
 
-The design is not signed off. The first layout is routed with no router violations and streamed
-(run r09), and the sign-off groups that finished on it pass placement, macros, grid, antenna, DRC,
-LVS and crossings, but its netlist differs from the synthesized one in link 3's receiver because of a fault in
-the scan reorder, which is fixed in the flow but not yet rebuilt. CI (`make ci`) passes lock,
-design, bench (twelve runs), coverage and mutants, and holds the placed database to the early
-sign-off checks, the floorplan targets and the SLVT share. `make signoff` is written (flow to GDS,
-the signoff command, and every own check) but has not run as a whole.
+The design is not signed off. The RTL is frozen at commit 10a51c6, with a die of 223.56 by
+289.44 um (64,707 um2) at 53.9% utilization outside the keep-out; a later RTL change needs a reason
+from a report, a review or a failing test. The layout routes with no overflow and no router
+violations, and equivalence, the gate-level bench, DRC, LVS, crossings, power and IR drop pass on
+it. Open are setup and hold in every mode, the slew limit, the clock trees' skew and insertion,
+and the ECO stage that is to mend the last timing misses on the routed database. CI (`make ci`)
+passes lock, design, bench (twelve runs), coverage and mutants, and holds the placed database to
+the early sign-off checks, the floorplan targets and the SLVT share.
 
 | Work | State |
 |---|---|
 | Specification, interface, microarchitecture, review table, integration notes | written (doc/) |
 | Murphi models of the link protocol and the release pipeline | pass (`make model`, outside CI) |
-| RTL, full size, REQ_QUEUE_ENTRIES 5 | complete; lint clean; not frozen |
+| RTL, full size, REQ_QUEUE_ENTRIES 5 | frozen at 10a51c6; lint clean |
 | Testbench, twelve runs | all pass on seeds 1 to 8; coverage passes; mutants pass (28 of 30 general, 17 of 20 control) |
 | Constraints for FULL, COMPAT and SHIFT | written; early sign-off passes |
 | Flow: synthesis, floorplan, power grid, scan swap and stitch, placement with setup repair | runs in CI |
-| Clock trees with the own builder, scan reorder by leaf, repair in FULL and COMPAT | run r07; skew and insertion unmet; SHIFT not repaired |
-| Global routing with setup repair | run r08: no overflow, FULL -38.3 ps setup, -26.1 ps hold |
-| Detailed routing, fill, GDS | run r09: 0 router violations; DRC and LVS clean; equivalence and gate-level runs fail (scan reorder fault, fixed, not rebuilt) |
-| ECO stage on the routed database | open |
-| Hand-off views (`make handoff`) | written and checked on placed and tree databases, not on a routed one |
+| Clock trees, scan reorder by leaf, scan clock balance, repair in FULL, COMPAT and SHIFT | run r12; skew and insertion unmet |
+| Global and detailed routing, fill, GDS | runs r10 and r12: no overflow, 0 router violations |
+| Scan enable tree with a root buffer and trunk | written after r10 showed a 1.6 ns slew; not yet routed |
+| ECO stage on the routed database | written (flow/eco.tcl), not yet part of make; on run r09's routed, extracted database its FULL session took setup from -59.1 to +2.4 ps and FF hold from -22.8 to +3.2 ps before the changed nets are routed again; its routing step has not finished a run |
+| `make signoff` from a clean checkout | run r10; the sign-off command was ended by the out-of-memory killer after 22 groups |
+| Hand-off views (`make handoff`) | every view written and checked on the routed layout of run r12 |
 | Own checks: floorplan, SLVT share, rate switch, four-state reset, clock tree, utilization, scan chains, scan shift | written, each seen to fail on a bad input |
-| Full sign-off on a routed layout, RTL freeze | open |
 
 signoff/pending lists every open sign-off item with its reason. The own checks that stand for a
 target the signoff command does not measure are listed there too, under keys without a colon.
@@ -77,21 +77,16 @@ Known weaknesses, found by runs or by reading and left as they are:
   gate-level runs reseed the bench and can hit this.
 - A block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96 ps in 2 of
   8 simulated seeds); both domains are then in reset.
-- The clock trees miss skew and insertion at SS (run r07): the first level below each trunk drives
-  buffers at very different distances, and the lclk trunk is 170 um long.
-- SHIFT is not repaired: the scan clock reaches the lclk tree about 380 ps after the cclk tree, so
-  every cclk port path misses hold against the mean arrival. The scan clock branches must be
-  balanced, and hold between the two trees in SHIFT needs either repair or a proven exception.
-- Hold is repaired after the tree on placement parasitics only; global routing shows -61 ps on
-  2,413 endpoints, which are left to the routed database (run r08).
-- In the databases of r07 and r08 the two mux synchronizer stages are joined by an inverter that
-  placement left at its old place, so the path between them runs through ten wire buffers (350
-  ps), which shortens their settling time. Placement now moves that gate with the flops (commit
-  616db78); no layout after that commit has been built past placement yet.
+- The clock trees miss skew and insertion. The first level below each trunk drives branches at
+  very different distances. Padding the early leaves or branches brought the spread within the
+  limit at placement, but cost FULL about 58 ps of setup on first_valid_q to fetch_slot_q, whose
+  950 ps of logic meets timing only with an early launch branch, so it was left out (runs/r11).
+- Setup at the routed, extracted layout came out about 45 ps worse than at global routing in run
+  r10 (-61.7 against -15.4 ps), so the global-route repair margin of 5 ps is too small.
 - The scan shift simulation models the scan and plain flops from their Liberty functions, because
   the kit's flop models update as the edge arrives and lose bits behind clock gates in a zero-delay
   simulation. Verilator is two-state, so only the Icarus run (SCAN_SIMULATOR=icarus, about 12
-  minutes) shows that no scan output is unknown.
+  minutes) shows that no scan output is unknown; it passed on the routed netlist of run r12.
 - The block has 139,936 cells after synthesis, about 2.8 times the planned 50,000 instances.
 - Five mutants survive the bench, within the bars: the write data FIFO's free count (bit 1
   inverted only shortens the FIFO from 8 to 6 cells during a stall, which loses nothing), the lclk
@@ -100,6 +95,8 @@ Known weaknesses, found by runs or by reading and left as they are:
   link bit, the second time-out of one ORPHAN slot (108), and the reassembly unit's local reset
   copy.
 - The two Icarus benches (tests/) repeat their clock and register-port code.
+- A sign-off run and a 30 GB detailed route do not fit in this machine's 47 GB together: the
+  out-of-memory killer ended run r10's sign-off when another run started beside it.
 
 
 ## Building and testing

@@ -31,8 +31,9 @@ Sign-off
 --------
 
 The sign-off run had passed lock, size, structure, design, bench, coverage, equiv, placement, lvs,
-crossings, grid, gatesim, macros, mutants, rtl and drc when this record was written, and was still
-running the timing and later groups.
+crossings, grid, gatesim, macros, mutants, rtl, drc, parasitics and corners, and failed slack and
+electrical, when this record was written; power, IR drop, routing, clocks, sdc, exceptions,
+constrained and record were still running.
 
 The timing reports of the sign-off run (extracted, 5% derates) give:
 
@@ -61,7 +62,15 @@ synchronizers' first stages, whose inputs come from the other tree: the flow of 
 left functional inputs out of its SHIFT repair (changed in 4613c03). The FF hold misses are SRAM
 write-data inputs of the reassembly buffer, and the worst setup path runs from link 2's framer to
 tx_data. The slew limit is missed on 1,260 pins at SS, again led by the scan enable tree's first
-level (1.66 ns).
+level (1.66 ns), and 2 output pins exceed the capacitance limit.
+
+.. code-block:: text
+
+   fail setup/FULL/SS: -0.048705 ns (at least 0), u_core.g_link[2].u_link.u_framer.sending_write$_SDFFE_PP0N_/QN to tx_data[171]$_SDFF_PP0_/D; 283 of 73226 endpoints miss, by 2.085 ns in all
+   fail hold/FULL/FF: -0.033194 ns (at least 0), u_core.u_reassembly_buffer.g_bank[2].u_sram.wdata_q[147]$_DFF_P_/QN to u_core.u_reassembly_buffer.g_bank[2].u_sram.u_macro/wd_in[147]; 794 of 73006 endpoints miss, by 6.45 ns in all
+   fail setup/COMPAT/SS: -0.023036 ns (at least 0), wr_valid to rd_ready$_SDFF_PP0_/D; 12 of 73226 endpoints miss, by 0.1815 ns in all
+   fail hold/SHIFT/SS: -0.10383 ns (at least 0), u_wd_fifo.u_sync_wr_pointer.d[2]$_SDFF_PP0_/QN to u_wd_fifo.u_sync_wr_pointer.meta[2]$_DFF_P_/D; 322 of 73222 endpoints miss, by 13.18 ns in all
+   fail slew/FULL/SS: 1259 pins over; worst tree_scan_en_10/A 1.656 ns (at most 0.32), tree_scan_en_9/A 1.606 ns (at most 0.32)
 
 Own checks
 ----------

@@ -134,7 +134,7 @@ give the sign-off command's slack on the routed, extracted layout, and r11 the t
      - GDS, sign-off
      - 139,936
      - -48.7 (hold -33.2 at FF)
-     - not reported
+     - -2,085
      - -23.0 (hold -33.2 at FF)
      - 223.6 x 289.4
      - 0

@@ -29,8 +29,8 @@ stage and judged by `signoff run` and the own checks.
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the routed netlist of run r12 | make rate-switch, make rate-switch-netlist |
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist | make four-state |
-| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r12 (extracted): FULL -48.7 ps setup at SS (link 2 framer to tx_data), -33.2 ps hold at FF (SRAM write data); COMPAT -23.0 setup, -33.2 hold; SHIFT -103.8 ps hold at SS (pointer synchronizers fed from the other tree). r10: FULL -61.7 / -19.1, COMPAT -6.0 / -19.1, SHIFT -388 hold | signoff, runs r10 and r12 |
-| Slew and capacitance | Liberty limits | r12: 1,260 pins over the 320 ps slew limit at SS, worst the scan enable tree's first level (1.66 ns); 3 pins over the capacitance limit. r10: 1,234 and 3 | signoff, runs r10 and r12 |
+| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r12 (extracted): FULL -48.7 ps setup at SS on 283 endpoints (link 2 framer to tx_data), -33.2 ps hold at FF on 794 (SRAM write data); COMPAT -23.0 setup on 12, -33.2 hold; SHIFT -103.8 ps hold at SS on 322 (pointer synchronizers fed from the other tree). r10: FULL -61.7 / -19.1, COMPAT -6.0 / -19.1, SHIFT -388 hold on 858 | signoff, runs r10 and r12 |
+| Slew and capacitance | Liberty limits | r12: 1,259 pins over the 320 ps slew limit at SS, worst the scan enable tree's first level (1.66 ns); 2 pins over the capacitance limit. r10: 1,234 and 3 | signoff, runs r10 and r12 |
 | Skew, cclk and lclk | 80 ps | routed, extracted, SS: cclk 124.8, lclk 165.1; FF: cclk 107.6, lclk 136.0 | make check-clock-tree, run r12 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 407.1, lclk 563.4 (lclk_a) and 561.7 (lclk_b) | make check-clock-tree, run r12 |
 | DRC and LVS | clean | r12: DRC and LVS pass (DRC on the command's sample of windows; SRAMs as black boxes) | signoff, run r12 |

@@ -1,0 +1,344 @@
+# Caprera-MLS timing ECO
+
+source flow/platform.tcl
+source flow/settings.tcl
+source flow/settings_layout.tcl
+source flow/modes.tcl
+set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_threads}]
+set_thread_count $eco_threads
+set start [clock seconds]
+
+set eco_spef $flow_dir/eco.spef
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Extract the routed nets and estimate the unrouted ones
+#
+# The clock tree names each buffer after its output net, and the SPEF reader takes the nodes of such
+# a net for pins of the instance, which left 3,115 nets partly unannotated. Those nets are renamed
+# first, as the fill stage would. The extraction rules hold one corner, which SS and FF share.
+# read_spef drops every estimate, so the nets that an earlier repair left unrouted are estimated one
+# by one after it. That needs one estimate of the whole design first, without which the estimator
+# crashed. The extracted values are dropped from the database once written, so that no database
+# written here carries them.
+proc load_parasitics {} {
+  global platform_dir eco_spef
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    estimate_parasitics -placement
+  }
+  if {![info exists ::extraction_corner]} {
+    set ::extraction_corner X
+    define_process_corner -ext_model_index 0 $::extraction_corner
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_spef
+  foreach net [$block getNets] {
+    $net destroyParasitics
+  }
+  foreach corner {SS FF} {
+    read_spef -corner $corner $eco_spef
+  }
+  est::set_parasitics_src placement
+  foreach name $unrouted {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  puts "eco: $renamed nets renamed apart from their instances, [llength $unrouted] unrouted nets estimated"
+}
+
+# Print the worst slack and the failing endpoints of each check at each corner
+proc report_corner_slack {stage mode} {
+  set figures {}
+  foreach corner {SS FF} {
+    foreach {delay check} {max setup min hold} {
+      set worst ""
+      foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set failing [llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+      lappend figures [format "%s %s %s ps (%d failing)" $corner $check [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $failing]
+    }
+  }
+  puts "eco: $stage, $mode, [join $figures {, }]"
+}
+
+# Run one step of the stage in a session of its own, and return its log
+proc run_step {step mode from} {
+  global eco_threads
+  set log [exec env ECO_STEP=$step ECO_MODE=$mode ECO_FROM=$from openroad -no_init -exit -threads $eco_threads flow/eco.tcl 2>@1]
+  puts $log
+  return $log
+}
+
+# Report one mode on a database
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "report"} {
+  set mode $::env(ECO_MODE)
+  read_platform {SS FF}
+  read_db $::env(ECO_FROM)
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  read_built_mode $mode
+  load_parasitics
+  report_corner_slack "[file rootname [file tail $::env(ECO_FROM)]]" $mode
+  write_mode_report $flow_dir/[file rootname [file tail $::env(ECO_FROM)]]_timing_[string tolower $mode].txt
+  exit
+}
+
+# Repair one mode on the routed parasitics
+#
+# Each mode is repaired in a session of its own, on the database that the last one wrote, and the
+# wires of every net whose pins changed or moved are removed.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
+  set mode $::env(ECO_MODE)
+  read_platform {SS FF}
+  read_db $::env(ECO_FROM)
+  set block [ord::get_db_block]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+  # Remove fillers
+  set fillers [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getType}] CORE_SPACER]]
+  if {$fillers > 0} {
+    remove_fillers
+    puts "eco: $fillers fillers removed"
+  }
+
+  read_built_mode $mode
+  load_parasitics
+  report_corner_slack "before $mode repair" $mode
+
+  # Note each cell's master and place, and each routed net's pins
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set routed_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+      dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+  }
+
+  # Let the repair estimate from placement
+  #
+  # On a routed database the repair estimates the nets that it changes from global routes. Those
+  # failed here (RSZ-0074, found route to 1 pins, expected 2) both with the route stage's guides and
+  # after a new global route, and without global routes the repair crashed. The wire of the net at
+  # the worst hold endpoint, which the repair buffers anyway, is removed first, so that the design
+  # counts as unrouted and the changed nets are estimated from placement as in the earlier stages.
+  if {[design_is_routed]} {
+    set endpoint [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0] endpoint]
+    set net [[sta::sta_to_db_pin $endpoint] getNet]
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: wire of [$net getName] removed ahead of the repair"
+  }
+
+  # Keep the repair off the SHIFT output paths
+  #
+  # In SHIFT the port budgets count from the mean scan clock arrival, which the lclk tree sets, so
+  # every cclk output missed hold by up to 199 ps in run r09. Buffering them took 4,837 cells, which
+  # delay the same outputs in FULL and left FULL 692 ps short of setup at SS. They are left to the
+  # scan clock balance, and SHIFT is repaired on its register paths and scan outputs alone.
+  if {$mode eq "SHIFT"} {
+    set_false_path -hold -to [get_ports -filter {direction == output && name !~ scan_out*}]
+  }
+
+  # Repair setup, then hold
+  #
+  # SHIFT is repaired for hold alone, as in the clock tree stage.
+  if {$mode ne "SHIFT"} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Find the cells that changed
+  set changed [dict create]
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+      dict set changed $name 1
+    } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set changed $name 1
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  puts "eco: $mode repair added $added cells, removed $removed and changed [expr {[dict size $changed] - $added}]"
+
+  # Remove the wires of nets whose pins changed or moved
+  set unrouted 0
+  dict for {name pins} $routed_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set touched [expr {[lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] ne $pins}]
+    foreach pin $pins {
+      if {$touched} {
+        break
+      }
+      set touched [dict exists $changed [lindex $pin 0]]
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco: wires of $unrouted nets removed"
+
+  load_parasitics
+  report_corner_slack "after $mode repair" $mode
+  write_db $flow_dir/eco_repair_[string tolower $mode].odb
+  puts "eco: $mode repaired after [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# Route the changed nets
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
+  read_platform {SS}
+  read_db $::env(ECO_FROM)
+  set block [ord::get_db_block]
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+  # Route globally
+  #
+  # An incremental global route in a session of its own finds no changed nets, since it learns of
+  # changes only while it runs, and the repair sessions could not use it (RSZ-0074 above). A whole
+  # global route of the routed database routes only the nets without wires, on the tracks that the
+  # wires in place leave free. On run r09 it left an overflow of 2,958 on 8,265 nets after 30
+  # congestion iterations, so the overflow is allowed and left to the detailed router, whose result
+  # is checked below.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route"
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $flow_dir/eco_congestion.rpt -verbose
+  puts "eco: global route done after [expr {[clock seconds] - $start}] s"
+
+  # Route in detail
+  #
+  # The router can stop with DRT-1231 on a pin without access point, on a net that the repair did
+  # not touch. The wires of the nets named are then removed as well, and the router runs again.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    set blocked {}
+    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+      if {[regexp {for (\S+)/(\S+) \(} $line -> inst_name pin_name] || [regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+          lappend blocked [[$inst findITerm $pin_name] getNet]
+        }
+      } elseif {[regexp {net (\S+?)\.?$} $line -> net_name] && [$block findNet $net_name] ne "NULL"} {
+        lappend blocked [$block findNet $net_name]
+      }
+    }
+    if {[llength $blocked] == 0} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach net [lsort -unique $blocked] {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of [llength [lsort -unique $blocked]] nets without pin access removed, routing again"
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  }
+  puts "eco: detailed route done after [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
+  if {[drt::detailed_route_num_drvs] > 0} {
+    error "eco: [drt::detailed_route_num_drvs] routing violations"
+  }
+
+  # Stop on antenna violations or unrouted nets
+  set antenna_violations [check_antennas -report_file $flow_dir/eco_antennas.rpt]
+  if {$antenna_violations > 0} {
+    error "eco: $antenna_violations antenna violations"
+  }
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+  }
+
+  write_db $flow_dir/eco.odb
+  puts "eco: routed after [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# Report every mode on the routed database
+#
+# This session only starts the others, so that it holds no database while the router runs.
+foreach mode {FULL COMPAT SHIFT} {
+  set log [run_step report $mode $flow_dir/route.odb]
+}
+
+# Repair each mode
+#
+# SHIFT is repaired only while its hold misses are few, and its repair is kept only when it closes
+# SHIFT hold. On run r09, whose scan clock reached the lclk tree about 380 ps after the cclk tree,
+# 1,542 endpoints failed by up to 403 ps, and the repair added 6,066 buffers and still left 745.
+set shift_limit 2000
+if {![regexp {SS hold \S+ ps \((\d+) failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \((\d+) failing\)} $log -> slow_failing fast_failing]} {
+  error "eco: no SHIFT hold figures in the report"
+}
+set shift_failing [expr {max($slow_failing, $fast_failing)}]
+set from $flow_dir/route.odb
+foreach mode {FULL COMPAT SHIFT} {
+  if {$mode eq "SHIFT" && $shift_failing >= $shift_limit} {
+    puts "eco: SHIFT left unrepaired, $shift_failing hold endpoints failing"
+    continue
+  }
+  set log [run_step repair $mode $from]
+  set repaired $flow_dir/eco_repair_[string tolower $mode].odb
+  if {$mode eq "SHIFT" && ![regexp {after SHIFT repair, [^\n]*SS hold \S+ ps \(0 failing\), [^\n]*FF hold \S+ ps \(0 failing\)} $log]} {
+    puts "eco: SHIFT repair left hold misses and is not kept"
+    continue
+  }
+  set from $repaired
+}
+
+# Route the changes
+run_step route {} $from
+
+# Report every mode on the repaired database
+foreach mode {FULL COMPAT SHIFT} {
+  run_step report $mode $flow_dir/eco.odb
+}
+puts "eco: wrote $flow_dir/eco.odb after [expr {[clock seconds] - $start}] s"

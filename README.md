@@ -120,6 +120,10 @@ floorplan check and the SLVT share.
 | `make model` | the Murphi models of the link protocol and the release pipeline (outside CI) |
 | `make rate-switch`, `make four-state` | the Icarus rate-switch and four-state reset simulations |
 
+`signoff run signoff/caprera_mls.toml -D flow=FOLDER` judges a build of the flow in another
+folder, and the own checks take FLOW_DIR, SCAN_ODB and SCAN_NETLIST in the same way. flow/eco.tcl,
+the ECO stage, is run by hand with FLOW_DIR set (`openroad -exit flow/eco.tcl`) until make runs it.
+
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and rumur from Debian for
 `make model`. build/ holds every result and is not committed.

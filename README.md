@@ -95,8 +95,9 @@ Known weaknesses, found by runs or by reading and left as they are:
   link bit, the second time-out of one ORPHAN slot (108), and the reassembly unit's local reset
   copy.
 - The two Icarus benches (tests/) repeat their clock and register-port code.
-- A sign-off run and a 30 GB detailed route do not fit in this machine's 47 GB together: the
-  out-of-memory killer ended run r10's sign-off when another run started beside it.
+- This machine's 47 GB hold one sign-off run (about 13 GB and its tools) beside a 30 GB detailed
+  route only just: the out-of-memory killer ended run r10's sign-off when run r12's sign-off and
+  own checks started beside it.
 
 
 ## Building and testing

@@ -46,8 +46,8 @@ stage and judged by `signoff run` and the own checks.
 The design is not signed off. The RTL is frozen at commit 10a51c6, with a die of 223.56 by
 289.44 um (64,707 um2) at 53.9% utilization outside the keep-out; a later RTL change needs a reason
 from a report, a review or a failing test. The layout routes with no overflow and no router
-violations, and equivalence, the gate-level bench, DRC, LVS, crossings, power and IR drop pass on
-it. Open are setup and hold in every mode, the slew limit, the clock trees' skew and insertion,
+violations, and equivalence, the gate-level bench, DRC, LVS and crossings pass on it in runs r10
+and r12, as do power and IR drop in run r10. Open are setup and hold in every mode, the slew limit, the clock trees' skew and insertion,
 and the ECO stage that is to mend the last timing misses on the routed database. CI (`make ci`)
 passes lock, design, bench (twelve runs), coverage and mutants, and holds the placed database to
 the early sign-off checks, the floorplan targets and the SLVT share.

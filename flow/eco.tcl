@@ -240,9 +240,8 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   # An incremental global route in a session of its own finds no changed nets, since it learns of
   # changes only while it runs, and the repair sessions could not use it (RSZ-0074 above). A whole
   # global route of the routed database routes only the nets without wires, on the tracks that the
-  # wires in place leave free. On run r09 it left an overflow of 2,958 on 8,265 nets after 30
-  # congestion iterations, so the overflow is allowed and left to the detailed router, whose result
-  # is checked below.
+  # wires in place leave free. It can end with overflow (2,958 on 8,265 nets in one trial on run
+  # r09), so overflow is allowed and left to the detailed router, whose result is checked below.
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
@@ -255,8 +254,11 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
 
   # Route in detail
   #
-  # The router can stop with DRT-1231 on a pin without access point, on a net that the repair did
-  # not touch. The wires of the nets named are then removed as well, and the router runs again.
+  # The router works over the whole design again, not only over the new nets. On run r09 it
+  # assigned tracks to all 1.4 million guide segments and passed 33 GB at four threads, as much as
+  # the route stage. It can also stop with DRT-1231 on a pin without access point, on a net that the
+  # repair did not touch. The wires of the nets named are then removed as well, and the router runs
+  # again.
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
   set route_log [utl::teeStringEnd]
@@ -312,8 +314,8 @@ foreach mode {FULL COMPAT SHIFT} {
 # Repair each mode
 #
 # SHIFT is repaired only while its hold misses are few, and its repair is kept only when it closes
-# SHIFT hold. On run r09, whose scan clock reached the lclk tree about 380 ps after the cclk tree,
-# 1,542 endpoints failed by up to 403 ps, and the repair added 6,066 buffers and still left 745.
+# SHIFT hold. On run r09, whose scan clock reached the lclk tree about 310 ps after the cclk tree at
+# SS, 1,542 endpoints failed by up to 403 ps, and the repair added 6,066 buffers and still left 745.
 set shift_limit 2000
 if {![regexp {SS hold \S+ ps \((\d+) failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \((\d+) failing\)} $log -> slow_failing fast_failing]} {
   error "eco: no SHIFT hold figures in the report"

@@ -11,6 +11,8 @@ set start [clock seconds]
 set eco_spef $flow_dir/eco.spef
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_slew_margin 5
+set shift_limit 2000
 
 # Extract the routed nets and estimate the unrouted ones
 #
@@ -151,19 +153,22 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
     puts "eco: wire of [$net getName] removed ahead of the repair"
   }
 
-  # Keep the repair off the SHIFT output paths
+  # Repair slew and capacitance, then setup, then hold
   #
-  # In SHIFT the port budgets count from the mean scan clock arrival, which the lclk tree sets, so
-  # every cclk output missed hold by up to 199 ps in run r09. Buffering them took 4,837 cells, which
-  # delay the same outputs in FULL and left FULL 692 ps short of setup at SS. They are left to the
-  # scan clock balance, and SHIFT is repaired on its register paths and scan outputs alone.
+  # Run r12 missed the slew limit on 1,260 pins at SS, most by under 20 ps, on the extracted wires
+  # that the global-route stage's repair could not see. SHIFT is repaired for hold alone, as in the
+  # clock tree stage, and only while its misses are few: on run r09, whose scan clock reached the
+  # lclk tree about 310 ps after the cclk tree at SS, 1,542 endpoints failed by up to 403 ps, and the
+  # repair added 6,066 buffers and still left 745. The top-level session then keeps the database
+  # of the mode before.
   if {$mode eq "SHIFT"} {
-    set_false_path -hold -to [get_ports -filter {direction == output && name !~ scan_out*}]
+    set failing [expr {max([llength [find_timing_paths -path_delay min -scenes SS -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]], [llength [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]])}]
+    if {$failing >= $::shift_limit} {
+      puts "eco: SHIFT left unrepaired, $failing hold endpoints failing"
+      exit
+    }
   }
-
-  # Repair setup, then hold
-  #
-  # SHIFT is repaired for hold alone, as in the clock tree stage.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   if {$mode ne "SHIFT"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   }
@@ -304,32 +309,22 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   exit
 }
 
-# Report every mode on the routed database
-#
-# This session only starts the others, so that it holds no database while the router runs.
-foreach mode {FULL COMPAT SHIFT} {
-  set log [run_step report $mode $flow_dir/route.odb]
-}
-
 # Repair each mode
 #
-# SHIFT is repaired only while its hold misses are few, and its repair is kept only when it closes
-# SHIFT hold. On run r09, whose scan clock reached the lclk tree about 310 ps after the cclk tree at
-# SS, 1,542 endpoints failed by up to 403 ps, and the repair added 6,066 buffers and still left 745.
-set shift_limit 2000
-if {![regexp {SS hold \S+ ps \((\d+) failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \((\d+) failing\)} $log -> slow_failing fast_failing]} {
-  error "eco: no SHIFT hold figures in the report"
-}
-set shift_failing [expr {max($slow_failing, $fast_failing)}]
+# This session only starts the others, so that it holds no database while the router runs. The
+# SHIFT repair is kept only when it closes SHIFT hold at both corners.
 set from $flow_dir/route.odb
 foreach mode {FULL COMPAT SHIFT} {
-  if {$mode eq "SHIFT" && $shift_failing >= $shift_limit} {
-    puts "eco: SHIFT left unrepaired, $shift_failing hold endpoints failing"
+  set repaired $flow_dir/eco_repair_[string tolower $mode].odb
+  file delete -force $repaired
+  set log [run_step repair $mode $from]
+  if {![file exists $repaired]} {
+    if {$mode ne "SHIFT"} {
+      error "eco: the $mode repair wrote no database"
+    }
     continue
   }
-  set log [run_step repair $mode $from]
-  set repaired $flow_dir/eco_repair_[string tolower $mode].odb
-  if {$mode eq "SHIFT" && ![regexp {after SHIFT repair, [^\n]*SS hold \S+ ps \(0 failing\), [^\n]*FF hold \S+ ps \(0 failing\)} $log]} {
+  if {$mode eq "SHIFT" && ![regexp {after SHIFT repair, SHIFT, SS setup \S+ ps \(\d+ failing\), SS hold \S+ ps \(0 failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \(0 failing\)} $log]} {
     puts "eco: SHIFT repair left hold misses and is not kept"
     continue
   }
@@ -339,8 +334,13 @@ foreach mode {FULL COMPAT SHIFT} {
 # Route the changes
 run_step route {} $from
 
-# Report every mode on the repaired database
+# Report every mode on the routed database, side by side
+set pipes {}
 foreach mode {FULL COMPAT SHIFT} {
-  run_step report $mode $flow_dir/eco.odb
+  lappend pipes [open "|env ECO_STEP=report ECO_MODE=$mode ECO_FROM=$flow_dir/eco.odb openroad -no_init -exit -threads 4 flow/eco.tcl 2>@1" r]
+}
+foreach pipe $pipes {
+  puts [read $pipe]
+  close $pipe
 }
 puts "eco: wrote $flow_dir/eco.odb after [expr {[clock seconds] - $start}] s"

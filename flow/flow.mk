@@ -17,6 +17,7 @@ PLACE_ODB := $(FLOW_DIR)/place.odb
 CTS_ODB := $(FLOW_DIR)/cts.odb
 GRT_ODB := $(FLOW_DIR)/grt.odb
 ROUTE_ODB := $(FLOW_DIR)/route.odb
+ECO_ODB := $(FLOW_DIR)/eco.odb
 FINAL_ODB := $(FLOW_DIR)/final.odb
 FINAL_GDS := $(FLOW_DIR)/final.gds
 
@@ -27,7 +28,7 @@ FLOW_SDC := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route final gds flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final gds flow-clean FORCE
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
@@ -36,6 +37,7 @@ place: $(PLACE_ODB)
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -67,7 +69,10 @@ $(FLOW_DIR)/grt.stamp: FORCE flow/grt.tcl flow/clock_tree.tcl flow/modes.tcl $(L
 $(FLOW_DIR)/route.stamp: FORCE flow/route.tcl $(LAYOUT_COMMON) $(GRT_ODB)
 	$(update_stamp)
 
-$(FLOW_DIR)/final.stamp: FORCE flow/finish.tcl $(LAYOUT_COMMON) $(ROUTE_ODB)
+$(FLOW_DIR)/eco.stamp: FORCE flow/eco.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(ROUTE_ODB)
+	$(update_stamp)
+
+$(FLOW_DIR)/final.stamp: FORCE flow/finish.tcl $(LAYOUT_COMMON) $(ECO_ODB)
 	$(update_stamp)
 
 $(FLOW_DIR)/gds.stamp: FORCE flow/stream_gds.py $(LAYOUT_COMMON) $(FINAL_ODB)
@@ -108,6 +113,13 @@ $(ROUTE_ODB): $(FLOW_DIR)/route.stamp
 	@mkdir -p $(FLOW_LOGS)
 	openroad -no_init -exit flow/route.tcl > $(FLOW_LOGS)/route.log 2>&1 || { tail -30 $(FLOW_LOGS)/route.log; exit 1; }
 	@grep '^route:' $(FLOW_LOGS)/route.log
+
+# The ECO stage repairs each mode on the extracted wires and routes the changes; the router runs
+# at its own pinned thread count
+$(ECO_ODB): $(FLOW_DIR)/eco.stamp
+	@mkdir -p $(FLOW_LOGS)
+	openroad -no_init -exit flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
+	@grep '^eco:' $(FLOW_LOGS)/eco.log
 
 $(FINAL_ODB) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.stamp
 	@mkdir -p $(FLOW_LOGS)

@@ -6,7 +6,10 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_gate_cell ICGx4_ASAP7_75t_L
+# The split clock gates stand in for leaf buffers. In run r12 an ICGx4 with 23 registers (39 fF)
+# took 52 ps and left a 134 ps slew, 173 ps at the far register, where a BUFx12 leaf took 30 ps
+# with a 21 ps slew (extracted, SS); the ICGx8DC has the same function at about twice the drive.
+set clock_gate_cell ICGx8DC_ASAP7_75t_L
 set clock_gate_cluster 24
 set clock_tree_depths {u_lclk_test_mux.u_ao 4 u_cclk_test_mux.u_ao 3}
 set clock_leaf_size 24

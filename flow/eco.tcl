@@ -13,6 +13,7 @@ set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_slew_margin 5
 set shift_limit 2000
+set eco_rounds 2
 
 # Extract the routed nets and estimate the unrouted ones
 #
@@ -64,6 +65,7 @@ proc load_parasitics {} {
 # Print the worst slack and the failing endpoints of each check at each corner
 proc report_corner_slack {stage mode} {
   set figures {}
+  set total 0
   foreach corner {SS FF} {
     foreach {delay check} {max setup min hold} {
       set worst ""
@@ -75,9 +77,11 @@ proc report_corner_slack {stage mode} {
       }
       set failing [llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
       lappend figures [format "%s %s %s ps (%d failing)" $corner $check [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $failing]
+      incr total $failing
     }
   }
   puts "eco: $stage, $mode, [join $figures {, }]"
+  return $total
 }
 
 # Run one step of the stage in a session of its own, and return its log
@@ -168,66 +172,75 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
       exit
     }
   }
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  if {$mode ne "SHIFT"} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin
-
-  # Legalize only the new and resized cells
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # Repair in rounds
+  #
+  # Each round is judged on the extracted wires of the nets that it left alone and estimates of the
+  # others, and on run r12's database the first FULL round left 14 setup and 3 hold endpoints.
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    if {$mode ne "SHIFT"} {
+      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+    repair_timing -hold -hold_margin $eco_hold_margin
 
-  # Find the cells that changed
-  set changed [dict create]
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      incr added
-      dict set changed $name 1
-    } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      dict set changed $name 1
-    }
-  }
-  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
-  puts "eco: $mode repair added $added cells, removed $removed and changed [expr {[dict size $changed] - $added}]"
-
-  # Remove the wires of nets whose pins changed or moved
-  set unrouted 0
-  dict for {name pins} $routed_pins {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set touched [expr {[lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] ne $pins}]
-    foreach pin $pins {
-      if {$touched} {
-        break
+    # Legalize only the new and resized cells
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
-      set touched [dict exists $changed [lindex $pin 0]]
     }
-    if {$touched} {
-      odb::dbWire_destroy [$net getWire]
-      incr unrouted
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Find the cells that changed
+    set changed [dict create]
+    set added 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells $name]} {
+        incr added
+        dict set changed $name 1
+      } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name 1
+      }
+    }
+    set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+    puts "eco: $mode repair added $added cells, removed $removed and changed [expr {[dict size $changed] - $added}]"
+
+    # Remove the wires of nets whose pins changed or moved
+    set unrouted 0
+    dict for {name pins} $routed_pins {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set touched [expr {[lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] ne $pins}]
+      foreach pin $pins {
+        if {$touched} {
+          break
+        }
+        set touched [dict exists $changed [lindex $pin 0]]
+      }
+      if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    puts "eco: wires of $unrouted nets removed"
+
+    load_parasitics
+    set failing [report_corner_slack "after $mode repair, round $round" $mode]
+    if {$failing == 0} {
+      break
     }
   }
-  puts "eco: wires of $unrouted nets removed"
-
-  load_parasitics
-  report_corner_slack "after $mode repair" $mode
   write_db $flow_dir/eco_repair_[string tolower $mode].odb
   puts "eco: $mode repaired after [expr {[clock seconds] - $start}] s"
   exit
@@ -324,7 +337,8 @@ foreach mode {FULL COMPAT SHIFT} {
     }
     continue
   }
-  if {$mode eq "SHIFT" && ![regexp {after SHIFT repair, SHIFT, SS setup \S+ ps \(\d+ failing\), SS hold \S+ ps \(0 failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \(0 failing\)} $log]} {
+  set last_round [lindex [regexp -all -inline -line {^eco: after SHIFT repair, .*$} $log] end]
+  if {$mode eq "SHIFT" && ![regexp {after SHIFT repair, round \d, SHIFT, SS setup \S+ ps \(\d+ failing\), SS hold \S+ ps \(0 failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \(0 failing\)} $last_round]} {
     puts "eco: SHIFT repair left hold misses and is not kept"
     continue
   }

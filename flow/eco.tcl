@@ -65,6 +65,7 @@ proc load_parasitics {} {
 # Print the worst slack and the failing endpoints of each check at each corner
 proc report_corner_slack {stage mode} {
   set figures {}
+  set endpoints {}
   set total 0
   foreach corner {SS FF} {
     foreach {delay check} {max setup min hold} {
@@ -73,7 +74,11 @@ proc report_corner_slack {stage mode} {
         set slack [get_property $path_end slack]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
+          set worst_pin [get_full_name [get_property $path_end endpoint]]
         }
+      }
+      if {$worst ne "" && $worst < 0} {
+        lappend endpoints "$corner $check $worst_pin"
       }
       set failing [llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
       lappend figures [format "%s %s %s ps (%d failing)" $corner $check [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $failing]
@@ -81,6 +86,9 @@ proc report_corner_slack {stage mode} {
     }
   }
   puts "eco: $stage, $mode, [join $figures {, }]"
+  foreach endpoint $endpoints {
+    puts "eco:   worst $endpoint"
+  }
   return $total
 }
 

@@ -100,3 +100,37 @@ layout's placement came.
 
 Against run r09, lclk insertion fell by 17 ps and its mean by 15 ps, but cclk insertion rose from
 383.5 to 407.1 ps and both skews grew. The cause of the cclk rise was not traced.
+
+Second sign-off run: routing, clocks, sdc, exceptions and constrained
+---------------------------------------------------------------------
+
+The first sign-off run of this layout was ended by the stop before it reached five groups. They
+were run again on the same layout, alone, with
+``signoff run signoff/caprera_mls.toml -D flow=FOLDER --only routing,clocks,sdc,exceptions,constrained``
+(the session of 2026-12-25 evening; 2 h 25 min, most of it the three timing audits, about 35 minutes
+each, and the routing strips). Routing, sdc, exceptions and constrained pass; their only failed
+item is that a pending row stood for them. Clocks fails on three kinds of item:
+
+.. code-block:: text
+
+   FAIL  constrained  26 of 27 items passed, 8176 s
+           fail pending/*: nothing fails under the pending row caprera_mls:constrained: remove the row
+           note: timed by set_max_delay alone, with no port budget: crst_n, lrst_n
+   FAIL  exceptions   3 of 4 items passed, 8176 s
+   FAIL  sdc          32 of 33 items passed, 8177 s
+   FAIL  routing      5 of 6 items passed, 8718 s
+   OPEN  clocks       6 of 21 items passed, 8176 s
+           fail tree/FULL: lclk_a, lclk_b: drives 2 registers with no tree between
+           fail port_skew/FULL/SS/lclk_a: 0.063359 ns (at most 0.05), u_core.g_link[3].u_link.tail_total[6]$_DFF_P_/CLK at 0.3692, mean 0.4325; 271 of 1065 port registers over
+           fail port_skew/FULL/SS/cclk: 0.064794 ns (at most 0.05), u_egress.data_q[258]$_SDFFE_PP0P_/CLK at 0.2617, mean 0.3265; 315 of 945 port registers over
+           fail slew/FULL/TT: 177.55 ps (at most 60), u_eg_fifo.storage[9][203]$_DFF_P_/CLK; 3556 of 35082 pins over
+           fail port_skew/FULL/FF/lclk_a: 0.054418 ns (at most 0.05), tx_data[252]$_SDFF_PP0_/CLK at 0.2275, mean 0.2819; 144 of 1065 port registers over
+   figures: wire_length_um=1.6845e+06 timed_endpoints=2.2221e+05 exceptions=22 excepted_endpoints=6322 max_delays_ns=1
+
+The tree and slew items fail in COMPAT and SHIFT too, and COMPAT's cclk port skew; lclk_b's port
+skew in COMPAT and scan_clk's in SHIFT pass. The two registers that each link clock
+port drives without a buffer are the synchronizers of the glitch-free multiplexer, which sit ahead
+of the trees. The slow clock-pin slews are behind the split clock gates (ICGx4 in this run; 2,300
+of the 3,556 pins are egress FIFO entries). Port registers lie up to 65 ps from their clock's mean
+arrival, against 50 ps: the early ones are the egress data registers on cclk and link 3's token
+count on lclk.

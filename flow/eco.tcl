@@ -254,63 +254,33 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
   exit
 }
 
-# Route the changed nets
+# Route the repaired design again
+#
+# The first way tried kept the wires of the nets that no repair touched and routed only the others:
+# a global route of the routed database gave the 3,520 changed nets guides in 26 s, but the detailed
+# router then ended its first pass over run r13's database with 8.4 million violations, broke net
+# connectivity and crashed (signal 11, 40 GB). Every signal wire is removed instead, the whole
+# design is routed globally as in the global-route stage, and the detailed router runs as in the
+# route stage.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   read_platform {SS}
   read_db $::env(ECO_FROM)
   set block [ord::get_db_block]
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-  # Route globally
-  #
-  # An incremental global route in a session of its own finds no changed nets, since it learns of
-  # changes only while it runs, and the repair sessions could not use it (RSZ-0074 above). A whole
-  # global route of the routed database routes only the nets without wires, on the tracks that the
-  # wires in place leave free. It can end with overflow (2,958 on 8,265 nets in one trial on run
-  # r09), so overflow is allowed and left to the detailed router, whose result is checked below.
-  set unrouted 0
+  set removed 0
   foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
-      incr unrouted
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
-  puts "eco: $unrouted nets to route"
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $flow_dir/eco_congestion.rpt -verbose
+  puts "eco: wires of $removed nets removed"
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $flow_dir/eco_congestion.rpt -verbose
   puts "eco: global route done after [expr {[clock seconds] - $start}] s"
-
-  # Route in detail
-  #
-  # The router works over the whole design again, not only over the new nets. On run r09 it
-  # assigned tracks to all 1.4 million guide segments and passed 33 GB at four threads, as much as
-  # the route stage. It can also stop with DRT-1231 on a pin without access point, on a net that the
-  # repair did not touch. The wires of the nets named are then removed as well, and the router runs
-  # again.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {$failed} {
-    set blocked {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-      if {[regexp {for (\S+)/(\S+) \(} $line -> inst_name pin_name] || [regexp {Pin (\S+)/(\S+) does not} $line -> inst_name pin_name]} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-          lappend blocked [[$inst findITerm $pin_name] getNet]
-        }
-      } elseif {[regexp {net (\S+?)\.?$} $line -> net_name] && [$block findNet $net_name] ne "NULL"} {
-        lappend blocked [$block findNet $net_name]
-      }
-    }
-    if {[llength $blocked] == 0} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach net [lsort -unique $blocked] {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: wires of [llength [lsort -unique $blocked]] nets without pin access removed, routing again"
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  }
+  detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   puts "eco: detailed route done after [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
   if {[drt::detailed_route_num_drvs] > 0} {
     error "eco: [drt::detailed_route_num_drvs] routing violations"

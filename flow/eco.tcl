@@ -8,7 +8,8 @@ set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 
 set_thread_count $eco_threads
 set start [clock seconds]
 
-set eco_spef $flow_dir/eco.spef
+# One SPEF file for each mode, since the closing reports run side by side
+set eco_spef $flow_dir/eco_[string tolower [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne "" ? $::env(ECO_MODE) : "route"}]].spef
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_slew_margin 5

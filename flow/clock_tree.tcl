@@ -119,6 +119,7 @@ proc split_gate {gate leaf_size} {
     }
   }
   set groups [split_items $registers [expr {max(1, int(ceil(double([llength $registers]) / $::clock_gate_cluster)))}]]
+  set groups [split_wide $groups [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]]
   $gate swapMaster $master
   set gates {}
   set index 0
@@ -147,6 +148,26 @@ proc split_gate {gate leaf_size} {
     incr index
   }
   return [lmap clone $gates {list $clone [llength [[[$clone findITerm GCLK] getNet] getITerms]]}]
+}
+
+# Halve each cluster whose bounding box is wider and taller than a span in all
+#
+# A gate's registers can lie far apart even in a cluster of 16: with placement estimates, 14 gates
+# in run r14's first tree stage still left 63 clock pins over 60 ps at TT, on clusters spread over
+# a FIFO's rows.
+proc split_wide {groups span} {
+  set result {}
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent > $span && [llength $group] > 1} {
+      lappend result {*}[split_wide [split_items $group 2] $span]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
 }
 
 proc iterm_location {iterm} {

@@ -115,6 +115,7 @@ set ::tree_upper_buffer $clock_trunk_buffer
 set ::tree_signal_type CLOCK
 set ::clock_gate_cell $clock_gate_cell
 set ::clock_gate_cluster $clock_gate_cluster
+set ::clock_gate_span $clock_gate_span
 set ::clock_tree_buffers 0
 set ::clock_trunk_at_root $clock_trunk_at_root
 set dbu [$block getDbUnitsPerMicron]
@@ -122,6 +123,35 @@ foreach {root depth} $clock_tree_depths {
   build_clock_tree [[$block findInst $root] findITerm Y] $depth $clock_leaf_size [expr {round($clock_trunk_step * $dbu)}]
 }
 buffer_port_branch scan_clk [[$block findInst u_lclk_test_mux.u_ao] findITerm B1] [expr {round($clock_trunk_step * $dbu)}]
+
+# Give the link clock ports' own registers a buffer
+#
+# Each link clock port drives the two synchronizer stages of the glitch-free multiplexer, ahead of
+# the trees, and sign-off counts a register that a clock port drives with no buffer between as a
+# clock without a tree (run r12). A clock buffer at their centroid drives them.
+foreach port {lclk_a lclk_b} {
+  set port_net [[$block findBTerm $port] getNet]
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [$master getName]]} {
+      lassign [iterm_location $iterm] x y
+      lappend registers [list $x $y $iterm 0 1]
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "cts: $port drives no register"
+  }
+  lassign [items_centroid $registers] x y
+  foreach register $registers {
+    [lindex $register 2] disconnect
+  }
+  set net [add_clock_buffer clktree_${port}_registers $clock_port_register_buffer $port_net $x $y]
+  foreach register $registers {
+    [lindex $register 2] connect $net
+  }
+  puts "cts: $port drives its [llength $registers] registers through a buffer"
+}
 puts "cts: $::clock_tree_buffers clock buffers after [expr {[clock seconds] - $start}] s"
 
 # Hang each SRAM clock pin on the nearest leaf of its register tree

@@ -10,9 +10,18 @@ set clock_wire_layer M5
 # took 52 ps and left a 134 ps slew, 173 ps at the far register, where a BUFx12 leaf took 30 ps
 # with a 21 ps slew (extracted, SS); the ICGx8DC has the same function at about twice the drive.
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
-set clock_gate_cluster 24
+# A split gate takes at most 16 registers, and a cluster is halved until its bounding box spans at
+# most 40 um across and up together. With 24 registers, ICGx8DC gates left 354 clock pins over the
+# sign-off limit of 60 ps at TT on placement estimates (run r13's tree stage), with 16 they left
+# 63, and with the span as well none, the worst at 48.6 ps (run r14). Run r12's extracted slews came
+# out over the limit on twice as many pins as its estimates.
+set clock_gate_cluster 16
+set clock_gate_span 40
 set clock_tree_depths {u_lclk_test_mux.u_ao 4 u_cclk_test_mux.u_ao 3}
 set clock_leaf_size 24
+
+# Drives the link clock ports' own synchronizer registers
+set clock_port_register_buffer BUFx4_ASAP7_75t_L
 
 # The first trunk buffer stands beside the test mux, whose AO22 drove the first 60 um of trunk
 # with a 107 ps slew in run r07.

@@ -5,6 +5,7 @@ One row for each run that decided something. Slack is at the SS corner with plac
 ideal clocks up to r06 and built trees from r07 (where hold is given too, over SS and FF). Run r08
 is judged at global routing, and r09 gives the detailed router's violation count. Runs r10 and r12
 give the sign-off command's slack on the routed, extracted layout, and r11 the tree stage.
+Run r13 gives sign-off's slack after the ECO stage, and r14 the tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,23 @@ give the sign-off command's slack on the routed, extracted layout, and r11 the t
      - 223.6 x 289.4
      - 0
      - 0 (router); kit deck clean on the command's windows
+   * - r13
+     - 4f3d18f (ECO stage), make
+     - GDS after the ECO stage; sign-off without the audits
+     - 139,936
+     - -45.4 (hold -9.0 at FF)
+     - -5,308
+     - -45.4 (hold -9.0 at FF)
+     - 223.6 x 289.4
+     - 0
+     - 0 (router); one V1.S.2 marker on the command's windows
+   * - r14
+     - a7ad389 (trials in a worktree)
+     - clock trees with repair
+     - 139,936
+     - +0.2 (16-register gates), -32.2 (and 40 um span)
+     - 0, -46
+     - +6.4, -7.8
+     - 223.6 x 289.4
+     -
+     -

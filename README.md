@@ -8,9 +8,9 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Routed layout of run r12](runs/layout.png)
+![Routed layout of run r13](runs/layout.png)
 
-The picture is the routed and filled layout of run r12. The write-buffer and reassembly SRAM
+The picture is the routed and filled layout of run r13. The write-buffer and reassembly SRAM
 columns face east, links run along the east edge, and the hatched corner is the keep-out for the
 link PLL pair.
 
@@ -19,7 +19,10 @@ link PLL pair.
 Figures are from the runs named; runs/runs.rst gives their commits. The RTL of every run from r07
 on is that of commit 10a51c6, which is frozen (see below). Run r10 is `make signoff` from a clean
 checkout of commit 926f88c; run r12 is the tree stage of commit 9431260 carried to GDS stage by
-stage and judged by `signoff run` and the own checks.
+stage. Run r13 is `make route` and the ECO stage in build/flow with the flow of commit 4f3d18f
+(runs/r13-eco-stage.rst says which stage ran under which commit), judged by `signoff run --only`
+on every group but the bench, coverage, mutants, sdc, exceptions, constrained and record, and by
+the own checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,16 +32,16 @@ stage and judged by `signoff run` and the own checks.
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the routed netlist of run r12 | make rate-switch, make rate-switch-netlist |
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist | make four-state |
-| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r12 (extracted): FULL -48.7 ps setup at SS on 283 endpoints (link 2 framer to tx_data), -33.2 ps hold at FF on 794 (SRAM write data); COMPAT -23.0 setup on 12, -33.2 hold; SHIFT -103.8 ps hold at SS on 322 (pointer synchronizers fed from the other tree). r10: FULL -61.7 / -19.1, COMPAT -6.0 / -19.1, SHIFT -388 hold on 858 | signoff, runs r10 and r12 |
-| Slew and capacitance | Liberty limits | r12: 1,259 pins over the 320 ps slew limit at SS, worst the scan enable tree's first level (1.66 ns); 2 pins over the capacitance limit. r10: 1,234 and 3 | signoff, runs r10 and r12 |
-| Skew, cclk and lclk | 80 ps | routed, extracted, SS: cclk 124.8, lclk 165.1; FF: cclk 107.6, lclk 136.0 | make check-clock-tree, run r12 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 407.1, lclk 563.4 (lclk_a) and 561.7 (lclk_b) | make check-clock-tree, run r12 |
-| DRC and LVS | clean | r12: DRC and LVS pass (DRC on the command's sample of windows; SRAMs as black boxes) | signoff, run r12 |
-| Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10 and r12 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | r10: 0.85% on VDD; r12 not yet reported | signoff, runs r10 and r12 |
-| SLVT share | at most 28% of cells | 3.4% of 161,477 cells in the routed layout | make check-vt-share-final, run r12 |
-| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart); the shift passes on the routed netlist of run r12 in Verilator and in Icarus, with scan_out never unknown | make check-scan-chains, make scan-shift, run r12 |
-| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 62.1% in the routed layout | make check-utilization, run r12 |
+| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r13 (extracted, after the ECO stage): FULL -45.4 ps setup at SS on 501 endpoints (TNS -5.31 ns; egress FIFO read pointer to eg_fifo_beat), -9.0 ps hold at FF on 65 (egress FIFO scan links), -0.5 ps output setup on 1; COMPAT -45.4 setup on 6, the same holds; SHIFT hold -13.3 ps at FF on 212, -1.2 at TT on 2, met at SS. r12: FULL -48.7 / -33.2, SHIFT hold -103.8 at SS | signoff, runs r12 and r13 |
+| Slew and capacitance | Liberty limits | r13: 276 pins over the 320 ps slew limit at SS, worst the lclk test multiplexer's select from test_mode (758 ps), then the link clock multiplexer's resets and clock-gate test enables, whose nets case analysis keeps from repair; most others within 60 ps of the limit; 1 pin over the capacitance limit at TT and FF (23.3 fF against 23.04). r12: 1,259 and 2 | signoff, runs r12 and r13 |
+| Skew, cclk and lclk | 80 ps | routed, extracted, SS: cclk 92.0, lclk 121.3; FF: cclk 87.2, lclk 103.6 (r12: 124.8, 165.1, 107.6, 136.0) | make check-clock-tree, run r13 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 371.3, lclk 528.4 (lclk_a) and 526.9 (lclk_b) (r12: 407.1, 563.4, 561.7) | make check-clock-tree, run r13 |
+| DRC and LVS | clean | r13: DRC fails on one V1 corner-to-corner spacing (V1.S.2) at (61.56, 13.67), in the 134 of 667 windows that the command drew; LVS passes (SRAMs as black boxes). r12: both pass | signoff, runs r12 and r13 |
+| Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12 and r13 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | r13: ir passes (VDD_IR) ; r10: 0.85% on VDD | signoff, runs r10 and r13 |
+| SLVT share | at most 28% of cells | 3.3% of 170,978 cells in the routed layout | make check-vt-share-final, run r13 |
+| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layout of run r13; the shift passed on the routed netlist of run r12 in Verilator and in Icarus, with scan_out never unknown, and was not run on r13's | make check-scan-chains (r13), make scan-shift (r12) |
+| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 64.0% in the routed layout | make check-utilization, run r13 |
 | Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | signoff size, run r10 |
 
 ## Status
@@ -46,11 +49,14 @@ stage and judged by `signoff run` and the own checks.
 The design is not signed off. The RTL is frozen at commit 10a51c6, with a die of 223.56 by
 289.44 um (64,707 um2) at 53.9% utilization outside the keep-out; a later RTL change needs a reason
 from a report, a review or a failing test. The layout routes with no overflow and no router
-violations, and equivalence, the gate-level bench, DRC, LVS and crossings pass on it in runs r10
-and r12, as do power and IR drop in run r10. Open are setup and hold in every mode, the slew limit, the clock trees' skew and insertion,
-and the ECO stage that is to mend the last timing misses on the routed database. CI (`make ci`)
-passes lock, design, bench (twelve runs), coverage and mutants, and holds the placed database to
-the early sign-off checks, the floorplan targets and the SLVT share.
+violations. On run r13's layout, equivalence, the gate-level bench, LVS, crossings, power, IR drop,
+parasitics, corners, grid, placement and macros pass; slack, electrical and DRC (one via spacing)
+fail. On run r12's layout, a sign-off run of routing, clocks, sdc, exceptions and constrained alone
+passed the four and failed clocks. Open are setup and hold in every mode, the slew limit on nets
+that case analysis keeps from repair, the clock trees' skew, insertion and port-register spread,
+the DRC marker, and a whole sign-off run with --record. CI (`make ci`) passes lock, design, bench
+(twelve runs), coverage and mutants, and holds the placed database to the early sign-off checks,
+the floorplan targets and the SLVT share.
 
 | Work | State |
 |---|---|
@@ -60,11 +66,11 @@ the early sign-off checks, the floorplan targets and the SLVT share.
 | Testbench, twelve runs | all pass on seeds 1 to 8; coverage passes; mutants pass (28 of 30 general, 17 of 20 control) |
 | Constraints for FULL, COMPAT and SHIFT | written; early sign-off passes |
 | Flow: synthesis, floorplan, power grid, scan swap and stitch, placement with setup repair | runs in CI |
-| Clock trees, scan reorder by leaf, scan clock balance, repair in FULL, COMPAT and SHIFT | run r12; skew and insertion unmet |
-| Global and detailed routing, fill, GDS | runs r10 and r12: no overflow, 0 router violations |
-| Scan enable tree with a root buffer and trunk | written after r10 showed a 1.6 ns slew; not yet routed |
-| ECO stage on the routed database | written (flow/eco.tcl), not yet part of make; on run r09's routed, extracted database its FULL session took setup from -59.1 to +2.4 ps and FF hold from -22.8 to +3.2 ps before the changed nets are routed again; its routing step has not finished a run |
-| `make signoff` from a clean checkout | run r10; the sign-off command was ended by the out-of-memory killer after 22 groups |
+| Clock trees, scan reorder by leaf, scan clock balance, repair in FULL, COMPAT and SHIFT | run r13 (ICGx8DC split gates of 24 registers); skew, insertion and port-register spread unmet. Gates of 16 registers and 40 um, and a buffer on each link clock port's registers, are committed (a7ad389) and tried at the tree stage only (run r14) |
+| Global and detailed routing, fill, GDS | runs r10, r12 and r13: no overflow, 0 router violations |
+| Scan enable tree with a root buffer and trunk | routed in run r13; its pins no longer miss the slew limit |
+| ECO stage on the routed database | in make since 8a4b10d (`make eco`, between route and final). On run r13 it took FULL from -73.6 to +4.9 ps setup and FF hold from -16.1 to +5.0 ps on the extracted wires, but its route step, which now routes the whole design again, gave wires different enough that sign-off read -45.4 ps setup on 501 endpoints and -9.0 ps hold on 65 |
+| `make signoff` from a clean checkout | run r10; the sign-off command was ended by the out-of-memory killer after 22 groups. No whole sign-off run has finished; every group but record has finished in one run or another (r10, r12, r13, CI) |
 | Hand-off views (`make handoff`) | every view written and checked on the routed layout of run r12 |
 | Own checks: floorplan, SLVT share, rate switch, four-state reset, clock tree, utilization, scan chains, scan shift | written, each seen to fail on a bad input |
 
@@ -77,12 +83,27 @@ Known weaknesses, found by runs or by reading and left as they are:
   gate-level runs reseed the bench and can hit this.
 - A block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96 ps in 2 of
   8 simulated seeds); both domains are then in reset.
-- The clock trees miss skew and insertion. The first level below each trunk drives branches at
-  very different distances. Padding the early leaves or branches brought the spread within the
+- The clock trees miss skew and insertion, and port registers lie up to 65 ps from their clock's
+  mean arrival against sign-off's 50 ps (run r12). The first level below each trunk drives
+  branches at very different distances: in run r12 the wire from the last trunk buffer to a far
+  first-level buffer took 53 to 82 ps with a 190 to 270 ps slew at SS, against 13 ps to a near one. Padding the early leaves or branches brought the spread within the
   limit at placement, but cost FULL about 58 ps of setup on first_valid_q to fetch_slot_q, whose
   950 ps of logic meets timing only with an early launch branch, so it was left out (runs/r11).
-- Setup at the routed, extracted layout came out about 45 ps worse than at global routing in run
-  r10 (-61.7 against -15.4 ps), so the global-route repair margin of 5 ps is too small.
+- Setup at the routed, extracted layout came out about 45 to 50 ps worse than at global routing
+  (r10: -61.7 against -15.4 ps; r13: -73.6 against -23.0 ps), so the global-route repair margin of
+  5 ps is too small.
+- The ECO stage's route step removes every signal wire and routes the whole design again, so the
+  wires it judges are not those it repaired on: in run r13 its repairs reached +4.9 ps setup and
+  +5.0 ps hold, and sign-off then read -45.4 and -9.0 ps. Routing only the changed nets around the
+  kept wires ended in 8.4 million violations and a crash; keeping every net's guide and removing
+  only the wires, which the sign-off command's help on closing (ASAP7 at 20,000 cells and more)
+  reports as keeping slack within 7 ps, is not yet tried.
+- Case analysis keeps test_mode, scan_en and the resets constant in every mode, so no repair sees
+  their nets: test_mode reaches the lclk test multiplexer with a 758 ps slew in run r13, and the
+  link clock multiplexer's resets and clock-gate test enables exceed the limit too. Only scan_en
+  has a built tree.
+- The SHIFT repair that runs after FULL's in the tree stage costs FULL setup (run r14b: to
+  -99.1 ps before FULL's second repair), since OpenROAD repairs one mode at a time.
 - The scan shift simulation models the scan and plain flops from their Liberty functions, because
   the kit's flop models update as the edge arrives and lose bits behind clock gates in a zero-delay
   simulation. Verilator is two-state, so only the Icarus run (SCAN_SIMULATOR=icarus, about 12
@@ -97,7 +118,10 @@ Known weaknesses, found by runs or by reading and left as they are:
 - The two Icarus benches (tests/) repeat their clock and register-port code.
 - This machine's 47 GB hold one sign-off run (about 13 GB and its tools) beside a 30 GB detailed
   route only just: the out-of-memory killer ended run r10's sign-off when run r12's sign-off and
-  own checks started beside it.
+  own checks started beside it, and ended run r13's first ECO route (40 GB) beside a sign-off run.
+- A whole sign-off run takes about three and a half hours here: the timing audits behind sdc,
+  exceptions and constrained ran about 35 minutes each, one mode after another, and run r12's run
+  of five groups alone took 2 h 25 min.
 
 
 ## Building and testing
@@ -114,7 +138,7 @@ floorplan check and the SLVT share.
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the twelve testbench runs under Verilator, outside the sign-off command |
-| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under build/flow and run again only when the content of an input changes |
+| `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saving a database under build/flow and run again only when the content of an input changes |
 | `make handoff` | GDS, LEF, netlists, Liberty and SPEF at SS and FF, SDC of each mode, under build/handoff |
 | `make signoff` | the flow to GDS, `signoff run` on the whole configuration, then every own check; summary in build/checks/summary.txt |
 | `make check-clock-tree`, `make check-utilization`, `make check-scan-chains`, `make scan-shift`, `make check-vt-share` | the own checks (FAULT=1 feeds each a bad input) |
@@ -122,8 +146,8 @@ floorplan check and the SLVT share.
 | `make rate-switch`, `make four-state` | the Icarus rate-switch and four-state reset simulations |
 
 `signoff run signoff/caprera_mls.toml -D flow=FOLDER` judges a build of the flow in another
-folder, and the own checks take FLOW_DIR, SCAN_ODB and SCAN_NETLIST in the same way. flow/eco.tcl,
-the ECO stage, is run by hand with FLOW_DIR set (`openroad -exit flow/eco.tcl`) until make runs it.
+folder, and the own checks take FLOW_DIR, SCAN_ODB and SCAN_NETLIST in the same way. The ECO
+stage's steps can be run alone with ECO_STEP=repair, route or report, ECO_MODE and ECO_FROM.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and rumur from Debian for

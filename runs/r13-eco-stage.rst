@@ -72,6 +72,7 @@ audits, about 35 minutes each.
 .. code-block:: text
 
    PASS  lock, size, structure, equiv, gatesim, rtl, power, grid, ir, placement, macros, crossings, lvs, parasitics, corners
+   ir logs: VDD worst-case drop 5.74e-03 V (0.82 %), VSS 2.06e-02 V (2.94 %)
    FAIL  drc          3 of 4 items passed, 730 s
            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (61.56, 13.67) in caprera_mls; stock blocks have none
            note: the deck ran on 134 of the die's 667 windows; --seed draws others

@@ -38,7 +38,7 @@ the own checks.
 | Insertion delay | cclk 350 ps, lclk 420 ps | routed, SS: cclk 371.3, lclk 528.4 (lclk_a) and 526.9 (lclk_b) (r12: 407.1, 563.4, 561.7) | make check-clock-tree, run r13 |
 | DRC and LVS | clean | r13: DRC fails on one V1 corner-to-corner spacing (V1.S.2) at (61.56, 13.67), in the 134 of 667 windows that the command drew; LVS passes (SRAMs as black boxes). r12: both pass | signoff, runs r12 and r13 |
 | Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12 and r13 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | r13: ir passes (VDD_IR) ; r10: 0.85% on VDD | signoff, runs r10 and r13 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | r13: passes, 0.82% on VDD and 2.94% on VSS (20.6 mV, at a first-level lclk buffer near (125, 41) um); r10: 0.85% on VDD | signoff (ir logs), runs r10 and r13 |
 | SLVT share | at most 28% of cells | 3.3% of 170,978 cells in the routed layout | make check-vt-share-final, run r13 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layout of run r13; the shift passed on the routed netlist of run r12 in Verilator and in Icarus, with scan_out never unknown, and was not run on r13's | make check-scan-chains (r13), make scan-shift (r12) |
 | Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 64.0% in the routed layout | make check-utilization, run r13 |
@@ -98,6 +98,10 @@ Known weaknesses, found by runs or by reading and left as they are:
   kept wires ended in 8.4 million violations and a crash; keeping every net's guide and removing
   only the wires, which the sign-off command's help on closing (ASAP7 at 20,000 cells and more)
   reports as keeping slack within 7 ps, is not yet tried.
+- VSS drop in run r13 is 2.94%, within 0.06 points of the 3% limit, in a patch of about 120
+  nodes around (100, 53) um whose worst is beside the first-level lclk buffer clktree_lclk_root_1;
+  VDD's worst is 0.82%. The cause, a weak VSS path there or the clock buffers' current, was not
+  traced.
 - Case analysis keeps test_mode, scan_en and the resets constant in every mode, so no repair sees
   their nets: test_mode reaches the lclk test multiplexer with a 758 ps slew in run r13, and the
   link clock multiplexer's resets and clock-gate test enables exceed the limit too. Only scan_en

@@ -66,8 +66,8 @@ Sign-off
 ``signoff run signoff/caprera_mls.toml --only lock,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,gatesim --out build/signoff/r13``
 ran alone after the layout was written. Bench, coverage and mutants (RTL unchanged, run by CI)
 and sdc, exceptions and constrained (constraints unchanged, passed on run r12's layout) were left
-out. Clocks and routing had not finished when this record was written: clocks waits on the timing
-audits, about 35 minutes each.
+out. Clocks and routing did not finish: clocks waits on the three timing audits, about 35 minutes
+each, and the run was ended after 57 minutes to free the memory for run r15's route step.
 
 .. code-block:: text
 
@@ -103,6 +103,12 @@ Own checks
    check-scan-chains: PASS 16 chains, 34991 scan flops, lengths 2159 to 2308 (6.9% apart), each chain on one clock
    clock_tree: cclk cclk: 6971 registers (6971 flops, 0 SRAMs, 5148 behind clock gates), insertion 279.4 to 371.3 ps, mean 333.3, skew 92.0 ps, FAIL
    clock_tree: lclk lclk_a: 28115 registers (28107 flops, 8 SRAMs, 18148 behind clock gates), insertion 407.1 to 528.4 ps, mean 462.4, skew 121.3 ps, FAIL
+
+The scan shift on r13's routed netlist (Verilator, make scan-shift) passes:
+
+.. code-block:: text
+
+   scan-shift: PASS 16 chains, 34991 flops, lengths up to 2308, 74880 bits checked, unknown values not modelled by this simulator
 
 The clock tree lines are FULL at SS; at FF cclk skew is 87.2 ps and lclk 103.6 ps, and lclk_b at
 SS reaches 526.9 ps. Against run r12, the ICGx8DC gates took 36 ps off cclk insertion and 35 ps off

@@ -40,7 +40,7 @@ the own checks.
 | Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12 and r13 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | r13: passes, 0.82% on VDD and 2.94% on VSS (20.6 mV, at a first-level lclk buffer near (125, 41) um); r10: 0.85% on VDD | signoff (ir logs), runs r10 and r13 |
 | SLVT share | at most 28% of cells | 3.3% of 170,978 cells in the routed layout | make check-vt-share-final, run r13 |
-| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layout of run r13; the shift passed on the routed netlist of run r12 in Verilator and in Icarus, with scan_out never unknown, and was not run on r13's | make check-scan-chains (r13), make scan-shift (r12) |
+| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layout of run r13; the shift passes on the routed netlist of run r13 in Verilator, and passed on run r12's in Icarus too, with scan_out never unknown (Icarus not run on r13's) | make check-scan-chains and make scan-shift (r13), SCAN_SIMULATOR=icarus (r12) |
 | Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 64.0% in the routed layout | make check-utilization, run r13 |
 | Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | signoff size, run r10 |
 

@@ -255,19 +255,41 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
   exit
 }
 
-# Route the repaired design again
+# Route the repaired design again along the route stage's guides
 #
-# The first way tried kept the wires of the nets that no repair touched and routed only the others:
-# a global route of the routed database gave the 3,520 changed nets guides in 26 s, but the detailed
-# router then ended its first pass over run r13's database with 8.4 million violations, broke net
-# connectivity and crashed (signal 11, 40 GB). Every signal wire is removed instead, the whole
-# design is routed globally as in the global-route stage, and the detailed router runs as in the
-# route stage.
+# A global route of the repaired database routes only the nets without wires and gives them guides;
+# every other net keeps the guide that the global-route stage gave it (3,520 nets routed in 26 s on
+# run r13, the other 170,410 guides unchanged). Keeping the wires as well failed: the detailed
+# router ended its first pass with 8.4 million violations, broke net connectivity and crashed
+# # (signal 11, 40 GB), and routing afresh after a new global route of the whole design (run r13)
+# gave wires different enough to undo the repairs (FULL setup +4.9 ps on the repaired wires, -45.4
+# ps after). Every wire is removed instead, and all nets are routed again along the kept guides,
+# as the route stage routed them.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   read_platform {SS}
   read_db $::env(ECO_FROM)
   set block [ord::get_db_block]
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $flow_dir/eco_congestion.rpt
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco: $unguided nets have no guide after the global route"
+  }
+  puts "eco: $unrouted nets routed globally after [expr {[clock seconds] - $start}] s"
   set removed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -275,12 +297,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
       incr removed
     }
   }
-  puts "eco: wires of $removed nets removed"
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 100 -congestion_report_file $flow_dir/eco_congestion.rpt -verbose
-  puts "eco: global route done after [expr {[clock seconds] - $start}] s"
+  puts "eco: wires of $removed nets removed, guides kept"
   detailed_route -output_drc $flow_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   puts "eco: detailed route done after [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
   if {[drt::detailed_route_num_drvs] > 0} {

@@ -5,7 +5,8 @@ One row for each run that decided something. Slack is at the SS corner with plac
 ideal clocks up to r06 and built trees from r07 (where hold is given too, over SS and FF). Run r08
 is judged at global routing, and r09 gives the detailed router's violation count. Runs r10 and r12
 give the sign-off command's slack on the routed, extracted layout, and r11 the tree stage.
-Run r13 gives sign-off's slack after the ECO stage, and r14 the tree stage.
+Run r13 gives sign-off's slack after the ECO stage, r14 the tree stage, and r15 the ECO stage's own
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,13 @@ Run r13 gives sign-off's slack after the ECO stage, and r14 the tree stage.
      - 223.6 x 289.4
      -
      -
+   * - r15
+     - ebd0cfc (ECO route step on r13's repairs)
+     - routed after the ECO stage; no sign-off run
+     - 139,936
+     - -41.5 (hold +1.5 at FF)
+     - not reported
+     - -41.5 (hold +1.5 at FF)
+     - 223.6 x 289.4
+     -
+     - 0 (router)

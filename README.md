@@ -69,7 +69,7 @@ the floorplan targets and the SLVT share.
 | Clock trees, scan reorder by leaf, scan clock balance, repair in FULL, COMPAT and SHIFT | run r13 (ICGx8DC split gates of 24 registers); skew, insertion and port-register spread unmet. Gates of 16 registers and 40 um, and a buffer on each link clock port's registers, are committed (a7ad389) and tried at the tree stage only (run r14) |
 | Global and detailed routing, fill, GDS | runs r10, r12 and r13: no overflow, 0 router violations |
 | Scan enable tree with a root buffer and trunk | routed in run r13; its pins no longer miss the slew limit |
-| ECO stage on the routed database | in make since 8a4b10d (`make eco`, between route and final). On run r13 it took FULL from -73.6 to +4.9 ps setup and FF hold from -16.1 to +5.0 ps on the extracted wires, but its route step, which now routes the whole design again, gave wires different enough that sign-off read -45.4 ps setup on 501 endpoints and -9.0 ps hold on 65 |
+| ECO stage on the routed database | in make since 8a4b10d (`make eco`, between route and final). On run r13 it took FULL from -73.6 to +4.9 ps setup and FF hold from -16.1 to +5.0 ps on the extracted wires, but its route step then made a new global route of the whole design, and sign-off read -45.4 ps setup on 501 endpoints and -9.0 ps hold on 65. Its route step now keeps every net's guide and routes all nets again along them (ebd0cfc): on the same repaired database (run r15, the stage's own extraction, no sign-off run) FULL setup fails on 37 endpoints (worst -41.5 ps, into rd_ready), hold is met in FULL and COMPAT, and SHIFT misses FF hold on 1 endpoint |
 | `make signoff` from a clean checkout | run r10; the sign-off command was ended by the out-of-memory killer after 22 groups. No whole sign-off run has finished; every group but record has finished in one run or another (r10, r12, r13, CI) |
 | Hand-off views (`make handoff`) | every view written and checked on the routed layout of run r12 |
 | Own checks: floorplan, SLVT share, rate switch, four-state reset, clock tree, utilization, scan chains, scan shift | written, each seen to fail on a bad input |
@@ -92,12 +92,12 @@ Known weaknesses, found by runs or by reading and left as they are:
 - Setup at the routed, extracted layout came out about 45 to 50 ps worse than at global routing
   (r10: -61.7 against -15.4 ps; r13: -73.6 against -23.0 ps), so the global-route repair margin of
   5 ps is too small.
-- The ECO stage's route step removes every signal wire and routes the whole design again, so the
-  wires it judges are not those it repaired on: in run r13 its repairs reached +4.9 ps setup and
-  +5.0 ps hold, and sign-off then read -45.4 and -9.0 ps. Routing only the changed nets around the
-  kept wires ended in 8.4 million violations and a crash; keeping every net's guide and removing
-  only the wires, which the sign-off command's help on closing (ASAP7 at 20,000 cells and more)
-  reports as keeping slack within 7 ps, is not yet tried.
+- The ECO stage's route step removes every signal wire and routes all nets again, so the wires it
+  ends with are not those it repaired on. Keeping every net's guide (run r15) brought the misses
+  from 501 setup and 65 hold endpoints (run r13, new global route) to 37 and none, but the worst
+  setup path, into rd_ready, still misses by 41.5 ps after the repairs had met it. Routing only
+  the changed nets around the kept wires ended in 8.4 million violations and a crash. Run r15 has
+  no sign-off run, and make has not yet built a layout with this route step.
 - VSS drop in run r13 is 2.94%, within 0.06 points of the 3% limit, in a patch of about 120
   nodes around (100, 53) um whose worst is beside the first-level lclk buffer clktree_lclk_root_1;
   VDD's worst is 0.82%. The cause, a weak VSS path there or the clock buffers' current, was not

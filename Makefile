@@ -49,17 +49,22 @@ clean:
 
 # Whole sign-off: the flow to GDS, the signoff command and the own checks on the final layout
 #
-# Every check runs even when an earlier one fails, and the target fails if any of them did.
+# The command writes its figures to runs/signoff.csv (--record). The own checks run one after
+# another beside it. Every check runs even when an earlier one fails, and the target fails if any
+# of them did.
 OWN_CHECKS := check-clock-tree check-utilization check-scan-chains scan-shift four-state rate-switch rate-switch-netlist
 signoff: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/checks
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) 2>&1 | tee $(BUILD)/checks/signoff.log; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	@rm -f $(BUILD)/checks/signoff.status
+	@( $(SIGNOFF) run $(CONFIG) -j $(JOBS) --record > $(BUILD)/checks/signoff.log 2>&1; echo $$? > $(BUILD)/checks/signoff.status ) & \
+	status=0; \
 	for check in check-vt-share-final $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check: $$result"; \
 	done | tee $(BUILD)/checks/summary.txt; \
+	wait; \
+	cat $(BUILD)/checks/signoff.log; \
+	test "$$(cat $(BUILD)/checks/signoff.status 2>/dev/null)" = 0 || status=1; \
 	grep -q FAIL $(BUILD)/checks/summary.txt && status=1; \
 	exit $$status
 

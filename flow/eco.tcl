@@ -4,13 +4,17 @@ source flow/platform.tcl
 source flow/settings.tcl
 source flow/settings_layout.tcl
 source flow/modes.tcl
+source flow/repair.tcl
 set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_threads}]
 set_thread_count $eco_threads
 set start [clock seconds]
 
 # One SPEF file for each mode, since the closing reports run side by side
 set eco_spef $flow_dir/eco_[string tolower [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne "" ? $::env(ECO_MODE) : "route"}]].spef
-set eco_setup_margin 5
+# The repair estimates the nets that it changes from placement. Routed along the kept guides, run
+# r15's repairs lost up to 46 ps on 37 endpoints (FULL, SS) against the +4.9 ps that the repair had
+# reached with a margin of 5 ps.
+set eco_setup_margin 20
 set eco_hold_margin 5
 set eco_slew_margin 5
 set shift_limit 2000
@@ -186,7 +190,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
   # Each round is judged on the extracted wires of the nets that it left alone and estimates of the
   # others, and on run r12's database the first FULL round left 14 setup and 3 hold endpoints.
   for {set round 1} {$round <= $eco_rounds} {incr round} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_design_unheld $mode -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     if {$mode ne "SHIFT"} {
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     }

@@ -63,13 +63,13 @@ $(FLOW_DIR)/place.stamp: FORCE flow/place.tcl flow/modes.tcl $(FLOW_COMMON) $(FL
 $(FLOW_DIR)/cts.stamp: FORCE flow/cts.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(PLACE_ODB)
 	$(update_stamp)
 
-$(FLOW_DIR)/grt.stamp: FORCE flow/grt.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(CTS_ODB)
+$(FLOW_DIR)/grt.stamp: FORCE flow/grt.tcl flow/repair.tcl flow/clock_tree.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(CTS_ODB)
 	$(update_stamp)
 
 $(FLOW_DIR)/route.stamp: FORCE flow/route.tcl $(LAYOUT_COMMON) $(GRT_ODB)
 	$(update_stamp)
 
-$(FLOW_DIR)/eco.stamp: FORCE flow/eco.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(ROUTE_ODB)
+$(FLOW_DIR)/eco.stamp: FORCE flow/eco.tcl flow/repair.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(ROUTE_ODB)
 	$(update_stamp)
 
 $(FLOW_DIR)/final.stamp: FORCE flow/finish.tcl $(LAYOUT_COMMON) $(ECO_ODB)

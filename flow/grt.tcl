@@ -4,6 +4,7 @@ source flow/platform.tcl
 source flow/settings.tcl
 source flow/settings_layout.tcl
 source flow/modes.tcl
+source flow/repair.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -65,7 +66,7 @@ if {$antenna_violations > 0} {
 # their placement.
 estimate_parasitics -global_routing
 report_slack_summary "grt: before repair" FULL
-repair_design
+repair_design_unheld FULL
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 detailed_placement
 global_connect

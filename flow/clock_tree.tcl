@@ -237,7 +237,7 @@ proc build_clock_tree {root_iterm depth leaf_size trunk_step} {
         set gate_clock [$gate findITerm CLK]
         lassign [iterm_location $gate_clock] gx gy
         $gate_clock disconnect
-        lappend sinks [list $gx $gy $gate_clock [expr {$depth - 1}] [expr {$weight - 1}]]
+        lappend sinks [list $gx $gy $gate_clock [expr {$depth - 1}] [expr {max($weight - 1, $leaf_size)}]]
         incr gates
       }
       continue
@@ -404,4 +404,174 @@ proc balance_scan_clock {roots test_pin buffer buffer_delay} {
     puts [format "clock tree: pass %d, %s now %.1f ps early, %.1f ps a buffer" $pass $early $gap $buffer_delay]
   }
   return $gap
+}
+
+# Collect the buffers and gates of a tree below a root instance
+#
+# Returns {node {parent children registers}} for each buffer and gate, with the root as the node
+# of no parent; registers are the instances that a node's output clocks directly.
+proc tree_nodes {root_inst} {
+  set nodes [dict create $root_inst [list "" {} {}]]
+  set waiting [list $root_inst]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting name]
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set children {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+        lappend children [$load getName]
+        dict set nodes [$load getName] [list $name {} {}]
+        lappend waiting [$load getName]
+      } else {
+        lappend registers [$load getName]
+      }
+    }
+    dict set nodes $name [list [lindex [dict get $nodes $name] 0] $children $registers]
+  }
+  return $nodes
+}
+
+# Late SS clock arrival of each register, in ps, by instance name
+proc register_arrivals {} {
+  set arrivals [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners SS]} {
+        error "balance: no SS arrival at [get_full_name $pin]"
+      }
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      set time [expr {[dict get $corners SS] * 1e12}]
+      if {![dict exists $arrivals $name] || [dict get $arrivals $name] < $time} {
+        dict set arrivals $name $time
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Delay the early branches of each tree by buffers on their inputs
+#
+# The leaves of a tree reach their registers at different times: a gate leaf is slower than a
+# buffer leaf, and the first level below the trunk drives branches over very different lengths of
+# wire (53 to 82 ps to far branches at SS in run r12, against 13 to a near one). Each node of the
+# tree may be lifted as far as its latest register stays at or before the target, the given
+# quantile of the tree's register arrivals; a chain of buffers at the node's input lifts it, from the
+# top down, so that a whole early branch shares one chain. Each pass measures afresh, and takes the
+# buffers' delay from what the last pass's buffers moved.
+proc balance_tree_leaves {roots buffer buffer_delay quantile passes} {
+  set block [ord::get_db_block]
+  set added 0
+  set before {}
+  for {set pass 1} {$pass <= $passes + 1} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+
+    # Delay of one buffer, from the registers that the last pass lifted
+    if {[dict size $before]} {
+      set moved 0.0
+      set buffers 0
+      dict for {register count} $before {
+        if {$count > 0 && [dict exists $arrivals $register] && [dict exists $old_arrivals $register]} {
+          set moved [expr {$moved + [dict get $arrivals $register] - [dict get $old_arrivals $register]}]
+          incr buffers $count
+        }
+      }
+      if {$buffers > 0} {
+        set buffer_delay [expr {max(5.0, $moved / $buffers)}]
+      }
+      puts [format "clock tree: pass %d, %.1f ps a balance buffer" $pass $buffer_delay]
+    }
+    set before [dict create]
+    set old_arrivals $arrivals
+
+    set inserted 0
+    foreach root $roots {
+      set nodes [tree_nodes $root]
+      set names [dict keys $nodes]
+
+      # The latest register below each node, and the target
+      set latest [dict create]
+      set times {}
+      foreach name [lreverse $names] {
+        lassign [dict get $nodes $name] parent children registers
+        foreach register $registers {
+          if {[dict exists $arrivals $register]} {
+            set time [dict get $arrivals $register]
+            lappend times $time
+            if {![dict exists $latest $name] || [dict get $latest $name] < $time} {
+              dict set latest $name $time
+            }
+          }
+        }
+        foreach child $children {
+          if {[dict exists $latest $child] && (![dict exists $latest $name] || [dict get $latest $name] < [dict get $latest $child])} {
+            dict set latest $name [dict get $latest $child]
+          }
+        }
+      }
+      if {[llength $times] == 0} {
+        error "balance: no register arrival below $root"
+      }
+      set times [lsort -real $times]
+      set target [lindex $times [expr {min([llength $times] - 1, int(floor($quantile * [llength $times])))}]]
+      puts [format "clock tree: pass %d, %s: %d registers, %.1f to %.1f ps (skew %.1f), target %.1f ps" \
+        $pass $root [llength $times] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}] $target]
+
+      # The last pass only measures
+      if {$pass > $passes} {
+        continue
+      }
+
+      # From the top down, lift each node by what its parents have not
+      set lifted [dict create $root 0]
+      set waiting [lindex [dict get $nodes $root] 1]
+      while {[llength $waiting]} {
+        set waiting [lassign $waiting name]
+        lassign [dict get $nodes $name] parent children registers
+        set above [dict get $lifted $parent]
+        set count 0
+        if {[dict exists $latest $name]} {
+          set room [expr {$target - [dict get $latest $name] - $above * $buffer_delay}]
+          set count [expr {$room < $buffer_delay ? 0 : int(floor($room / $buffer_delay))}]
+        }
+        if {$count > 0} {
+          set inst [$block findInst $name]
+          set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+          lassign [$inst getLocation] x y
+          set net [$input getNet]
+          $input disconnect
+          for {set i 0} {$i < $count} {incr i} {
+            set net [add_clock_buffer clktree_balance[incr ::clock_balance_count] $buffer $net $x $y]
+          }
+          $input connect $net
+          incr inserted $count
+        }
+        dict set lifted $name [expr {$above + $count}]
+        foreach register $registers {
+          dict set before $register [expr {$above + $count}]
+        }
+        lappend waiting {*}$children
+      }
+    }
+    if {$pass > $passes} {
+      break
+    }
+    puts "clock tree: pass $pass, $inserted balance buffers added"
+    incr added $inserted
+    if {$inserted == 0} {
+      break
+    }
+    detailed_placement
+  }
+  return $added
 }

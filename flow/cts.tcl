@@ -29,6 +29,24 @@ if {[info exists ::env(CTS_BALANCE_SCAN)]} {
   exit
 }
 
+# Balance the leaves of each tree, when called for that alone
+if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
+  read_db $flow_dir/cts.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  read_built_mode FULL
+  source flow/clock_tree.tcl
+  lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::clock_balance_count
+  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes]
+  check_placement -verbose
+  global_connect
+  write_db $flow_dir/cts.odb
+  puts "cts: $added balance buffers after [expr {[clock seconds] - $start}] s"
+  exit
+}
+
 # Repair one more mode on the database of the previous session, when called for that alone
 #
 # A session holds one set of constraints, so each mode is repaired in a session of its own, starting
@@ -314,6 +332,7 @@ puts "cts: trees built after [expr {[clock seconds] - $start}] s"
 # Balance the scan clock, then repair each mode in a session of its own
 #
 # FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
+puts [exec env CTS_BALANCE_LEAVES=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 foreach mode {FULL COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]

@@ -28,6 +28,12 @@ set clock_port_register_buffer BUFx4_ASAP7_75t_L
 set clock_trunk_at_root 1
 set clock_trunk_step 90
 
+# Balance buffers lift each tree's early branches towards the quantile of its register arrivals
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_delay 25
+set clock_balance_quantile 0.97
+set clock_balance_passes 6
+
 # The scan clock into the earlier tree gets a chain of the same buffers
 set scan_delay_buffer BUFx4_ASAP7_75t_L
 set scan_delay_guess 20

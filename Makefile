@@ -51,7 +51,8 @@ clean:
 #
 # The command writes its figures to runs/signoff.csv (--record). The own checks run one after
 # another beside it. Every check runs even when an earlier one fails, and the target fails if any
-# of them did.
+# of them did. The checks are called as plain make, not $(MAKE), since make -n runs every recipe
+# line that names $(MAKE): a dry run of this target started a whole sign-off run.
 OWN_CHECKS := check-clock-tree check-utilization check-scan-chains scan-shift four-state rate-switch rate-switch-netlist
 signoff: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/checks
@@ -59,7 +60,7 @@ signoff: $(FINAL_GDS)
 	@( $(SIGNOFF) run $(CONFIG) -j $(JOBS) --record > $(BUILD)/checks/signoff.log 2>&1; echo $$? > $(BUILD)/checks/signoff.status ) & \
 	status=0; \
 	for check in check-vt-share-final $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  if make --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check: $$result"; \
 	done | tee $(BUILD)/checks/summary.txt; \
 	wait; \

@@ -6,7 +6,8 @@ ideal clocks up to r06 and built trees from r07 (where hold is given too, over S
 is judged at global routing, and r09 gives the detailed router's violation count. Runs r10 and r12
 give the sign-off command's slack on the routed, extracted layout, and r11 the tree stage.
 Run r13 gives sign-off's slack after the ECO stage, r14 the tree stage, and r15 the ECO stage's own
-extraction.
+extraction. Run r16 gives the global-route stage's slack (it was ended in detailed routing), r17
+the ECO stage's own extraction, and r18 the tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,33 @@ extraction.
      - 223.6 x 289.4
      -
      - 0 (router)
+   * - r16
+     - fd5a1ad, make signoff (ended in detailed routing)
+     - global routing
+     - 139,936
+     - -131.0 (hold -44.7, both corners)
+     - -1,547
+     - -131.0
+     - 223.6 x 289.4
+     - 0
+     -
+   * - r17
+     - 389bc3c, make gds
+     - GDS after the ECO stage; own checks, no sign-off run
+     - 139,936
+     - -113.8 (hold -9.4 at FF)
+     - not reported
+     - -113.8 (hold -9.4 at FF)
+     - 223.6 x 289.4
+     - 0
+     - 0 (router)
+   * - r18
+     - 6bb89f3 (branch tree-balance-timing, worktree)
+     - clock trees with repair
+     - 139,936
+     - -24.5
+     - -75
+     - -9.2
+     - 223.6 x 289.4
+     -
+     -

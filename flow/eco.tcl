@@ -5,6 +5,79 @@ source flow/settings.tcl
 source flow/settings_layout.tcl
 source flow/modes.tcl
 source flow/repair.tcl
+
+# Read the technology, the cells and the SRAM with Liberty at every named corner, for scenes of
+# several modes (define_mode_scenes)
+#
+# One session then holds each mode at each corner, so that a repair in one mode sees what it costs
+# the others. The corners are defined by the scenes, after the database and the constraints.
+proc read_platform_scenes {corners} {
+  global tech_lef cell_lefs sram_lef sram_lib
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [cell_libs $vt $corner] {
+        read_liberty $lib
+      }
+    }
+  }
+  read_liberty $sram_lib
+}
+
+# Define a scene named MODE_CORNER for each mode read by read_sdc -mode and each corner
+proc define_mode_scenes {modes corners} {
+  global sram_lib
+  set scenes {}
+  foreach corner $corners {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+      lappend libs {*}[cell_libs $vt $corner]
+    }
+    lappend libs $sram_lib
+    foreach mode $modes {
+      define_scene ${mode}_$corner -mode $mode -liberty $libs
+      lappend scenes ${mode}_$corner
+    }
+  }
+  return $scenes
+}
+
+# Write a mode's constraints as read on the built trees, for a session of several modes
+#
+# The port budgets count from the registers' mean clock arrival, which the constraints measure as
+# they are read (set_port_budget), and that takes one mode in the session. The written file names
+# the register at the mean as each budget's reference pin, so that a session of several modes
+# reads every mode's budgets from the same registers.
+proc write_built_mode {mode file} {
+  read_built_mode $mode
+  write_sdc -digits 4 -no_timestamp $file
+}
+
+# Read the written constraints of each mode into one session, then its scenes
+proc read_written_modes {modes corners files} {
+  set ::clock_tree_built 1
+  foreach mode $modes file $files {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc -mode $mode $file} message]
+    set log_text [sta::redirect_string_end]
+    puts -nonewline $log_text
+    if {$failed} {
+      error "$file: $message"
+    }
+    stop_on_messages $log_text {{not found} {STA-[0-9]+.*no (pins|ports|cells|nets|clocks) match}} $file
+  }
+  set scenes [define_mode_scenes $modes $corners]
+  foreach mode $modes {
+    set_mode $mode
+    check_constrained $mode
+  }
+  return $scenes
+}
+
 set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $route_threads}]
 set_thread_count $eco_threads
 set start [clock seconds]
@@ -15,7 +88,10 @@ set eco_spef $flow_dir/eco_[string tolower [expr {[info exists ::env(ECO_MODE)] 
 # r15's repairs lost up to 46 ps on 37 endpoints (FULL, SS) against the +4.9 ps that the repair had
 # reached with a margin of 5 ps.
 set eco_setup_margin 20
-set eco_hold_margin 5
+#
+# Routed again, run r17's repairs lost up to 24 ps of hold at FF (SHIFT, 866 endpoints, from +1.0
+# ps on the repair's estimates; FULL -9.4 ps on 125) with a margin of 5 ps.
+set eco_hold_margin 15
 set eco_slew_margin 5
 set shift_limit 2000
 set eco_rounds 2
@@ -57,8 +133,8 @@ proc load_parasitics {} {
   foreach net [$block getNets] {
     $net destroyParasitics
   }
-  foreach corner {SS FF} {
-    read_spef -corner $corner $eco_spef
+  foreach scene $::spef_scenes {
+    read_spef -corner $scene $eco_spef
   }
   est::set_parasitics_src placement
   foreach name $unrouted {
@@ -67,15 +143,20 @@ proc load_parasitics {} {
   puts "eco: $renamed nets renamed apart from their instances, [llength $unrouted] unrouted nets estimated"
 }
 
+# The scenes that the extracted wires are read into: the corners, or each mode at each corner
+set spef_scenes {SS FF}
+
 # Print the worst slack and the failing endpoints of each check at each corner
-proc report_corner_slack {stage mode} {
+#
+# In a session of several modes the scenes are named MODE_CORNER, and prefix is MODE_.
+proc report_corner_slack {stage mode {prefix ""}} {
   set figures {}
   set endpoints {}
   set total 0
   foreach corner {SS FF} {
     foreach {delay check} {max setup min hold} {
       set worst ""
-      foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+      foreach path_end [find_timing_paths -path_delay $delay -scenes $prefix$corner -group_path_count 1] {
         set slack [get_property $path_end slack]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
@@ -85,7 +166,7 @@ proc report_corner_slack {stage mode} {
       if {$worst ne "" && $worst < 0} {
         lappend endpoints "$corner $check $worst_pin"
       }
-      set failing [llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+      set failing [llength [find_timing_paths -path_delay $delay -scenes $prefix$corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
       lappend figures [format "%s %s %s ps (%d failing)" $corner $check [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $failing]
       incr total $failing
     }
@@ -95,6 +176,21 @@ proc report_corner_slack {stage mode} {
     puts "eco:   worst $endpoint"
   }
   return $total
+}
+
+# Print each repaired mode's figures, and return the failing endpoints of them all
+proc report_modes_slack {stage} {
+  global mode modes
+  set total 0
+  foreach each $modes {
+    incr total [report_corner_slack $stage $each [expr {$mode eq "ALL" ? "${each}_" : ""}]]
+  }
+  return $total
+}
+
+# The constraints of one mode as written for the repair of all modes
+proc mode_sdc_file {mode} {
+  return $::flow_dir/eco_mode_[string tolower $mode].sdc
 }
 
 # Run one step of the stage in a session of its own, and return its log
@@ -119,14 +215,35 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "report"} {
   exit
 }
 
-# Repair one mode on the routed parasitics
+# Write one mode's constraints on a database, as read on its extracted wires
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "sdc"} {
+  set mode $::env(ECO_MODE)
+  read_platform {SS FF}
+  read_db $::env(ECO_FROM)
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  load_parasitics
+  write_built_mode $mode [mode_sdc_file $mode]
+  puts "eco: wrote [mode_sdc_file $mode]"
+  exit
+}
+
+# Repair one mode, or all modes together, on the routed parasitics
 #
 # Each mode is repaired in a session of its own, on the database that the last one wrote, and the
 # wires of every net whose pins changed or moved are removed.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
   set mode $::env(ECO_MODE)
-  read_platform {SS FF}
-  read_db $::env(ECO_FROM)
+  if {$mode eq "ALL"} {
+    set modes {FULL COMPAT SHIFT}
+    read_platform_scenes {SS FF}
+    read_db $::env(ECO_FROM)
+    set spef_scenes [read_written_modes $modes {SS FF} [lmap each $modes {mode_sdc_file $each}]]
+  } else {
+    set modes [list $mode]
+    read_platform {SS FF}
+    read_db $::env(ECO_FROM)
+  }
   set block [ord::get_db_block]
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
@@ -140,9 +257,11 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
     puts "eco: $fillers fillers removed"
   }
 
-  read_built_mode $mode
+  if {$mode ne "ALL"} {
+    read_built_mode $mode
+  }
   load_parasitics
-  report_corner_slack "before $mode repair" $mode
+  report_modes_slack "before $mode repair"
 
   # Note each cell's master and place, and each routed net's pins
   set cells [dict create]
@@ -173,13 +292,19 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
   # Repair slew and capacitance, then setup, then hold
   #
   # Run r12 missed the slew limit on 1,260 pins at SS, most by under 20 ps, on the extracted wires
-  # that the global-route stage's repair could not see. SHIFT is repaired for hold alone, as in the
-  # clock tree stage, and only while its misses are few: on run r09, whose scan clock reached the
+  # that the global-route stage's repair could not see. SHIFT is repaired only together with the
+  # other modes (ALL), and only while its misses are few: on run r09, whose scan clock reached the
   # lclk tree about 310 ps after the cclk tree at SS, 1,542 endpoints failed by up to 403 ps, and the
   # repair added 6,066 buffers and still left 745. The top-level session then keeps the database
-  # of the mode before.
-  if {$mode eq "SHIFT"} {
-    set failing [expr {max([llength [find_timing_paths -path_delay min -scenes SS -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]], [llength [find_timing_paths -path_delay min -scenes FF -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]])}]
+  # of the mode before. Repaired alone after FULL (run r17), SHIFT put four hold buffers on the
+  # input wr_valid into rd_ready, and FULL's setup went from -12.6 to -113.8 ps once routed. With
+  # every mode at both corners in one session, the hold repair sees each mode's setup slack: from
+  # run r17's COMPAT repair, two rounds ended FULL at -9.2 ps setup and every mode's hold at +0.8
+  # ps or better on the repair's estimates (run r19). The slew repair there keeps each mode's case
+  # analysis, since FULL and COMPAT repaired the held nets before.
+  if {"SHIFT" in $modes} {
+    set prefix [expr {$mode eq "ALL" ? "SHIFT_" : ""}]
+    set failing [expr {max([llength [find_timing_paths -path_delay min -scenes ${prefix}SS -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]], [llength [find_timing_paths -path_delay min -scenes ${prefix}FF -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]])}]
     if {$failing >= $::shift_limit} {
       puts "eco: SHIFT left unrepaired, $failing hold endpoints failing"
       exit
@@ -190,7 +315,11 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
   # Each round is judged on the extracted wires of the nets that it left alone and estimates of the
   # others, and on run r12's database the first FULL round left 14 setup and 3 hold endpoints.
   for {set round 1} {$round <= $eco_rounds} {incr round} {
-    repair_design_unheld $mode -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    if {$mode eq "ALL"} {
+      repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    } else {
+      repair_design_unheld $mode -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    }
     if {$mode ne "SHIFT"} {
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     }
@@ -249,7 +378,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
     puts "eco: wires of $unrouted nets removed"
 
     load_parasitics
-    set failing [report_corner_slack "after $mode repair, round $round" $mode]
+    set failing [report_modes_slack "after $mode repair, round $round"]
     if {$failing == 0} {
       break
     }
@@ -322,24 +451,39 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
   exit
 }
 
-# Repair each mode
+# Repair FULL, then COMPAT, then every mode together
 #
-# This session only starts the others, so that it holds no database while the router runs. The
-# SHIFT repair is kept only when it closes SHIFT hold at both corners.
+# This session only starts the others, so that it holds no database while the router runs. FULL
+# and COMPAT are repaired alone first, since only a session of one mode can take back its case
+# analysis for the slew repair. The repair of all modes reads each mode's constraints as written
+# on the database before it, in sessions of their own side by side, and is left out when SHIFT
+# misses hold on too many endpoints.
 set from $flow_dir/route.odb
-foreach mode {FULL COMPAT SHIFT} {
+foreach mode {FULL COMPAT ALL} {
+  if {$mode eq "ALL"} {
+    set pipes {}
+    foreach each {FULL COMPAT SHIFT} {
+      file delete -force [mode_sdc_file $each]
+      lappend pipes [open "|env ECO_STEP=sdc ECO_MODE=$each ECO_FROM=$from openroad -no_init -exit -threads 4 flow/eco.tcl 2>@1" r]
+    }
+    foreach pipe $pipes {
+      puts [read $pipe]
+      close $pipe
+    }
+    foreach each {FULL COMPAT SHIFT} {
+      if {![file exists [mode_sdc_file $each]]} {
+        error "eco: no constraints written for $each"
+      }
+    }
+  }
   set repaired $flow_dir/eco_repair_[string tolower $mode].odb
   file delete -force $repaired
   set log [run_step repair $mode $from]
   if {![file exists $repaired]} {
-    if {$mode ne "SHIFT"} {
+    if {$mode ne "ALL"} {
       error "eco: the $mode repair wrote no database"
     }
-    continue
-  }
-  set last_round [lindex [regexp -all -inline -line {^eco: after SHIFT repair, .*$} $log] end]
-  if {$mode eq "SHIFT" && ![regexp {after SHIFT repair, round \d, SHIFT, SS setup \S+ ps \(\d+ failing\), SS hold \S+ ps \(0 failing\), FF setup \S+ ps \(\d+ failing\), FF hold \S+ ps \(0 failing\)} $last_round]} {
-    puts "eco: SHIFT repair left hold misses and is not kept"
+    puts "eco: the repair of all modes was left out"
     continue
   }
   set from $repaired

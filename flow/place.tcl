@@ -145,6 +145,32 @@ proc clock_root_cells {patterns ports} {
     }
   }
 
+  # Take along the tie cells that drive only these cells
+  #
+  # In run r17 the TIEHI on the reset pin of the link clock multiplexer's active_a flop stayed where
+  # global placement had put it, 360 um away at (92.7, 10.0) um, and sign-off read a 655 ps slew
+  # at the pin against 320 ps; repair leaves nets from tie cells alone.
+  foreach inst [dict keys $cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set tie ""
+      set outside 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tie [$other getInst]
+        } elseif {![dict exists $cells [$other getInst]]} {
+          set outside 1
+        }
+      }
+      if {$tie ne "" && !$outside} {
+        dict set cells $tie 1
+      }
+    }
+  }
+
   # Take along the gate that drives each synchronizer stage alone
   #
   # In run r07 the inverter between the two stages stayed behind, and the path between them ran

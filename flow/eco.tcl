@@ -46,17 +46,6 @@ proc define_mode_scenes {modes corners} {
   return $scenes
 }
 
-# Write a mode's constraints as read on the built trees, for a session of several modes
-#
-# The port budgets count from the registers' mean clock arrival, which the constraints measure as
-# they are read (set_port_budget), and that takes one mode in the session. The written file names
-# the register at the mean as each budget's reference pin, so that a session of several modes
-# reads every mode's budgets from the same registers.
-proc write_built_mode {mode file} {
-  read_built_mode $mode
-  write_sdc -digits 4 -no_timestamp $file
-}
-
 # Read the written constraints of each mode into one session, then its scenes
 proc read_written_modes {modes corners files} {
   set ::clock_tree_built 1
@@ -201,29 +190,36 @@ proc run_step {step mode from} {
   return $log
 }
 
-# Report one mode on a database
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "report"} {
-  set mode $::env(ECO_MODE)
+# Open a database in one mode, on its extracted wires
+proc open_extracted {mode from} {
+  global platform_dir clock_wire_layer
   read_platform {SS FF}
-  read_db $::env(ECO_FROM)
+  read_db $from
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   read_built_mode $mode
   load_parasitics
+}
+
+# Report one mode on a database
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "report"} {
+  set mode $::env(ECO_MODE)
+  open_extracted $mode $::env(ECO_FROM)
   report_corner_slack "[file rootname [file tail $::env(ECO_FROM)]]" $mode
   write_mode_report $flow_dir/[file rootname [file tail $::env(ECO_FROM)]]_timing_[string tolower $mode].txt
   exit
 }
 
-# Write one mode's constraints on a database, as read on its extracted wires
+# Write one mode's constraints on a database, for a session of several modes
+#
+# The port budgets count from the registers' mean clock arrival, which the constraints measure as
+# they are read (set_port_budget), and that takes one mode in the session. The written file names
+# the register at the mean as each budget's reference pin, so that a session of several modes
+# reads every mode's budgets from the same registers, as the single-mode steps read them.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "sdc"} {
   set mode $::env(ECO_MODE)
-  read_platform {SS FF}
-  read_db $::env(ECO_FROM)
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  load_parasitics
-  write_built_mode $mode [mode_sdc_file $mode]
+  open_extracted $mode $::env(ECO_FROM)
+  write_sdc -digits 4 -no_timestamp [mode_sdc_file $mode]
   puts "eco: wrote [mode_sdc_file $mode]"
   exit
 }

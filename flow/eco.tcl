@@ -81,7 +81,9 @@ set eco_setup_margin 20
 # Routed again, run r17's repairs lost up to 24 ps of hold at FF (SHIFT, 866 endpoints, from +1.0
 # ps on the repair's estimates; FULL -9.4 ps on 125) with a margin of 5 ps.
 set eco_hold_margin 15
-set eco_slew_margin 5
+# A margin in percent of the slew limit. Sign-off of run r17 read 62 pins over the 320 ps limit at
+# SS, all but the two of the clock multiplexer's tie cells by up to 75 ps (23%), with 5%.
+set eco_slew_margin 20
 set shift_limit 2000
 set eco_rounds 2
 

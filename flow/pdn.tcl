@@ -28,8 +28,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Reach the SRAM supply pins on M4 from the M5 straps that cross them
+#
+# The core grid leaves out its vias within the halo, and with the halo on all four sides the rail
+# along the halo's lower edge, which the row below an SRAM uses, had no via to the straps for 43 um
+# (x 105 to 148 um under reassembly bank 0): sign-off of run r17 read a 4.45% VSS drop there
+# against 3%. The halo stays on the sides, where the SRAM's pins are; the placement halo keeps cells
+# out of the rows above and below as before.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -459,6 +459,23 @@ proc register_arrivals {} {
   return $arrivals
 }
 
+# Worst setup slack, in ps, of the paths that each register launches, by instance name
+proc register_launch_slacks {} {
+  set slacks [dict create]
+  foreach pin [all_registers -output_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set value [expr {$slack * 1e12}]
+    if {![dict exists $slacks $name] || [dict get $slacks $name] > $value} {
+      dict set slacks $name $value
+    }
+  }
+  return $slacks
+}
+
 # Delay the early branches of each tree by buffers on their inputs
 #
 # The leaves of a tree reach their registers at different times: a gate leaf is slower than a
@@ -468,13 +485,14 @@ proc register_arrivals {} {
 # quantile of the tree's register arrivals; a chain of buffers at the node's input lifts it, from the
 # top down, so that a whole early branch shares one chain. Each pass measures afresh, and takes the
 # buffers' delay from what the last pass's buffers moved.
-proc balance_tree_leaves {roots buffer buffer_delay quantile passes} {
+proc balance_tree_leaves {roots buffer buffer_delay quantile passes {launch_margin ""}} {
   set block [ord::get_db_block]
   set added 0
   set before {}
   for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     estimate_parasitics -placement
     set arrivals [register_arrivals]
+    set launch [expr {$launch_margin eq "" ? [dict create] : [register_launch_slacks]}]
 
     # Delay of one buffer, from the registers that the last pass lifted
     if {[dict size $before]} {
@@ -501,6 +519,7 @@ proc balance_tree_leaves {roots buffer buffer_delay quantile passes} {
 
       # The latest register below each node, and the target
       set latest [dict create]
+      set slack [dict create]
       set times {}
       foreach name [lreverse $names] {
         lassign [dict get $nodes $name] parent children registers
@@ -512,10 +531,16 @@ proc balance_tree_leaves {roots buffer buffer_delay quantile passes} {
               dict set latest $name $time
             }
           }
+          if {[dict exists $launch $register] && (![dict exists $slack $name] || [dict get $slack $name] > [dict get $launch $register])} {
+            dict set slack $name [dict get $launch $register]
+          }
         }
         foreach child $children {
           if {[dict exists $latest $child] && (![dict exists $latest $name] || [dict get $latest $name] < [dict get $latest $child])} {
             dict set latest $name [dict get $latest $child]
+          }
+          if {[dict exists $slack $child] && (![dict exists $slack $name] || [dict get $slack $name] > [dict get $slack $child])} {
+            dict set slack $name [dict get $slack $child]
           }
         }
       }
@@ -542,6 +567,10 @@ proc balance_tree_leaves {roots buffer buffer_delay quantile passes} {
         set count 0
         if {[dict exists $latest $name]} {
           set room [expr {$target - [dict get $latest $name] - $above * $buffer_delay}]
+          # A register that launches a path with little setup slack keeps its early clock
+          if {[dict exists $slack $name]} {
+            set room [expr {min($room, [dict get $slack $name] - $launch_margin - $above * $buffer_delay)}]
+          }
           set count [expr {$room < $buffer_delay ? 0 : int(floor($room / $buffer_delay))}]
         }
         if {$count > 0} {

@@ -39,7 +39,7 @@ if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
   read_built_mode FULL
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::clock_balance_count
-  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes]
+  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
   check_placement -verbose
   global_connect
   write_db $flow_dir/cts.odb
@@ -329,12 +329,16 @@ report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
 write_db $flow_dir/cts.odb
 puts "cts: trees built after [expr {[clock seconds] - $start}] s"
 
-# Balance the scan clock, then repair each mode in a session of its own
+# Repair FULL, balance the leaves within its setup slack and the scan clock, then repair each mode
+# in a session of its own
 #
-# FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
+# Balanced before any repair, the leaves lifted the launch branch of first_valid_q, whose logic to
+# fetch_slot_q meets timing only with an early launch, and FULL ended the stage at -46.3 ps (run
+# r17). FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
+puts [exec env CTS_REPAIR_MODE=FULL openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_LEAVES=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
-foreach mode {FULL COMPAT SHIFT FULL} {
+foreach mode {COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }
 

@@ -33,6 +33,9 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_delay 25
 set clock_balance_quantile 0.97
 set clock_balance_passes 6
+# After the first FULL repair, a branch is lifted no further than the setup slack of the paths that
+# its registers launch, less this margin in ps
+set clock_balance_launch_margin 20
 
 # The scan clock into the earlier tree gets a chain of the same buffers
 set scan_delay_buffer BUFx4_ASAP7_75t_L

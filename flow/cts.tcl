@@ -9,14 +9,20 @@ set start [clock seconds]
 
 read_platform {SS FF}
 
-# Balance the scan clock between the two trees, when called for that alone
-if {[info exists ::env(CTS_BALANCE_SCAN)]} {
+# Open the database that the last session of this stage wrote, in one mode
+proc open_tree_db {mode} {
+  global flow_dir platform_dir clock_wire_layer dont_use_cells signal_layers clock_layers
   read_db $flow_dir/cts.odb
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  read_built_mode SHIFT
+  read_built_mode $mode
+}
+
+# Balance the scan clock between the two trees, when called for that alone
+if {[info exists ::env(CTS_BALANCE_SCAN)]} {
+  open_tree_db SHIFT
   estimate_parasitics -placement
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
@@ -31,12 +37,7 @@ if {[info exists ::env(CTS_BALANCE_SCAN)]} {
 
 # Balance the leaves of each tree, when called for that alone
 if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
-  read_db $flow_dir/cts.odb
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  set_dont_use $dont_use_cells
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  read_built_mode FULL
+  open_tree_db FULL
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::clock_balance_count
   set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
@@ -53,12 +54,7 @@ if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
 # from the database that the last one wrote.
 if {[info exists ::env(CTS_REPAIR_MODE)]} {
   set mode $::env(CTS_REPAIR_MODE)
-  read_db $flow_dir/cts.odb
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  set_dont_use $dont_use_cells
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  read_built_mode $mode
+  open_tree_db $mode
   estimate_parasitics -placement
   report_slack_summary "cts: before $mode repair" $mode
   if {$mode ne "SHIFT"} {

@@ -9,14 +9,20 @@ set start [clock seconds]
 
 read_platform {SS FF}
 
-# Balance the scan clock between the two trees, when called for that alone
-if {[info exists ::env(CTS_BALANCE_SCAN)]} {
+# Open the database that the last session of this stage wrote, in one mode
+proc open_tree_db {mode} {
+  global flow_dir platform_dir clock_wire_layer dont_use_cells signal_layers clock_layers
   read_db $flow_dir/cts.odb
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  read_built_mode SHIFT
+  read_built_mode $mode
+}
+
+# Balance the scan clock between the two trees, when called for that alone
+if {[info exists ::env(CTS_BALANCE_SCAN)]} {
+  open_tree_db SHIFT
   estimate_parasitics -placement
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
@@ -31,15 +37,10 @@ if {[info exists ::env(CTS_BALANCE_SCAN)]} {
 
 # Balance the leaves of each tree, when called for that alone
 if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
-  read_db $flow_dir/cts.odb
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  set_dont_use $dont_use_cells
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  read_built_mode FULL
+  open_tree_db FULL
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::clock_balance_count
-  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes]
+  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
   check_placement -verbose
   global_connect
   write_db $flow_dir/cts.odb
@@ -53,12 +54,7 @@ if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
 # from the database that the last one wrote.
 if {[info exists ::env(CTS_REPAIR_MODE)]} {
   set mode $::env(CTS_REPAIR_MODE)
-  read_db $flow_dir/cts.odb
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  set_dont_use $dont_use_cells
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  read_built_mode $mode
+  open_tree_db $mode
   estimate_parasitics -placement
   report_slack_summary "cts: before $mode repair" $mode
   if {$mode ne "SHIFT"} {
@@ -329,12 +325,16 @@ report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
 write_db $flow_dir/cts.odb
 puts "cts: trees built after [expr {[clock seconds] - $start}] s"
 
-# Balance the scan clock, then repair each mode in a session of its own
+# Repair FULL, balance the leaves within its setup slack and the scan clock, then repair each mode
+# in a session of its own
 #
-# FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
+# Balanced before any repair, the leaves lifted the launch branch of first_valid_q, whose logic to
+# fetch_slot_q meets timing only with an early launch, and FULL ended the stage at -46.3 ps (run
+# r17). FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
+puts [exec env CTS_REPAIR_MODE=FULL openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_LEAVES=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
-foreach mode {FULL COMPAT SHIFT FULL} {
+foreach mode {COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }
 

@@ -7,7 +7,8 @@ is judged at global routing, and r09 gives the detailed router's violation count
 give the sign-off command's slack on the routed, extracted layout, and r11 the tree stage.
 Run r13 gives sign-off's slack after the ECO stage, r14 the tree stage, and r15 the ECO stage's own
 extraction. Run r16 gives the global-route stage's slack (it was ended in detailed routing), r17
-the ECO stage's own extraction, and r18 the tree stage.
+the sign-off command's slack (make signoff of 4a20ad5, the first whole run with --record), r18 and
+r20 the tree stage, and r19 the ECO stage's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -183,15 +184,15 @@ the ECO stage's own extraction, and r18 the tree stage.
      - 0
      -
    * - r17
-     - 389bc3c, make gds
-     - GDS after the ECO stage; own checks, no sign-off run
+     - 389bc3c, make gds; make signoff of 4a20ad5
+     - GDS after the ECO stage; whole sign-off run and own checks
      - 139,936
-     - -113.8 (hold -9.4 at FF)
-     - not reported
-     - -113.8 (hold -9.4 at FF)
+     - -123.7 (hold -9.4 at FF; ECO stage's own extraction -113.8)
+     - -661.3
+     - -123.7 (hold -9.4 at FF)
      - 223.6 x 289.4
      - 0
-     - 0 (router)
+     - 2 (V1.S.2, 134 windows)
    * - r18
      - 6bb89f3 (branch tree-balance-timing, worktree)
      - clock trees with repair
@@ -199,6 +200,26 @@ the ECO stage's own extraction, and r18 the tree stage.
      - -24.5
      - -75
      - -9.2
+     - 223.6 x 289.4
+     -
+     -
+   * - r19
+     - 96c7f09 (branch eco-all-modes), stage by stage on run r17's COMPAT repair
+     - ECO stage: repair of all modes, route, reports
+     - 139,936
+     - -46.5 (hold met; SHIFT FF hold -16.1)
+     - not reported
+     - -36.7 (hold met)
+     - 223.6 x 289.4
+     - 0
+     - 0 (router)
+   * - r20
+     - tree-balance-timing with repeaters (not committed), worktree
+     - clock trees, balance passes (stopped)
+     - 139,936
+     - -41.2 (after the first FULL repair)
+     -
+     -
      - 223.6 x 289.4
      -
      -

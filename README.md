@@ -23,8 +23,11 @@ stage. Run r13 is `make route` and the ECO stage in build/flow with the flow of 
 (runs/r13-eco-stage.rst says which stage ran under which commit), judged by `signoff run --only`
 on every group but the bench, coverage, mutants, sdc, exceptions, constrained and record, and by
 the own checks. Run r17 is `make gds` from commit 389bc3c in build/flow (balanced trees, nets
-under case analysis repaired, ECO setup margin 20 ps), judged by the ECO stage's own extraction
-and the own checks; no sign-off run has judged it.
+under case analysis repaired, ECO setup margin 20 ps), judged by `make signoff` of commit 4a20ad5,
+the first whole sign-off run with --record (runs/signoff.csv, runs/r17-signoff.rst), and by the own
+checks. Run r19 is run r17's layout through the repair of all modes in one session (branch commit
+96c7f09), stage by stage in a build folder of its own, judged by the ECO stage's own extraction and
+the own checks; no sign-off run has judged it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,35 +35,38 @@ and the own checks; no sign-off run has judged it.
 | Read cell interval, FULL, random addresses | at most 2.0 lclk cycles | 2.000 (seeds 1 to 8); same spread as writes | bench run workload, commit 10a51c6 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
-| Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the routed netlist of run r12 | make rate-switch, make rate-switch-netlist |
-| Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist | make four-state |
-| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r17 (the ECO stage's own extraction, no sign-off run): FULL -113.8 ps setup at SS on 36 endpoints (input wr_valid into rd_ready through four hold buffers of the SHIFT repair), -9.4 ps hold at FF on 125; COMPAT -113.8 setup on 10; SHIFT -22.6 ps hold at FF on 866. r13 (extracted, after the ECO stage): FULL -45.4 ps setup at SS on 501 endpoints (TNS -5.31 ns; egress FIFO read pointer to eg_fifo_beat), -9.0 ps hold at FF on 65 (egress FIFO scan links), -0.5 ps output setup on 1; COMPAT -45.4 setup on 6, the same holds; SHIFT hold -13.3 ps at FF on 212, -1.2 at TT on 2, met at SS. r12: FULL -48.7 / -33.2, SHIFT hold -103.8 at SS | signoff (r12, r13), ECO stage (r17) |
-| Slew and capacitance | Liberty limits | r13: 276 pins over the 320 ps slew limit at SS, worst the lclk test multiplexer's select from test_mode (758 ps), then the link clock multiplexer's resets and clock-gate test enables, whose nets case analysis keeps from repair; most others within 60 ps of the limit; 1 pin over the capacitance limit at TT and FF (23.3 fF against 23.04). r12: 1,259 and 2 | signoff, runs r12 and r13 |
+| Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the routed netlists of runs r12 and r17 | make rate-switch, make rate-switch-netlist (r17: make signoff of 4a20ad5) |
+| Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist (12,163 samples, make signoff of 4a20ad5) | make four-state |
+| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r17 (sign-off, make signoff of 4a20ad5): FULL -123.7 ps setup at SS on 36 endpoints (input wr_valid into rd_ready, through four hold buffers of the SHIFT repair), -9.4 ps hold at FF on 125; COMPAT -123.7 setup on 10, the same holds; SHIFT -22.6 ps hold at FF on 791; the ECO stage's own extraction had read -113.8, -9.4 and -22.6. r19 (run r17 through the repair of all modes, the ECO stage's own extraction, no sign-off run): FULL -46.5 ps setup on 76 endpoints (first_valid_q to fetch_slot_q), hold met; COMPAT -36.7 on 6 (into rd_ready), hold met; SHIFT -16.1 ps hold at FF on 607 (l_cfg). r13 (sign-off): FULL -45.4 ps setup on 501 endpoints, -9.0 ps hold at FF on 65; SHIFT hold -13.3 ps at FF on 212 | signoff (r12, r13, r17), ECO stage (r19) |
+| Slew and capacitance | Liberty limits | r17: 63 pins over the 320 ps slew limit at SS and 3 at TT and FF; the worst two, the reset pin of the link clock multiplexer's active_a flop (655 ps) and a set pin of its lclk_b synchronizer (547 ps), hang on tie cells that stayed 360 um away (the placement stage takes them along since 9f995d3, in no layout yet); the other 61 by 75 ps (23%) at most, on wires of the ECO stage's route step (slew margin 20% since 6a59a40). Capacitance passes. r13: 276 and 1 | signoff, runs r13 and r17 |
 | Skew, cclk and lclk | 80 ps | run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13 and r17 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13 and r17 |
-| DRC and LVS | clean | r13: DRC fails on one V1 corner-to-corner spacing (V1.S.2) at (61.56, 13.67), in the 134 of 667 windows that the command drew; LVS passes (SRAMs as black boxes). r12: both pass | signoff, runs r12 and r13 |
-| Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12 and r13 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | r13: passes, 0.82% on VDD and 2.94% on VSS (20.6 mV, at a first-level lclk buffer near (125, 41) um); r10: 0.85% on VDD | signoff (ir logs), runs r10 and r13 |
-| SLVT share | at most 28% of cells | 3.3% of 172,909 cells in the routed layout of run r17 (r13: 3.3% of 170,978) | make check-vt-share-final, runs r13 and r17 |
-| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layouts of runs r13 and r17; the shift passes on the routed netlist of run r13 in Verilator, and passed on run r12's in Icarus too, with scan_out never unknown (Icarus not run on r13's) | make check-scan-chains (r13, r17) and make scan-shift (r13), SCAN_SIMULATOR=icarus (r12) |
-| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 65.0% in the routed layout of run r17 (r13: 64.0%) | make check-utilization, runs r13 and r17 |
+| DRC and LVS | clean | r17: DRC fails on two V1 corner-to-corner spacings (V1.S.2) at (153.42, 32.03) and (80.24, 68.21), in the 134 of 667 windows that the command drew; LVS passes (SRAMs as black boxes). r13: one V1.S.2; r12: both pass | signoff, runs r12, r13 and r17 |
+| Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12, r13 and r17 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | r17: fails, 4.45% on VSS (31.1 mV) along the row under reassembly bank 0, whose VSS rail had no via to the straps from x 105 to 148 um: the core grid left out its vias within the SRAM grid's halo (the grid has the halo on the SRAMs' sides only since 6ebfba2, in no routed layout yet). r13: 2.94% on VSS at the same place; r10: 0.85% on VDD | signoff (ir), runs r10, r13 and r17 |
+| SLVT share | at most 28% of cells | 3.3% of 172,909 cells in the routed layout of run r17 (r13: 3.3% of 170,978); 3.0% of 190,476 in run r19's routed database | make check-vt-share-final, runs r13 and r17; VT_ODB (r19) |
+| Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layouts of runs r13 and r17; the shift passes on the routed netlists of runs r13 and r17 in Verilator (74,880 bits), and passed on run r12's in Icarus too, with scan_out never unknown (Icarus not run on r13's or r17's) | make check-scan-chains (r13, r17) and make scan-shift (r13, r17), SCAN_SIMULATOR=icarus (r12) |
+| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 65.0% in the routed layout of run r17 (r13: 64.0%), 67.1% in run r19's routed database | make check-utilization, runs r13, r17 and r19 |
 | Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | signoff size, run r10 |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 10a51c6, with a die of 223.56 by
-289.44 um (64,707 um2) at 53.9% utilization outside the keep-out; a later RTL change needs a reason
-from a report, a review or a failing test. The layout routes with no overflow and no router
-violations. On run r13's layout, equivalence, the gate-level bench, LVS, crossings, power, IR drop,
-parasitics, corners, grid, placement and macros pass; slack, electrical and DRC (one via spacing)
-fail. On run r12's layout, a sign-off run of routing, clocks, sdc, exceptions and constrained alone
-passed the four and failed clocks. Run r17 (balanced trees, `make gds` of commit 389bc3c) is the
-layout in build/flow; no sign-off run has judged it, and the ECO stage's own extraction reads FULL
--113.8 ps setup and SHIFT -22.6 ps FF hold on it. Open are setup and hold in every mode, the slew
-limit on nets that case analysis held from repair (repaired since fd5a1ad, not yet judged), the
-clock trees' skew, insertion and port-register spread, the DRC marker, and a whole sign-off run
-with --record. CI (`make ci`) passes lock, design, bench (twelve runs), coverage and mutants, and
-holds the placed database to the early sign-off checks, the floorplan targets and the SLVT share.
+The design is not signed off. The RTL is frozen at commit 10a51c6, with a die of 223.56 by 289.44 um
+(64,707 um2) at 53.9% utilization outside the keep-out; a later RTL change needs a reason from a
+report, a review or a failing test. The layout routes with no overflow and no router violations. The
+first whole sign-off run with --record (`make signoff` of commit 4a20ad5 on run r17's layout,
+runs/r17-signoff.rst, figures in runs/signoff.csv) ended SIGNOFF FAIL: 23 groups pass, among them
+clocks, routing, sdc, exceptions, constrained, equivalence, the gate-level bench, LVS, crossings and
+power; slack, electrical (slew) and DRC (two via spacings) stay open, and IR drop fails (VSS 4.45%
+under an SRAM). The clocks and record rows are out of signoff/pending, since both groups meet every
+item. The flow now has fixes for three of these that no layout has yet: the repair of all modes in
+one ECO session (96c7f09; on run r17's layout, run r19, routed, the stage's own extraction: FULL
+-46.5 ps setup, FULL and COMPAT hold met, SHIFT FF hold -16.1 ps on 607 endpoints, against -113.8
+ps, -9.4 ps and -22.6 ps on run r17), the tie cells of the clock multiplexer taken along in
+placement (9f995d3), and the grid's vias under and over the SRAMs (6ebfba2). Open are setup and
+hold, the slew limit, the DRC markers, IR drop, and the clock trees' insertion delay (own check). CI
+(`make ci`) passes lock, design, bench (twelve runs), coverage and mutants, and holds the placed
+database to the early sign-off checks, the floorplan targets and the SLVT share.
 
 | Work | State |
 |---|---|
@@ -70,11 +76,11 @@ holds the placed database to the early sign-off checks, the floorplan targets an
 | Testbench, twelve runs | all pass on seeds 1 to 8; coverage passes; mutants pass (28 of 30 general, 17 of 20 control) |
 | Constraints for FULL, COMPAT and SHIFT | written; early sign-off passes |
 | Flow: synthesis, floorplan, power grid, scan swap and stitch, placement with setup repair | runs in CI |
-| Clock trees, scan reorder by leaf, scan clock balance, repair in FULL, COMPAT and SHIFT | run r17 (389bc3c): ICGx8DC split gates of at most 16 registers and 40 um, each weighing at least one leaf, a buffer on each link clock port's registers, and balance buffers on the early branches (lclk 48.0 ps and cclk 37.2 ps of spread at the tree stage, placement estimates); the stage ended FULL at -46.3 ps on first_valid_q to fetch_slot_q. Balancing after the first FULL repair within each branch's launch slack (branch tree-balance-timing, run r18, tree stage only) ended it at -24.5 ps |
-| Global and detailed routing, fill, GDS | runs r10, r12 and r13: no overflow, 0 router violations |
+| Clock trees, scan reorder by leaf, scan clock balance, repair in FULL, COMPAT and SHIFT | run r17 (389bc3c): ICGx8DC split gates of at most 16 registers and 40 um, each weighing at least one leaf, a buffer on each link clock port's registers, and balance buffers on the early branches (lclk 48.0 ps and cclk 37.2 ps of spread at the tree stage, placement estimates); the stage ended FULL at -46.3 ps on first_valid_q to fetch_slot_q. Sign-off passes the clocks group on its routed layout. Since the merge of tree-balance-timing the stage balances after the first FULL repair, within each branch's launch slack (run r18, tree stage only: -24.5 ps); no routed layout has that yet. Repeaters on long branches (run r20) did not move the latest register and were not kept |
+| Global and detailed routing, fill, GDS | runs r10, r12, r13 and r17: no overflow, 0 router violations; sign-off's routing group passes on r17 |
 | Scan enable tree with a root buffer and trunk | routed in run r13; its pins no longer miss the slew limit |
-| ECO stage on the routed database | in make since 8a4b10d (`make eco`, between route and final). On run r13 it took FULL from -73.6 to +4.9 ps setup and FF hold from -16.1 to +5.0 ps on the extracted wires, but its route step then made a new global route of the whole design, and sign-off read -45.4 ps setup on 501 endpoints and -9.0 ps hold on 65. Its route step now keeps every net's guide and routes all nets again along them (ebd0cfc): on the same repaired database (run r15, the stage's own extraction, no sign-off run) FULL setup fails on 37 endpoints (worst -41.5 ps, into rd_ready), hold is met in FULL and COMPAT, and SHIFT misses FF hold on 1 endpoint. Run r17 (make, margin 20 ps): FULL repaired from -62.6 to -12.6 ps setup and from -43.4 to +1.0 ps FF hold on its estimates, but after its route step -113.8 ps (the SHIFT repair's hold buffers on the input wr_valid) and SHIFT -22.6 ps FF hold on 866 endpoints |
-| `make signoff` from a clean checkout | run r10; the sign-off command was ended by the out-of-memory killer after 22 groups. No whole sign-off run has finished; every group but record has finished in one run or another (r10, r12, r13, CI). Since fd5a1ad the target passes --record and runs the own checks beside the command; run r16 (make signoff) was ended in detailed routing to change the tree stage |
+| ECO stage on the routed database | in make since 8a4b10d (`make eco`, between route and final). It routes all nets again along the kept guides (ebd0cfc; run r13, with a new global route, had lost its repairs). Run r17 (make, setup margin 20 ps) repaired FULL to -12.6 ps setup and +1.0 ps FF hold on its estimates, but SHIFT's hold repair, alone afterwards, put four buffers on the input wr_valid, and sign-off read FULL -123.7 ps. Since 96c7f09 the third step repairs FULL, COMPAT and SHIFT at SS and FF in one session (hold margin 15 ps, slew margin 20% since 6a59a40): on run r17's COMPAT repair it ended FULL at -9.2 ps and every hold at +0.8 ps or better on its estimates, adding 18,677 cells; routed (run r19, own extraction): FULL -46.5 ps setup on 76 endpoints (first_valid_q to fetch_slot_q), COMPAT -36.7 ps (rd_ready), FULL and COMPAT hold met, SHIFT FF hold -16.1 ps on 607 endpoints (l_cfg), 0 router violations after 3,712 s |
+| `make signoff` from a clean checkout | the first whole run with --record: `make signoff` of 4a20ad5 on run r17's layout (the flow's stamps matched, so only the command and the own checks ran), 3 h 54 min, SIGNOFF FAIL with slack, electrical and DRC open and IR failing (runs/r17-signoff.rst). From a clean checkout the flow takes about 3.6 hours more (run r17's stages), so the whole target does not fit in one session |
 | Hand-off views (`make handoff`) | every view written and checked on the routed layout of run r12 |
 | Own checks: floorplan, SLVT share, rate switch, four-state reset, clock tree, utilization, scan chains, scan shift | written, each seen to fail on a bad input |
 
@@ -87,48 +93,62 @@ Known weaknesses, found by runs or by reading and left as they are:
   gate-level runs reseed the bench and can hit this.
 - A block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96 ps in 2 of
   8 simulated seeds); both domains are then in reset.
-- The clock trees miss skew and insertion, and port registers lie up to 65 ps from their clock's
-  mean arrival against sign-off's 50 ps (run r12). The first level below each trunk drives
-  branches at very different distances: in run r12 the wire from the last trunk buffer to a far
-  first-level buffer took 53 to 82 ps with a 190 to 270 ps slew at SS, against 13 ps to a near
-  one. The split gates of 16 registers and 40 um (a7ad389) made many gates of 1 to 8 registers,
+- The clock trees miss insertion and the lclk skew (own check); sign-off's clocks group, which
+  judges the port registers' spread and the clock pins' slew, passes on run r17 (run r12 had port
+  registers up to 65 ps from their clock's mean arrival against 50 ps). The first level below each
+  trunk drives branches at very different distances: in run r12 the wire from the last trunk buffer
+  to a far first-level buffer took 53 to 82 ps with a 190 to 270 ps slew at SS, against 13 ps to a
+  near one. The split gates of 16 registers and 40 um (a7ad389) made many gates of 1 to 8 registers,
   and the tree builder, which weighed a gate by its registers, hung some 30 of them on one buffer:
   run r16's lclk tree spread 202 ps at the tree stage (placement estimates), and its global-route
   stage read -131.0 ps. Since 389bc3c a gate weighs at least one leaf and balance buffers lift the
   early branches (lclk 48.0 ps, cclk 37.2 ps on estimates, run r17's tree stage), but balanced
-  before any repair they cost first_valid_q to fetch_slot_q its early launch (954 ps of logic;
-  r11 saw the same): the stage ended at -46.3 ps. Balancing after the first FULL repair, within
-  each branch's launch slack (branch tree-balance-timing, run r18, tree stage only), ended it at
-  -24.5 ps; that is not on main, and no routed layout has it. Routed and extracted, run r17's
-  cclk tree spreads 39.6 ps at SS (r13: 92.0), but its lclk tree 104.6 ps, from 468.5 to 573.1
-  ps, against 455.1 to 503.1 at the tree stage; where the late 70 ps come from was not traced.
+  before any repair they cost first_valid_q to fetch_slot_q its early launch (954 ps of logic; r11
+  saw the same): the stage ended at -46.3 ps. Balancing after the first FULL repair, within each
+  branch's launch slack (branch tree-balance-timing, run r18, tree stage only), ended it at -24.5
+  ps; that is merged now, and no routed layout has it. Routed and extracted, run r17's cclk tree
+  spreads 39.6 ps at SS (r13: 92.0), but its lclk tree 104.6 ps, from 468.5 to 573.1 ps, against
+  455.1 to 503.1 at the tree stage; where the late 70 ps come from was not traced. At the tree stage
+  the bulk of the lclk registers lies at 460 to 480 ps, of which the test multiplexer and the trunk
+  take 228 ps and the star from the trunk's end to seven first-level buffers, 48 to 190 um away, 131
+  ps; repeaters on the long branches (run r20) made the near branches earlier but not the latest
+  register. The 420 ps limit wants a tree with fewer levels or a shorter way to the trunk's end.
 - Setup at the routed, extracted layout came out about 25 to 50 ps worse than at global routing
   (r10: -61.7 against -15.4 ps; r13: -73.6 against -23.0 ps; r17: -62.6 against -39.0 ps), so the
   global-route repair margin of 5 ps is too small. Each global-route stage's estimate after its
   second route warns of missing routes to pins (EST-0026, 1,000 times and then silenced); how much
   of the gap that explains was not found.
-- The ECO stage repairs SHIFT for hold after FULL and COMPAT, and its buffers can cost FULL setup:
-  in run r17 four of them on the input wr_valid made FULL's worst path (-113.8 ps into rd_ready),
-  and SHIFT's own hold, met on the repair's estimates, failed on 866 endpoints at FF once routed.
-  A FULL setup round after SHIFT, as the tree stage has, is not yet in the ECO stage.
+- The ECO stage repaired SHIFT for hold alone after FULL and COMPAT, and in run r17 four of its
+  buffers on the input wr_valid made FULL's worst path (sign-off -123.7 ps into rd_ready). Since
+  96c7f09 all three modes are repaired in one session (OpenROAD's scenes, one for each mode and
+  corner, with each mode's constraints written first in a session of its own). With a hold margin
+  of 15 ps it added 18,677 cells on run r17's layout (r19), against 1,110 for SHIFT alone with 5
+  ps, and routed utilization rose from 65.0% to 67.1%. Routed again, r19 still misses SHIFT hold at
+  FF on 607 endpoints by up to 16.1 ps (the configuration synchronizer's outputs l_cfg), where
+  the repair's estimates had read +0.8 ps or better, and the input paths into rd_ready and
+  wr_ready still miss setup (-36.7 and -20.9 ps): the worst runs from wr_last through three hold
+  buffers (111 ps) on the input. make has not yet built a layout with this stage, and no sign-off run has judged r19.
 - The ECO stage's route step removes every signal wire and routes all nets again, so the wires it
   ends with are not those it repaired on. Keeping every net's guide (run r15) brought the misses
   from 501 setup and 65 hold endpoints (run r13, new global route) to 37 and none, but the worst
   setup path, into rd_ready, still misses by 41.5 ps after the repairs had met it. Routing only
   the changed nets around the kept wires ended in 8.4 million violations and a crash. Run r15 has
   no sign-off run, and make has not yet built a layout with this route step.
-- VSS drop in run r13 is 2.94%, within 0.06 points of the 3% limit, in a patch of about 120
-  nodes around (100, 53) um whose worst is beside the first-level lclk buffer clktree_lclk_root_1;
-  VDD's worst is 0.82%. The cause, a weak VSS path there or the clock buffers' current, was not
-  traced.
+- VSS drop fails in run r17 (4.45%; r13 2.94%) along the row under reassembly bank 0, where the
+  rail at the SRAM grid halo's lower edge had no via to the straps for 43 um. The grid now keeps
+  the halo on the SRAMs' sides only (6ebfba2): the pdn stage alone then puts that rail's vias every
+  5.4 um, and CI's early grid checks pass on it, but no routed layout or IR run has it, and the via
+  stacks now stand 2.16 um from the SRAMs' upper and lower edges.
 - Case analysis keeps test_mode, scan_en and the resets constant in every mode, so no repair saw
-  their nets: test_mode reached the lclk test multiplexer with a 758 ps slew in run r13, and the
-  link clock multiplexer's resets and clock-gate test enables exceeded the limit too. Since
+  their nets in run r13 (test_mode reached the lclk test multiplexer with a 758 ps slew). Since
   fd5a1ad the global-route stage and each ECO round repair slew and capacitance with the mode's
-  case analysis taken back (on r13's global-route database the scan_mode net then gets a buffer,
-  and the case analysis is back afterwards); no sign-off run has judged a layout built with it.
+  case analysis taken back; on run r17 sign-off no longer lists those nets. Its two worst slews
+  (655 and 547 ps) hang on tie cells that placement left 360 um from the link clock multiplexer;
+  repair leaves tie-cell nets alone, and placement takes those tie cells along since 9f995d3 (in
+  CI's placement they stand beside the multiplexer), in no routed layout yet.
 - The SHIFT repair that runs after FULL's in the tree stage costs FULL setup (run r14b: to
-  -99.1 ps before FULL's second repair), since OpenROAD repairs one mode at a time.
+  -99.1 ps before FULL's second repair), since each of its sessions holds one mode; the ECO stage
+  repairs the modes together since 96c7f09, the tree stage not yet.
 - The scan shift simulation models the scan and plain flops from their Liberty functions, because
   the kit's flop models update as the edge arrives and lose bits behind clock gates in a zero-delay
   simulation. Verilator is two-state, so only the Icarus run (SCAN_SIMULATOR=icarus, about 12
@@ -144,11 +164,15 @@ Known weaknesses, found by runs or by reading and left as they are:
 - This machine's 47 GB hold one sign-off run (about 13 GB and its tools) beside a 30 GB detailed
   route only just: the out-of-memory killer ended run r10's sign-off when run r12's sign-off and
   own checks started beside it, and ended run r13's first ECO route (40 GB) beside a sign-off run.
-- A whole sign-off run takes about three and a half hours here: the timing audits behind sdc,
-  exceptions and constrained ran about 35 minutes each, one mode after another, and run r12's run
-  of five groups alone took 2 h 25 min. With the flow rebuilt from the tree stage (about three
-  hours to GDS), `make signoff` does not fit in one session; it fits when build/flow already holds
-  the layout of the committed flow, as it does after run r17.
+  Run r19's route started beside the last 15 minutes of run r17's sign-off run, with its
+  out-of-memory score raised so that the killer would take it first.
+- A whole sign-off run takes about four hours here (run r17: 3 h 54 min): the timing audits
+  behind sdc, exceptions and constrained ran 35 to 50 minutes each, one mode after another, and
+  the routing group's tiles ran from the start to the end. With the flow rebuilt from the tree
+  stage (about three and a half hours to GDS), `make signoff` does not fit in one session; it fits
+  when build/flow already holds the layout of the committed flow. The commits after 4a20ad5 change
+  the power grid, placement, the tree stage and the ECO stage, so build/flow (run r17) no longer
+  matches the flow.
 - `make -n signoff` used to run the sign-off command, since make runs every recipe line that names
   $(MAKE) even in a dry run; the own checks are now called as plain make.
 

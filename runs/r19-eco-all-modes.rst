@@ -65,5 +65,26 @@ paths into rd_ready (-36.7 ps) and wr_ready (-20.9 ps) miss by far less, and SHI
 where the repair's estimates had read +0.8 ps or better. FULL's worst path is now
 first_valid_q to fetch_slot_q in the lclk domain (-46.5 ps; 954 ps of logic), the path that the
 tree stage of the branch tree-balance-timing (run r18) gives its early launch; run r17's tree
-stage is in this layout. No fill, GDS or sign-off run followed; the own checks on the routed
-database (build/dev19/eco.odb, no fill) are below.
+stage is in this layout. Fill, the final database and the GDS followed by hand (flow/finish.tcl
+and the stream script with FLOW_DIR=build/dev19), and then a sign-off run of the slack and
+electrical groups alone (``signoff run -D flow=build/dev19 --only slack,electrical``); its result
+is at the end of this record. The own checks on the routed database (build/dev19/eco.odb, no fill)
+are below.
+
+Own checks on the routed database (make check-clock-tree and check-utilization with
+CLOCK_TREE_ODB and UTILIZATION_ODB set to build/dev19/eco.odb, and scripts/check_vt_share.tcl with
+VT_ODB): utilization passes (53.93% at the floorplan, 67.10% routed, against 65.01% in run r17),
+SLVT 3.0% of 190,476 cells; the clock tree check fails on insertion at SS as in run r17, and lclk
+skew at FF comes to 80.0 ps, on the limit:
+
+.. code-block:: text
+
+   Mode    Corner Tree  Clock   Registers   Min_ps   Max_ps  Mean_ps  Skew_ps   Limit_ps Result
+   FULL    SS     cclk  cclk         6971    336.1    377.8    354.1     41.7  350 /  80 FAIL
+   FULL    SS     lclk  lclk_a      28115    483.6    573.9    528.4     90.3  420 /  80 FAIL
+   FULL    FF     cclk  cclk         6971    209.4    259.5    235.5     50.0  350 /  80 PASS
+   FULL    FF     lclk  lclk_a      28115    316.9    396.9    351.0     80.0  420 /  80 PASS
+   COMPAT  SS     cclk  cclk         6971    336.1    377.8    354.1     41.7  350 /  80 FAIL
+   COMPAT  SS     lclk  lclk_b      28115    482.8    573.1    527.7     90.3  420 /  80 FAIL
+   COMPAT  FF     cclk  cclk         6971    209.4    259.5    235.5     50.0  350 /  80 PASS
+   COMPAT  FF     lclk  lclk_b      28115    316.4    396.4    350.5     80.0  420 /  80 PASS

@@ -25,7 +25,7 @@ on every group but the bench, coverage, mutants, sdc, exceptions, constrained an
 the own checks. Run r17 is `make gds` from commit 389bc3c in build/flow (balanced trees, nets
 under case analysis repaired, ECO setup margin 20 ps), judged by `make signoff` of commit 4a20ad5,
 the first whole sign-off run with --record (runs/signoff.csv, runs/r17-signoff.rst), and by the own
-checks. Run r19 is run r17's layout through the repair of all modes in one session (branch commit
+checks. Run r19 is run r17's layout through the repair of all modes in one session (commit
 96c7f09), stage by stage in a build folder of its own, judged by the ECO stage's own extraction and
 the own checks; no sign-off run has judged it.
 

@@ -88,3 +88,23 @@ skew at FF comes to 80.0 ps, on the limit:
    COMPAT  SS     lclk  lclk_b      28115    482.8    573.1    527.7     90.3  420 /  80 FAIL
    COMPAT  FF     cclk  cclk         6971    209.4    259.5    235.5     50.0  350 /  80 PASS
    COMPAT  FF     lclk  lclk_b      28115    316.4    396.4    350.5     80.0  420 /  80 PASS
+
+Sign-off of the slack and electrical groups alone on the filled final database
+(``signoff run signoff/caprera_mls.toml -D flow=build/dev19 --only slack,electrical -j 8``, from
+the worktree of the branch's last commit, 10:14 to 11:06):
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed, 2914 s
+   fail slew/FULL/SS: 71 pins over; worst active_a$_DFF_PN1_/RESETN 0.666 ns (at most 0.32), u_lclk_mux.u_sync_b.stage[0]$_DFF_PN0_/SETN 0.6005 ns (at most 0.32)
+   fail slew/FULL/TT: 3 pins over (the same two first; likewise FF, and COMPAT and SHIFT at each corner)
+   OPEN  slack        60 of 63 items passed, 2917 s
+   fail setup/FULL/SS: -0.046541 ns (at least 0), u_core.u_release.first_valid_q$_SDFF_PP0_/QN to u_core.u_queue_lists.fetch_slot_q[2]$_DFF_P_/D; 80 of 73938 endpoints miss, by 0.6668 ns in all
+   fail setup/COMPAT/SS: -0.043988 ns (at least 0), wr_last to rd_ready$_SDFF_PP0_/D; 10 of 73938 endpoints miss, by 0.1302 ns in all
+   fail hold/SHIFT/FF: -0.016074 ns (at least 0), u_config_sync.held[51]$_DFF_P_/QN to l_cfg[51]$_DFF_P_/D; 603 of 73934 endpoints miss, by 3.69 ns in all
+
+Sign-off agrees with the stage's extraction within 8 ps: FULL -46.5 ps setup on 80 endpoints
+(run r17: -123.7 on 36), COMPAT -44.0 on 10, hold met in FULL and COMPAT (r17: -9.4 ps on 125),
+SHIFT FF hold -16.1 ps on 603 (r17: -22.6 on 791). The slew misses grew from 63 to 71 at SS: this
+run's repair of all modes used the slew margin of 5% (6a59a40 raises it to 20% later), and the tie
+cells of run r17's placement are still in place.

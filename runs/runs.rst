@@ -8,7 +8,7 @@ give the sign-off command's slack on the routed, extracted layout, and r11 the t
 Run r13 gives sign-off's slack after the ECO stage, r14 the tree stage, and r15 the ECO stage's own
 extraction. Run r16 gives the global-route stage's slack (it was ended in detailed routing), r17
 the sign-off command's slack (make signoff of 4a20ad5, the first whole run with --record), r18 and
-r20 the tree stage, and r19 the ECO stage's own extraction.
+r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +205,11 @@ r20 the tree stage, and r19 the ECO stage's own extraction.
      -
    * - r19
      - 96c7f09 (branch eco-all-modes), stage by stage on run r17's COMPAT repair
-     - ECO stage: repair of all modes, route, reports
+     - GDS after the ECO stage; sign-off of slack and electrical, own checks
      - 139,936
-     - -46.5 (hold met; SHIFT FF hold -16.1)
-     - not reported
-     - -36.7 (hold met)
+     - -46.5 (hold met; SHIFT FF hold -16.1; sign-off of slack alone)
+     - -666.8
+     - -44.0 (hold met)
      - 223.6 x 289.4
      - 0
      - 0 (router)

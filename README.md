@@ -26,8 +26,8 @@ the own checks. Run r17 is `make gds` from commit 389bc3c in build/flow (balance
 under case analysis repaired, ECO setup margin 20 ps), judged by `make signoff` of commit 4a20ad5,
 the first whole sign-off run with --record (runs/signoff.csv, runs/r17-signoff.rst), and by the own
 checks. Run r19 is run r17's layout through the repair of all modes in one session (commit
-96c7f09), stage by stage in a build folder of its own, judged by the ECO stage's own extraction and
-the own checks; no sign-off run has judged it.
+96c7f09), stage by stage in a build folder of its own, judged by the ECO stage's own extraction, the own checks and a
+sign-off run of the slack and electrical groups alone.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,7 +37,7 @@ the own checks; no sign-off run has judged it.
 | Returned token usable | within 5 lclk cycles | header 4 cycles after the tail; bench run tokens checks every case | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, each within 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles, on the RTL and on the routed netlists of runs r12 and r17 | make rate-switch, make rate-switch-netlist (r17: make signoff of 4a20ad5) |
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist (12,163 samples, make signoff of 4a20ad5) | make four-state |
-| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r17 (sign-off, make signoff of 4a20ad5): FULL -123.7 ps setup at SS on 36 endpoints (input wr_valid into rd_ready, through four hold buffers of the SHIFT repair), -9.4 ps hold at FF on 125; COMPAT -123.7 setup on 10, the same holds; SHIFT -22.6 ps hold at FF on 791; the ECO stage's own extraction had read -113.8, -9.4 and -22.6. r19 (run r17 through the repair of all modes, the ECO stage's own extraction, no sign-off run): FULL -46.5 ps setup on 76 endpoints (first_valid_q to fetch_slot_q), hold met; COMPAT -36.7 on 6 (into rd_ready), hold met; SHIFT -16.1 ps hold at FF on 607 (l_cfg). r13 (sign-off): FULL -45.4 ps setup on 501 endpoints, -9.0 ps hold at FF on 65; SHIFT hold -13.3 ps at FF on 212 | signoff (r12, r13, r17), ECO stage (r19) |
+| Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r17 (sign-off, make signoff of 4a20ad5): FULL -123.7 ps setup at SS on 36 endpoints (input wr_valid into rd_ready, through four hold buffers of the SHIFT repair), -9.4 ps hold at FF on 125; COMPAT -123.7 setup on 10, the same holds; SHIFT -22.6 ps hold at FF on 791; the ECO stage's own extraction had read -113.8, -9.4 and -22.6. r19 (run r17 through the repair of all modes; sign-off of slack and electrical alone): FULL -46.5 ps setup on 80 endpoints (first_valid_q to fetch_slot_q), hold met; COMPAT -44.0 on 10 (wr_last into rd_ready), hold met; SHIFT -16.1 ps hold at FF on 603 (l_cfg); slew 71 pins at SS. r13 (sign-off): FULL -45.4 ps setup on 501 endpoints, -9.0 ps hold at FF on 65; SHIFT hold -13.3 ps at FF on 212 | signoff (r12, r13, r17, r19) |
 | Slew and capacitance | Liberty limits | r17: 63 pins over the 320 ps slew limit at SS and 3 at TT and FF; the worst two, the reset pin of the link clock multiplexer's active_a flop (655 ps) and a set pin of its lclk_b synchronizer (547 ps), hang on tie cells that stayed 360 um away (the placement stage takes them along since 9f995d3, in no layout yet); the other 61 by 75 ps (23%) at most, on wires of the ECO stage's route step (slew margin 20% since 6a59a40). Capacitance passes. r13: 276 and 1 | signoff, runs r13 and r17 |
 | Skew, cclk and lclk | 80 ps | run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13 and r17 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13 and r17 |
@@ -60,8 +60,8 @@ clocks, routing, sdc, exceptions, constrained, equivalence, the gate-level bench
 power; slack, electrical (slew) and DRC (two via spacings) stay open, and IR drop fails (VSS 4.45%
 under an SRAM). The clocks and record rows are out of signoff/pending, since both groups meet every
 item. The flow now has fixes for three of these that no layout has yet: the repair of all modes in
-one ECO session (96c7f09; on run r17's layout, run r19, routed, the stage's own extraction: FULL
--46.5 ps setup, FULL and COMPAT hold met, SHIFT FF hold -16.1 ps on 607 endpoints, against -113.8
+one ECO session (96c7f09; on run r17's layout, run r19, sign-off of slack alone: FULL -46.5
+ps setup, FULL and COMPAT hold met, SHIFT FF hold -16.1 ps on 603 endpoints, against -113.8
 ps, -9.4 ps and -22.6 ps on run r17), the tie cells of the clock multiplexer taken along in
 placement (9f995d3), and the grid's vias under and over the SRAMs (6ebfba2). Open are setup and
 hold, the slew limit, the DRC markers, IR drop, and the clock trees' insertion delay (own check). CI
@@ -127,7 +127,7 @@ Known weaknesses, found by runs or by reading and left as they are:
   FF on 607 endpoints by up to 16.1 ps (the configuration synchronizer's outputs l_cfg), where
   the repair's estimates had read +0.8 ps or better, and the input paths into rd_ready and
   wr_ready still miss setup (-36.7 and -20.9 ps): the worst runs from wr_last through three hold
-  buffers (111 ps) on the input. make has not yet built a layout with this stage, and no sign-off run has judged r19.
+  buffers (111 ps) on the input. make has not yet built a layout with this stage, and only the slack and electrical groups have judged r19 (runs/r19-eco-all-modes.rst).
 - The ECO stage's route step removes every signal wire and routes all nets again, so the wires it
   ends with are not those it repaired on. Keeping every net's guide (run r15) brought the misses
   from 501 setup and 65 hold endpoints (run r13, new global route) to 37 and none, but the worst

@@ -124,7 +124,7 @@ Known weaknesses, found by runs or by reading and left as they are:
   corner, with each mode's constraints written first in a session of its own). With a hold margin
   of 15 ps it added 18,677 cells on run r17's layout (r19), against 1,110 for SHIFT alone with 5
   ps, and routed utilization rose from 65.0% to 67.1%. Routed again, r19 still misses SHIFT hold at
-  FF on 607 endpoints by up to 16.1 ps (the configuration synchronizer's outputs l_cfg), where
+  FF on 603 endpoints by up to 16.1 ps (sign-off) (the configuration synchronizer's outputs l_cfg), where
   the repair's estimates had read +0.8 ps or better, and the input paths into rd_ready and
   wr_ready still miss setup (-36.7 and -20.9 ps): the worst runs from wr_last through three hold
   buffers (111 ps) on the input. make has not yet built a layout with this stage, and only the slack and electrical groups have judged r19 (runs/r19-eco-all-modes.rst).

@@ -214,6 +214,18 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The tree stage names each clock buffer after its output net, and the SPEF reader takes the nodes
+  # of such a net for pins of the instance: on run r21's route database (before the ECO stage
+  # renames them) that left the clock nets partly unannotated and the trees 200 ps early. Such nets
+  # are renamed in this session first, as the ECO and fill stages rename them.
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "clock_tree: $renamed nets renamed apart from their instances"
   set parasitics "extracted (rcx_patterns.rules)"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -82,10 +82,25 @@ GRT-0703 (no segment connects to the pin position); the step now leaves the glob
 the repair. The 92 slew misses are counted at 5% below the limit; the first version's 20% found
 707 and inserted 1,074 buffers.
 
-The route of the changed nets (step fixroute: a global route of the nets without wires, then the
-detailed router with every other wire kept) was out of memory beside run r21's route stage: the
-kernel ended it at the start of its first pass (21 GB, its out-of-memory score raised), after 25
-minutes of pin access on four threads. See the end of this record for the later attempt.
+The route of the changed nets (step ``ECO_STEP=fixroute`` on the database written after the
+legalization: a global route of the nets without wires, then the detailed router with every other
+wire kept) was tried three times, each beside a stage of run r21 and with its out-of-memory score
+raised so that the kernel would end it first:
+
+- Four threads, in the fix step's own session: ended by the kernel at the start of the first pass
+  (21 GB) beside run r21's route stage, after 25 minutes of pin access.
+- Six threads, alone in its session: the global route took 55 s for the nets without wires; the
+  first pass of the detailed router then counted 3,436,320 violations at 30% (markers between
+  pairs of nets, such as _012174_ and wr_data[187] on M3; the failure of run r13's first ECO
+  route). Stopped by hand with the machine's memory at 40 GB.
+- Six threads, with the guides of the 190,975 nets that keep their wires cleared after the global
+  route, so that only the 4,684 nets without wires have guides: the first pass stood at 0
+  violations at 20% (3 min 12 s, 28 GB) when the kernel ended it at 36 GB, beside run r21's repair of
+  all modes.
+
+So the router leaves a net alone when it has a wire and no guide, as far as the first fifth of a
+pass shows; whether the pass ends clean, and how long the whole route takes, is open. Pin access
+over the whole design took about 25 minutes on six threads before any routing.
 
 The two via spacing markers of run r17
 --------------------------------------

@@ -9,6 +9,8 @@ Run r13 gives sign-off's slack after the ECO stage, r14 the tree stage, and r15 
 extraction. Run r16 gives the global-route stage's slack (it was ended in detailed routing), r17
 the sign-off command's slack (make signoff of 4a20ad5, the first whole run with --record), r18 and
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
+Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
+trial repair on run r19's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +222,26 @@ r20 the tree stage, and r19 sign-off's slack from a run of the slack and electri
      - -41.2 (after the first FULL repair)
      -
      -
+     - 223.6 x 289.4
+     -
+     -
+   * - r21
+     - 8579b6c (make gds in build/flow, from the power grid)
+     - GDS; the ECO stage's own extraction, clock tree check on the route database
+     - 139,936
+     - -108.2 (FF hold -2.1; SHIFT FF hold -12.5; the ECO stage's own extraction)
+     -
+     - -96.8
+     - 223.6 x 289.4
+     - 0
+     - 0 (router)
+   * - r22
+     - e870d66 to 28b5465 (branch eco-fix), on run r19's routed database
+     - trial repair on the whole routed extraction (estimates); its route was ended
+     - 139,936
+     - -28.8 (estimated; SHIFT FF hold +0.4)
+     -
+     - 9.8 (estimated)
      - 223.6 x 289.4
      -
      -

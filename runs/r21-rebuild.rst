@@ -107,6 +107,20 @@ of the same kind (rx_data and wr_data inputs, wr_addr); COMPAT's worst is wr_dat
 beat register. Where the long routes came from (the east edge's link strip, or the placement of
 the last hold buffer) was not traced.
 
+The clock tree check on the final database (extracted):
+
+.. code-block:: text
+
+   Mode    Corner Tree  Clock   Registers   Min_ps   Max_ps  Mean_ps  Skew_ps   Limit_ps Result
+   FULL    SS     cclk  cclk         6971    340.9    383.0    358.8     42.1  350 /  80 FAIL
+   FULL    SS     lclk  lclk_a      28115    457.1    574.0    528.3    116.8  420 /  80 FAIL
+   FULL    FF     cclk  cclk         6971    210.5    257.7    238.5     47.2  350 /  80 PASS
+   FULL    FF     lclk  lclk_a      28115    294.5    401.5    352.2    106.9  420 /  80 FAIL
+   COMPAT  SS     lclk  lclk_b      28115    456.7    573.5    527.9    116.8  420 /  80 FAIL
+
+The lclk tree's latest register moved from 552.8 to 574.0 ps at SS between the route database and
+the final one, on the same clock wires, as run r22 found for run r19.
+
 SHIFT's FF hold misses fell from run r19's 607 endpoints (-16.1 ps) to 327 (-12.5 ps), with a
 quarter of the cells added. No sign-off run has judged this layout; the final database and GDS
 follow from make.

@@ -43,8 +43,8 @@ a set of probes on run r19's databases and trial steps on branch eco-fix
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist (12,163 samples, make signoff of 4a20ad5) | make four-state |
 | Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r21 (the ECO stage's own extraction, no sign-off run): FULL -108.2 ps setup at SS on 98 endpoints (input rx_data[246] into a link receiver's word register through six hold buffers, whose last two nets were routed 100 and 184.5 um long on BUFx2 drives), -2.1 ps hold at FF on 2; COMPAT -96.8 ps on 20 (wr_data inputs into the ingress beat register); SHIFT -12.5 ps hold at FF on 327 (l_cfg). The repair's own estimates before the route step had read FULL -3.6 ps and every hold at +12.8 ps or better. r17 (sign-off, make signoff of 4a20ad5): FULL -123.7 ps setup at SS on 36 endpoints (input wr_valid into rd_ready, through four hold buffers of the SHIFT repair), -9.4 ps hold at FF on 125; COMPAT -123.7 setup on 10, the same holds; SHIFT -22.6 ps hold at FF on 791; the ECO stage's own extraction had read -113.8, -9.4 and -22.6. r19 (run r17 through the repair of all modes; sign-off of slack and electrical alone): FULL -46.5 ps setup on 80 endpoints (first_valid_q to fetch_slot_q), hold met; COMPAT -44.0 on 10 (wr_last into rd_ready), hold met; SHIFT -16.1 ps hold at FF on 603 (l_cfg); slew 71 pins at SS. r13 (sign-off): FULL -45.4 ps setup on 501 endpoints, -9.0 ps hold at FF on 65; SHIFT hold -13.3 ps at FF on 212 | signoff (r12, r13, r17, r19) |
 | Slew and capacitance | Liberty limits | r17: 63 pins over the 320 ps slew limit at SS and 3 at TT and FF; the worst two, the reset pin of the link clock multiplexer's active_a flop (655 ps) and a set pin of its lclk_b synchronizer (547 ps), hang on tie cells that stayed 360 um away (the placement stage takes them along since 9f995d3; run r21 has them, not yet judged); the other 61 by 75 ps (23%) at most, on wires of the ECO stage's route step (slew margin 20% since 6a59a40). Capacitance passes. r13: 276 and 1 | signoff, runs r13 and r17 |
-| Skew, cclk and lclk | 80 ps | run r21 (route database, extracted, before the ECO stage): SS cclk 42.7, lclk 102.6; FF cclk 41.6, lclk 92.9. Run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13 and r17 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | run r21 (route database, SS): cclk 375.7, lclk 552.8 (lclk_a) and 551.8 (lclk_b). Run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13 and r17 |
+| Skew, cclk and lclk | 80 ps | run r21 (final database, extracted): SS cclk 42.1, lclk 116.8; FF cclk 47.2, lclk 106.9 (its route database before the ECO stage: 42.7, 102.6, 41.6 and 92.9). Run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13 and r17 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | run r21 (final database, SS): cclk 383.0, lclk 574.0 (lclk_a) and 573.5 (lclk_b); route database 375.7, 552.8 and 551.8. Run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13 and r17 |
 | DRC and LVS | clean | r17: DRC fails on two V1 corner-to-corner spacings (V1.S.2) at (153.42, 32.03) and (80.24, 68.21), in the 134 of 667 windows that the command drew, both at an ICGx8DC split gate's CLK pin, about 21 nm corner to corner from the cell's own V1 (run r22); LVS passes (SRAMs as black boxes). r13: one V1.S.2; r12: both pass | signoff, runs r12, r13 and r17 |
 | Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12, r13 and r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | r17: fails, 4.45% on VSS (31.1 mV) along the row under reassembly bank 0, whose VSS rail had no via to the straps from x 105 to 148 um: the core grid left out its vias within the SRAM grid's halo (the grid has the halo on the SRAMs' sides only since 6ebfba2; run r21 is the first routed layout with it, and no IR run has judged it yet). r13: 2.94% on VSS at the same place; r10: 0.85% on VDD | signoff (ir), runs r10, r13 and r17 |
@@ -55,7 +55,9 @@ a set of probes on run r19's databases and trial steps on branch eco-fix
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 10a51c6, with a die of 223.56 by 289.44 um
+The design is not signed off. The first full pass is complete: scan, clock trees, routing, the
+ECO stage, GDS and a whole sign-off run in FULL, COMPAT and SHIFT, with every failure in
+signoff/pending; what remains is closing those items. The RTL is frozen at commit 10a51c6, with a die of 223.56 by 289.44 um
 (64,707 um2) at 53.9% utilization outside the keep-out; a later RTL change needs a reason from a
 report, a review or a failing test. The layout routes with no overflow and no router violations. The
 first whole sign-off run with --record (`make signoff` of commit 4a20ad5 on run r17's layout,

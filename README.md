@@ -43,14 +43,14 @@ a set of probes on run r19's databases and trial steps on branch eco-fix
 | Control outputs after reset | never unknown | none unknown, RTL and synthesized netlist (12,163 samples, make signoff of 4a20ad5) | make four-state |
 | Setup and hold, FULL, COMPAT, SHIFT, SS and FF | met | r21 (the ECO stage's own extraction, no sign-off run): FULL -108.2 ps setup at SS on 98 endpoints (input rx_data[246] into a link receiver's word register through six hold buffers, whose last two nets were routed 100 and 184.5 um long on BUFx2 drives), -2.1 ps hold at FF on 2; COMPAT -96.8 ps on 20 (wr_data inputs into the ingress beat register); SHIFT -12.5 ps hold at FF on 327 (l_cfg). The repair's own estimates before the route step had read FULL -3.6 ps and every hold at +12.8 ps or better. r17 (sign-off, make signoff of 4a20ad5): FULL -123.7 ps setup at SS on 36 endpoints (input wr_valid into rd_ready, through four hold buffers of the SHIFT repair), -9.4 ps hold at FF on 125; COMPAT -123.7 setup on 10, the same holds; SHIFT -22.6 ps hold at FF on 791; the ECO stage's own extraction had read -113.8, -9.4 and -22.6. r19 (run r17 through the repair of all modes; sign-off of slack and electrical alone): FULL -46.5 ps setup on 80 endpoints (first_valid_q to fetch_slot_q), hold met; COMPAT -44.0 on 10 (wr_last into rd_ready), hold met; SHIFT -16.1 ps hold at FF on 603 (l_cfg); slew 71 pins at SS. r13 (sign-off): FULL -45.4 ps setup on 501 endpoints, -9.0 ps hold at FF on 65; SHIFT hold -13.3 ps at FF on 212 | signoff (r12, r13, r17, r19) |
 | Slew and capacitance | Liberty limits | r17: 63 pins over the 320 ps slew limit at SS and 3 at TT and FF; the worst two, the reset pin of the link clock multiplexer's active_a flop (655 ps) and a set pin of its lclk_b synchronizer (547 ps), hang on tie cells that stayed 360 um away (the placement stage takes them along since 9f995d3; run r21 has them, not yet judged); the other 61 by 75 ps (23%) at most, on wires of the ECO stage's route step (slew margin 20% since 6a59a40). Capacitance passes. r13: 276 and 1 | signoff, runs r13 and r17 |
-| Skew, cclk and lclk | 80 ps | run r21 (final database, extracted): SS cclk 42.1, lclk 116.8; FF cclk 47.2, lclk 106.9 (its route database before the ECO stage: 42.7, 102.6, 41.6 and 92.9). Run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13 and r17 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | run r21 (final database, SS): cclk 383.0, lclk 574.0 (lclk_a) and 573.5 (lclk_b); route database 375.7, 552.8 and 551.8. Run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13 and r17 |
+| Skew, cclk and lclk | 80 ps | run r21 (final database, extracted): SS cclk 42.1, lclk 116.8; FF cclk 47.2, lclk 106.9 (its route database before the ECO stage: 42.7, 102.6, 41.6 and 92.9). Run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13, r17 and r21 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | run r21 (final database, SS): cclk 383.0, lclk 574.0 (lclk_a) and 573.5 (lclk_b); route database 375.7, 552.8 and 551.8. Run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13, r17 and r21 |
 | DRC and LVS | clean | r17: DRC fails on two V1 corner-to-corner spacings (V1.S.2) at (153.42, 32.03) and (80.24, 68.21), in the 134 of 667 windows that the command drew, both at an ICGx8DC split gate's CLK pin, about 21 nm corner to corner from the cell's own V1 (run r22); LVS passes (SRAMs as black boxes). r13: one V1.S.2; r12: both pass | signoff, runs r12, r13 and r17 |
 | Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12, r13 and r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | r17: fails, 4.45% on VSS (31.1 mV) along the row under reassembly bank 0, whose VSS rail had no via to the straps from x 105 to 148 um: the core grid left out its vias within the SRAM grid's halo (the grid has the halo on the SRAMs' sides only since 6ebfba2; run r21 is the first routed layout with it, and no IR run has judged it yet). r13: 2.94% on VSS at the same place; r10: 0.85% on VDD | signoff (ir), runs r10, r13 and r17 |
-| SLVT share | at most 28% of cells | 3.3% of 172,909 cells in the routed layout of run r17 (r13: 3.3% of 170,978); 3.0% of 190,476 in run r19's routed database | make check-vt-share-final, runs r13 and r17; VT_ODB (r19) |
+| SLVT share | at most 28% of cells | 2.8% of 198,394 cells in the final database of run r21; 3.3% of 172,909 cells in the routed layout of run r17 (r13: 3.3% of 170,978); 3.0% of 190,476 in run r19's routed database | make check-vt-share-final, runs r13, r17 and r21; VT_ODB (r19) |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains stitched by location and reordered by clock leaf: 3 cclk chains of 2,307 to 2,308 flops, 13 lclk chains of 2,159 to 2,160 (6.9% apart), on the routed layouts of runs r13 and r17; the shift passes on the routed netlists of runs r13 and r17 in Verilator (74,880 bits), and passed on run r12's in Icarus too, with scan_out never unknown (Icarus not run on r13's or r17's) | make check-scan-chains (r13, r17) and make scan-shift (r13, r17), SCAN_SIMULATOR=icarus (r12) |
-| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 65.0% in the routed layout of run r17 (r13: 64.0%), 67.1% in run r19's routed database | make check-utilization, runs r13, r17 and r19 |
+| Utilization at the floorplan | 54% less the keep-out | 53.9% (die 223.56 x 289.44 um, 64,707 um2); 68.1% in the final database of run r21 (64.9% before its ECO stage), 65.0% in the routed layout of run r17 (r13: 64.0%), 67.1% in run r19's routed database | make check-utilization, runs r13, r17, r19 and r21 |
 | Size | sign-off bar 150,000 logic cells; plan about 50,000 instances | 139,936 cells after synthesis (clock gates on groups of 32 flops or more) | signoff size, run r10 |
 
 ## Status

@@ -124,3 +124,16 @@ the final one, on the same clock wires, as run r22 found for run r19.
 SHIFT's FF hold misses fell from run r19's 607 endpoints (-16.1 ps) to 327 (-12.5 ps), with a
 quarter of the cells added. No sign-off run has judged this layout; the final database and GDS
 follow from make.
+
+Sign-off of DRC alone on the final GDS (``signoff run --only drc --out build/signoff/r21_drc``,
+1,614 s):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 1614 s
+           fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (145.43, 11.17) in caprera_mls, (165.56, 161.09) in caprera_mls
+           note: the deck ran on 134 of the die's 667 windows; --seed draws others
+
+Both markers stand by a clock net's V1 (clktree_lclk_root_1_2_1_net at the CLK pin of ICGx8DC
+_234529_, and clktree_balance664_net), as run r22 found on run r17. A run of the electrical group
+alone was started beside it and had not ended when the session's results were committed.

@@ -45,7 +45,7 @@ a set of probes on run r19's databases and trial steps on branch eco-fix
 | Slew and capacitance | Liberty limits | r17: 63 pins over the 320 ps slew limit at SS and 3 at TT and FF; the worst two, the reset pin of the link clock multiplexer's active_a flop (655 ps) and a set pin of its lclk_b synchronizer (547 ps), hang on tie cells that stayed 360 um away (the placement stage takes them along since 9f995d3; run r21 has them, not yet judged); the other 61 by 75 ps (23%) at most, on wires of the ECO stage's route step (slew margin 20% since 6a59a40). Capacitance passes. r13: 276 and 1 | signoff, runs r13 and r17 |
 | Skew, cclk and lclk | 80 ps | run r21 (final database, extracted): SS cclk 42.1, lclk 116.8; FF cclk 47.2, lclk 106.9 (its route database before the ECO stage: 42.7, 102.6, 41.6 and 92.9). Run r17 (routed, extracted): SS cclk 39.6, lclk 104.6 (lclk_a and lclk_b); FF cclk 46.4, lclk 89.3 (FULL). r13: SS 92.0 and 121.3, FF 87.2 and 103.6; r12: 124.8, 165.1, 107.6, 136.0 | make check-clock-tree, runs r13, r17 and r21 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | run r21 (final database, SS): cclk 383.0, lclk 574.0 (lclk_a) and 573.5 (lclk_b); route database 375.7, 552.8 and 551.8. Run r17 (routed, SS): cclk 373.8, lclk 573.1 (lclk_a) and 572.1 (lclk_b). r13: 371.3, 528.4 and 526.9; r12: 407.1, 563.4, 561.7 | make check-clock-tree, runs r13, r17 and r21 |
-| DRC and LVS | clean | r17: DRC fails on two V1 corner-to-corner spacings (V1.S.2) at (153.42, 32.03) and (80.24, 68.21), in the 134 of 667 windows that the command drew, both at an ICGx8DC split gate's CLK pin, about 21 nm corner to corner from the cell's own V1 (run r22); LVS passes (SRAMs as black boxes). r13: one V1.S.2; r12: both pass | signoff, runs r12, r13 and r17 |
+| DRC and LVS | clean | r21 (signoff --only drc): two V1.S.2 at (145.43, 11.17) and (165.56, 161.09), again clock-net vias at ICGx8DC CLK pins. r17: DRC fails on two V1 corner-to-corner spacings (V1.S.2) at (153.42, 32.03) and (80.24, 68.21), in the 134 of 667 windows that the command drew, both at an ICGx8DC split gate's CLK pin, about 21 nm corner to corner from the cell's own V1 (run r22); LVS passes (SRAMs as black boxes). r13: one V1.S.2; r12: both pass | signoff, runs r12, r13, r17 and r21 |
 | Equivalence, gate-level bench | pass | pass (equiv, rtl, gatesim) | signoff, runs r10, r12, r13 and r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | r17: fails, 4.45% on VSS (31.1 mV) along the row under reassembly bank 0, whose VSS rail had no via to the straps from x 105 to 148 um: the core grid left out its vias within the SRAM grid's halo (the grid has the halo on the SRAMs' sides only since 6ebfba2; run r21 is the first routed layout with it, and no IR run has judged it yet). r13: 2.94% on VSS at the same place; r10: 0.85% on VDD | signoff (ir), runs r10, r13 and r17 |
 | SLVT share | at most 28% of cells | 2.8% of 198,394 cells in the final database of run r21; 3.3% of 172,909 cells in the routed layout of run r17 (r13: 3.3% of 170,978); 3.0% of 190,476 in run r19's routed database | make check-vt-share-final, runs r13, r17 and r21; VT_ODB (r19) |

@@ -86,3 +86,10 @@ max = 2.0
 [[goal]]
 figure = "bench_read_cell_interval"
 max = 2.0
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist outside the keep-out
+# gives 223.56 x 289.44 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 64710

@@ -309,25 +309,76 @@ the keep-out. Static drop is held to 3% per rail.
 Clock trees
 -----------
 
-The lclk tree starts at the test multiplexer near the north-east corner, runs a trunk towards the
-centre and branches over the link strip, both columns, the spine and the lclk ends of the FIFOs in
-the west strip, about 330 um from the root. The root chain (clock gates, OR gate, test multiplexer)
-and the tree buffers are LVT. The cclk tree starts at the cclk pin in the south-west and covers
-the west strip. SRAM clock pins join the register tree after it is built.
+Both trees are built by the flow's own tree stage, the same way. Every register hangs on a leaf
+driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span) or a leaf buffer
+(BUFx12, at most 16 plain registers). A trunk of buffers runs from the test multiplexer to the
+centre of the tree's leaf drivers, and an H-tree spreads from there. Each H-tree level cuts every
+part of the box into parts of equal size and puts buffers at their centres, so all branches of a
+level run the same length of wire. In each part of the last level, local buffers (BUFx24) drive
+the leaf drivers in compact groups of at most 60 fF, counting 2.5 fF of wire for each leaf driver.
+Every register is therefore the same number of cells from its root, and no buffer is added to
+balance a branch. A part that its next level cuts in four gets two buffers side by side, one for
+each half, to keep the slew of the long arms down. The tree cells are SLVT, and the root chain's
+cells (the multiplexer's clock gates and OR gate, both test multiplexers) are swapped for SLVT
+cells of the same function. SRAM clock pins join the nearest leaf after the tree is built.
 
 .. list-table::
    :header-rows: 1
 
-   * - lclk insertion, slow corner
-     - Budget (plan)
-   * - Root chain
-     - 110 ps
-   * - Trunk
-     - 150 ps
-   * - Two levels of branches
-     - 90 ps
-   * - Total, against a limit of 420 ps
-     - 350 ps
+   * - Tree
+     - Root
+     - Trunk
+     - H-tree levels
+     - Leaf drivers
+   * - lclk
+     - test multiplexer beside lclk_a and lclk_b, north-west of the keep-out
+     - about 206 um to the die centre, 4 buffers
+     - two, each cutting in four (16 parts of about 52 x 70 um)
+     - about 1,300 gates and 660 leaf buffers
+   * - cclk
+     - test multiplexer beside cclk, under the west strip
+     - north along the west strip to its centre
+     - two, cutting in two and then in four (8 parts)
+     - about 350 gates and 130 leaf buffers
+
+The budget below is measured, not planned. It gives the stage delays of the latest lclk register
+at the slow corner with the constraints' 5% late derate, on placement estimates with clock wires
+on M5, as the tree stage reports them (run r23, tree stage only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lclk stage
+     - Wire and cell (ps)
+   * - Root chain: clock gate, OR gate, test multiplexer
+     - 71
+   * - Trunk, 4 buffers over 206 um
+     - 142
+   * - First H-tree level, arms of about 108 um
+     - 80
+   * - Second H-tree level, arms of about 48 um
+     - 53
+   * - Local buffer
+     - 59
+   * - Leaf driver (clock gate) and its wire to the register
+     - 44
+   * - Latest register
+     - 449
+
+A buffered clock wire on these estimates costs about 0.53 ps per um, and the farthest part of the
+lclk tree lies about 440 um of wire from the root, because the root must stay beside the link
+clock pins at the north-east corner while the registers cover the whole die. The tree therefore
+reaches about 450 ps at its latest register at the tree stage, against the limit of 420 ps, and
+the plan's budget of 350 ps (root chain 110, trunk 150, branches 90) cannot be met with this pin
+position, these cells and clock wires of this resistance. The skew stays under 50 ps, since the
+levels are symmetric. The cclk tree reaches about 340 ps with a much shorter trunk.
+
+The routed trees of run r21 read 13 ps later on extracted wires than on placement estimates of
+the same database, so the tree stage's figures stand for the routed tree to within that. The
+70 ps by which run r21's routed lclk tree exceeded its tree stage's log came from four sources:
+the balance step logged the midpoint of early and late arrival (about 25 ps below the late
+arrival that the check reads), the mode repairs after the balance moved the latest register by
+17 ps, extraction added 8 ps, and the ECO stage 21 ps.
 
 .. list-table::
    :header-rows: 1

@@ -216,42 +216,173 @@ proc add_trunk {name driver_iterm target_x target_y step_length} {
   return $net
 }
 
+# Split a box and its items in two across its longer side, cuts times over
+#
+# Returns {box items} for each part. The cuts halve the box, not the items, so that each part's
+# centre lies the same wire length from its parent's centre as its siblings' do.
+proc split_box {box items cuts} {
+  if {$cuts == 0} {
+    return [list [list $box $items]]
+  }
+  lassign $box x1 y1 x2 y2
+  set low {}
+  set high {}
+  if {$x2 - $x1 >= $y2 - $y1} {
+    set middle [expr {($x1 + $x2) / 2}]
+    set low_box [list $x1 $y1 $middle $y2]
+    set high_box [list $middle $y1 $x2 $y2]
+    set index 0
+  } else {
+    set middle [expr {($y1 + $y2) / 2}]
+    set low_box [list $x1 $y1 $x2 $middle]
+    set high_box [list $x1 $middle $x2 $y2]
+    set index 1
+  }
+  foreach item $items {
+    if {[lindex $item $index] < $middle} {
+      lappend low $item
+    } else {
+      lappend high $item
+    }
+  }
+  return [concat [split_box $low_box $low [expr {$cuts - 1}]] [split_box $high_box $high [expr {$cuts - 1}]]]
+}
+
+# Load of a leaf driver's clock input on its local buffer, in fF
+#
+# The Liberty capacitance of the pin at the first corner, and the wire that reaches it. Weighed by
+# their pins alone, local groups of 43 leaf buffers came out with 66 ps slews (run r23).
+proc input_capacitance {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[get_property [lindex [get_lib_pins */$master/[[$iterm getMTerm] getName]] 0] capacitance] + $::clock_sink_wire_load}]
+}
+
+# Add count buffers side by side at one point, driven from one net, and return their output nets
+proc add_clock_drivers {name master input_net x y count} {
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend nets [add_clock_buffer [expr {$index ? "${name}_p$index" : $name}] $master $input_net $x $y]
+  }
+  return $nets
+}
+
+# Build the levels of an H-tree under one or two nets, and the local buffers at its ends
+#
+# Each level cuts its box into parts of equal size and puts a buffer at the centre of each part that
+# holds items, so that every branch of a level runs the same length of wire. A part that its next
+# level cuts in four gets two buffers side by side, each driving one half, since one buffer with four
+# arms of 126 um gave a 117 ps slew at the first level (run r23). With two nets, the first drives
+# the parts of the low half of the box. Below the last level the items of each part are grouped by
+# their input capacitance, at most local_load fF to a group, and each group gets a local buffer at
+# its centroid. Items are {x y iterm level weight}, the clock inputs of the leaf drivers, weighted by
+# their capacitance in fF.
+proc build_htree {name nets box items levels local_load} {
+  if {[llength $levels] == 0} {
+    set count [expr {max(1, int(ceil([items_weight $items] / $local_load)))}]
+    set index 0
+    foreach group [split_items $items $count] {
+      if {[llength $group] == 0} {
+        continue
+      }
+      lassign [items_centroid $group] x y
+      set child [add_clock_buffer ${name}_$index $::tree_local_buffer [lindex $nets 0] $x $y]
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $child
+      }
+      incr index
+    }
+    return
+  }
+  set parts [split_box $box $items [lindex $levels 0]]
+  set rest [lrange $levels 1 end]
+  set drivers [expr {[llength $rest] && [lindex $rest 0] >= 2 ? 2 : 1}]
+  set index 0
+  foreach part $parts {
+    lassign $part part_box members
+    set net [lindex $nets [expr {[llength $nets] > 1 && $index >= [llength $parts] / 2}]]
+    if {[llength $members]} {
+      lassign $part_box x1 y1 x2 y2
+      set child_nets [add_clock_drivers ${name}_$index $::tree_upper_buffer $net [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $drivers]
+      build_htree ${name}_$index $child_nets $part_box $members $rest $local_load
+    }
+    incr index
+  }
+}
+
 # Build one clock tree from a root driver pin
 #
-# The root drives a trunk of buffers in a straight line to the centroid of the tree's registers,
-# and the levels fan out from there.
-proc build_clock_tree {root_iterm depth leaf_size trunk_step} {
+# Every register hangs on a leaf driver: a split clock gate of its group, or a leaf buffer over at
+# most leaf_size plain registers. The root drives a trunk of buffers in a straight line to the
+# centre of the leaf drivers' bounding box, an H-tree spreads from there, and local buffers at its
+# ends drive the leaf drivers. Every register is then the same number of cells from the root.
+proc build_clock_tree {root_iterm levels leaf_size local_load trunk_step} {
+  set block [ord::get_db_block]
   set root_net [$root_iterm getNet]
   set name clktree_[$root_net getName]
-  set sinks {}
+  set drivers {}
+  set registers {}
   set gates 0
   foreach iterm [$root_net getITerms] {
     if {$iterm eq $root_iterm} {
       continue
     }
     set inst [$iterm getInst]
-    lassign [iterm_location $iterm] x y
     if {[string match ICG* [[$inst getMaster] getName]]} {
       foreach pair [split_gate $inst $leaf_size] {
-        lassign $pair gate weight
-        set gate_clock [$gate findITerm CLK]
-        lassign [iterm_location $gate_clock] gx gy
-        $gate_clock disconnect
-        lappend sinks [list $gx $gy $gate_clock [expr {$depth - 1}] [expr {max($weight - 1, $leaf_size)}]]
+        set gate_clock [[lindex $pair 0] findITerm CLK]
+        lassign [iterm_location $gate_clock] x y
+        lappend drivers [list $x $y $gate_clock 0 [input_capacitance $gate_clock]]
         incr gates
       }
       continue
     }
-    set level $depth
+    lassign [iterm_location $iterm] x y
     $iterm disconnect
-    lappend sinks [list $x $y $iterm $level 1]
+    lappend registers [list $x $y $iterm 0 1]
   }
 
-  # Run the trunk to the centroid of the sinks
-  lassign [items_centroid $sinks] target_x target_y
-  set net [add_trunk $name $root_iterm $target_x $target_y $trunk_step]
-  build_levels $name $net $sinks 0 $depth $leaf_size
-  puts "clock tree: [$root_net getName], [llength $sinks] sinks, $gates gates, $depth levels below the trunk"
+  # Give the plain registers leaf buffers
+  set groups [split_items $registers [expr {max(1, int(ceil(double([llength $registers]) / $leaf_size)))}]]
+  set groups [split_wide $groups [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]]
+  set index 0
+  foreach group $groups {
+    if {[llength $group] == 0} {
+      continue
+    }
+    lassign [items_centroid $group] x y
+    set leaf_net [add_clock_buffer ${name}_leaf$index $::tree_buffer $root_net $x $y]
+    foreach register $group {
+      [lindex $register 2] connect $leaf_net
+    }
+    set input [[$block findInst ${name}_leaf$index] findITerm A]
+    lappend drivers [list $x $y $input 0 [input_capacitance $input]]
+    incr index
+  }
+
+  # Run the trunk to the centre of the leaf drivers and spread the H-tree from there
+  #
+  # The box leaves out the outermost 0.5% of the leaf drivers on each side, which join the parts at
+  # its edges, since a few cclk registers that placement pulled 140 um east of the west strip
+  # stretched the whole cclk tree with them (run r23).
+  set xs [lsort -integer [lmap driver $drivers {lindex $driver 0}]]
+  set ys [lsort -integer [lmap driver $drivers {lindex $driver 1}]]
+  set low [expr {int(0.005 * [llength $drivers])}]
+  set high [expr {[llength $drivers] - 1 - $low}]
+  set box [list [lindex $xs $low] [lindex $ys $low] [expr {[lindex $xs $high] + 1}] [expr {[lindex $ys $high] + 1}]]
+  lassign $box x1 y1 x2 y2
+  set net [add_trunk $name $root_iterm [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $trunk_step]
+  set trunk_end [$block findInst [$net getName]]
+  $trunk_end swapMaster [[ord::get_db] findMaster $::tree_upper_buffer]
+  set nets [list $net]
+  if {[lindex $levels 0] >= 2} {
+    lassign [$trunk_end getLocation] x y
+    lappend nets [add_clock_buffer [$trunk_end getName]_p1 $::tree_upper_buffer [[$trunk_end findITerm A] getNet] $x $y]
+  }
+  build_htree $name $nets $box $drivers $levels $local_load
+  puts [format "clock tree: %s, %d leaf drivers (%d gates, %d leaf buffers over %d registers), H-tree levels {%s} over %.1f x %.1f um" \
+    [$root_net getName] [llength $drivers] $gates $index [llength $registers] $levels \
+    [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}]]
 }
 
 # Buffer a high-fanout signal from its port with a trunk and the same levels

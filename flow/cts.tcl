@@ -26,7 +26,7 @@ if {[info exists ::env(CTS_BALANCE_SCAN)]} {
   estimate_parasitics -placement
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
-  set gap [balance_scan_clock [lmap {root depth} $clock_tree_depths {set root}] B1 $scan_delay_buffer $scan_delay_guess]
+  set gap [balance_scan_clock [dict keys $clock_tree_levels] B1 $scan_delay_buffer $scan_delay_guess]
   detailed_placement
   check_placement -verbose
   global_connect
@@ -40,7 +40,7 @@ if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
   open_tree_db FULL
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::clock_balance_count
-  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
+  set added [balance_tree_leaves [dict keys $clock_tree_levels] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
   check_placement -verbose
   global_connect
   write_db $flow_dir/cts.odb
@@ -70,6 +70,30 @@ if {[info exists ::env(CTS_REPAIR_MODE)]} {
   write_db $flow_dir/cts.odb
   puts "cts: $mode repaired after [expr {[clock seconds] - $start}] s"
   exit
+}
+
+# Print the latest, mean and earliest clock arrival of each tree's registers at the slow corner
+#
+# The arrivals are those that the clock tree check reads, with the constraints' derate, at the
+# registers below each tree's root.
+proc report_tree_latency {stage} {
+  foreach root [dict keys $::clock_tree_levels] {
+    set members [tree_registers $root]
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+      if {![dict exists $members [sta::sta_to_db_inst [$pin instance]]]} {
+        continue
+      }
+      set time [get_property $pin arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e6} {
+        lappend times $time
+      }
+    }
+    set times [lsort -real $times]
+    puts [format "%s: %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f, %d registers" $stage $root \
+      [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+  }
 }
 
 read_db $flow_dir/place.odb
@@ -120,21 +144,29 @@ foreach {inst net} $sram_clocks {
 # Build the trees
 #
 # The stock tree builder makes a binary tree of ten or more levels over 10,000 registers, and
-# balanced the gated groups 190 to 260 ps apart, so each tree is built here instead: a trunk from
-# the test mux to the middle of its registers, then a few levels of wide fanout.
+# balanced the gated groups 190 to 260 ps apart, so each tree is built here instead.
+foreach {name master} $clock_root_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: clock root cell $name not found"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
 source flow/clock_tree.tcl
 set ::clock_trunk_buffer $clock_trunk_buffer
 set ::tree_buffer $clock_buffer
-set ::tree_upper_buffer $clock_trunk_buffer
+set ::tree_local_buffer $clock_local_buffer
+set ::tree_upper_buffer $clock_htree_buffer
 set ::tree_signal_type CLOCK
 set ::clock_gate_cell $clock_gate_cell
 set ::clock_gate_cluster $clock_gate_cluster
 set ::clock_gate_span $clock_gate_span
+set ::clock_sink_wire_load $clock_sink_wire_load
 set ::clock_tree_buffers 0
 set ::clock_trunk_at_root $clock_trunk_at_root
 set dbu [$block getDbUnitsPerMicron]
-foreach {root depth} $clock_tree_depths {
-  build_clock_tree [[$block findInst $root] findITerm Y] $depth $clock_leaf_size [expr {round($clock_trunk_step * $dbu)}]
+foreach {root levels} $clock_tree_levels {
+  build_clock_tree [[$block findInst $root] findITerm Y] $levels $clock_leaf_size $clock_local_load [expr {round($clock_trunk_step * $dbu)}]
 }
 buffer_port_branch scan_clk [[$block findInst u_lclk_test_mux.u_ao] findITerm B1] [expr {round($clock_trunk_step * $dbu)}]
 
@@ -320,10 +352,14 @@ global_connect
 read_built_mode FULL
 estimate_parasitics -placement
 report_slack_summary "cts: trees built" FULL
+report_tree_latency "cts: trees built"
 report_clock_latency -scenes SS > $flow_dir/cts_latency_full.txt
 report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
 write_db $flow_dir/cts.odb
 puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+if {[info exists ::env(CTS_TREES_ONLY)]} {
+  exit
+}
 
 # Repair FULL, balance the leaves within its setup slack and the scan clock, then repair each mode
 # in a session of its own

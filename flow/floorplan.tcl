@@ -239,35 +239,56 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # streams take the west edge, write cells to the north, egress to the south. The link clocks enter
 # on the north edge just west of the keep-out, and cclk, scan, the resets and the register port on
 # the south edge under the west strip and the write buffer column.
-set band_bottom $core_margin
+#
+# Each data pin gets a window of its own, in bit order along its band, so that its port register
+# sits beside it. Left to the pin placer, the 591 west pins of run r21 crowded into 58 um beside the
+# logic that they reach, and the port registers and hold buffers behind them crowded with them.
+proc spread_pins {side names low high} {
+  set step [expr {($high - $low) / [llength $names]}]
+  set position $low
+  foreach name $names {
+    set_io_pin_constraint -pin_names [list $name] -region [format "%s:%.3f-%.3f" $side $position [expr {$position + $step}]]
+    set position [expr {$position + $step}]
+  }
+}
+
+# Name a bus's ports from bit low to bit high
+proc bus_bits {bus low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+set band_bottom [expr {$core_margin + 0.5}]
 set band_top [expr {$keepout_y1 - $macro_halo}]
 set band_height [expr {($band_top - $band_bottom) / 8}]
 for {set link 0} {$link < 8} {incr link} {
-  set names {}
-  for {set bit [expr {64 * $link}]} {$bit < 64 * $link + 64} {incr bit} {
-    lappend names "tx_data\[$bit\]" "rx_data\[$bit\]"
-  }
-  lappend names "tx_ctl\[$link\]" "rx_ctl\[$link\]"
-  set y1 [expr {$band_bottom + $link * $band_height + 0.5}]
-  set_io_pin_constraint -pin_names $names -region [format "right:%.3f-%.3f" $y1 [expr {$y1 + $band_height - 1}]]
+  set low [expr {64 * $link}]
+  set names [concat "tx_ctl\[$link\]" [bus_bits tx_data $low [expr {$low + 63}]] \
+    "rx_ctl\[$link\]" [bus_bits rx_data $low [expr {$low + 63}]]]
+  set y1 [expr {$band_bottom + $link * $band_height}]
+  spread_pins right $names $y1 [expr {$y1 + $band_height - 0.5}]
 }
 
-set west_groups {eg {eg_*} rd {rd_*} wr {wr_*}}
-set west_counts {}
-foreach {group pattern} $west_groups {
-  dict set west_counts $group [llength [get_ports $pattern]]
+# Egress to the south, read requests in the middle, write cells to the north
+set west_names [concat \
+  [bus_bits eg_data 0 255] [bus_bits eg_queue 0 4] {eg_last eg_error eg_valid eg_ready} \
+  [bus_bits rd_queue 0 4] [bus_bits rd_addr 0 29] {rd_valid rd_ready} \
+  {wr_valid wr_ready wr_last} [bus_bits wr_addr 0 29] [bus_bits wr_data 0 255]]
+set west_ports [get_ports {eg_* rd_* wr_*}]
+if {[llength $west_names] != [llength $west_ports]} {
+  error "floorplan: [llength $west_names] west pins named, [llength $west_ports] ports"
 }
-set west_total [tcl::mathop::+ {*}[dict values $west_counts]]
-set y1 $core_margin
-foreach {group pattern} $west_groups {
-  set y2 [expr {$y1 + $core_height * [dict get $west_counts $group] / double($west_total)}]
-  set_io_pin_constraint -pin_names $pattern -region [format "left:%.3f-%.3f" [expr {$y1 + 0.5}] [expr {$y2 - 0.5}]]
-  set y1 $y2
-}
+spread_pins left $west_names [expr {$core_margin + 0.5}] [expr {$die_height - $core_margin - 0.5}]
 
 set_io_pin_constraint -pin_names {lclk_a lclk_b} \
   -region [format "top:%.3f-%.3f" [expr {$keepout_x1 - 12}] [expr {$keepout_x1 - 2}]]
-set_io_pin_constraint -pin_names {cclk scan_clk crst_n lrst_n reg_* scan_*} \
+# Keep cclk under the middle of the west strip, where its tree's trunk runs north
+set_io_pin_constraint -pin_names {cclk} \
+  -region [format "bottom:%.3f-%.3f" [expr {$core_margin + 0.4 * $west_width}] [expr {$core_margin + 0.6 * $west_width}]]
+set_io_pin_constraint -pin_names {scan_clk crst_n lrst_n reg_* scan_*} \
   -region [format "bottom:%.3f-%.3f" $core_margin $spine_x]
 
 place_pins -hor_layers $pin_layers_east_west -ver_layers $pin_layers_north_south -corner_avoidance 2

@@ -2,14 +2,22 @@
 
 # Clock trees
 #
-# Each root is the test mux that starts a tree, with the buffer levels below the trunk.
-set clock_buffer BUFx12_ASAP7_75t_L
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+# Each root is the test mux that starts a tree. Its trunk runs to the centre of the tree's leaf
+# drivers, and each H-tree level below it cuts every part of the box in two as often as listed.
+# The tree cells are SLVT: the LVT trees of run r21 reached 574 ps of lclk insertion against 420.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set clock_local_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_htree_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
+set clock_tree_levels {u_lclk_test_mux.u_ao {2 2} u_cclk_test_mux.u_ao {1 2}}
+# Load that one local buffer drives, in fF: each leaf driver's clock pin and a share of wire
+set clock_local_load 60
+set clock_sink_wire_load 2.5
 # The split clock gates stand in for leaf buffers. In run r12 an ICGx4 with 23 registers (39 fF)
 # took 52 ps and left a 134 ps slew, 173 ps at the far register, where a BUFx12 leaf took 30 ps
 # with a 21 ps slew (extracted, SS); the ICGx8DC has the same function at about twice the drive.
-set clock_gate_cell ICGx8DC_ASAP7_75t_L
+set clock_gate_cell ICGx5_ASAP7_75t_SL
 # A split gate takes at most 16 registers, and a cluster is halved until its bounding box spans at
 # most 40 um across and up together. With 24 registers, ICGx8DC gates left 354 clock pins over the
 # sign-off limit of 60 ps at TT on placement estimates (run r13's tree stage), with 16 they left
@@ -17,8 +25,16 @@ set clock_gate_cell ICGx8DC_ASAP7_75t_L
 # out over the limit on twice as many pins as its estimates.
 set clock_gate_cluster 16
 set clock_gate_span 40
-set clock_tree_depths {u_lclk_test_mux.u_ao 4 u_cclk_test_mux.u_ao 3}
-set clock_leaf_size 24
+set clock_leaf_size 16
+
+# Cells of the clock roots, swapped for faster ones of the same function
+set clock_root_cells {
+  u_lclk_mux.u_gate_a.u_icg ICGx2_ASAP7_75t_SL
+  u_lclk_mux.u_gate_b.u_icg ICGx2_ASAP7_75t_SL
+  u_lclk_mux.u_or OR2x4_ASAP7_75t_SL
+  u_lclk_test_mux.u_ao AO22x2_ASAP7_75t_SL
+  u_cclk_test_mux.u_ao AO22x2_ASAP7_75t_SL
+}
 
 # Drives the link clock ports' own synchronizer registers
 set clock_port_register_buffer BUFx4_ASAP7_75t_L
@@ -32,7 +48,7 @@ set clock_trunk_step 90
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_delay 25
 set clock_balance_quantile 0.97
-set clock_balance_passes 6
+set clock_balance_passes 0
 # After the first FULL repair, a branch is lifted no further than the setup slack of the paths that
 # its registers launch, less this margin in ps
 set clock_balance_launch_margin 20

@@ -160,3 +160,69 @@ Verification.
      - Ingress checks wr_last and discards a second beat whose first was dropped. After a link reset
        egress ends a cell already started with one beat that has eg_last and eg_error high.
      - reset_link, reset_cclk
+
+Clock tree plan
+---------------
+
+The H-tree plan of the clock trees (specification, section Clock trees) was reviewed the same way
+before its first full run, with the requirements, the plan, the tree stage's scripts and the stage
+delays of its first trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The cclk tree reached 337.6 ps at the tree stage. With 13 ps more on extracted wires it misses
+       350 ps before any repair, and run r21 grew by another 38 ps after the tree stage. About 650
+       cclk registers of the configuration and counter transfers had been placed up to 140 um east,
+       which stretched the cclk tree over 156 um of width.
+     - Serious
+     - The cclk registers are pulled into the west strip at placement, and the cclk pin stands under
+       the middle of the strip. The cclk tree covers 36 x 264 um and reaches 303 ps at the tree stage.
+     - tree stage report; clock tree check on the routed database
+   * - T2
+     - The claim that the lclk limit cannot be met did not add up: the first level ran at 0.74 ps per
+       um with 124 ps slews at its buffers, and one second-level buffer drove 18 local buffers in 60
+       ps against 39 ps for one with 4.
+     - Moderate
+     - Each last-level part repeats its buffer side by side for every 10 local buffers. Splitting the
+       first level into two binary levels was tried and was 3 ps slower (run r23). The lclk tree
+       still reaches about 460 ps at the tree stage, and the miss stays listed with its cause.
+     - tree stage report; clock tree check
+   * - T3
+     - Skew from unequal loads: split gates left with one register arrived 19 ps before gates with
+       twelve, and an SRAM clock pin (25 fF) on a register leaf buffer added about 10 ps and a 53 ps
+       slew.
+     - Moderate
+     - A split gate keeps at least 4 registers, and each SRAM clock pin gets a leaf buffer of its
+       own that counts in its local group's load.
+     - tree stage report; clock tree check
+   * - T4
+     - In SHIFT every crossing between cclk and lclk registers becomes a scan_clk path whose hold on
+       the functional input was checked, since the scan flop's hold arc on D does not depend on SE.
+       The delay chain that balanced the two trees for it held at one corner only: about 46 to 90 ps
+       early at FF.
+     - Serious
+     - SHIFT checks hold only on the scan inputs and ports, with a written reason, and the scan
+       chain check proves that every scan flop's enable comes from scan_en. The delay chain is gone.
+     - SHIFT timing in sign-off; check-scan-chains
+   * - T5
+     - At FF a chain that steps from an early leaf to a late one tolerates only about 8 ps of skew on
+       its scan input, against about 30 ps between leaves.
+     - Minor
+     - None in the tree. The repair of every mode at both corners buffers the scan inputs that miss
+       hold, with 10 ns of setup room.
+     - SHIFT hold at FF in sign-off
+   * - T6
+     - The plan's part sizes, extraction figures, scan chain counts and the SHIFT column of the port
+       table were wrong.
+     - Minor
+     - Corrected in the specification.
+     - none
+

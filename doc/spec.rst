@@ -108,28 +108,28 @@ Port budgets are taken from the clock arrival at the port registers.
    * - Ports
      - Modes
      - Input and output delay
-     - FULL
-     - COMPAT
+     - Value
    * - tx_*, rx_* (east, PHYs abut)
      - FULL, COMPAT
      - 40% of the lclk period
-     - 400 ps
-     - 640 ps
+     - 400 ps in FULL, 640 ps in COMPAT
    * - wr_*, rd_*, eg_* (west, manager across the slice)
      - FULL, COMPAT
      - 50% of the cclk period
      - 500 ps
-     - 500 ps
    * - Register port and the other ports
-     - all
+     - FULL, COMPAT
      - 50% of their clock
-     - 500 ps
      - 500 ps
    * - Every port
      - SHIFT
      - 25% of scan_clk
      - 2.5 ns
-     -
+
+In SHIFT hold is checked only on the scan inputs of the flops and on the ports. With scan_en at 1
+every scan flop samples its scan input, so a functional input cannot change what the chains shift,
+and the flops outside the chains hold no chain bit. The scan chain check shows that every scan
+flop's enable comes from scan_en through buffers alone.
 
 Every path between cclk and either link clock, and between the two link clocks, has
 ``set_max_delay 1.0 ns -ignore_clock_latency`` and a hold false path. This covers FIFO words and
@@ -310,17 +310,19 @@ Clock trees
 -----------
 
 Both trees are built by the flow's own tree stage, the same way. Every register hangs on a leaf
-driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span) or a leaf buffer
-(BUFx12, at most 16 plain registers). A trunk of buffers runs from the test multiplexer to the
-centre of the tree's leaf drivers, and an H-tree spreads from there. Each H-tree level cuts every
-part of the box into parts of equal size and puts buffers at their centres, so all branches of a
-level run the same length of wire. In each part of the last level, local buffers (BUFx24) drive
-the leaf drivers in compact groups of at most 60 fF, counting 2.5 fF of wire for each leaf driver.
-Every register is therefore the same number of cells from its root, and no buffer is added to
-balance a branch. A part that its next level cuts in four gets two buffers side by side, one for
-each half, to keep the slew of the long arms down. The tree cells are SLVT, and the root chain's
-cells (the multiplexer's clock gates and OR gate, both test multiplexers) are swapped for SLVT
-cells of the same function. SRAM clock pins join the nearest leaf after the tree is built.
+driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span and at least 4 after a
+span split) or a leaf buffer (BUFx12, at most 16 plain registers). Each SRAM clock pin (25 fF) gets
+a leaf buffer of its own. A trunk of buffers runs from the test multiplexer to the centre of the
+tree's leaf drivers, and an H-tree spreads from there. Each H-tree level cuts every part of the box
+into parts of equal size and puts a buffer at the centre of each part that holds leaf drivers, so
+all branches of a level run the same length of wire. In each part of the last level, local buffers
+(BUFx24) drive the leaf drivers in compact groups of at most 60 fF, counting 2.5 fF of wire for each
+leaf driver, and the part's buffer is repeated side by side so that each copy drives at most 10
+local buffers. Every register is therefore the same number of cells from its root, and no buffer is
+added to balance a branch. The tree cells are SLVT, and the root chain's cells (the multiplexer's
+clock gates and OR gate, both test multiplexers) are swapped for SLVT cells of the same function.
+The box of the leaf drivers leaves out the outermost 0.5% on each side, and those join the parts at
+its edges.
 
 .. list-table::
    :header-rows: 1
@@ -332,53 +334,76 @@ cells of the same function. SRAM clock pins join the nearest leaf after the tree
      - Leaf drivers
    * - lclk
      - test multiplexer beside lclk_a and lclk_b, north-west of the keep-out
-     - about 206 um to the die centre, 4 buffers
+     - about 207 um to the die centre, 4 buffers
      - two, each cutting in four (16 parts of about 52 x 70 um)
-     - about 1,300 gates and 660 leaf buffers
+     - about 1,250 gates, 650 leaf buffers and the 8 SRAMs
    * - cclk
-     - test multiplexer beside cclk, under the west strip
-     - north along the west strip to its centre
-     - two, cutting in two and then in four (8 parts)
-     - about 350 gates and 130 leaf buffers
+     - test multiplexer beside cclk, under the middle of the west strip
+     - about 138 um north along the west strip to its centre, 3 buffers
+     - two, cutting in two and then in four (8 parts of about 36 x 33 um)
+     - about 350 gates and 120 leaf buffers
 
-The budget below is measured, not planned. It gives the stage delays of the latest lclk register
-at the slow corner with the constraints' 5% late derate, on placement estimates with clock wires
-on M5, as the tree stage reports them (run r23, tree stage only).
+The cclk registers of the configuration and counter transfers are pulled into the west strip at
+placement, since the placer draws them towards the links across their crossings. Their crossing
+paths are bounded by a maximum delay without clock latency, so the distance costs nothing, and the
+cclk tree covers the west strip alone.
+
+The budget below is measured, not planned. It gives the stage delays of the latest register of each
+tree at the slow corner with the constraints' 5% late derate, on placement estimates with clock
+wires on M5, as the tree stage reports them (run r23, tree stage only).
 
 .. list-table::
    :header-rows: 1
 
-   * - lclk stage
-     - Wire and cell (ps)
+   * - Stage
+     - lclk (ps)
+     - cclk (ps)
    * - Root chain: clock gate, OR gate, test multiplexer
      - 71
-   * - Trunk, 4 buffers over 206 um
-     - 142
-   * - First H-tree level, arms of about 108 um
-     - 80
-   * - Second H-tree level, arms of about 48 um
-     - 53
-   * - Local buffer
-     - 59
+     - 33
+   * - Trunk to the centre of the leaf drivers
+     - 141
+     - 98
+   * - First H-tree level, wire and buffer
+     - 79
+     - 44
+   * - Second H-tree level, wire and buffer
+     - 69
+     - 42
+   * - Local buffer, wire and buffer
+     - 56
+     - 42
    * - Leaf driver (clock gate) and its wire to the register
+     - 46
      - 44
    * - Latest register
-     - 449
+     - 461
+     - 303
+   * - Earliest register
+     - 411
+     - 268
 
-A buffered clock wire on these estimates costs about 0.53 ps per um, and the farthest part of the
-lclk tree lies about 440 um of wire from the root, because the root must stay beside the link
-clock pins at the north-east corner while the registers cover the whole die. The tree therefore
-reaches about 450 ps at its latest register at the tree stage, against the limit of 420 ps, and
-the plan's budget of 350 ps (root chain 110, trunk 150, branches 90) cannot be met with this pin
-position, these cells and clock wires of this resistance. The skew stays under 50 ps, since the
-levels are symmetric. The cclk tree reaches about 340 ps with a much shorter trunk.
+A buffered clock wire on these estimates costs about 0.53 ps per um on the trunk and up to 0.74 ps
+per um on the first H-tree level, whose arms of about 110 um are slowed by their own wire (118 ps
+slew at the next buffer). The farthest part of the lclk tree lies about 440 um of wire from the
+root, because the root must stay beside the link clock pins at the north-east corner while the
+registers cover the whole die. The lclk tree therefore reaches about 460 ps at its latest register
+at the tree stage, against the limit of 420 ps. The first-level buffers of the two western
+quadrants would stand on the write-buffer column, and legalization moves them about 18 um to its
+edge, which lengthens the arms to their western parts and costs about 15 ps. The skew is about 50
+ps for lclk and 35 ps for cclk. The cclk tree reaches about 303 ps, which leaves about 47 ps for
+extraction and repair.
 
-The routed trees of run r21 read 13 ps later on extracted wires than on placement estimates of
-the same database, so the tree stage's figures stand for the routed tree to within that. The
-70 ps by which run r21's routed lclk tree exceeded its tree stage's log came from four sources:
-the balance step logged the midpoint of early and late arrival (about 25 ps below the late
-arrival that the check reads), the mode repairs after the balance moved the latest register by
-17 ps, extraction added 8 ps, and the ECO stage 21 ps.
+On run r21's routed database the latest register read 13 ps later on extracted wires than on
+placement estimates of the same database. Run r21's routed lclk tree exceeded its tree stage's log
+by 70 ps, for four reasons: the balance step logged the midpoint of early and late arrival (about
+25 ps below the late arrival that the check reads), the mode repairs after the balance moved the
+latest register by 17 ps, extraction added 8 ps on the route database, and the ECO stage 21 ps.
+
+In SHIFT the scan clock reaches the cclk tree at the south edge and the lclk tree through a
+buffered branch of about 290 um to the lclk test multiplexer, so the two trees shift well apart.
+Every chain stays inside one tree, and SHIFT checks hold only on the scan inputs and the ports, so
+the two trees are not balanced against each other.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +425,8 @@ Scan
 
 There are 16 chains. None mixes cclk and lclk flops, and the reset and multiplexer synchronizers
 stay out of them. The split is set from the synthesized flop counts so that chain lengths agree
-within 10%. At the plan estimate of about 3,500 cclk and 14,300 lclk flops, 3 cclk and 13 lclk
-chains give about 1,170 and 1,100 flops a chain. The scan flops are SDFH cells, which have only an
+within 10%. The synthesized netlist has 6,922 cclk and 28,069 lclk scan flops, so 3 cclk and 13
+lclk chains hold 2,307 and 2,159 flops a chain, 6.4% apart. The scan flops are SDFH cells, which have only an
 inverting output, so every chain inverts. SHIFT runs at 10 ns.
 
 Cells and sizing

@@ -154,14 +154,15 @@ proc split_gate {gate leaf_size} {
 #
 # A gate's registers can lie far apart even in a cluster of 16: with placement estimates, 14 gates
 # in run r14's first tree stage still left 63 clock pins over 60 ps at TT, on clusters spread over
-# a FIFO's rows.
+# a FIFO's rows. No half holds fewer than clock_min_cluster registers, since a gate with one
+# register arrives about 19 ps before one with twelve.
 proc split_wide {groups span} {
   set result {}
   foreach group $groups {
     set xs [lmap item $group {lindex $item 0}]
     set ys [lmap item $group {lindex $item 1}]
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent > $span && [llength $group] > 1} {
+    if {$extent > $span && [llength $group] >= 2 * $::clock_min_cluster} {
       lappend result {*}[split_wide [split_items $group 2] $span]
     } else {
       lappend result $group
@@ -266,45 +267,53 @@ proc add_clock_drivers {name master input_net x y count} {
   return $nets
 }
 
-# Build the levels of an H-tree under one or two nets, and the local buffers at its ends
+# Group leaf drivers for local buffers, at most local_load fF to a group
+proc local_groups {items local_load} {
+  return [split_items $items [expr {max(1, int(ceil([items_weight $items] / $local_load)))}]]
+}
+
+# Build the levels of an H-tree under a net, and the local buffers at its ends
 #
 # Each level cuts its box into parts of equal size and puts a buffer at the centre of each part that
-# holds items, so that every branch of a level runs the same length of wire. A part that its next
-# level cuts in four gets two buffers side by side, each driving one half, since one buffer with four
-# arms of 126 um gave a 117 ps slew at the first level (run r23). With two nets, the first drives
-# the parts of the low half of the box. Below the last level the items of each part are grouped by
-# their input capacitance, at most local_load fF to a group, and each group gets a local buffer at
-# its centroid. Items are {x y iterm level weight}, the clock inputs of the leaf drivers, weighted by
-# their capacitance in fF.
-proc build_htree {name nets box items levels local_load} {
-  if {[llength $levels] == 0} {
-    set count [expr {max(1, int(ceil([items_weight $items] / $local_load)))}]
-    set index 0
-    foreach group [split_items $items $count] {
-      if {[llength $group] == 0} {
-        continue
-      }
-      lassign [items_centroid $group] x y
-      set child [add_clock_buffer ${name}_$index $::tree_local_buffer [lindex $nets 0] $x $y]
+# holds items, so that every branch of a level runs the same length of wire. Below the last level
+# the items of each part are grouped by their load, at most local_load fF to a group, and each group
+# gets a local buffer at its centroid. The last level's part gets one buffer for every
+# local_fanout local buffers, side by side, each driving a compact share of them: one buffer with 18
+# local buffers took 60 ps where one with 4 took 39 (run r23). Items are {x y iterm level weight},
+# the clock inputs of the leaf drivers, weighted by their load in fF.
+proc build_htree {name net box items levels local_load local_fanout} {
+  set rest [lrange $levels 1 end]
+  set index 0
+  foreach part [split_box $box $items [lindex $levels 0]] {
+    lassign $part part_box members
+    if {[llength $members] == 0} {
+      incr index
+      continue
+    }
+    lassign $part_box x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    if {[llength $rest]} {
+      set child [add_clock_buffer ${name}_$index $::tree_upper_buffer $net $x $y]
+      build_htree ${name}_$index $child $part_box $members $rest $local_load $local_fanout
+      incr index
+      continue
+    }
+
+    # Share the part's local buffers out over drivers side by side
+    set groups [local_groups $members $local_load]
+    set drivers [expr {int(ceil(double([llength $groups]) / $local_fanout))}]
+    set nets [add_clock_drivers ${name}_$index $::tree_upper_buffer $net $x $y $drivers]
+    set local 0
+    foreach group $groups {
+      lassign [items_centroid $group] group_x group_y
+      set driver_net [lindex $nets [expr {$local * $drivers / [llength $groups]}]]
+      set child [add_clock_buffer ${name}_${index}_$local $::tree_local_buffer $driver_net $group_x $group_y]
       foreach item $group {
         [lindex $item 2] disconnect
         [lindex $item 2] connect $child
       }
-      incr index
-    }
-    return
-  }
-  set parts [split_box $box $items [lindex $levels 0]]
-  set rest [lrange $levels 1 end]
-  set drivers [expr {[llength $rest] && [lindex $rest 0] >= 2 ? 2 : 1}]
-  set index 0
-  foreach part $parts {
-    lassign $part part_box members
-    set net [lindex $nets [expr {[llength $nets] > 1 && $index >= [llength $parts] / 2}]]
-    if {[llength $members]} {
-      lassign $part_box x1 y1 x2 y2
-      set child_nets [add_clock_drivers ${name}_$index $::tree_upper_buffer $net [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $drivers]
-      build_htree ${name}_$index $child_nets $part_box $members $rest $local_load
+      incr local
     }
     incr index
   }
@@ -316,12 +325,13 @@ proc build_htree {name nets box items levels local_load} {
 # most leaf_size plain registers. The root drives a trunk of buffers in a straight line to the
 # centre of the leaf drivers' bounding box, an H-tree spreads from there, and local buffers at its
 # ends drive the leaf drivers. Every register is then the same number of cells from the root.
-proc build_clock_tree {root_iterm levels leaf_size local_load trunk_step} {
+proc build_clock_tree {root_iterm levels leaf_size local_load local_fanout trunk_step} {
   set block [ord::get_db_block]
   set root_net [$root_iterm getNet]
   set name clktree_[$root_net getName]
   set drivers {}
   set registers {}
+  set macros {}
   set gates 0
   foreach iterm [$root_net getITerms] {
     if {$iterm eq $root_iterm} {
@@ -339,12 +349,22 @@ proc build_clock_tree {root_iterm levels leaf_size local_load trunk_step} {
     }
     lassign [iterm_location $iterm] x y
     $iterm disconnect
-    lappend registers [list $x $y $iterm 0 1]
+    if {[[$inst getMaster] isBlock]} {
+      set pin_box [$iterm getBBox]
+      lappend macros [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $iterm 0 1]
+    } else {
+      lappend registers [list $x $y $iterm 0 1]
+    }
   }
 
-  # Give the plain registers leaf buffers
+  # Give the plain registers leaf buffers, and each SRAM clock pin a leaf buffer of its own
+  #
+  # An SRAM clock pin takes 25 fF, as much as a whole leaf of registers.
   set groups [split_items $registers [expr {max(1, int(ceil(double([llength $registers]) / $leaf_size)))}]]
   set groups [split_wide $groups [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]]
+  foreach macro $macros {
+    lappend groups [list $macro]
+  }
   set index 0
   foreach group $groups {
     if {[llength $group] == 0} {
@@ -372,16 +392,10 @@ proc build_clock_tree {root_iterm levels leaf_size local_load trunk_step} {
   set box [list [lindex $xs $low] [lindex $ys $low] [expr {[lindex $xs $high] + 1}] [expr {[lindex $ys $high] + 1}]]
   lassign $box x1 y1 x2 y2
   set net [add_trunk $name $root_iterm [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $trunk_step]
-  set trunk_end [$block findInst [$net getName]]
-  $trunk_end swapMaster [[ord::get_db] findMaster $::tree_upper_buffer]
-  set nets [list $net]
-  if {[lindex $levels 0] >= 2} {
-    lassign [$trunk_end getLocation] x y
-    lappend nets [add_clock_buffer [$trunk_end getName]_p1 $::tree_upper_buffer [[$trunk_end findITerm A] getNet] $x $y]
-  }
-  build_htree $name $nets $box $drivers $levels $local_load
-  puts [format "clock tree: %s, %d leaf drivers (%d gates, %d leaf buffers over %d registers), H-tree levels {%s} over %.1f x %.1f um" \
-    [$root_net getName] [llength $drivers] $gates $index [llength $registers] $levels \
+  [$block findInst [$net getName]] swapMaster [[ord::get_db] findMaster $::tree_upper_buffer]
+  build_htree $name $net $box $drivers $levels $local_load $local_fanout
+  puts [format "clock tree: %s, %d leaf drivers (%d gates, %d leaf buffers over %d registers and %d SRAMs), H-tree levels {%s} over %.1f x %.1f um" \
+    [$root_net getName] [llength $drivers] $gates $index [llength $registers] [llength $macros] $levels \
     [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}]]
 }
 
@@ -454,87 +468,6 @@ proc tree_registers {root_inst} {
     }
   }
   return $registers
-}
-
-# Mean scan clock latency of the registers of each tree, in ps
-proc scan_clock_means {members} {
-  set latencies [::clock_arrival::latencies]
-  if {![dict exists $latencies scan_clk]} {
-    error "balance: scan_clk reaches no register"
-  }
-  set sums [dict create]
-  set counts [dict create]
-  dict for {pin corners} [dict get $latencies scan_clk] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    dict for {root registers} $members {
-      if {[dict exists $registers $inst]} {
-        dict incr counts $root
-        dict set sums $root [expr {([dict exists $sums $root] ? [dict get $sums $root] : 0.0) + [lindex $corners 1] * 1e12}]
-      }
-    }
-  }
-  set means [dict create]
-  dict for {root registers} $members {
-    if {![dict exists $counts $root]} {
-      error "balance: no scan_clk register found below $root"
-    }
-    dict set means $root [expr {[dict get $sums $root] / [dict get $counts $root]}]
-    puts [format "clock tree: scan_clk reaches %d of %d registers below %s at %.1f ps on average" \
-      [dict get $counts $root] [dict size $registers] $root [dict get $means $root]]
-  }
-  return $means
-}
-
-# Delay the scan clock into the earlier of two trees, so that both shift on the same mean edge
-#
-# In SHIFT the scan clock enters both test muxes, and the port budgets count from its mean arrival.
-# The lclk tree is deeper and starts across the die, so without a delay ahead of the cclk tree the
-# two trees shift about 380 ps apart and every scan port path of the earlier tree misses hold. The
-# chain of buffers goes on the earlier tree's test clock pin. Its length is set again from the
-# delay that the first chain measured, and the last pass only reports.
-proc balance_scan_clock {roots test_pin buffer buffer_delay} {
-  set block [ord::get_db_block]
-  set members [dict create]
-  foreach root $roots {
-    dict set members $root [tree_registers $root]
-  }
-  set means [scan_clock_means $members]
-  lassign [lsort -real -stride 2 -index 1 $means] early early_mean late late_mean
-  set first_gap [expr {$late_mean - $early_mean}]
-  set input [[$block findInst $early] findITerm $test_pin]
-  lassign [[$input getInst] getLocation] x y
-  set source [$input getNet]
-  set chain {}
-  set count [expr {int(floor($first_gap / $buffer_delay + 0.5))}]
-  foreach pass {1 2} {
-    puts [format "clock tree: pass %d, %s is %.1f ps early, chain of %d buffers" $pass $early $first_gap $count]
-
-    # Lengthen or shorten the chain to count buffers
-    $input disconnect
-    while {[llength $chain] > $count} {
-      set last [lindex $chain end]
-      set chain [lrange $chain 0 end-1]
-      set net [[$last findITerm Y] getNet]
-      odb::dbInst_destroy $last
-      odb::dbNet_destroy $net
-    }
-    set net [expr {[llength $chain] ? [[[lindex $chain end] findITerm Y] getNet] : $source}]
-    while {[llength $chain] < $count} {
-      set net [add_clock_buffer clktree_scan_delay[incr ::scan_delay_count] $buffer $net $x $y]
-      lappend chain [$block findInst [$net getName]]
-    }
-    $input connect $net
-    estimate_parasitics -placement
-
-    set means [scan_clock_means $members]
-    set gap [expr {[dict get $means $late] - [dict get $means $early]}]
-    if {$pass == 1 && $count > 0} {
-      set buffer_delay [expr {max(1.0, ($first_gap - $gap) / $count)}]
-      set count [expr {int(floor($first_gap / $buffer_delay + 0.5))}]
-    }
-    puts [format "clock tree: pass %d, %s now %.1f ps early, %.1f ps a buffer" $pass $early $gap $buffer_delay]
-  }
-  return $gap
 }
 
 # Collect the buffers and gates of a tree below a root instance

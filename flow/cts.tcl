@@ -20,21 +20,6 @@ proc open_tree_db {mode} {
   read_built_mode $mode
 }
 
-# Balance the scan clock between the two trees, when called for that alone
-if {[info exists ::env(CTS_BALANCE_SCAN)]} {
-  open_tree_db SHIFT
-  estimate_parasitics -placement
-  source flow/clock_tree.tcl
-  lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
-  set gap [balance_scan_clock [dict keys $clock_tree_levels] B1 $scan_delay_buffer $scan_delay_guess]
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  write_db $flow_dir/cts.odb
-  puts [format "cts: scan clock balanced to %.1f ps between the trees after %d s" $gap [expr {[clock seconds] - $start}]]
-  exit
-}
-
 # Balance the leaves of each tree, when called for that alone
 if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
   open_tree_db FULL
@@ -110,37 +95,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the tree
-#
-# The tree builder gives macros a tree of their own and balances it against the registers coarsely,
-# so the SRAMs join the register tree after it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm clk]
-    lappend sram_clocks $inst [$clock_pin getNet]
-    $clock_pin disconnect
-  }
-}
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
-
-# Note the registers on each ungated root, to find that tree's leaves later
-set root_registers [dict create]
-foreach {inst net} $sram_clocks {
-  set net_name [$net getName]
-  if {[dict exists $root_registers $net_name]} {
-    continue
-  }
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers [$iterm getInst]
-    }
-  }
-  dict set root_registers $net_name $registers
-  puts "cts: [llength $registers] scan flops on $net_name ahead of the tree"
-}
-
 # Build the trees
 #
 # The stock tree builder makes a binary tree of ten or more levels over 10,000 registers, and
@@ -162,11 +116,12 @@ set ::clock_gate_cell $clock_gate_cell
 set ::clock_gate_cluster $clock_gate_cluster
 set ::clock_gate_span $clock_gate_span
 set ::clock_sink_wire_load $clock_sink_wire_load
+set ::clock_min_cluster $clock_min_cluster
 set ::clock_tree_buffers 0
 set ::clock_trunk_at_root $clock_trunk_at_root
 set dbu [$block getDbUnitsPerMicron]
 foreach {root levels} $clock_tree_levels {
-  build_clock_tree [[$block findInst $root] findITerm Y] $levels $clock_leaf_size $clock_local_load [expr {round($clock_trunk_step * $dbu)}]
+  build_clock_tree [[$block findInst $root] findITerm Y] $levels $clock_leaf_size $clock_local_load $clock_local_fanout [expr {round($clock_trunk_step * $dbu)}]
 }
 buffer_port_branch scan_clk [[$block findInst u_lclk_test_mux.u_ao] findITerm B1] [expr {round($clock_trunk_step * $dbu)}]
 
@@ -199,38 +154,6 @@ foreach port {lclk_a lclk_b} {
   puts "cts: $port drives its [llength $registers] registers through a buffer"
 }
 puts "cts: $::clock_tree_buffers clock buffers after [expr {[clock seconds] - $start}] s"
-
-# Hang each SRAM clock pin on the nearest leaf of its register tree
-foreach {inst net} $sram_clocks {
-  set pin_box [[$inst findITerm clk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net ""
-  set best_distance inf
-  foreach register [dict get $root_registers [$net getName]] {
-    set leaf [[$register findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $leaf
-    }
-  }
-  if {$best_net eq ""} {
-    error "cts: no leaf of [$net getName] found for [$inst getName]"
-  }
-  [$inst findITerm clk] connect $best_net
-  puts [format "cts: [$inst getName] on [$best_net getName], driver %.1f um away" [expr {$best_distance / 1000.0}]]
-}
 
 # Follow a net through buffers to the input pins that it reaches
 proc reached_pins {net} {
@@ -369,7 +292,6 @@ if {[info exists ::env(CTS_TREES_ONLY)]} {
 # r17). FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
 puts [exec env CTS_REPAIR_MODE=FULL openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_LEAVES=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
-puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 foreach mode {COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }

@@ -14,6 +14,8 @@ set clock_tree_levels {u_lclk_test_mux.u_ao {2 2} u_cclk_test_mux.u_ao {1 2}}
 # Load that one local buffer drives, in fF: each leaf driver's clock pin and a share of wire
 set clock_local_load 60
 set clock_sink_wire_load 2.5
+# Local buffers for each driver of the last H-tree level
+set clock_local_fanout 10
 # The split clock gates stand in for leaf buffers. In run r12 an ICGx4 with 23 registers (39 fF)
 # took 52 ps and left a 134 ps slew, 173 ps at the far register, where a BUFx12 leaf took 30 ps
 # with a 21 ps slew (extracted, SS); the ICGx8DC has the same function at about twice the drive.
@@ -25,6 +27,7 @@ set clock_gate_cell ICGx5_ASAP7_75t_SL
 # out over the limit on twice as many pins as its estimates.
 set clock_gate_cluster 16
 set clock_gate_span 40
+set clock_min_cluster 4
 set clock_leaf_size 16
 
 # Cells of the clock roots, swapped for faster ones of the same function
@@ -53,9 +56,6 @@ set clock_balance_passes 0
 # its registers launch, less this margin in ps
 set clock_balance_launch_margin 20
 
-# The scan clock into the earlier tree gets a chain of the same buffers
-set scan_delay_buffer BUFx4_ASAP7_75t_L
-set scan_delay_guess 20
 set cts_setup_margin 10
 set cts_hold_margin 5
 

@@ -154,14 +154,15 @@ proc split_gate {gate leaf_size} {
 #
 # A gate's registers can lie far apart even in a cluster of 16: with placement estimates, 14 gates
 # in run r14's first tree stage still left 63 clock pins over 60 ps at TT, on clusters spread over
-# a FIFO's rows.
+# a FIFO's rows. No half holds fewer than clock_min_cluster registers, since a gate with one
+# register arrives about 19 ps before one with twelve.
 proc split_wide {groups span} {
   set result {}
   foreach group $groups {
     set xs [lmap item $group {lindex $item 0}]
     set ys [lmap item $group {lindex $item 1}]
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent > $span && [llength $group] > 1} {
+    if {$extent > $span && [llength $group] >= 2 * $::clock_min_cluster} {
       lappend result {*}[split_wide [split_items $group 2] $span]
     } else {
       lappend result $group
@@ -216,42 +217,186 @@ proc add_trunk {name driver_iterm target_x target_y step_length} {
   return $net
 }
 
+# Split a box and its items in two across its longer side, cuts times over
+#
+# Returns {box items} for each part. The cuts halve the box, not the items, so that each part's
+# centre lies the same wire length from its parent's centre as its siblings' do.
+proc split_box {box items cuts} {
+  if {$cuts == 0} {
+    return [list [list $box $items]]
+  }
+  lassign $box x1 y1 x2 y2
+  set low {}
+  set high {}
+  if {$x2 - $x1 >= $y2 - $y1} {
+    set middle [expr {($x1 + $x2) / 2}]
+    set low_box [list $x1 $y1 $middle $y2]
+    set high_box [list $middle $y1 $x2 $y2]
+    set index 0
+  } else {
+    set middle [expr {($y1 + $y2) / 2}]
+    set low_box [list $x1 $y1 $x2 $middle]
+    set high_box [list $x1 $middle $x2 $y2]
+    set index 1
+  }
+  foreach item $items {
+    if {[lindex $item $index] < $middle} {
+      lappend low $item
+    } else {
+      lappend high $item
+    }
+  }
+  return [concat [split_box $low_box $low [expr {$cuts - 1}]] [split_box $high_box $high [expr {$cuts - 1}]]]
+}
+
+# Load of a leaf driver's clock input on its local buffer, in fF
+#
+# The Liberty capacitance of the pin at the first corner, and the wire that reaches it. Weighed by
+# their pins alone, local groups of 43 leaf buffers came out with 66 ps slews (run r23).
+proc input_capacitance {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[get_property [lindex [get_lib_pins */$master/[[$iterm getMTerm] getName]] 0] capacitance] + $::clock_sink_wire_load}]
+}
+
+# Add count buffers side by side at one point, driven from one net, and return their output nets
+proc add_clock_drivers {name master input_net x y count} {
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend nets [add_clock_buffer [expr {$index ? "${name}_p$index" : $name}] $master $input_net $x $y]
+  }
+  return $nets
+}
+
+# Group leaf drivers for local buffers, at most local_load fF to a group
+proc local_groups {items local_load} {
+  return [split_items $items [expr {max(1, int(ceil([items_weight $items] / $local_load)))}]]
+}
+
+# Build the levels of an H-tree under a net, and the local buffers at its ends
+#
+# Each level cuts its box into parts of equal size and puts a buffer at the centre of each part that
+# holds items, so that every branch of a level runs the same length of wire. Below the last level
+# the items of each part are grouped by their load, at most local_load fF to a group, and each group
+# gets a local buffer at its centroid. The last level's part gets one buffer for every
+# local_fanout local buffers, side by side, each driving a compact share of them: one buffer with 18
+# local buffers took 60 ps where one with 4 took 39 (run r23). Items are {x y iterm level weight},
+# the clock inputs of the leaf drivers, weighted by their load in fF.
+proc build_htree {name net box items levels local_load local_fanout} {
+  set rest [lrange $levels 1 end]
+  set index 0
+  foreach part [split_box $box $items [lindex $levels 0]] {
+    lassign $part part_box members
+    if {[llength $members] == 0} {
+      incr index
+      continue
+    }
+    lassign $part_box x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    if {[llength $rest]} {
+      set child [add_clock_buffer ${name}_$index $::tree_upper_buffer $net $x $y]
+      build_htree ${name}_$index $child $part_box $members $rest $local_load $local_fanout
+      incr index
+      continue
+    }
+
+    # Share the part's local buffers out over drivers side by side
+    set groups [local_groups $members $local_load]
+    set drivers [expr {int(ceil(double([llength $groups]) / $local_fanout))}]
+    set nets [add_clock_drivers ${name}_$index $::tree_upper_buffer $net $x $y $drivers]
+    set local 0
+    foreach group $groups {
+      lassign [items_centroid $group] group_x group_y
+      set driver_net [lindex $nets [expr {$local * $drivers / [llength $groups]}]]
+      set child [add_clock_buffer ${name}_${index}_$local $::tree_local_buffer $driver_net $group_x $group_y]
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $child
+      }
+      incr local
+    }
+    incr index
+  }
+}
+
 # Build one clock tree from a root driver pin
 #
-# The root drives a trunk of buffers in a straight line to the centroid of the tree's registers,
-# and the levels fan out from there.
-proc build_clock_tree {root_iterm depth leaf_size trunk_step} {
+# Every register hangs on a leaf driver: a split clock gate of its group, or a leaf buffer over at
+# most leaf_size plain registers. The root drives a trunk of buffers in a straight line to the
+# centre of the leaf drivers' bounding box, an H-tree spreads from there, and local buffers at its
+# ends drive the leaf drivers. Every register is then the same number of cells from the root.
+proc build_clock_tree {root_iterm levels leaf_size local_load local_fanout trunk_step} {
+  set block [ord::get_db_block]
   set root_net [$root_iterm getNet]
   set name clktree_[$root_net getName]
-  set sinks {}
+  set drivers {}
+  set registers {}
+  set macros {}
   set gates 0
   foreach iterm [$root_net getITerms] {
     if {$iterm eq $root_iterm} {
       continue
     }
     set inst [$iterm getInst]
-    lassign [iterm_location $iterm] x y
     if {[string match ICG* [[$inst getMaster] getName]]} {
       foreach pair [split_gate $inst $leaf_size] {
-        lassign $pair gate weight
-        set gate_clock [$gate findITerm CLK]
-        lassign [iterm_location $gate_clock] gx gy
-        $gate_clock disconnect
-        lappend sinks [list $gx $gy $gate_clock [expr {$depth - 1}] [expr {max($weight - 1, $leaf_size)}]]
+        set gate_clock [[lindex $pair 0] findITerm CLK]
+        lassign [iterm_location $gate_clock] x y
+        lappend drivers [list $x $y $gate_clock 0 [input_capacitance $gate_clock]]
         incr gates
       }
       continue
     }
-    set level $depth
+    lassign [iterm_location $iterm] x y
     $iterm disconnect
-    lappend sinks [list $x $y $iterm $level 1]
+    if {[[$inst getMaster] isBlock]} {
+      set pin_box [$iterm getBBox]
+      lappend macros [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $iterm 0 1]
+    } else {
+      lappend registers [list $x $y $iterm 0 1]
+    }
   }
 
-  # Run the trunk to the centroid of the sinks
-  lassign [items_centroid $sinks] target_x target_y
-  set net [add_trunk $name $root_iterm $target_x $target_y $trunk_step]
-  build_levels $name $net $sinks 0 $depth $leaf_size
-  puts "clock tree: [$root_net getName], [llength $sinks] sinks, $gates gates, $depth levels below the trunk"
+  # Give the plain registers leaf buffers, and each SRAM clock pin a leaf buffer of its own
+  #
+  # An SRAM clock pin takes 25 fF, as much as a whole leaf of registers.
+  set groups [split_items $registers [expr {max(1, int(ceil(double([llength $registers]) / $leaf_size)))}]]
+  set groups [split_wide $groups [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]]
+  foreach macro $macros {
+    lappend groups [list $macro]
+  }
+  set index 0
+  foreach group $groups {
+    if {[llength $group] == 0} {
+      continue
+    }
+    lassign [items_centroid $group] x y
+    set leaf_net [add_clock_buffer ${name}_leaf$index $::tree_buffer $root_net $x $y]
+    foreach register $group {
+      [lindex $register 2] connect $leaf_net
+    }
+    set input [[$block findInst ${name}_leaf$index] findITerm A]
+    lappend drivers [list $x $y $input 0 [input_capacitance $input]]
+    incr index
+  }
+
+  # Run the trunk to the centre of the leaf drivers and spread the H-tree from there
+  #
+  # The box leaves out the outermost 0.5% of the leaf drivers on each side, which join the parts at
+  # its edges, since a few cclk registers that placement pulled 140 um east of the west strip
+  # stretched the whole cclk tree with them (run r23).
+  set xs [lsort -integer [lmap driver $drivers {lindex $driver 0}]]
+  set ys [lsort -integer [lmap driver $drivers {lindex $driver 1}]]
+  set low [expr {int(0.005 * [llength $drivers])}]
+  set high [expr {[llength $drivers] - 1 - $low}]
+  set box [list [lindex $xs $low] [lindex $ys $low] [expr {[lindex $xs $high] + 1}] [expr {[lindex $ys $high] + 1}]]
+  lassign $box x1 y1 x2 y2
+  set net [add_trunk $name $root_iterm [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] $trunk_step]
+  [$block findInst [$net getName]] swapMaster [[ord::get_db] findMaster $::tree_upper_buffer]
+  build_htree $name $net $box $drivers $levels $local_load $local_fanout
+  puts [format "clock tree: %s, %d leaf drivers (%d gates, %d leaf buffers over %d registers and %d SRAMs), H-tree levels {%s} over %.1f x %.1f um" \
+    [$root_net getName] [llength $drivers] $gates $index [llength $registers] [llength $macros] $levels \
+    [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}]]
 }
 
 # Buffer a high-fanout signal from its port with a trunk and the same levels
@@ -323,87 +468,6 @@ proc tree_registers {root_inst} {
     }
   }
   return $registers
-}
-
-# Mean scan clock latency of the registers of each tree, in ps
-proc scan_clock_means {members} {
-  set latencies [::clock_arrival::latencies]
-  if {![dict exists $latencies scan_clk]} {
-    error "balance: scan_clk reaches no register"
-  }
-  set sums [dict create]
-  set counts [dict create]
-  dict for {pin corners} [dict get $latencies scan_clk] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    dict for {root registers} $members {
-      if {[dict exists $registers $inst]} {
-        dict incr counts $root
-        dict set sums $root [expr {([dict exists $sums $root] ? [dict get $sums $root] : 0.0) + [lindex $corners 1] * 1e12}]
-      }
-    }
-  }
-  set means [dict create]
-  dict for {root registers} $members {
-    if {![dict exists $counts $root]} {
-      error "balance: no scan_clk register found below $root"
-    }
-    dict set means $root [expr {[dict get $sums $root] / [dict get $counts $root]}]
-    puts [format "clock tree: scan_clk reaches %d of %d registers below %s at %.1f ps on average" \
-      [dict get $counts $root] [dict size $registers] $root [dict get $means $root]]
-  }
-  return $means
-}
-
-# Delay the scan clock into the earlier of two trees, so that both shift on the same mean edge
-#
-# In SHIFT the scan clock enters both test muxes, and the port budgets count from its mean arrival.
-# The lclk tree is deeper and starts across the die, so without a delay ahead of the cclk tree the
-# two trees shift about 380 ps apart and every scan port path of the earlier tree misses hold. The
-# chain of buffers goes on the earlier tree's test clock pin. Its length is set again from the
-# delay that the first chain measured, and the last pass only reports.
-proc balance_scan_clock {roots test_pin buffer buffer_delay} {
-  set block [ord::get_db_block]
-  set members [dict create]
-  foreach root $roots {
-    dict set members $root [tree_registers $root]
-  }
-  set means [scan_clock_means $members]
-  lassign [lsort -real -stride 2 -index 1 $means] early early_mean late late_mean
-  set first_gap [expr {$late_mean - $early_mean}]
-  set input [[$block findInst $early] findITerm $test_pin]
-  lassign [[$input getInst] getLocation] x y
-  set source [$input getNet]
-  set chain {}
-  set count [expr {int(floor($first_gap / $buffer_delay + 0.5))}]
-  foreach pass {1 2} {
-    puts [format "clock tree: pass %d, %s is %.1f ps early, chain of %d buffers" $pass $early $first_gap $count]
-
-    # Lengthen or shorten the chain to count buffers
-    $input disconnect
-    while {[llength $chain] > $count} {
-      set last [lindex $chain end]
-      set chain [lrange $chain 0 end-1]
-      set net [[$last findITerm Y] getNet]
-      odb::dbInst_destroy $last
-      odb::dbNet_destroy $net
-    }
-    set net [expr {[llength $chain] ? [[[lindex $chain end] findITerm Y] getNet] : $source}]
-    while {[llength $chain] < $count} {
-      set net [add_clock_buffer clktree_scan_delay[incr ::scan_delay_count] $buffer $net $x $y]
-      lappend chain [$block findInst [$net getName]]
-    }
-    $input connect $net
-    estimate_parasitics -placement
-
-    set means [scan_clock_means $members]
-    set gap [expr {[dict get $means $late] - [dict get $means $early]}]
-    if {$pass == 1 && $count > 0} {
-      set buffer_delay [expr {max(1.0, ($first_gap - $gap) / $count)}]
-      set count [expr {int(floor($first_gap / $buffer_delay + 0.5))}]
-    }
-    puts [format "clock tree: pass %d, %s now %.1f ps early, %.1f ps a buffer" $pass $early $gap $buffer_delay]
-  }
-  return $gap
 }
 
 # Collect the buffers and gates of a tree below a root instance

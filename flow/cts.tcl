@@ -20,27 +20,12 @@ proc open_tree_db {mode} {
   read_built_mode $mode
 }
 
-# Balance the scan clock between the two trees, when called for that alone
-if {[info exists ::env(CTS_BALANCE_SCAN)]} {
-  open_tree_db SHIFT
-  estimate_parasitics -placement
-  source flow/clock_tree.tcl
-  lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
-  set gap [balance_scan_clock [lmap {root depth} $clock_tree_depths {set root}] B1 $scan_delay_buffer $scan_delay_guess]
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  write_db $flow_dir/cts.odb
-  puts [format "cts: scan clock balanced to %.1f ps between the trees after %d s" $gap [expr {[clock seconds] - $start}]]
-  exit
-}
-
 # Balance the leaves of each tree, when called for that alone
 if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
   open_tree_db FULL
   source flow/clock_tree.tcl
   lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::clock_balance_count
-  set added [balance_tree_leaves [lmap {root depth} $clock_tree_depths {set root}] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
+  set added [balance_tree_leaves [dict keys $clock_tree_levels] $clock_balance_buffer $clock_balance_delay $clock_balance_quantile $clock_balance_passes $clock_balance_launch_margin]
   check_placement -verbose
   global_connect
   write_db $flow_dir/cts.odb
@@ -72,6 +57,30 @@ if {[info exists ::env(CTS_REPAIR_MODE)]} {
   exit
 }
 
+# Print the latest, mean and earliest clock arrival of each tree's registers at the slow corner
+#
+# The arrivals are those that the clock tree check reads, with the constraints' derate, at the
+# registers below each tree's root.
+proc report_tree_latency {stage} {
+  foreach root [dict keys $::clock_tree_levels] {
+    set members [tree_registers $root]
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+      if {![dict exists $members [sta::sta_to_db_inst [$pin instance]]]} {
+        continue
+      }
+      set time [get_property $pin arrival_max_rise]
+      if {[string is double -strict $time] && abs($time) < 1e6} {
+        lappend times $time
+      }
+    }
+    set times [lsort -real $times]
+    puts [format "%s: %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f, %d registers" $stage $root \
+      [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+  }
+}
+
 read_db $flow_dir/place.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -86,55 +95,33 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the tree
-#
-# The tree builder gives macros a tree of their own and balances it against the registers coarsely,
-# so the SRAMs join the register tree after it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm clk]
-    lappend sram_clocks $inst [$clock_pin getNet]
-    $clock_pin disconnect
-  }
-}
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
-
-# Note the registers on each ungated root, to find that tree's leaves later
-set root_registers [dict create]
-foreach {inst net} $sram_clocks {
-  set net_name [$net getName]
-  if {[dict exists $root_registers $net_name]} {
-    continue
-  }
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers [$iterm getInst]
-    }
-  }
-  dict set root_registers $net_name $registers
-  puts "cts: [llength $registers] scan flops on $net_name ahead of the tree"
-}
-
 # Build the trees
 #
 # The stock tree builder makes a binary tree of ten or more levels over 10,000 registers, and
-# balanced the gated groups 190 to 260 ps apart, so each tree is built here instead: a trunk from
-# the test mux to the middle of its registers, then a few levels of wide fanout.
+# balanced the gated groups 190 to 260 ps apart, so each tree is built here instead.
+foreach {name master} $clock_root_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: clock root cell $name not found"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
 source flow/clock_tree.tcl
 set ::clock_trunk_buffer $clock_trunk_buffer
 set ::tree_buffer $clock_buffer
-set ::tree_upper_buffer $clock_trunk_buffer
+set ::tree_local_buffer $clock_local_buffer
+set ::tree_upper_buffer $clock_htree_buffer
 set ::tree_signal_type CLOCK
 set ::clock_gate_cell $clock_gate_cell
 set ::clock_gate_cluster $clock_gate_cluster
 set ::clock_gate_span $clock_gate_span
+set ::clock_sink_wire_load $clock_sink_wire_load
+set ::clock_min_cluster $clock_min_cluster
 set ::clock_tree_buffers 0
 set ::clock_trunk_at_root $clock_trunk_at_root
 set dbu [$block getDbUnitsPerMicron]
-foreach {root depth} $clock_tree_depths {
-  build_clock_tree [[$block findInst $root] findITerm Y] $depth $clock_leaf_size [expr {round($clock_trunk_step * $dbu)}]
+foreach {root levels} $clock_tree_levels {
+  build_clock_tree [[$block findInst $root] findITerm Y] $levels $clock_leaf_size $clock_local_load $clock_local_fanout [expr {round($clock_trunk_step * $dbu)}]
 }
 buffer_port_branch scan_clk [[$block findInst u_lclk_test_mux.u_ao] findITerm B1] [expr {round($clock_trunk_step * $dbu)}]
 
@@ -167,38 +154,6 @@ foreach port {lclk_a lclk_b} {
   puts "cts: $port drives its [llength $registers] registers through a buffer"
 }
 puts "cts: $::clock_tree_buffers clock buffers after [expr {[clock seconds] - $start}] s"
-
-# Hang each SRAM clock pin on the nearest leaf of its register tree
-foreach {inst net} $sram_clocks {
-  set pin_box [[$inst findITerm clk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best_net ""
-  set best_distance inf
-  foreach register [dict get $root_registers [$net getName]] {
-    set leaf [[$register findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $leaf
-    }
-  }
-  if {$best_net eq ""} {
-    error "cts: no leaf of [$net getName] found for [$inst getName]"
-  }
-  [$inst findITerm clk] connect $best_net
-  puts [format "cts: [$inst getName] on [$best_net getName], driver %.1f um away" [expr {$best_distance / 1000.0}]]
-}
 
 # Follow a net through buffers to the input pins that it reaches
 proc reached_pins {net} {
@@ -320,10 +275,14 @@ global_connect
 read_built_mode FULL
 estimate_parasitics -placement
 report_slack_summary "cts: trees built" FULL
+report_tree_latency "cts: trees built"
 report_clock_latency -scenes SS > $flow_dir/cts_latency_full.txt
 report_clock_skew -scenes SS >> $flow_dir/cts_latency_full.txt
 write_db $flow_dir/cts.odb
 puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+if {[info exists ::env(CTS_TREES_ONLY)]} {
+  exit
+}
 
 # Repair FULL, balance the leaves within its setup slack and the scan clock, then repair each mode
 # in a session of its own
@@ -333,7 +292,6 @@ puts "cts: trees built after [expr {[clock seconds] - $start}] s"
 # r17). FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
 puts [exec env CTS_REPAIR_MODE=FULL openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_LEAVES=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
-puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 foreach mode {COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }

@@ -8,7 +8,7 @@ CONFIG := signoff/caprera_mls.toml
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all lint bench ci-bench early check-floorplan check-vt-share check-vt-share-final rate-switch-netlist ci signoff model clean
+.PHONY: all lint bench ci-bench early check-floorplan check-vt-share check-vt-share-final rate-switch-netlist ci signoff model clean count-cells
 
 all: place
 
@@ -75,6 +75,14 @@ check-vt-share-final:
 
 rate-switch-netlist:
 	$(MAKE) --no-print-directory rate-switch NETLIST=$(FLOW_DIR)/final.v
+
+# Cells by kind in each stage's database
+count-cells:
+	@for stage in place cts grt route eco final; do \
+	  if [ -f $(FLOW_DIR)/$$stage.odb ]; then \
+	    COUNT_ODB=$(FLOW_DIR)/$$stage.odb openroad -no_init -exit scripts/count_cells.tcl | grep -A16 '^count_cells'; \
+	  fi; \
+	done
 
 # SLVT share of the placed (later final) database
 check-vt-share: $(PLACE_ODB)

@@ -22,7 +22,9 @@ lef_files = [
     f"{platform_dir}/lef/fakeram7_64x256.lef",
 ]
 sram_master = "fakeram7_64x256"
-strap_layers = ["M5", "M6", "M7"]
+
+# Cells that carry no logic, left out so that the logic's density shows
+empty_cells = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Write a DEF of the database
 if not os.path.isfile(odb_path):
@@ -40,7 +42,7 @@ if result.returncode != 0 or not os.path.isfile(def_path):
     print(result.stdout + result.stderr)
     sys.exit("layout_picture: openroad could not write the DEF")
 
-# Read the DEF with cell outlines, pins, blockages and supply straps only
+# Read the DEF with cell outlines, pins and blockages only
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_files
@@ -48,7 +50,7 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.produce_pins = True
 config.produce_blockages = True
-config.produce_special_routing = True
+config.produce_special_routing = False
 config.produce_routing = False
 config.produce_obstructions = False
 config.produce_lef_pins = False
@@ -67,7 +69,7 @@ picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell(top.name)
 targets = {}
-for number, name in enumerate(["die", "cells", "srams", "keepout", *strap_layers, "pins"], start=1):
+for number, name in enumerate(["die", "cells", "srams", "keepout", "pins"], start=1):
     targets[name] = picture.layer(number, 0, name)
 
 die = db.Region(top.shapes(layout.find_layer("OUTLINE"))).bbox()
@@ -89,7 +91,7 @@ sram_count = 0
 cell_count = 0
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes:
+    if name not in sizes or empty_cells.match(name):
         continue
     box = instance.trans * sizes[name]
     if name == sram_master:
@@ -102,14 +104,10 @@ print(f"layout_picture: {sram_count} SRAMs, {cell_count} standard cells", flush=
 if sram_count == 0 or cell_count == 0:
     sys.exit("layout_picture: no placed cells found in the DEF")
 
-# Copy the placement blockage and the upper straps
+# Copy the placement blockage
 blockage = layout.find_layer("PLACEMENT_BLK")
 if blockage is not None:
     canvas.shapes(targets["keepout"]).insert(top.shapes(blockage))
-for name in strap_layers:
-    index = layout.find_layer(name)
-    if index is not None:
-        canvas.shapes(targets[name]).insert(top.shapes(index))
 
 # Mark each signal pin on the die edge with a short bar pointing inwards
 #
@@ -149,10 +147,7 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 cellview = view.show_layout(picture, False)
 styles = [
-    ("cells", "#7f9ab8", "#7f9ab8", 0, 0),
-    ("M5", "#b9dcb9", "#b9dcb9", 1, 1),
-    ("M6", "#b9dcb9", "#b9dcb9", 1, 1),
-    ("M7", "#3d8c40", "#3d8c40", 1, 1),
+    ("cells", "#4f6f94", "#4f6f94", 0, 0),
     ("srams", "#e59a2f", "#7a4a08", 0, 2),
     ("keepout", "#c62828", "#c62828", 5, 2),
     ("pins", "#6a1b9a", "#6a1b9a", 0, 0),

@@ -16,10 +16,10 @@ source constraints/caprera_mls_ports.sdc
 #
 # With scan_en at 1 every scan flop samples its scan input, so a hold miss on its functional input
 # cannot change what the chains shift, and the flops outside the chains hold no chain bit. Their
-# functional paths cross between the cclk and lclk trees, which scan_clk reaches about 120 ps
-# apart, so hold is not checked on them. The scan chain check shows that every scan flop's enable
-# comes from scan_en through buffers alone.
+# functional paths between registers cross between the cclk and lclk trees, which scan_clk reaches
+# far apart, so hold is not checked on them. Paths from the ports keep their hold checks. The scan
+# chain check shows that every scan flop's enable comes from scan_en through buffers alone.
 set functional_inputs [get_pins -quiet -of_objects [all_registers -cells] -filter "direction == input && name == D"]
 if {[llength $functional_inputs]} {
-  set_false_path -hold -to $functional_inputs
+  set_false_path -hold -from [all_registers -cells] -to $functional_inputs
 }

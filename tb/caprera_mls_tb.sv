@@ -244,6 +244,11 @@ module caprera_mls_tb;
   realtime     cell_times [$];
   event        write_beat_event;
 
+  // workload window, in cells
+  int          workload_warm;
+  int          workload_cells;
+  bit          workload_measuring;
+
   function automatic int draw(int low, int high);
     if (high <= low) return low;
     return low + int'($urandom_range(32'(high - low)));
@@ -820,14 +825,26 @@ module caprera_mls_tb;
     int window;
     real write_interval;
     real read_interval;
+    int lost;
+    int limit;
+    int response_max;
+    if (!$value$plusargs("workload_response_max=%d", response_max)) response_max = 24;
     for (int n = 0; n < 8; n++) begin
       resp_delay_min[n] = 4;
-      resp_delay_max[n] = 24;
+      resp_delay_max[n] = response_max;
       write_delay_min[n] = 2;
       write_delay_max[n] = 10;
       token_wait_max[n] = 4;
     end
     wait_links_up("workload");
+
+    // another token limit takes effect at the SYNC after a link reset
+    if ($value$plusargs("workload_token_limit=%d", limit)) begin
+      for (int n = 0; n < 8; n++) set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'(limit));
+      pulse_reset(1'b0, 1'b1);
+      wait_restart("workload");
+      wait_links_up("workload");
+    end
     write_pct = 100;
     read_pct = 100;
     read_gap_min = 1;
@@ -835,18 +852,24 @@ module caprera_mls_tb;
     beat_gap_max = 0;
     use_pool = 1'b0;
     use_recent = 1'b1;
-    warm = 300;
-    window = 2000;
+    warm = workload_warm;
+    window = workload_cells;
     note("workload: a write cell every cycle pair, a read every other cycle");
     traffic_on = 1'b1;
     while (cells_written < warm || reads_accepted < warm) @(negedge cclk);
     write_stalls = 0;
     read_stalls = 0;
+    workload_measuring = 1'b1;
     while (cells_written < warm + window + 1 || reads_accepted < warm + window + 1) @(negedge cclk);
+    workload_measuring = 1'b0;
     traffic_on = 1'b0;
     note($sformatf("workload: %0d cycles with a write beat waiting, %0d with a read waiting", write_stalls, read_stalls));
     write_interval = (write_times[warm + window] - write_times[warm]) / lclk_a_period / real'(window);
     read_interval = (read_times[warm + window] - read_times[warm]) / lclk_a_period / real'(window);
+    lost = int'((write_interval > read_interval ? write_interval : read_interval) * window) - 2 * window;
+    note($sformatf("workload: write interval %0.5f, read interval %0.5f over %0d cells after %0d", write_interval,
+                   read_interval, window, warm));
+    note($sformatf("workload: %0d of %0d lclk cycles lost to stalls", lost, 2 * window + lost));
     drain("workload");
     $display("FIGURE write_cell_interval %0.3f", write_interval);
     $display("FIGURE read_cell_interval %0.3f", read_interval);
@@ -1673,6 +1696,10 @@ module caprera_mls_tb;
     string test;
     model_init();
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("workload_warm=%d", workload_warm)) workload_warm = 300;
+    if (!$value$plusargs("workload_cells=%d", workload_cells)) workload_cells = 2000;
+    watchdog_limit += 4.0 * real'(workload_warm + workload_cells);
+    workload_measuring = 1'b0;
     crst_n = 1'b0;
     lrst_n = 1'b0;
     wr_valid = 1'b0;

@@ -15,6 +15,24 @@ done
 models=(model/fakeram7_64x256.sv model/asap7_clock_cells.sv)
 bench=(tb/mls_tb_pkg.sv tb/mls_device.sv tb/caprera_mls_tb.sv)
 
+# Size the request pool for a trial build only. The package is copied into the build folder, so
+# the RTL itself is never touched.
+if [ -n "${REQ_QUEUE_ENTRIES:-}" ]; then
+  sed -E "s/(REQ_QUEUE_ENTRIES *= *)[0-9]+;/\1$REQ_QUEUE_ENTRIES;/" rtl/mls_pkg.sv > "$build/mls_pkg.sv"
+  grep -q "REQ_QUEUE_ENTRIES = $REQ_QUEUE_ENTRIES;" "$build/mls_pkg.sv" || {
+    echo "REQ_QUEUE_ENTRIES=$REQ_QUEUE_ENTRIES could not be set in the package copy"
+    exit 1
+  }
+  rtl[0]=$build/mls_pkg.sv
+  echo "request pool trial: REQ_QUEUE_ENTRIES $REQ_QUEUE_ENTRIES"
+fi
+
+# The stall probe reads inside the design, so only diagnostic builds take it.
+if [ "${BENCH_PROBE:-0}" = 1 ]; then
+  bench+=(tb/mls_throughput_probe.sv)
+  echo "stall probe bound into the bench"
+fi
+
 # build as sign-off does
 echo "building the bench in $build"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -24,6 +42,10 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   grep -m 5 '%Error' "$build/build.log" || tail -20 "$build/build.log"
   exit 1
 }
+
+if [ "${1:-}" = --build-only ]; then
+  exit 0
+fi
 
 runs=(workload compat reset_link reset_cclk reset_both stride errors tokens release backpressure registers stale)
 if [ $# -gt 0 ]; then

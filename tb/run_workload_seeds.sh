@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Caprera-MLS workload over many seeds
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BENCH_BUILD:-$root/build/tb_seeds}
+first_seed=${FIRST_SEED:-1}
+last_seed=${LAST_SEED:-32}
+cells=${WORKLOAD_CELLS:-100000}
+jobs=${JOBS:-6}
+cd "$root"
+
+# at most six simulations at once on the shared machine
+if [ "$jobs" -gt 6 ]; then
+  jobs=6
+fi
+
+# build the bench, with the pool trial and the probe if asked for
+BENCH_BUILD=$build bash tb/run_bench.sh --build-only
+
+# run every seed, several at a time
+echo "workload: seeds $first_seed to $last_seed, $cells cells each, $jobs at a time"
+mkdir -p "$build/seeds"
+export build cells
+seq "$first_seed" "$last_seed" | xargs -P "$jobs" -I{} bash -c '
+  "$build/obj/bench" +verilator+seed+{} +test=workload +workload_cells=$cells +period_ns=1.0 \
+    > "$build/seeds/seed{}.log" 2>&1 || true
+  echo "seed {} done: $(grep -h "^FIGURE write_cell_interval" "$build/seeds/seed{}.log" || echo no figure)"
+'
+
+# tabulate
+table=$build/workload_seeds.txt
+printf '%-6s %-10s %-10s %-8s %-8s %s\n' seed write read stalled cycles verdict > "$table"
+failed=0
+for seed in $(seq "$first_seed" "$last_seed"); do
+  log=$build/seeds/seed$seed.log
+  write=$(sed -n 's/.*workload: write interval \([0-9.]*\).*/\1/p' "$log")
+  read=$(sed -n 's/.*workload: read interval \([0-9.]*\).*/\1/p' "$log")
+  stalled=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\1/p' "$log")
+  total=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\2/p' "$log")
+  verdict=$(grep -v -E '^- |^FIGURE |^PROBE ' "$log" | sed '/^\s*$/d' | tail -1)
+  if [ -z "$write" ] || [ -z "$read" ]; then
+    verdict="no figure: $verdict"
+  fi
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+  fi
+  printf '%-6s %-10s %-10s %-8s %-8s %s\n' "$seed" "${write:--}" "${read:--}" "${stalled:--}" "${total:--}" "$verdict" >> "$table"
+done
+cat "$table"
+
+# spread between seeds, in percent of the best
+awk 'NR > 1 && $2 != "-" {
+       if (best == "" || $2 < best) best = $2; if ($2 > worst) worst = $2
+       if ($3 < best) best = $3; if ($3 > worst) worst = $3
+     }
+     END {
+       if (best == "") { print "no seed gave a figure"; exit 1 }
+       printf "workload: intervals %.5f to %.5f lclk cycles, seeds differ by %.3f%%\n", best, worst, 100 * (worst - best) / best
+     }' "$table"
+echo "$failed of $((last_seed - first_seed + 1)) seeds failed"
+[ "$failed" -eq 0 ]

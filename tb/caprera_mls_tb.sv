@@ -1093,6 +1093,60 @@ module caprera_mls_tb;
     cycles(draw(50, 150));
   endtask
 
+  // With scan_mode high, scan_clk is the link clock too. A link reset then ends in a SYNC on every
+  // link, whose words move tx_ctl only at rising edges of scan_clk.
+  realtime    scan_rise_time = 0.0;
+  bit         scan_watch = 1'b0;
+  int         scan_syncs;
+  int         scan_off_edge;
+  logic [7:0] scan_tx_previous;
+
+  always @(posedge scan_clk) scan_rise_time = $realtime;
+
+  always @(tx_ctl) begin
+    if (scan_watch) begin
+      if ($realtime - scan_rise_time > 0.001) scan_off_edge++;
+      for (int n = 0; n < 8; n++) if (tx_ctl[n] && !scan_tx_previous[n]) scan_syncs++;
+    end
+    scan_tx_previous = tx_ctl;
+  end
+
+  task automatic scan_clock_case();
+    drain("scan clock");
+    set_config(REG_QUIET_TIME, 32'd16);
+    devices_paused = 1'b1;
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    @(negedge scan_clk);
+    lrst_n = 1'b0;
+    repeat (4) @(negedge scan_clk);
+    lrst_n = 1'b1;
+
+    // watch tx_ctl until each link has sent its SYNC
+    scan_syncs = 0;
+    scan_off_edge = 0;
+    scan_watch = 1'b1;
+    for (int waited = 0; waited < 600 && scan_syncs < 8; waited++) @(posedge scan_clk);
+    repeat (4) @(posedge scan_clk);
+    scan_watch = 1'b0;
+    if (scan_off_edge != 0)
+      fail($sformatf("scan clock: tx_ctl changed %0d times between rising edges of scan_clk", scan_off_edge));
+    if (scan_syncs < 8) fail($sformatf("scan clock: %0d of 8 links sent a SYNC after the link reset", scan_syncs));
+    note($sformatf("scan clock: %0d SYNC packets, %0d tx_ctl edges away from scan_clk edges", scan_syncs, scan_off_edge));
+
+    // leave scan mode within a block reset
+    fork
+      pulse_reset(1'b1, 1'b1);
+      begin
+        while (crst_n || lrst_n) @(lclk_a);
+        scan_mode = 1'b0;
+        devices_paused = 1'b0;
+      end
+    join
+    wait_restart("scan clock");
+    wait_links_up("scan clock");
+  endtask
+
   task automatic test_reset_both();
     for (int n = 0; n < 8; n++) resp_delay_max[n] = 60;
     wait_links_up("reset_both");
@@ -1105,6 +1159,7 @@ module caprera_mls_tb;
       traffic_on = 1'b1;
       block_reset_case(round == 0 ? -1 : draw(0, 16), "COMPAT");
     end
+    scan_clock_case();
     traffic_for(300);
     drain("reset_both");
     note($sformatf("reset_both: %0d resets, traffic clean after each", restarts - 1));
@@ -1422,6 +1477,8 @@ module caprera_mls_tb;
     logic [29:0] written [$];
     int stalled;
     int waited;
+    int written_before;
+    written_before = cells_written;
     set_config(REG_CONTROL, CONTROL_RESET & ~(32'h100 << bank) & ~(32'h100 << (bank + 4)));
     for (int i = 0; i < count; i++) begin
       item = random_write();
@@ -1440,8 +1497,10 @@ module caprera_mls_tb;
       else stalled = 0;
     end
     if (stalled < 200) fail($sformatf("bank %0d held: wr_ready never stayed low, %0d writes left", bank, write_directed.size()));
-    note($sformatf("bank %0d held: %0d cells accepted, %0d waiting", bank, count - write_directed.size() - 1,
-                   write_directed.size() + 1));
+    note($sformatf("bank %0d held: %0d cells accepted, %0d waiting", bank, cells_written - written_before,
+                   count - (cells_written - written_before)));
+    if (cells_written - written_before != WRITES_HELD)
+      fail($sformatf("bank %0d held: %0d cells accepted, expected %0d", bank, cells_written - written_before, WRITES_HELD));
     set_config(REG_CONTROL, CONTROL_RESET);
     while (!manager_idle()) @(negedge cclk);
     foreach (written[i]) begin
@@ -1615,6 +1674,59 @@ module caprera_mls_tb;
       note($sformatf("stale: round %0d clean", round));
     end
     disabled_link_reads();
+    orphan_slots();
+  endtask
+
+  // Every read of one round loses its response, so each slot times out after its READ was sent and
+  // stays held until its second time-out. After that every slot must take a read again: with the
+  // devices holding their answers, each bank must send 32 READs at once.
+  task automatic orphan_slots();
+    read_item_t item;
+    int sent_before;
+    int sent;
+    for (int n = 0; n < 8; n++) set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'd16);
+    set_config(REG_TIMEOUT, 32'd128);
+    pulse_reset(1'b0, 1'b1);
+    wait_restart("stale, orphan slots");
+    wait_links_up("stale, orphan slots");
+
+    // lose one answer for every slot
+    for (int n = 0; n < 8; n++) pct_lost[n] = 100;
+    for (int i = 0; i < 128; i++) begin
+      item.addr = address_on_link(i % 8);
+      item.queue = 5'(i);
+      read_directed.push_back(item);
+    end
+    while (!manager_idle() || sb_pending() != 0 || cell_open) @(negedge cclk);
+    for (int n = 0; n < 8; n++) pct_lost[n] = 0;
+    if (fault_total != 0) fail($sformatf("stale, orphan slots: %0d lost responses left no error cell", fault_total));
+    cycles(3 * timeout_interval + 60);
+
+    // all 128 slots in use at once
+    set_config(REG_TIMEOUT, 32'd4096);
+    sent_before = 0;
+    for (int n = 0; n < 8; n++) begin
+      hold[n] = 1'b1;
+      sent_before += requests_received[n];
+    end
+    for (int i = 0; i < 136; i++) begin
+      item.addr = address_on_link(i % 8);
+      item.queue = 5'(i);
+      read_directed.push_back(item);
+    end
+    sent = 0;
+    for (int waited = 0; waited < 3000 && sent < 128; waited++) begin
+      @(negedge cclk);
+      sent = -sent_before;
+      for (int n = 0; n < 8; n++) sent += requests_received[n];
+    end
+    cycles(100);
+    sent = -sent_before;
+    for (int n = 0; n < 8; n++) sent += requests_received[n];
+    if (sent != 128) fail($sformatf("stale, orphan slots: %0d READs outstanding at once after the time-outs, expected 128", sent));
+    for (int n = 0; n < 8; n++) hold[n] = 1'b0;
+    drain("stale, orphan slots");
+    note($sformatf("stale: all 128 slots free again after their second time-out, %0d READs held at once", sent));
   endtask
 
   // Reads wait on a disabled link past their time-out and a second one, while the other link of

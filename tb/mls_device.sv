@@ -555,6 +555,12 @@ module mls_device (
       live = bench_live;
       rx_ctl = 1'b0;
       rx_data = '0;
+    end else if (devices_paused) begin
+      // Ignore the block while scan_clk clocks it, since its words then last several cycles here.
+      rx_ctl = 1'b0;
+      rx_data = '0;
+      request.delete();
+      skipping = 1'b0;
     end else begin
       // Take in a word that left the block at the lclk edge before a reset fell ahead of the reset,
       // since tx_ctl may still be high at that edge.

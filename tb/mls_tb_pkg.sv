@@ -32,6 +32,9 @@ package mls_tb_pkg;
   localparam int          QUIET_TIME_RESET    = 'h100;
   localparam int          TOKEN_LIMIT_RESET   = 8;
 
+  // writes that a pair of links takes while neither sends
+  localparam int WRITES_HELD = 43;
+
   // STATUS fields
   localparam int STATUS_RUNNING        = 0;
   localparam int STATUS_IDLE           = 1;
@@ -192,6 +195,7 @@ package mls_tb_pkg;
 
   // bench state seen by the devices
   bit          bench_live;
+  bit          devices_paused;
   bit          resetting;
   realtime     lrst_fall_time;
   realtime     lrst_grace;
@@ -343,6 +347,7 @@ package mls_tb_pkg;
       latency_checks[n] = 0;
     end
     bench_live = 1'b0;
+    devices_paused = 1'b0;
     resetting = 1'b1;
     lrst_fall_time = 0.0;
     lrst_grace = 0.0;

@@ -58,6 +58,8 @@ module mls_throughput_probe;
   logic [LINKS-1:0] first_ready;
   logic [LINKS-1:0] wb_req;
   logic [LINKS-1:0] wb_gnt;
+  logic [1:0]       fetched [LINKS];
+  logic [LINKS-1:0] last_read;
 
   for (genvar l = 0; l < LINKS; l++) begin : g_tokens
     assign tokens[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_tokens.tokens;
@@ -70,6 +72,7 @@ module mls_throughput_probe;
     assign first_ready[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_framer.first_half_ready;
     assign wb_req[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_framer.wb_req;
     assign wb_gnt[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_framer.wb_gnt;
+    assign fetched[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_framer.fetched;
   end
 
   // counts over the measured window
@@ -98,10 +101,13 @@ module mls_throughput_probe;
   int tag_ready_all;
   int wait_fetch;
   int wait_fetch_backlog;
+  int fetch_split [2][2][2];
   int wait_token_backlog;
   int wait_fetch_denied;
   int wait_landing;
   bit shown;
+  int trace_link;
+  int trace_count;
 
   initial begin
     cycles = 0;
@@ -150,7 +156,16 @@ module mls_throughput_probe;
 
     if (measuring) begin
       cycles++;
+      if ($value$plusargs("probe_link=%d", trace_link) && trace_count < 400 && queued[trace_link] >= 2) begin
+        trace_count++;
+        $display("TRACE %0.0f q%0d held %0d%s send %0d start %0d head %0d%s fetched %0d req %0d gnt %0d tok %0d",
+                 $realtime, queued[trace_link], held_valid[trace_link], held_read[trace_link] ? "R" : "W",
+                 sending[trace_link], starting[trace_link], caprera_mls_tb.dut.u_core.desc_valid[trace_link],
+                 caprera_mls_tb.dut.u_core.desc[trace_link].is_read ? "R" : "W", fetched[trace_link],
+                 wb_req[trace_link], wb_gnt[trace_link], token_ready[trace_link]);
+      end
       for (int l = 0; l < LINKS; l++) begin
+        if (starting[l]) last_read[l] <= held_read[l];
         if (tx_ctl[l]) tx_busy[l]++;
         if (queued[l] >= 8) backlog_cycles[l]++;
         if (held_valid[l] && !sending[l] && !starting[l]) begin
@@ -162,7 +177,10 @@ module mls_throughput_probe;
             if (held_read[l]) wait_read++;
             else if (!fetched_both[l]) begin
               wait_fetch++;
-              if (queued[l] >= 2) wait_fetch_backlog++;
+              if (queued[l] >= 2) begin
+                wait_fetch_backlog++;
+                fetch_split[fetched[l][0]][wb_req[l] && !wb_gnt[l]][last_read[l]]++;
+              end
               if (wb_req[l] && !wb_gnt[l]) wait_fetch_denied++;
             end
             else if (!first_ready[l]) wait_landing++;
@@ -212,6 +230,11 @@ module mls_throughput_probe;
       $display("PROBE pool_blocked_link no_tokens %0d sending %0d", pool_no_tokens, pool_sending);
       $display("PROBE other_waits read %0d fetch %0d (denied %0d, with a backlog %0d) landing %0d; token waits with a backlog %0d",
                wait_read, wait_fetch, wait_fetch_denied, wait_fetch_backlog, wait_landing, wait_token_backlog);
+      for (int h = 0; h < 2; h++)
+        for (int d = 0; d < 2; d++)
+          for (int r = 0; r < 2; r++)
+            $display("PROBE fetch wait in backlog: halves granted %0d, denied %0d, after a %s: %0d", h, d,
+                     r ? "read" : "write", fetch_split[h][d][r]);
       $display("PROBE tag_blocked bank states: queued %0d sent %0d orphan %0d ready %0d error %0d; ready in all banks %0d",
                tag_states[1], tag_states[2], tag_states[3], tag_states[6], tag_states[7], tag_ready_all);
       $display("PROBE pool_episodes %0d longest %0d peak_queued %0d", episodes, longest_episode, peak_queued);

@@ -58,7 +58,7 @@ failed=0
 for run in "${runs[@]}"; do
   log=$build/run.$run.log
   start=$(date +%s.%N)
-  "$build/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=1.0 > "$log" 2>&1 || true
+  "$build/obj/bench" +verilator+seed+"${BENCH_SEED:-1}" "+test=$run" +period_ns=1.0 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^- |^FIGURE ' "$log" | sed '/^\s*$/d' | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then

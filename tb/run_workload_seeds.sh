@@ -30,7 +30,7 @@ seq "$first_seed" "$last_seed" | xargs -P "$jobs" -I{} bash -c '
 
 # tabulate
 table=$build/workload_seeds.txt
-printf '%-6s %-10s %-10s %-8s %-8s %s\n' seed write read stalled cycles verdict > "$table"
+printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' seed write read lost cycles pool tags verdict > "$table"
 failed=0
 for seed in $(seq "$first_seed" "$last_seed"); do
   log=$build/seeds/seed$seed.log
@@ -38,6 +38,8 @@ for seed in $(seq "$first_seed" "$last_seed"); do
   read=$(sed -n 's/.*workload: read interval \([0-9.]*\).*/\1/p' "$log")
   stalled=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\1/p' "$log")
   total=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\2/p' "$log")
+  pool=$(sed -n 's/^PROBE blocked_by pool \([0-9]*\) tags \([0-9]*\).*/\1/p' "$log")
+  tags=$(sed -n 's/^PROBE blocked_by pool \([0-9]*\) tags \([0-9]*\).*/\2/p' "$log")
   verdict=$(grep -v -E '^- |^FIGURE |^PROBE ' "$log" | sed '/^\s*$/d' | tail -1)
   if [ -z "$write" ] || [ -z "$read" ]; then
     verdict="no figure: $verdict"
@@ -45,7 +47,8 @@ for seed in $(seq "$first_seed" "$last_seed"); do
   if [ "$verdict" != "BENCH PASS" ]; then
     failed=$((failed + 1))
   fi
-  printf '%-6s %-10s %-10s %-8s %-8s %s\n' "$seed" "${write:--}" "${read:--}" "${stalled:--}" "${total:--}" "$verdict" >> "$table"
+  printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' "$seed" "${write:--}" "${read:--}" "${stalled:--}" "${total:--}" \
+    "${pool:--}" "${tags:--}" "$verdict" >> "$table"
 done
 cat "$table"
 
@@ -53,10 +56,12 @@ cat "$table"
 awk 'NR > 1 && $2 != "-" {
        if (best == "" || $2 < best) best = $2; if ($2 > worst) worst = $2
        if ($3 < best) best = $3; if ($3 > worst) worst = $3
+       sum += $2; count++; lost += $4; cycles += $5
      }
      END {
        if (best == "") { print "no seed gave a figure"; exit 1 }
-       printf "workload: intervals %.5f to %.5f lclk cycles, seeds differ by %.3f%%\n", best, worst, 100 * (worst - best) / best
+       printf "workload: intervals %.5f to %.5f lclk cycles, mean %.5f, seeds differ by %.3f%%\n", best, worst, sum / count, 100 * (worst - best) / best
+       printf "workload: %d of %d lclk cycles lost over all seeds (%.4f%%)\n", lost, cycles, 100 * lost / cycles
      }' "$table"
 echo "$failed of $((last_seed - first_seed + 1)) seeds failed"
 [ "$failed" -eq 0 ]

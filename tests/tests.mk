@@ -11,3 +11,8 @@ rate-switch:
 
 four-state:
 	NETLIST=$(NETLIST) FAULT=$(FAULT) bash scripts/run_four_state.sh
+
+# Workload over 32 seeds and 100,000 cells each (outside CI, about two minutes after the build)
+.PHONY: workload-seeds
+workload-seeds:
+	bash tb/run_workload_seeds.sh

@@ -228,6 +228,7 @@ module caprera_mls_tb;
   bit          restart_cycle;
   int          restarts;
   int          first_cycle_accesses;
+  int          reset_scan_cycles = 0;
 
   // counts
   int          cells_written;
@@ -749,6 +750,7 @@ module caprera_mls_tb;
     end else begin
       repeat (4) @(posedge link_clk);
     end
+    repeat (reset_scan_cycles) @(posedge scan_clk);
     #0.05;
     crst_n = 1'b1;
     lrst_n = 1'b1;
@@ -1093,7 +1095,7 @@ module caprera_mls_tb;
     cycles(draw(50, 150));
   endtask
 
-  // With scan_mode high, scan_clk is the link clock too. A link reset then ends in a SYNC on every
+  // With scan_mode high, scan_clk is the link clock too. A block reset then ends in a SYNC on every
   // link, whose words move tx_ctl only at rising edges of scan_clk.
   realtime    scan_rise_time = 0.0;
   bit         scan_watch = 1'b0;
@@ -1111,38 +1113,41 @@ module caprera_mls_tb;
     scan_tx_previous = tx_ctl;
   end
 
+  // Enter and leave scan mode within block resets, and let the devices ignore the block meanwhile.
+  // Enter once ingress has closed on cclk, and leave at once, so that cclk closes it again.
+  task automatic scan_mode_reset(input bit mode);
+    reset_scan_cycles = 4;
+    fork
+      pulse_reset(1'b1, 1'b1);
+      begin
+        wait (!crst_n && !lrst_n);
+        if (mode) repeat (2) @(posedge cclk);
+        scan_mode = mode;
+        devices_paused = mode;
+        lrst_grace = 2.0;
+      end
+    join
+    reset_scan_cycles = 0;
+  endtask
+
   task automatic scan_clock_case();
     drain("scan clock");
-    set_config(REG_QUIET_TIME, 32'd16);
     devices_paused = 1'b1;
-    @(negedge scan_clk);
-    scan_mode = 1'b1;
-    @(negedge scan_clk);
-    lrst_n = 1'b0;
-    repeat (4) @(negedge scan_clk);
-    lrst_n = 1'b1;
-
-    // watch tx_ctl until each link has sent its SYNC
+    scan_mode_reset(1'b1);
     scan_syncs = 0;
     scan_off_edge = 0;
     scan_watch = 1'b1;
-    for (int waited = 0; waited < 600 && scan_syncs < 8; waited++) @(posedge scan_clk);
+
+    // the links leave the reset and send their SYNC after QUIET_TIME cycles of scan_clk
+    for (int waited = 0; waited < 2 * QUIET_TIME_RESET + 100 && scan_syncs < 8; waited++) @(posedge scan_clk);
     repeat (4) @(posedge scan_clk);
     scan_watch = 1'b0;
     if (scan_off_edge != 0)
       fail($sformatf("scan clock: tx_ctl changed %0d times between rising edges of scan_clk", scan_off_edge));
-    if (scan_syncs < 8) fail($sformatf("scan clock: %0d of 8 links sent a SYNC after the link reset", scan_syncs));
+    if (scan_syncs < 8) fail($sformatf("scan clock: %0d of 8 links sent a SYNC after the block reset", scan_syncs));
     note($sformatf("scan clock: %0d SYNC packets, %0d tx_ctl edges away from scan_clk edges", scan_syncs, scan_off_edge));
 
-    // leave scan mode within a block reset
-    fork
-      pulse_reset(1'b1, 1'b1);
-      begin
-        while (crst_n || lrst_n) @(lclk_a);
-        scan_mode = 1'b0;
-        devices_paused = 1'b0;
-      end
-    join
+    scan_mode_reset(1'b0);
     wait_restart("scan clock");
     wait_links_up("scan clock");
   endtask

@@ -15,18 +15,19 @@ if [ "$jobs" -gt 6 ]; then
   jobs=6
 fi
 
-# build the bench, with the pool trial and the probe if asked for
-BENCH_BUILD=$build bash tb/run_bench.sh --build-only
-
-# run every seed, several at a time
-echo "workload: seeds $first_seed to $last_seed, $cells cells each, $jobs at a time"
-mkdir -p "$build/seeds"
-export build cells
-seq "$first_seed" "$last_seed" | xargs -P "$jobs" -I{} bash -c '
-  "$build/obj/bench" +verilator+seed+{} +test=workload +workload_cells=$cells +period_ns=1.0 \
-    > "$build/seeds/seed{}.log" 2>&1 || true
-  echo "seed {} done: $(grep -h "^FIGURE write_cell_interval" "$build/seeds/seed{}.log" || echo no figure)"
-'
+# build the bench, with the pool trial and the probe if asked for, and run every seed
+# TABULATE_ONLY=1 reads the logs of an earlier run again.
+if [ "${TABULATE_ONLY:-0}" != 1 ]; then
+  BENCH_BUILD=$build bash tb/run_bench.sh --build-only
+  echo "workload: seeds $first_seed to $last_seed, $cells cells each, $jobs at a time"
+  mkdir -p "$build/seeds"
+  export build cells
+  seq "$first_seed" "$last_seed" | xargs -P "$jobs" -I{} bash -c '
+    "$build/obj/bench" +verilator+seed+{} +test=workload +workload_cells=$cells +period_ns=1.0 \
+      > "$build/seeds/seed{}.log" 2>&1 || true
+    echo "seed {} done: $(grep -h "^FIGURE write_cell_interval" "$build/seeds/seed{}.log" || echo no figure)"
+  '
+fi
 
 # tabulate
 table=$build/workload_seeds.txt
@@ -34,13 +35,19 @@ printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' seed write read lost cycles p
 failed=0
 for seed in $(seq "$first_seed" "$last_seed"); do
   log=$build/seeds/seed$seed.log
-  write=$(sed -n 's/.*workload: write interval \([0-9.]*\).*/\1/p' "$log")
-  read=$(sed -n 's/.*workload: read interval \([0-9.]*\).*/\1/p' "$log")
+  write=$(sed -n 's/.*workload: write interval \([0-9.]*\),.*/\1/p' "$log")
+  read=$(sed -n 's/.*, read interval \([0-9.]*\) over.*/\1/p' "$log")
   stalled=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\1/p' "$log")
   total=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\2/p' "$log")
   pool=$(sed -n 's/^PROBE blocked_by pool \([0-9]*\) tags \([0-9]*\).*/\1/p' "$log")
   tags=$(sed -n 's/^PROBE blocked_by pool \([0-9]*\) tags \([0-9]*\).*/\2/p' "$log")
-  verdict=$(grep -v -E '^- |^FIGURE |^PROBE ' "$log" | sed '/^\s*$/d' | tail -1)
+  if grep -q 'BENCH FAIL' "$log"; then
+    verdict=$(grep -m 1 'BENCH FAIL' "$log" | sed 's/BENCH FAIL at [0-9.]* ns: //')
+  elif grep -q '^BENCH PASS' "$log"; then
+    verdict="BENCH PASS"
+  else
+    verdict="no verdict: $(tail -1 "$log")"
+  fi
   if [ -z "$write" ] || [ -z "$read" ]; then
     verdict="no figure: $verdict"
   fi

@@ -237,12 +237,23 @@ The block checks wr_last against the beat order.
 A write is accepted when its second beat is transferred. Its place in the order of commands is the
 cycle of its first beat.
 
+The write buffer keeps 32 cells for each pair of links n and n + 4 (n from 0 to 3). When neither
+link of a pair sends, for example with both cleared in CONTROL.link_enable, and only writes to that
+pair arrive, the block accepts exactly 43 of them: 32 in the write buffer and 11 on their way to it.
+wr_ready then stays low until a write of the pair has been sent.
+
 Read requests
 -------------
 
 A read request is one transfer of rd_addr and rd_queue. It produces exactly one cell on the egress
 stream with eg_queue equal to rd_queue, unless a reset discards it. rd_ready does not depend on
 rd_valid in the same cycle.
+
+Each read holds one of the 32 slots of its pair of links (n and n + 4) until its cell has left, or
+longer after a time-out (see `Read timeout`_). The slot number is part of the tag of its READ. A
+read for a pair with no free slot waits in the block and holds up the commands behind it. A pair
+therefore has at most 32 reads at its devices, and it reaches 32 when its devices hold their
+answers and have tokens for them.
 
 Egress
 ------
@@ -514,10 +525,13 @@ order.
 Throughput and latency
 ----------------------
 
-With random addresses and the reset configuration, in FULL mode, the block sustains one cell
-written and one read every two lclk cycles: a write on every other cycle pair of wr_* and a read
-request every other cycle, each accepted without wait. The egress release picks one queue head every
-two lclk cycles. Each link then carries about one request every eight cycles, so a device holds on
+With random addresses and the reset configuration, in FULL mode, the block takes a write on every
+other cycle pair of wr_* and a read request every other cycle almost without wait. Random addresses
+now and then give one or two links a long backlog. The striper then waits for the request pool or
+for a free slot of that pair of links, and wr_ready and rd_ready fall for a few cycles. Ingress takes
+at most one write cell every two cycles, so a manager that offers exactly that rate never makes up
+those cycles. The specification (section Verification, Throughput figure) gives how the rate is
+measured and what it is. The egress release picks one queue head every two lclk cycles. Each link then carries about one request every eight cycles, so a device holds on
 average one token for every eight cycles of its response time. With the reset token limit of 8,
 a device that answers within about 24 cycles of a request keeps the rate on most random traffic.
 A burst of reads to one link can still empty that link's tokens and hold the striper for some tens
@@ -530,3 +544,10 @@ scan_mode and scan_en are 0 in operation. In SHIFT mode both are 1, scan_clk clo
 the reset and clock-multiplexer synchronizers, and chain i shifts from scan_in[i] to scan_out[i].
 The chains invert, since the scan flops have only an inverting output. Outside SHIFT mode scan_out
 is zero until scan insertion connects it.
+
+While scan_mode is high, scan_clk takes the place of cclk and of the link clock, for the reset
+synchronizers as well. With scan_en low the block then works as in operation at the rate of
+scan_clk. After a block reset, for example, each link sends its SYNC QUIET_TIME cycles of scan_clk
+after the reset ends, and tx_data and tx_ctl change only at rising edges of scan_clk. Change
+scan_mode only while crst_n and lrst_n are both low, and count the minimum reset length in the
+clocks that hold after the change.

@@ -396,7 +396,71 @@ excludes the SRAMs.
      - 2.000
      - 2.000
 
-The block is set at 5, the smallest setting that holds the rate on every seed. The cell count is
+The block is set at 5, the smallest setting that held the rate on seeds 1 to 8 over the 2,000-cell
+window of the testbench's workload run. Over 100,000 cells no setting holds it on any seed (run
+r23, frozen RTL of commit 10a51c6). Random addresses now and then give one or two links a backlog of
+15 to 46 requests. Below 6 the pool then fills and the striper stops. From 6 on the pool is large
+enough, and the 32 reassembly slots of the backlogged pair of links run out instead, since its
+queued reads hold their slots. The 128 slots are fixed, so settings above 6 gain nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REQ_QUEUE_ENTRIES
+     - Write interval, mean of seeds 1 to 32
+     - Range over the seeds
+     - Cycles lost
+     - Stalls on the pool
+     - Stalls on slots
+   * - 2
+     - 2.190
+     - 2.181 to 2.200
+     - 8.69%
+     - 100%
+     - 0%
+   * - 3
+     - 2.047
+     - 2.039 to 2.053
+     - 2.31%
+     - 100%
+     - 0%
+   * - 4
+     - 2.011
+     - 2.008 to 2.015
+     - 0.54%
+     - 99.9%
+     - 0.1%
+   * - 5
+     - 2.0024
+     - 2.0010 to 2.0039
+     - 0.119%
+     - 86%
+     - 14%
+   * - 6
+     - 2.0012
+     - 2.0004 to 2.0026
+     - 0.059%
+     - 18%
+     - 82%
+   * - 7
+     - 2.0012
+     - 2.0005 to 2.0027
+     - 0.059%
+     - 2%
+     - 98%
+   * - 8
+     - 2.0012
+     - 2.0005 to 2.0034
+     - 0.061%
+     - 0.1%
+     - 99.9%
+
+The read interval equals the write interval on every seed, because one command FIFO carries both.
+``make synth`` on the frozen RTL gives 142,251 cells and 33,136 um2 with the SRAMs at setting 6,
+against 139,936 cells and 32,832 um2 at 5 (run r23). Setting 6 would halve the lost cycles but not
+meet the target, so the RTL stays at 5.
+
+The cell count is
 about 2.6 times the planned 50,000 instances, and the request pool is not the cause. Of the 34,000
 flops, the three crossing FIFOs hold about 8,900, the eight SRAM wrappers 4,200 and the eight links
 11,200. The sixteen 64-bit CRC steps, the tag table and the 32 queue lists make up most of the
@@ -504,8 +568,8 @@ in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENC
      - Checks
    * - workload
      - FULL mode, random addresses, sustained writes and reads
-     - Prints FIGURE write_cell_interval and FIGURE read_cell_interval, each at most 2.0 lclk cycles
-       a cell, and gives the activity for power
+     - Prints FIGURE write_cell_interval and FIGURE read_cell_interval (see `Throughput figure`_),
+       each at most 2.0 lclk cycles a cell, and gives the activity for power
    * - compat
      - COMPAT mode, random traffic, then a rate switch each way with the block idle
      - Data, order, STATUS.rate_active, no lost cell
@@ -519,9 +583,9 @@ in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENC
      - Rate kept, configuration sent again, egress behaviour of the interface page
    * - reset_both
      - Both resets together at the minimum length, from a random start state and in each cycle of
-       a crossing transfer
+       a crossing transfer, then a spell in scan mode with scan_en low
      - No port accepts a transfer during reset, rate back to FULL, no command taken that was not
-       sent
+       sent, tx_ctl only at scan_clk edges in scan mode
    * - stride
      - Strides of 7 and 9 cells with a random seed
      - Every link within 25% of its share
@@ -541,11 +605,49 @@ in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENC
      - eg_ready held low and toggled with many ready heads
      - No beat lost or repeated, beats held while eg_valid is high
    * - registers
-     - Every register, unmapped addresses, writes during a link reset
-     - Reset values, access rules, STATUS, counters
+     - Every register, unmapped addresses, writes during a link reset, each write-buffer bank held
+     - Reset values, access rules, STATUS, counters, exactly 43 writes taken by a held pair
    * - stale
-     - link_enable cleared with reads queued, time-outs, ORPHAN time-outs, re-enable
-     - Timed-out reads never sent, no slot reused while its descriptor waits, later reads correct
+     - link_enable cleared with reads queued, time-outs, ORPHAN time-outs, re-enable, a response
+       lost for every slot
+     - Timed-out reads never sent, no slot reused while its descriptor waits, later reads correct,
+       all 128 slots usable again after their second time-out
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+The workload run offers a write cell on every other cycle pair and a read on every other cycle,
+with random addresses, the reset configuration and devices that answer reads after 4 to 24 cycles.
+It takes the time of each write and read at its acceptance on the ingress ports. After 300 cells of
+each kind it measures the time that the next N cells take, divided by N and by the lclk_a period,
+so each figure is the mean number of lclk cycles per cell over that window. Ingress takes at most
+one write cell every two cycles, so a figure is 2.0 only when no cycle of the window is lost, and a
+lost cycle is never made up. The run fails above 2.0 (to within 1e-6). It prints the FIGURE lines
+to three decimals, and its log gives both intervals to five decimals and the cycles lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Window
+     - Seeds
+   * - Bench run workload (``make bench``, CI, sign-off)
+     - 2,000 cells after 300
+     - 1 (``+verilator+seed+1``, as the sign-off command runs it)
+   * - Steady rate (``make workload-seeds``, outside CI)
+     - 100,000 cells after 300 (``+workload_cells=100000``)
+     - 1 to 32, six at a time
+
+The steady measurement takes about 15 s a seed, and the seeds agree within 0.2% at that length.
+``tb/run_workload_seeds.sh`` writes the per-seed table to ``workload_seeds.txt`` in its build
+folder. With ``REQ_QUEUE_ENTRIES=N`` it builds the bench on a copy of mls_pkg with another pool
+size, and with ``BENCH_PROBE=1`` it binds ``tb/mls_throughput_probe.sv``, which counts the
+striper's stalls by cause and the links' waits. The probe reads inside the design, so it is never
+part of the sign-off bench.
+
+The 2,000-cell window reads 2.000 on seeds 1 to 8 and exceeds 2.0 on about one seed in six beyond
+them. The steady rate exceeds 2.0 on every seed (2.0010 to 2.0039, run r23), so the throughput target
+is not met (see `Cells and sizing`_).
 
 The model findings and the surviving mutants map onto these runs as follows.
 
@@ -570,7 +672,46 @@ The model findings and the surviving mutants map onto these runs as follows.
    is not visible at the ports, so the sweep uses a ready head instead of a timed-out one.
 #. backpressure: eg_ready held low with many heads ready; no beat is pushed into a full FIFO.
 #. registers: each write-buffer bank filled with 48 writes while its two links are disabled, then
-   released and every cell read back.
+   released and every cell read back. Exactly 43 must be accepted before wr_ready stays low, which
+   catches a write data FIFO that reports its free cells wrong and so holds fewer than 8 cells.
+#. stale: every one of the 128 slots loses the response of a sent READ, times out, leaves an error
+   cell and must be free again after its second time-out. With the devices then holding their
+   answers and TOKEN_LIMIT 16, 128 READs must be outstanding at once.
+#. reset_both: a block reset enters scan mode with scan_en low and another leaves it. Every link
+   must send its SYNC, and tx_ctl must change only at rising edges of scan_clk, which catches a
+   test multiplexer that lets the link clock through while scan_mode is high.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant group draws 30 mutants over all modules and 20 more in control logic
+from the RTL text. This bench catches 30 of the 30 and 18 of the 20 (run with
+``signoff run signoff/caprera_mls.toml --only bench,mutants``). The two survivors change nothing
+that the ports can show. The command's equivalence proof for each ran out of time on the 128-slot
+tag table and on the core, so it reports them as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 94, mls_tag_table.sv line 239
+     - In state FREE, every slot takes the allocation's link bit (link_hi_d) in every cycle, not only
+       when it is allocated
+     - The link bit is read only to match a response, for a slot that is SENT, ERROR or ORPHAN. A
+       slot leaves FREE only through an allocation, which writes the same bit in both designs, so
+       the bit agrees in every state that reads it.
+   * - 108, mls_core.sv line 137
+     - The reassembly buffer's own reset copy (reassembly_rst) stays low
+     - This reset clears the arbitration bit between links n and n + 4 of each bank and the valid
+       bits of the four SRAM wrappers' pipelines. The core stays in reset for the whole traffic
+       control sequence, several synchronizer round trips, and neither the receivers nor the
+       release use the banks meanwhile, so the pipelines are empty when it ends in both designs.
+       The arbitration bit keeps its value from before the reset. It only decides which of two
+       receiver halves that arrive in the same cycle is written first, so it can shift the cycle
+       in which a cell becomes ready. Data, per-queue order and counters are the same, and the
+       interface page leaves the order between queues and the exact egress timing free.
 
 The project's own scripts measure what the sign-off command does not.
 

@@ -10,7 +10,8 @@ extraction. Run r16 gives the global-route stage's slack (it was ended in detail
 the sign-off command's slack (make signoff of 4a20ad5, the first whole run with --record), r18 and
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
-trial repair on run r19's routed database.
+trial repair on run r19's routed database. Run r23 is a testbench run (the workload over 32 seeds)
+with synthesis trials, so its row gives the cell counts and no timing.
 
 .. list-table::
    :header-rows: 1
@@ -243,5 +244,15 @@ trial repair on run r19's routed database.
      -
      - 9.8 (estimated)
      - 223.6 x 289.4
+     -
+     -
+   * - r23
+     - 10a51c6 RTL, bench of branch verif; REQ_QUEUE_ENTRIES 2 to 8 in bench copies
+     - workload over 32 seeds of 100,000 cells; synthesis at 5 and 6
+     - 139,936 (5), 142,251 (6)
+     -
+     -
+     -
+     -
      -
      -

@@ -1,8 +1,8 @@
 // Workload stall probe
 
-// Bound into the testbench only by tb/run_workload_seeds.sh with PROBE=1. It reads the striper,
-// the request pool and the token counters by hierarchical name, which the sign-off bench may not,
-// so it stays out of design.json.
+// tb/run_bench.sh binds this module into the testbench only with BENCH_PROBE=1. It reads the
+// striper, the pool, the framers and the tag table by hierarchical name, which the sign-off bench
+// may not do, so it stays out of design.json.
 module mls_throughput_probe;
 
   timeunit 1ns;
@@ -22,7 +22,6 @@ module mls_throughput_probe;
   logic [3:0]       tag_avail;
   logic             wd_valid;
   logic             bank_busy;
-  logic             cmd_valid;
   logic             push_valid;
   logic [2:0]       push_link;
   logic [7:0]       desc_pop;
@@ -43,7 +42,6 @@ module mls_throughput_probe;
   assign bank_busy = caprera_mls_tb.dut.u_core.u_striper.beat1_write
                    & |(caprera_mls_tb.dut.u_core.u_striper.beat1_select
                        & caprera_mls_tb.dut.u_core.u_striper.bank_select);
-  assign cmd_valid = caprera_mls_tb.dut.u_core.cmd_valid;
   assign push_valid = caprera_mls_tb.dut.u_core.push_valid;
   assign push_link = caprera_mls_tb.dut.u_core.push_link;
   assign desc_pop = caprera_mls_tb.dut.u_core.desc_pop;
@@ -61,7 +59,7 @@ module mls_throughput_probe;
   logic [1:0]       fetched [LINKS];
   logic [LINKS-1:0] last_read;
 
-  for (genvar l = 0; l < LINKS; l++) begin : g_tokens
+  for (genvar l = 0; l < LINKS; l++) begin : g_link
     assign tokens[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_tokens.tokens;
     assign held_valid[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_framer.held_valid;
     assign sending[l] = caprera_mls_tb.dut.u_core.g_link[l].u_link.u_framer.sending;
@@ -76,71 +74,38 @@ module mls_throughput_probe;
   end
 
   // counts over the measured window
-  int cycles;
-  int fired;
-  int empty;
-  int blocked;
-  int blocked_pool;
-  int blocked_tags;
-  int blocked_slots;
-  int blocked_data;
-  int blocked_bank;
-  int pool_no_tokens;
-  int pool_sending;
-  int queued [LINKS];
-  int peak_queued;
-  int episodes;
-  int episode_length;
-  int longest_episode;
-  int tx_busy [LINKS];
-  int wait_token [LINKS];
-  int wait_other [LINKS];
-  int backlog_cycles [LINKS];
-  int wait_read;
-  int tag_states [8];
-  int tag_ready_all;
-  int wait_fetch;
-  int wait_fetch_backlog;
-  int fetch_split [2][2][2];
-  int wait_token_backlog;
-  int wait_fetch_denied;
-  int wait_landing;
-  bit shown;
-  int trace_link;
-  int trace_count;
-
-  initial begin
-    cycles = 0;
-    fired = 0;
-    empty = 0;
-    blocked = 0;
-    blocked_pool = 0;
-    blocked_tags = 0;
-    blocked_slots = 0;
-    blocked_data = 0;
-    blocked_bank = 0;
-    wait_read = 0;
-    wait_fetch_backlog = 0;
-    wait_token_backlog = 0;
-    tag_ready_all = 0;
-    for (int k = 0; k < 8; k++) tag_states[k] = 0;
-    wait_fetch = 0;
-    wait_fetch_denied = 0;
-    wait_landing = 0;
-    pool_no_tokens = 0;
-    pool_sending = 0;
-    peak_queued = 0;
-    episodes = 0;
-    episode_length = 0;
-    longest_episode = 0;
-    for (int l = 0; l < LINKS; l++) begin
-      queued[l] = 0;
-      tx_busy[l] = 0;
-      wait_token[l] = 0;
-      wait_other[l] = 0;
-      backlog_cycles[l] = 0;
-    end
-  end
+  int cycles = 0;
+  int fired = 0;
+  int empty = 0;
+  int blocked = 0;
+  int blocked_pool = 0;
+  int blocked_tags = 0;
+  int blocked_slots = 0;
+  int blocked_data = 0;
+  int blocked_bank = 0;
+  int pool_no_tokens = 0;
+  int pool_sending = 0;
+  int queued [LINKS] = '{default: 0};
+  int peak_queued = 0;
+  int episodes = 0;
+  int episode_length = 0;
+  int longest_episode = 0;
+  int tx_busy [LINKS] = '{default: 0};
+  int wait_token [LINKS] = '{default: 0};
+  int wait_other [LINKS] = '{default: 0};
+  int backlog_cycles [LINKS] = '{default: 0};
+  int wait_read = 0;
+  int tag_states [8] = '{default: 0};
+  int tag_ready_all = 0;
+  int wait_fetch = 0;
+  int wait_fetch_backlog = 0;
+  int fetch_split [2][2][2] = '{default: '{default: '{default: 0}}};
+  int wait_token_backlog = 0;
+  int wait_fetch_denied = 0;
+  int wait_landing = 0;
+  bit shown = 0;
+  int trace_link = 0;
+  int trace_count = 0;
 
   function automatic string queue_picture();
     string text;
@@ -156,6 +121,8 @@ module mls_throughput_probe;
 
     if (measuring) begin
       cycles++;
+
+      // cycle trace of one link while it has a backlog
       if ($value$plusargs("probe_link=%d", trace_link) && trace_count < 400 && queued[trace_link] >= 2) begin
         trace_count++;
         $display("TRACE %0.0f q%0d held %0d%s send %0d start %0d head %0d%s fetched %0d req %0d gnt %0d tok %0d",
@@ -164,6 +131,8 @@ module mls_throughput_probe;
                  caprera_mls_tb.dut.u_core.desc[trace_link].is_read ? "R" : "W", fetched[trace_link],
                  wb_req[trace_link], wb_gnt[trace_link], token_ready[trace_link]);
       end
+
+      // link waits, split by cause
       for (int l = 0; l < LINKS; l++) begin
         if (starting[l]) last_read[l] <= held_read[l];
         if (tx_ctl[l]) tx_busy[l]++;
@@ -187,6 +156,8 @@ module mls_throughput_probe;
           end
         end
       end
+
+      // striper stalls, split by cause
       if (queued[link] > peak_queued) peak_queued = queued[link];
       if (!hashed_valid) begin
         empty++;
@@ -222,6 +193,8 @@ module mls_throughput_probe;
         if (episode_length > longest_episode) longest_episode = episode_length;
         episode_length = 0;
       end
+
+    // report once the window has closed
     end else if (cycles > 0 && !shown) begin
       shown = 1'b1;
       $display("PROBE cycles %0d fired %0d empty %0d blocked %0d", cycles, fired, empty, blocked);

@@ -1099,18 +1099,16 @@ module caprera_mls_tb;
   // link, whose words move tx_ctl only at rising edges of scan_clk.
   realtime    scan_rise_time = 0.0;
   bit         scan_watch = 1'b0;
-  int         scan_syncs;
+  logic [7:0] scan_links;
   int         scan_off_edge;
-  logic [7:0] scan_tx_previous;
 
   always @(posedge scan_clk) scan_rise_time = $realtime;
 
   always @(tx_ctl) begin
     if (scan_watch) begin
       if ($realtime - scan_rise_time > 0.001) scan_off_edge++;
-      for (int n = 0; n < 8; n++) if (tx_ctl[n] && !scan_tx_previous[n]) scan_syncs++;
+      scan_links |= tx_ctl;
     end
-    scan_tx_previous = tx_ctl;
   end
 
   // Enter and leave scan mode within block resets, and let the devices ignore the block meanwhile.
@@ -1134,18 +1132,19 @@ module caprera_mls_tb;
     drain("scan clock");
     devices_paused = 1'b1;
     scan_mode_reset(1'b1);
-    scan_syncs = 0;
+    scan_links = '0;
     scan_off_edge = 0;
     scan_watch = 1'b1;
 
     // the links leave the reset and send their SYNC after QUIET_TIME cycles of scan_clk
-    for (int waited = 0; waited < 2 * QUIET_TIME_RESET + 100 && scan_syncs < 8; waited++) @(posedge scan_clk);
+    for (int waited = 0; waited < 2 * QUIET_TIME_RESET + 100 && scan_links != 8'hFF; waited++) @(posedge scan_clk);
     repeat (4) @(posedge scan_clk);
     scan_watch = 1'b0;
     if (scan_off_edge != 0)
       fail($sformatf("scan clock: tx_ctl changed %0d times between rising edges of scan_clk", scan_off_edge));
-    if (scan_syncs < 8) fail($sformatf("scan clock: %0d of 8 links sent a SYNC after the block reset", scan_syncs));
-    note($sformatf("scan clock: %0d SYNC packets, %0d tx_ctl edges away from scan_clk edges", scan_syncs, scan_off_edge));
+    if (scan_links != 8'hFF) fail($sformatf("scan clock: only links 0b%08b sent a SYNC after the block reset", scan_links));
+    note($sformatf("scan clock: links 0b%08b sent a SYNC, %0d tx_ctl edges away from scan_clk edges", scan_links,
+                   scan_off_edge));
 
     scan_mode_reset(1'b0);
     wait_restart("scan clock");

@@ -35,9 +35,14 @@ printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' seed write read lost cycles p
 failed=0
 for seed in $(seq "$first_seed" "$last_seed"); do
   log=$build/seeds/seed$seed.log
+  if [ ! -f "$log" ]; then
+    failed=$((failed + 1))
+    printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' "$seed" - - - - - - "no log" >> "$table"
+    continue
+  fi
   write=$(sed -n 's/.*workload: write interval \([0-9.]*\),.*/\1/p' "$log")
   read=$(sed -n 's/.*, read interval \([0-9.]*\) over.*/\1/p' "$log")
-  stalled=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\1/p' "$log")
+  lost=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\1/p' "$log")
   total=$(sed -n 's/.*workload: \([0-9]*\) of \([0-9]*\) lclk cycles lost.*/\2/p' "$log")
   pool=$(sed -n 's/^PROBE blocked_by pool \([0-9]*\) tags \([0-9]*\).*/\1/p' "$log")
   tags=$(sed -n 's/^PROBE blocked_by pool \([0-9]*\) tags \([0-9]*\).*/\2/p' "$log")
@@ -54,7 +59,7 @@ for seed in $(seq "$first_seed" "$last_seed"); do
   if [ "$verdict" != "BENCH PASS" ]; then
     failed=$((failed + 1))
   fi
-  printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' "$seed" "${write:--}" "${read:--}" "${stalled:--}" "${total:--}" \
+  printf '%-6s %-10s %-10s %-8s %-8s %-6s %-6s %s\n' "$seed" "${write:--}" "${read:--}" "${lost:--}" "${total:--}" \
     "${pool:--}" "${tags:--}" "$verdict" >> "$table"
 done
 cat "$table"

@@ -638,7 +638,8 @@ to three decimals, and its log gives both intervals to five decimals and the cyc
      - 100,000 cells after 300 (``+workload_cells=100000``)
      - 1 to 32, six at a time
 
-The steady measurement takes about 15 s a seed, and the seeds agree within 0.2% at that length.
+The steady measurement takes about 15 s a seed. At that length the seeds agree within 0.15% at
+setting 5 (within 0.4% at every setting from 4 to 8).
 ``tb/run_workload_seeds.sh`` writes the per-seed table to ``workload_seeds.txt`` in its build
 folder. With ``REQ_QUEUE_ENTRIES=N`` it builds the bench on a copy of mls_pkg with another pool
 size, and with ``BENCH_PROBE=1`` it binds ``tb/mls_throughput_probe.sv``, which counts the
@@ -685,8 +686,9 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutant group draws 30 mutants over all modules and 20 more in control logic
-from the RTL text. This bench catches 30 of the 30 and 18 of the 20 (run with
-``signoff run signoff/caprera_mls.toml --only bench,mutants``). The two survivors change nothing
+from the RTL text. This bench catches 30 of the 30 and 18 of the 20 (``signoff run
+signoff/caprera_mls.toml --only design,bench,coverage,mutants`` on commit 364af06, which also
+passed design, bench and coverage). The two survivors change nothing
 that the ports can show. The command's equivalence proof for each ran out of time on the 128-slot
 tag table and on the core, so it reports them as survivors.
 

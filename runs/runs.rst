@@ -11,7 +11,8 @@ the sign-off command's slack (make signoff of 4a20ad5, the first whole run with 
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
 trial repair on run r19's routed database. Run r23 gives the tree stage's clock arrivals alone,
-before any repair, in place of slack.
+before any repair, in place of slack. Run r25 is a testbench run (the workload over 32 seeds) with
+synthesis trials, so its row gives the cell counts and no timing.
 
 .. list-table::
    :header-rows: 1
@@ -254,5 +255,15 @@ before any repair, in place of slack.
      -
      -
      - 223.6 x 289.4
+     -
+     -
+   * - r25
+     - 10a51c6 RTL, bench of 0edac54; REQ_QUEUE_ENTRIES 2 to 8 in bench copies
+     - workload over 32 seeds of 100,000 cells; synthesis at 5 and 6
+     - 139,936 (5), 142,251 (6)
+     -
+     -
+     -
+     -
      -
      -

@@ -228,6 +228,7 @@ module caprera_mls_tb;
   bit          restart_cycle;
   int          restarts;
   int          first_cycle_accesses;
+  int          reset_scan_cycles = 0;
 
   // counts
   int          cells_written;
@@ -243,6 +244,11 @@ module caprera_mls_tb;
   realtime     read_times [$];
   realtime     cell_times [$];
   event        write_beat_event;
+
+  // workload window, in cells
+  int          workload_warm;
+  int          workload_cells;
+  bit          workload_measuring;
 
   function automatic int draw(int low, int high);
     if (high <= low) return low;
@@ -744,6 +750,7 @@ module caprera_mls_tb;
     end else begin
       repeat (4) @(posedge link_clk);
     end
+    repeat (reset_scan_cycles) @(posedge scan_clk);
     #0.05;
     crst_n = 1'b1;
     lrst_n = 1'b1;
@@ -820,14 +827,26 @@ module caprera_mls_tb;
     int window;
     real write_interval;
     real read_interval;
+    int lost;
+    int limit;
+    int response_max;
+    if (!$value$plusargs("workload_response_max=%d", response_max)) response_max = 24;
     for (int n = 0; n < 8; n++) begin
       resp_delay_min[n] = 4;
-      resp_delay_max[n] = 24;
+      resp_delay_max[n] = response_max;
       write_delay_min[n] = 2;
       write_delay_max[n] = 10;
       token_wait_max[n] = 4;
     end
     wait_links_up("workload");
+
+    // another token limit takes effect at the SYNC after a link reset
+    if ($value$plusargs("workload_token_limit=%d", limit)) begin
+      for (int n = 0; n < 8; n++) set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'(limit));
+      pulse_reset(1'b0, 1'b1);
+      wait_restart("workload");
+      wait_links_up("workload");
+    end
     write_pct = 100;
     read_pct = 100;
     read_gap_min = 1;
@@ -835,18 +854,24 @@ module caprera_mls_tb;
     beat_gap_max = 0;
     use_pool = 1'b0;
     use_recent = 1'b1;
-    warm = 300;
-    window = 2000;
+    warm = workload_warm;
+    window = workload_cells;
     note("workload: a write cell every cycle pair, a read every other cycle");
     traffic_on = 1'b1;
     while (cells_written < warm || reads_accepted < warm) @(negedge cclk);
     write_stalls = 0;
     read_stalls = 0;
+    workload_measuring = 1'b1;
     while (cells_written < warm + window + 1 || reads_accepted < warm + window + 1) @(negedge cclk);
+    workload_measuring = 1'b0;
     traffic_on = 1'b0;
     note($sformatf("workload: %0d cycles with a write beat waiting, %0d with a read waiting", write_stalls, read_stalls));
     write_interval = (write_times[warm + window] - write_times[warm]) / lclk_a_period / real'(window);
     read_interval = (read_times[warm + window] - read_times[warm]) / lclk_a_period / real'(window);
+    lost = int'((write_interval > read_interval ? write_interval : read_interval) * window) - 2 * window;
+    note($sformatf("workload: write interval %0.5f, read interval %0.5f over %0d cells after %0d", write_interval,
+                   read_interval, window, warm));
+    note($sformatf("workload: %0d of %0d lclk cycles lost to stalls", lost, 2 * window + lost));
     drain("workload");
     $display("FIGURE write_cell_interval %0.3f", write_interval);
     $display("FIGURE read_cell_interval %0.3f", read_interval);
@@ -1070,6 +1095,62 @@ module caprera_mls_tb;
     cycles(draw(50, 150));
   endtask
 
+  // With scan_mode high, scan_clk is the link clock too. A block reset then ends in a SYNC on every
+  // link, whose words move tx_ctl only at rising edges of scan_clk.
+  realtime    scan_rise_time = 0.0;
+  bit         scan_watch = 1'b0;
+  logic [7:0] scan_links;
+  int         scan_off_edge;
+
+  always @(posedge scan_clk) scan_rise_time = $realtime;
+
+  always @(tx_ctl) begin
+    if (scan_watch) begin
+      if ($realtime - scan_rise_time > 0.001) scan_off_edge++;
+      scan_links |= tx_ctl;
+    end
+  end
+
+  // Enter and leave scan mode within block resets, and let the devices ignore the block meanwhile.
+  // Enter once ingress has closed on cclk, and leave at once, so that cclk closes it again.
+  task automatic scan_mode_reset(input bit mode);
+    reset_scan_cycles = 4;
+    fork
+      pulse_reset(1'b1, 1'b1);
+      begin
+        wait (!crst_n && !lrst_n);
+        if (mode) repeat (2) @(posedge cclk);
+        scan_mode = mode;
+        devices_paused = mode;
+        lrst_grace = 2.0;
+      end
+    join
+    reset_scan_cycles = 0;
+  endtask
+
+  task automatic scan_clock_case();
+    drain("scan clock");
+    devices_paused = 1'b1;
+    scan_mode_reset(1'b1);
+    scan_links = '0;
+    scan_off_edge = 0;
+    scan_watch = 1'b1;
+
+    // the links leave the reset and send their SYNC after QUIET_TIME cycles of scan_clk
+    for (int waited = 0; waited < 2 * QUIET_TIME_RESET + 100 && scan_links != 8'hFF; waited++) @(posedge scan_clk);
+    repeat (4) @(posedge scan_clk);
+    scan_watch = 1'b0;
+    if (scan_off_edge != 0)
+      fail($sformatf("scan clock: tx_ctl changed %0d times between rising edges of scan_clk", scan_off_edge));
+    if (scan_links != 8'hFF) fail($sformatf("scan clock: only links 0b%08b sent a SYNC after the block reset", scan_links));
+    note($sformatf("scan clock: links 0b%08b sent a SYNC, %0d tx_ctl edges away from scan_clk edges", scan_links,
+                   scan_off_edge));
+
+    scan_mode_reset(1'b0);
+    wait_restart("scan clock");
+    wait_links_up("scan clock");
+  endtask
+
   task automatic test_reset_both();
     for (int n = 0; n < 8; n++) resp_delay_max[n] = 60;
     wait_links_up("reset_both");
@@ -1082,6 +1163,7 @@ module caprera_mls_tb;
       traffic_on = 1'b1;
       block_reset_case(round == 0 ? -1 : draw(0, 16), "COMPAT");
     end
+    scan_clock_case();
     traffic_for(300);
     drain("reset_both");
     note($sformatf("reset_both: %0d resets, traffic clean after each", restarts - 1));
@@ -1399,6 +1481,8 @@ module caprera_mls_tb;
     logic [29:0] written [$];
     int stalled;
     int waited;
+    int written_before;
+    written_before = cells_written;
     set_config(REG_CONTROL, CONTROL_RESET & ~(32'h100 << bank) & ~(32'h100 << (bank + 4)));
     for (int i = 0; i < count; i++) begin
       item = random_write();
@@ -1417,8 +1501,10 @@ module caprera_mls_tb;
       else stalled = 0;
     end
     if (stalled < 200) fail($sformatf("bank %0d held: wr_ready never stayed low, %0d writes left", bank, write_directed.size()));
-    note($sformatf("bank %0d held: %0d cells accepted, %0d waiting", bank, count - write_directed.size() - 1,
-                   write_directed.size() + 1));
+    note($sformatf("bank %0d held: %0d cells accepted, %0d waiting", bank, cells_written - written_before,
+                   count - (cells_written - written_before)));
+    if (cells_written - written_before != WRITES_HELD)
+      fail($sformatf("bank %0d held: %0d cells accepted, expected %0d", bank, cells_written - written_before, WRITES_HELD));
     set_config(REG_CONTROL, CONTROL_RESET);
     while (!manager_idle()) @(negedge cclk);
     foreach (written[i]) begin
@@ -1592,6 +1678,59 @@ module caprera_mls_tb;
       note($sformatf("stale: round %0d clean", round));
     end
     disabled_link_reads();
+    orphan_slots();
+  endtask
+
+  // Every read of one round loses its response, so each slot times out after its READ was sent and
+  // stays held until its second time-out. After that every slot must take a read again: with the
+  // devices holding their answers, each bank must send 32 READs at once.
+  task automatic orphan_slots();
+    read_item_t item;
+    int sent_before;
+    int sent;
+    for (int n = 0; n < 8; n++) set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'd16);
+    set_config(REG_TIMEOUT, 32'd128);
+    pulse_reset(1'b0, 1'b1);
+    wait_restart("stale, orphan slots");
+    wait_links_up("stale, orphan slots");
+
+    // lose one answer for every slot
+    for (int n = 0; n < 8; n++) pct_lost[n] = 100;
+    for (int i = 0; i < 128; i++) begin
+      item.addr = address_on_link(i % 8);
+      item.queue = 5'(i);
+      read_directed.push_back(item);
+    end
+    while (!manager_idle() || sb_pending() != 0 || cell_open) @(negedge cclk);
+    for (int n = 0; n < 8; n++) pct_lost[n] = 0;
+    if (fault_total != 0) fail($sformatf("stale, orphan slots: %0d lost responses left no error cell", fault_total));
+    cycles(3 * timeout_interval + 60);
+
+    // all 128 slots in use at once
+    set_config(REG_TIMEOUT, 32'd4096);
+    sent_before = 0;
+    for (int n = 0; n < 8; n++) begin
+      hold[n] = 1'b1;
+      sent_before += requests_received[n];
+    end
+    for (int i = 0; i < 136; i++) begin
+      item.addr = address_on_link(i % 8);
+      item.queue = 5'(i);
+      read_directed.push_back(item);
+    end
+    sent = 0;
+    for (int waited = 0; waited < 3000 && sent < 128; waited++) begin
+      @(negedge cclk);
+      sent = -sent_before;
+      for (int n = 0; n < 8; n++) sent += requests_received[n];
+    end
+    cycles(100);
+    sent = -sent_before;
+    for (int n = 0; n < 8; n++) sent += requests_received[n];
+    if (sent != 128) fail($sformatf("stale, orphan slots: %0d READs outstanding at once after the time-outs, expected 128", sent));
+    for (int n = 0; n < 8; n++) hold[n] = 1'b0;
+    drain("stale, orphan slots");
+    note($sformatf("stale: all 128 slots free again after their second time-out, %0d READs held at once", sent));
   endtask
 
   // Reads wait on a disabled link past their time-out and a second one, while the other link of
@@ -1673,6 +1812,10 @@ module caprera_mls_tb;
     string test;
     model_init();
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("workload_warm=%d", workload_warm)) workload_warm = 300;
+    if (!$value$plusargs("workload_cells=%d", workload_cells)) workload_cells = 2000;
+    watchdog_limit += 4.0 * real'(workload_warm + workload_cells);
+    workload_measuring = 1'b0;
     crst_n = 1'b0;
     lrst_n = 1'b0;
     wr_valid = 1'b0;

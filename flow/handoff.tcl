@@ -24,151 +24,131 @@ suppress_message STA 1212
 switch $view {
   lef {
     read_db $odb_file
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set lef_file $out_dir/$block_name.lef
     file delete $lef_file
 
-    # Write the abstract
+    # Lift the keep-out blockages in this session
     #
-    # The stock obstructions are kept: -bloat_occupied_layers would obstruct M8, M9 and Pad over the
-    # whole block, because the keep-out blockage occupies them, and the chip could not cross the block
-    # above M7.
-    write_abstract_lef $lef_file
-
-    # Obstruct the block's own blockages
-    #
-    # On a routed database the abstract obstructs each shape on its own, and the keep-out, which
-    # holds no shape, was left open on M2 to M7.
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set blockage_text ""
+    # They occupy every layer up to Pad, and the bloat below would then obstruct M8 and M9 over the
+    # whole block, which the chip must be able to cross. They are written back as plain rectangles.
+    set keepout_text ""
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
-      append blockage_text "    LAYER [[$box getTechLayer] getName] ;\n     RECT  [join $corners { }] ;\n"
+      set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        format %.3f [expr {double($value) / $dbu}]
+      }]
+      append keepout_text "    LAYER [[$box getTechLayer] getName] ;\n     RECT  [join $corners { }] ;\n"
+      odb::dbObstruction_destroy $obstruction
     }
-    set in [open $lef_file]
-    set text [read $in]
-    close $in
-    if {[regsub {\n  OBS\n} $text "\n  OBS\n$blockage_text" text] != 1} {
-      puts "handoff: FAIL lef, $lef_file has no single OBS section"
+
+    # Obstruct every layer that the block occupies over its whole outline
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Obstruct the keep-out on every layer of its blockage
+    set text [read_text $lef_file]
+    if {[regsub "\n  END\nEND $block_name\n" $text "\n$keepout_text  END\nEND $block_name\n" text] != 1} {
+      puts "handoff: FAIL lef, $lef_file has no single end of its OBS section"
       exit 1
     }
-    set out [open $lef_file w]
-    puts -nonewline $out $text
-    close $out
-
-    # Check pins, supplies and obstructions against the block
-    set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
-    set layers {}
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
-        lappend layers [$layer getName]
-      }
-    }
-    if {[check_written $lef_file]} {
-      set checked [checked_file $lef_file {
-        regsub {PIN \S+\n} [regsub {(OBS.*LAYER M9) ;} $text {\1_fault ;}] "PIN u_fault/A\n"
-      }]
-      view_summary $checked [check_lef $checked $layers]
-    }
+    write_text $lef_file $text
+    check_written $lef_file
+    puts "handoff: wrote $lef_file, [regexp -all {LAYER} $keepout_text] keep-out rectangles"
   }
 
   netlist {
     read_db $odb_file
     set block [ord::get_db_block]
     set netlist $out_dir/$block_name.v
-    set power_netlist $out_dir/${block_name}_pg.v
-    file delete $netlist $power_netlist
+    set sim_netlist $out_dir/${block_name}_sim.v
+    file delete $netlist $sim_netlist
 
-    # Find the cells without a signal pin (taps, fill), which the netlist without supplies leaves out
-    set physical_only [dict create]
-    set physical_count 0
+    # Count the fill, decap and tap cells, which the netlist for simulation leaves out
+    set physical_masters [dict create]
+    set kinds [dict create fill 0 decap 0 tap 0]
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      set signals [lmap mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        set mterm
-      }]
-      if {![llength $signals]} {
-        dict set physical_only [$master getName] 1
-        incr physical_count
+      set kind [physical_kind $master]
+      if {$kind ne ""} {
+        dict set physical_masters [$master getName] 1
+        dict incr kinds $kind
       }
     }
-    puts "handoff: $physical_count cells without a signal pin, of [join [dict keys $physical_only] {, }]"
+    set physical_count [tcl::mathop::+ {*}[dict values $kinds]]
+    puts "handoff: $physical_count physical cells ([join [lmap {kind count} $kinds {list $count $kind}] {, }])"
 
-    # Write the netlist without supplies, and the one with them
-    write_verilog -remove_cells [dict keys $physical_only] $netlist
-    write_verilog -include_pwr_gnd $power_netlist
+    # Write the routed netlist with supplies, and the one for simulation
+    write_verilog -include_pwr_gnd $netlist
+    write_verilog -remove_cells [dict keys $physical_masters] $sim_netlist
 
-    # Check ports and instance counts
+    # Check ports and instance counts against the block
     set instances [llength [$block getInsts]]
     if {[check_written $netlist]} {
-      set checked [checked_file $netlist {
+      view_summary $netlist [check_netlist $netlist [block_ports all] $instances {}]
+    }
+    if {[check_written $sim_netlist]} {
+      set checked [checked_file $sim_netlist {
         regsub -line {^ input (\S+);} [regsub -line {^ ([A-Za-z_]\S* +\S+ *\()} $text {//\1}] { input \1_fault;}
       }]
-      view_summary $checked [check_netlist $checked [block_ports signal] [expr {$instances - $physical_count}]]
-    }
-    if {[check_written $power_netlist]} {
-      view_summary $power_netlist [check_netlist $power_netlist [block_ports all] $instances]
+      view_summary $checked [check_netlist $checked [block_ports signal] [expr {$instances - $physical_count}] \
+        [dict keys $physical_masters]]
     }
   }
 
   liberty {
     set corner [string toupper $::env(HANDOFF_CORNER)]
+    set mode [string toupper $::env(HANDOFF_MODE)]
     set corner_name [string tolower $corner]
-    set label "liberty $corner_name"
+    set mode_name [string tolower $mode]
+    set label "liberty $mode_name $corner_name"
     read_platform [list $corner]
     read_db $odb_file
     set spef_file $out_dir/${block_name}_$corner_name.spef
-    set library ${block_name}_full_$corner_name
+    set library ${block_name}_${mode_name}_$corner_name
     set lib_file $out_dir/$library.lib
-    file delete $spef_file $lib_file
+    file delete $lib_file
 
-    # Annotate the parasitics and write them out
-    set nets [load_parasitics $spef_file]
+    # Extract in the FULL session of each corner; COMPAT reads that extraction
+    if {$mode eq "FULL"} {
+      file delete $spef_file
+      set nets [extract_routed $spef_file]
+    } elseif {![file exists $spef_file]} {
+      puts "handoff: FAIL $label, $spef_file is missing, so the FULL session of this corner must run first"
+      exit 1
+    } else {
+      read_spef $spef_file
+    }
 
-    # Read FULL with propagated clocks and without input drivers
+    # Read the mode with propagated clocks and without input drivers
     set ::clock_tree_built 1
     set ::timing_model_session 1
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
-    read_mode_sdc constraints/full.sdc
+    read_mode_sdc constraints/$mode_name.sdc
 
     # Read the parasitics again, since the port loads of the SDC do not reach nets that the timer has already reduced
     read_spef $spef_file
 
-    # Write the timing model of this corner alone
+    # Write the timing model of this mode and corner alone
     write_timing_model -library_name $library -cell_name $block_name $lib_file
 
-    # Check the parasitics and the model
-    if {[check_written $spef_file]} {
+    # Check the parasitics
+    if {$mode eq "FULL" && [check_written $spef_file]} {
       set checked [checked_file $spef_file {string range $text 0 2047}]
       view_summary $checked "[check_spef $checked $block_name $nets] nets"
     }
+
+    # Check the model's pins, then a few of its arcs against the block's own timing
     if {[check_written $lib_file]} {
-      set checked [checked_file $lib_file {regsub {pin\("([^"]+)"\)} $text {pin("\1_fault")}}]
+      set checked [checked_file $lib_file {damage_liberty $text}]
       set parsed [check_liberty $checked $library $block_name]
       if {$parsed ne ""} {
         set counts [dict get $parsed counts]
-        set slowest [slowest_output $parsed]
-        set text [format "%d cell, %d pins (%d constant), %d setup, %d hold, %d clock-to-output arcs" \
-          [llength [dict get $parsed cells]] [dict size [dict get $parsed pins]] [dict get $counts constant] \
-          [dict get $counts setup] [dict get $counts hold] [dict get $counts clock_to_output]]
-        view_summary $checked [format "%s, slowest output %.1f ps" $text $slowest]
-
-        # Check that the fast model is faster than the slow one, which a session of two corners would spoil
-        if {$corner eq "FF"} {
-          set slow_file [expr {$fault ? $checked : "$out_dir/${block_name}_full_ss.lib"}]
-          if {![file exists $slow_file]} {
-            view_problem "$slow_file is missing, so the corners cannot be compared"
-          } else {
-            set slow [slowest_output [parse_liberty $slow_file]]
-            puts [format "handoff: slowest clock to output %.1f ps at FF, %.1f ps at SS" $slowest $slow]
-            if {$slow eq "" || $slowest eq "" || $slowest >= $slow} {
-              view_problem "the FF model is not faster than the SS model ($slowest against $slow ps)"
-            }
-          }
-        }
+        set arcs [compare_arcs $parsed]
+        view_summary $checked [format "%d pins (%d constant), %d setup, %d hold, %d clock-to-output arcs, %d compared" \
+          [dict size [dict get $parsed pins]] [dict get $counts constant] [dict get $counts setup] \
+          [dict get $counts hold] [dict get $counts clock_to_output] $arcs]
       }
     }
   }

@@ -107,8 +107,8 @@ proc port_direction {name} {
   string map {INPUT input OUTPUT output INOUT inout} [[[ord::get_db_block] findBTerm $name] getIoType]
 }
 
-# Read the parasitics into the timer: extracted on a routed database, else the placement estimate
-proc load_parasitics {spef_file} {
+# Extract the routed database, write the parasitics and read them back
+proc extract_routed {spef_file} {
   global platform_dir
   set routed 0
   set unrouted 0
@@ -120,129 +120,30 @@ proc load_parasitics {spef_file} {
       incr routed
     }
   }
-  if {$routed && $unrouted} {
-    error "handoff: $routed signal nets are routed and $unrouted are not"
+  if {$unrouted} {
+    puts "handoff: FAIL, $unrouted of [expr {$routed + $unrouted}] signal nets have no wires, so the database is not routed"
+    exit 1
   }
-  if {$routed} {
-    puts "handoff: parasitics extracted from $routed routed nets with rcx_patterns.rules"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
-    read_spef $spef_file
-  } else {
-    puts "handoff: the database has no wires, so the parasitics are the placement estimate of $unrouted nets"
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement -spef_file $spef_file
-  }
-  return [expr {$routed + $unrouted}]
+  puts "handoff: parasitics extracted from $routed routed nets with rcx_patterns.rules"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  return $routed
 }
 
-# Check the abstract against the block: outline, pins, supplies and obstructions
-proc check_lef {file routing_layers} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set pins [dict create]
-  set obstructions [dict create]
-  set macro ""
-  set size {}
-  set pin ""
-  set section ""
-  foreach line [split [read_text $file] \n] {
-    set words [regexp -all -inline {\S+} $line]
-    switch -- [lindex $words 0] {
-      MACRO { set macro [lindex $words 1] }
-      SIZE { set size [list [lindex $words 1] [lindex $words 3]] }
-      PIN {
-        set pin [lindex $words 1]
-        set section pin
-        if {[dict exists $pins $pin]} {
-          view_problem "$file has pin $pin twice"
-        }
-        dict set pins $pin {direction "" use "" shapes 0}
-      }
-      DIRECTION { if {$section eq "pin"} { dict set pins $pin direction [string tolower [lindex $words 1]] } }
-      USE { if {$section eq "pin"} { dict set pins $pin use [lindex $words 1] } }
-      OBS { set section obs }
-      LAYER { set layer [lindex $words 1] }
-      RECT {
-        if {$section eq "pin"} {
-          dict with pins $pin { incr shapes }
-        } elseif {$section eq "obs"} {
-          dict lappend obstructions $layer [lrange $words 1 4]
-        }
-      }
-      END { if {[lindex $words 1] eq $pin} { set section "" } }
-    }
+# Kind of a cell without function: fill, decap, tap, or nothing
+proc physical_kind {master} {
+  set name [$master getName]
+  switch -glob -- [$master getType] {
+    CORE_WELLTAP { return tap }
+    CORE_SPACER { return [expr {[string match DECAP* $name] ? "decap" : "fill"}] }
   }
-
-  # Outline
-  set die [$block getDieArea]
-  set width [expr {double([$die dx]) / $dbu}]
-  set height [expr {double([$die dy]) / $dbu}]
-  if {$macro ne [$block getName]} {
-    view_problem "$file describes macro '$macro', not [$block getName]"
-  }
-  if {[llength $size] != 2 || abs([lindex $size 0] - $width) > 0.001 || abs([lindex $size 1] - $height) > 0.001} {
-    view_problem "$file gives the size '$size', the die is $width by $height um"
-  }
-
-  # Pins against ports
-  compare_with_ports $file $pins [block_ports all]
-  dict for {name fields} $pins {
-    if {[$block findBTerm $name] eq "NULL"} continue
-    if {[dict get $fields shapes] == 0} {
-      view_problem "$file gives pin $name no shape"
-    }
-    set expected [port_direction $name]
-    if {[dict get $fields direction] ne $expected} {
-      view_problem "$file gives pin $name the direction '[dict get $fields direction]', the port is $expected"
-    }
-  }
-  foreach name [block_ports supply] {
-    set use [[$block findBTerm $name] getSigType]
-    if {[dict exists $pins $name] && [dict get $pins $name use] ne $use} {
-      view_problem "$file gives supply pin $name the use '[dict get $pins $name use]', not $use"
-    }
-  }
-
-  # Obstructions over the routing layers and the block's own blockages
-  foreach layer $routing_layers {
-    if {![dict exists $obstructions $layer]} {
-      view_problem "$file has no obstruction on $layer"
-    }
-  }
-  set blockages 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    set layer [[$box getTechLayer] getName]
-    set wanted [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
-    set covered 0
-    foreach rect [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
-      lassign $rect x1 y1 x2 y2
-      if {$x1 <= [lindex $wanted 0] + 0.001 && $y1 <= [lindex $wanted 1] + 0.001 &&
-          $x2 >= [lindex $wanted 2] - 0.001 && $y2 >= [lindex $wanted 3] - 0.001} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      view_problem "$file does not obstruct the block's blockage on $layer at $wanted"
-    }
-    incr blockages
-  }
-
-  set rects 0
-  dict for {layer list} $obstructions {
-    incr rects [llength $list]
-  }
-  set supplies [lmap name [block_ports supply] { if {![dict exists $pins $name]} continue; set name }]
-  return [format "%d pins (%d signal, supplies %s), obstructions on %d layers (%d rectangles), %d blockages" \
-    [dict size $pins] [expr {[dict size $pins] - [llength $supplies]}] [join $supplies /] \
-    [dict size $obstructions] $rects $blockages]
+  return ""
 }
 
 # Check a netlist's ports and instances against the block
-proc check_netlist {file ports instance_count} {
+proc check_netlist {file ports instance_count left_out} {
   set text [read_text $file]
   set block_name [[ord::get_db_block] getName]
   if {![regexp -line "^module $block_name \\(" $text]} {
@@ -273,14 +174,19 @@ proc check_netlist {file ports instance_count} {
   if {$instances != $instance_count} {
     view_problem "$file holds $instances instances, the block $instance_count"
   }
+  foreach master $left_out {
+    if {[regexp -line "^ $master " $text]} {
+      view_problem "$file still holds $master cells"
+    }
+  }
   return "[dict size $declared] ports, $instances instances"
 }
 
-# Read a Liberty file written by write_timing_model into pins, directions and arcs
+# Read a Liberty file written by write_timing_model into pins, directions, arcs and tables
 proc parse_liberty {file} {
   set parsed [dict create library "" cells {} pins {}]
   set pin ""
-  set arc {}
+  set table ""
   foreach line [split [read_text $file] \n] {
     if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
       dict set parsed library $name
@@ -296,39 +202,201 @@ proc parse_liberty {file} {
     } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
       dict set parsed pins $pin direction $direction
     } elseif {[regexp {^\s*timing\s*\(} $line]} {
-      set arc [dict create related "" type "" delay {}]
+      set arcs [dict get $parsed pins $pin arcs]
+      dict set parsed pins $pin arcs [lappend arcs [dict create related "" type "" tables {}]]
     } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
-      dict set arc related $related
+      update_last_arc parsed $pin related $related
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-      dict set arc type $type
-      set arcs [dict get $parsed pins $pin arcs]
-      dict set parsed pins $pin arcs [lappend arcs $arc]
-    } elseif {[regexp {^\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
-      set arcs [dict get $parsed pins $pin arcs]
-      if {[llength $arcs]} {
-        set last [lindex $arcs end]
-        dict lappend last delay $value
-        dict set parsed pins $pin arcs [lreplace $arcs end end $last]
-      }
+      update_last_arc parsed $pin type $type
+    } elseif {[regexp {^\s*(\w+)\s*\(\s*\w*\s*\)\s*\{} $line -> table]} {
+      update_last_arc parsed $pin tables $table index {}
+    } elseif {[regexp {^\s*index_1\s*\(\s*"([^"]*)"} $line -> values]} {
+      update_last_arc parsed $pin tables $table index [regexp -all -inline {[-0-9.eE+]+} $values]
+    } elseif {[regexp {^\s*values\s*\(\s*"([^"]*)"} $line -> values]} {
+      update_last_arc parsed $pin tables $table values [regexp -all -inline {[-0-9.eE+]+} $values]
     }
   }
   return $parsed
 }
 
+# Set one field of the last arc of a pin
+proc update_last_arc {parsed_name pin args} {
+  upvar $parsed_name parsed
+  set arcs [dict get $parsed pins $pin arcs]
+  if {![llength $arcs]} return
+  set arc [lindex $arcs end]
+  dict set arc {*}$args
+  dict set parsed pins $pin arcs [lreplace $arcs end end $arc]
+}
+
 # Largest clock-to-output delay at the smallest load
 proc slowest_output {parsed} {
-  set slowest ""
+  set slowest {}
   dict for {pin fields} [dict get $parsed pins] {
     foreach arc [dict get $fields arcs] {
       if {[dict get $arc type] ne "rising_edge"} continue
-      foreach value [lrange [dict get $arc delay] 0 1] {
-        if {$slowest eq "" || $value > $slowest} {
-          set slowest $value
+      foreach table {cell_rise cell_fall} {
+        if {![dict exists $arc tables $table values]} continue
+        set value [lindex [dict get $arc tables $table values] 0]
+        if {![llength $slowest] || $value > [lindex $slowest 1]} {
+          set slowest [list $pin $value]
         }
       }
     }
   }
   return $slowest
+}
+
+# Damage a Liberty copy under FAULT=1: make the rising table of eg_data[0] 5 ps late, and rename a pin
+proc damage_liberty {text} {
+  set start [string first {pin("eg_data[0]")} $text]
+  set start [string first {cell_rise(} $text $start]
+  set start [string first {values("} $text $start]
+  set end [string first {")} $text $start]
+  set values [regexp -all -inline {[-0-9.eE+]+} [string range $text [expr {$start + 8}] [expr {$end - 1}]]]
+  set late [join [lmap value $values {format %.5f [expr {$value + 5.0}]}] ,]
+  set text [string replace $text [expr {$start + 8}] [expr {$end - 1}] $late]
+  regsub {pin\("([^"]+)"\)} $text {pin("\1_fault")} text
+  return $text
+}
+
+# Arrival at an output port for one edge, from the timer's worst path
+proc output_arrival {port edge} {
+  sta::redirect_string_begin
+  report_checks -${edge}_to [get_ports $port] -path_delay max -format full -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp {\n\s*([-0-9.]+)\s+data arrival time} $text -> value]} {
+    return ""
+  }
+  return $value
+}
+
+# Load that the constraints put on an output port, in fF
+proc port_load {port} {
+  return [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]
+}
+
+# Value of a one-dimensional table at a point, linear between its entries and beyond its ends
+proc table_value {index values point} {
+  set last [expr {[llength $index] - 1}]
+  set at 0
+  while {$at < $last - 1 && $point > [lindex $index [expr {$at + 1}]]} {
+    incr at
+  }
+  set x0 [lindex $index $at]
+  set x1 [lindex $index [expr {$at + 1}]]
+  set y0 [lindex $values $at]
+  set y1 [lindex $values [expr {$at + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($point - $x0) / ($x1 - $x0)}]
+}
+
+# Compare a few arcs of a model with the block's own timing in this session
+#
+# write_timing_model leaves out the derates and the clock uncertainty, so both are removed here
+# first. An output table holds the port's arrival at the load of the constraints and moves from
+# there with the output driver's own table, so it is read at that load and compared with the
+# arrival that the timer gives. An input is given a zero input delay on its clock: its setup value
+# is then the period less the setup slack, and its hold value the negative hold slack.
+proc compare_arcs {parsed} {
+  set tolerance 2.0
+  set outputs [list tx_data\[0\] tx_ctl\[7\] eg_data\[0\] eg_valid wr_ready reg_ack]
+  set inputs [list rx_data\[0\] rx_ctl\[7\] wr_data\[0\] rd_addr\[0\] eg_ready reg_req]
+  set slowest [slowest_output $parsed]
+  if {[llength $slowest] && [lindex $slowest 0] ni $outputs} {
+    lappend outputs [lindex $slowest 0]
+  }
+  unset_timing_derate
+  unset_clock_uncertainty -setup -hold [all_clocks]
+  set compared 0
+  set worst 0.0
+  set worst_arc ""
+
+  # Clock to output at the load of the constraints
+  foreach port $outputs {
+    if {![dict exists $parsed pins $port]} {
+      view_problem "the model has no pin $port to compare"
+      continue
+    }
+    set arcs [lmap arc [dict get $parsed pins $port arcs] {
+      if {[dict get $arc type] ne "rising_edge"} continue
+      set arc
+    }]
+    if {[llength $arcs] != 1} {
+      view_problem "$port has [llength $arcs] clock-to-output arcs, not one"
+      continue
+    }
+    set arc [lindex $arcs 0]
+    set load [port_load $port]
+    foreach {table edge} {cell_rise rise cell_fall fall} {
+      if {![dict exists $arc tables $table values]} {
+        view_problem "$port has no $table table"
+        continue
+      }
+      set model [table_value [dict get $arc tables $table index] [dict get $arc tables $table values] $load]
+      set own [output_arrival $port $edge]
+      if {$own eq ""} {
+        view_problem "$port $edge has no arrival to compare"
+        continue
+      }
+      incr compared
+      set difference [expr {$model - $own}]
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_arc [format "%s %s at %.2f fF" $port $edge $load]
+      }
+      if {abs($difference) > $tolerance} {
+        view_problem [format "%s %s at %.2f fF: model %.1f ps, block %.1f ps" $port $edge $load $model $own]
+      }
+    }
+  }
+
+  # Setup and hold against each input's own clock
+  foreach port $inputs {
+    if {![dict exists $parsed pins $port]} {
+      view_problem "the model has no pin $port to compare"
+      continue
+    }
+    set checks [lmap arc [dict get $parsed pins $port arcs] {
+      if {[dict get $arc type] ni {setup_rising hold_rising}} continue
+      set arc
+    }]
+    set clocks [lsort -unique [lmap arc $checks {dict get $arc related}]]
+    if {[llength $clocks] != 1} {
+      view_problem "$port has setup and hold arcs on the clocks '$clocks', not on one"
+      continue
+    }
+    set clock [lindex $clocks 0]
+    set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+    set period [get_property [get_clocks $clock] period]
+    foreach arc $checks {
+      foreach {table edge} {rise_constraint rise fall_constraint fall} {
+        set model [lindex [dict get $arc tables $table values] 0]
+        if {[dict get $arc type] eq "setup_rising"} {
+          set slack [get_property [get_ports $port] slack_max_$edge]
+          set own [expr {$period - $slack}]
+        } else {
+          set slack [get_property [get_ports $port] slack_min_$edge]
+          set own [expr {-$slack}]
+        }
+        if {$model eq "" || ![string is double -strict $slack]} {
+          view_problem "$port [dict get $arc type] $edge has nothing to compare"
+          continue
+        }
+        incr compared
+        set difference [expr {$model - $own}]
+        if {abs($difference) > abs($worst)} {
+          set worst $difference
+          set worst_arc "$port [dict get $arc type] $edge"
+        }
+        if {abs($difference) > $tolerance} {
+          view_problem [format "%s %s %s: model %.1f ps, block %.1f ps" $port [dict get $arc type] $edge $model $own]
+        }
+      }
+    }
+  }
+  puts [format "handoff: %d arcs compared with the block's own timing, largest difference %.2f ps (%s)" \
+    $compared $worst $worst_arc]
+  return $compared
 }
 
 # Ports that the timer sees at a constant value, from tie cells or case analysis

@@ -1,21 +1,28 @@
 Caprera-MLS integration notes
 =============================
 
-Caprera-MLS is hardened as one flat block, ``caprera_mls``, and placed four times in the chip, once
-per buffer slice. Its west edge faces the packet-buffer manager, its east edge abuts the eight link
-PHYs, and the link PLL pair sits in the block's north-east keep-out. Ports, packets and registers
-are specified in the page *Caprera-MLS interface*, and the floorplan and clocking in the page
-*Caprera-MLS specification*.
+Caprera-MLS is hardened as one flat block, ``caprera_mls``, 223.56 um wide and 289.44 um tall,
+and the chip carries four copies of it, one in each buffer slice. Its west edge faces the
+packet-buffer manager, its east edge abuts the eight link PHYs of its slice, and the link PLL pair
+of the slice sits in the block's north-east keep-out. Ports, packets and registers are specified
+in the page *Caprera-MLS interface*, and the floorplan and clocking in the page *Caprera-MLS
+specification*.
+
+The block is not signed off. Every layout figure on this page names the run that made it. Run r21
+is the newest layout (``make gds`` of commit 8579b6c), and its figures come from a layout that is
+not signed off: it still misses setup and hold, the slew limit, two DRC markers and the clock tree
+targets, and the closing run will replace them. Run r17 is the last layout that the whole sign-off
+command judged.
 
 Hand-off views
 --------------
 
 You receive the views at slice floorplan freeze. ``make handoff`` writes them into
-``build/handoff/`` from the routed and filled database (``build/flow/final.odb``) and its stream
-(``build/flow/final.gds``), and runs the flow first where those are out of date. Each view is
-written in an OpenROAD session of its own and checked against the block, and the target stops if a
-view is missing, empty or does not match the block's ports. It ends with one line for each file,
-giving its size and main counts. The logs are kept in ``build/handoff/logs/``.
+``build/handoff/`` from the final database of a flow build (``final.odb``, ``final.def`` and
+``final.gds`` in ``build/flow/``). ``FLOW_DIR=FOLDER`` takes them from another build, and the target
+never starts the flow, so run ``make gds`` first. Each view is written in an OpenROAD session of
+its own (4 threads) and checked against the database that made it. The target stops at the first
+view that fails, and ends with one line for each file. The logs are in ``build/handoff/logs/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,134 +30,130 @@ giving its size and main counts. The logs are kept in ``build/handoff/logs/``.
    * - View
      - File
      - Contents
+     - Check
    * - Layout
      - caprera_mls.gds
-     - Copy of the final GDS, top cell caprera_mls
+     - The final stream with its fill and tap cells, top cell caprera_mls
+     - Same bytes as the stream that sign-off reads, outline and the count of every cell as in the DEF
    * - Abstract
      - caprera_mls.lef
-     - Every port, VDD and VSS on the M7 straps, and the obstructions of the layout
-   * - Timing
-     - caprera_mls_full_ss.lib, caprera_mls_full_ff.lib
-     - FULL mode at the slow and the fast corner
+     - Size, every pin with its layer, M1 to M7 obstructed over the whole block, the keep-out
+       obstructed on M1 to M9 and Pad
+     - Pins, layers, sides and shapes, size, obstructions and keep-out against the DEF
    * - Netlist
      - caprera_mls.v
-     - Final netlist with scan, without supply pins, tap cells or fillers
-   * - Netlist with supplies
-     - caprera_mls_pg.v
-     - The same with VDD and VSS on every cell, taps and fillers included, for LVS
+     - The routed netlist, every cell with VDD and VSS
+     - Ports and instance count against the database
+   * - Netlist for simulation
+     - caprera_mls_sim.v
+     - The same without fill, decap and tap cells and without supplies
+     - Ports and instance count against the database, no physical cell left
+   * - Timing models
+     - caprera_mls_full_ss.lib, caprera_mls_full_ff.lib, caprera_mls_compat_ss.lib,
+       caprera_mls_compat_ff.lib
+     - FULL and COMPAT, each at one corner
+     - Pins against the ports, and 38 arcs of 13 ports compared with the block's own timing
+       within 2 ps
    * - Parasitics
      - caprera_mls_ss.spef, caprera_mls_ff.spef
      - Extracted from the routed layout
+     - Header and net count against the database
    * - Constraints
      - caprera_mls_full.sdc, caprera_mls_compat.sdc, caprera_mls_shift.sdc
-     - One self-contained file per mode
+     - One resolved file for each mode
+     - Clock count, and a delay on every port that needs one
 
-``HANDOFF_ODB`` and ``HANDOFF_GDS`` take the views from another database, for example
-``build/flow/cts.odb`` for an early look. On a database without wires the parasitics are the
-placement estimate, and the log says so.
+``make handoff FAULT=1 -k`` gives each check a damaged copy of its view (a pin moved to the other
+edge and the keep-out left open on Pad, one fill cell removed, one instance and one port renamed,
+a table 5 ps late, a truncated SPEF, an output delay dropped), and every check must then fail. Run
+it after a clean run, because the COMPAT and SDC sessions then read the parasitics of that run.
 
-Corners
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Cells
-     - Timing model
-     - Parasitics
-   * - SS
-     - 0.63 V, 100 C
-     - caprera_mls_full_ss.lib
-     - caprera_mls_ss.spef
-   * - FF
-     - 0.77 V, 0 C
-     - caprera_mls_full_ff.lib
-     - caprera_mls_ff.spef
-
-ASAP7 has one set of extraction rules (``rcx_patterns.rules``), so both SPEF files hold the same
-extraction. Both are delivered so that a flow that reads one file per corner finds them.
-
-Timing models
-~~~~~~~~~~~~~
-
-Each Liberty view is written by ``write_timing_model`` from the FULL constraints, with the clock
-trees propagated and the extracted parasitics annotated. Each corner is written in a session that
-holds that corner alone, because with several corners loaded the fast view takes the slow
-clock-to-output delays. The target checks that the slowest output of the FF model is faster than
-that of the SS model. The inputs have no driving cell while a model is written, since
-``write_timing_model`` would add that cell's delay (about 25 ps) to every arc. Your own drivers at
-the chip level therefore count once. Each model also gives the clock insertion delay of cclk,
-lclk_a and lclk_b as clock tree path arcs.
-
-Constraint files
-~~~~~~~~~~~~~~~~
+Each timing model is written by ``write_timing_model`` in a session that holds one corner and one
+mode, with the clock trees propagated, the extracted parasitics annotated and the inputs without a
+driving cell, since the tool would add that cell's delay to every arc. The model leaves out the
+5% derate and the clock uncertainty of the constraints, so you add your own. An output's table
+gives the port's arrival at the load of the constraints (4 fF on tx_*, 10 fF elsewhere) and follows
+the output driver's own table at other loads, without the block's wire to the pin.
 
 Each SDC view is written by ``write_sdc`` after the committed constraints of its mode are read on
-the final layout, with propagated clocks and both corners loaded. Use these files and not the ones
-under ``constraints/``. The committed files place each port budget at the register nearest the mean
-clock arrival, which they find on the layout with the sign-off helper, and they source each other
-from the repository's root, so they cannot be read outside it. The written files hold the result as
-plain SDC: clocks, case analysis, exceptions, drivers, loads, and every input and output delay
-against the clock pin of the register that was chosen (``-reference_pin``). That register is
-chosen with both corners loaded, so it can differ from the one that a session of one corner picks,
-by a register whose clock arrives within a few picoseconds of it. You need caprera_mls.v, or a chip
-netlist that contains it, to read the files. Times are in ps and capacitances
-in fF. The written files carry no comments, and the reason for each exception stands in the
-committed constraints and in `Constraints`_ below.
+the final layout with both corners annotated. Use these files and not the ones under
+``constraints/``, which find their reference registers on the layout and source each other from the
+repository's root. The written files give every port delay against the clock pin of the block
+register whose arrival lies nearest the mean of its clock (``-reference_pin``), so you need
+caprera_mls.v, or a chip netlist that contains it, to read them. Times are in ps and capacitances
+in fF.
 
-Limits
-~~~~~~
+Placing the four copies
+-----------------------
 
-* The timing models cover FULL mode only. COMPAT (lclk_b at 1.6 ns) and SHIFT have no model, so
-  time them with the netlist, the SPEF and their SDC.
-* The models hold NLDM tables only, with no CCS, noise or power data. VDD and VSS appear as plain
-  input pins without arcs, not as supply pins.
-* An input held by case analysis in FULL (scan_mode, scan_en) and an output that the layout ties to
-  a constant (reg_rdata[31], which every register reads as 0) have no arc.
-* The SRAMs have a typical-only timing model, which both corners use with a 10% derate.
-* There is one RC corner, as above.
-* The GDS has no SRAM layout. The eight SRAMs are empty cells named fakeram7_64x256, because the kit
-  ships none, and you must merge their layout or treat them as black boxes.
-* The abstract's obstructions follow the block's own shapes on M1 to M7 and on the threshold
-  implant layers, which make up most of its size. The north-east keep-out is
-  obstructed on every layer from M1 to M9 and on Pad, because the block's routing blockages there
-  are written into the abstract. Elsewhere M8 and M9 are free, so the chip's grid and routes can
-  cross the block. When you place the PLL pair in the keep-out, your flow must accept its overlap
-  with the block's outline and obstructions there.
+The four copies are identical and use the same views. Place each one with its east edge against
+the PHYs of its slice and its west edge toward the manager. The views were written and checked in
+orientation N only. A copy mirrored about the horizontal axis keeps its east and west edges, and
+puts the keep-out and the link clock pins at the south-east. No mirrored copy has been timed or
+checked.
 
-Constraints
------------
+Each copy has its own cclk, lclk_a, lclk_b, crst_n and lrst_n, its own register port and its own 16
+scan chains, so the chip has 64 chains from these blocks. The ID register reads 0x4D4C5301 in every
+copy, so software tells the copies apart by the manager's register address, not by the block.
 
-Each mode has its own SDC, built from the common clock and port files. Clock names are the source
-port names.
+Keep-out
+--------
+
+The keep-out is the corner from x 193.56 to 223.56 um and y 249.44 to 289.44 um (30 by 40 um). The
+block has no cells, wires or supply straps there, and its DEF blocks placement and every layer
+from M1 to Pad. The abstract obstructs it on all those layers, while M8 and M9 stay open over the
+rest of the block for your grid and routes.
+
+Only the link PLL pair of the slice may sit in the keep-out. Your flow must allow the PLL macros
+to overlap the block's outline and obstructions there. Their connections must leave over the
+north or east edge of the corner, which lie on the block's outline, because no layer may be
+routed across the block into it. lclk_a and lclk_b enter the block on the north edge 11.8 um west
+of the keep-out, so the PLL outputs reach them along the outside of that edge.
+
+Pin map
+-------
+
+Every signal pin is a rectangle 24 nm wide that reaches 84 nm into the block from its edge. The
+table follows the lines that the abstract's check prints in ``make handoff`` on run r21's final
+database.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Clocks timed
-     - Case analysis
-     - Ports
-   * - FULL
-     - cclk, lclk_a
-     - lclk_b branch held at the multiplexer's OR input, scan_mode and scan_en at 0
-     - tx_*, rx_* at 40% of 1.0 ns, wr_*, rd_*, eg_* and register port at 50% of 1.0 ns
-   * - COMPAT
-     - cclk, lclk_b
-     - lclk_a branch held, scan_mode and scan_en at 0
-     - tx_*, rx_* at 40% of 1.6 ns, the rest as FULL
-   * - SHIFT
-     - scan_clk
-     - scan_mode and scan_en at 1
-     - Every port at 25% of 10 ns
+   * - Edge
+     - Layer
+     - Pins
+     - Ports, along the edge
+   * - East
+     - M4 and M6
+     - 892 on M4, 148 on M6
+     - tx_data, tx_ctl, rx_data and rx_ctl of links 0 to 7, from south to north, each link in its own
+       band between y 23.0 and 229.5 um
+   * - West
+     - M4 and M6
+     - 407 on M4, 184 on M6
+     - eg_* from y 110.3 to 129.4 um, rd_* from 142.5 to 147.1 um, wr_* from 148.4 to 168.2 um
+   * - North
+     - M5
+     - 2
+     - lclk_b at x 181.644 um and lclk_a at x 181.740 um
+   * - South
+     - M5
+     - 117
+     - scan_en and scan_in from x 2.4 to 3.9 um, cclk at x 68.172 um, then scan_out, scan_mode,
+       scan_clk, reg_write, reg_req, reg_rdata, reg_addr, reg_ack, lrst_n and crst_n up to x 77.5
+       um, with reg_wdata spread from x 2.2 to 72.9 um
+   * - Inside
+     - M7
+     - VDD, VSS
+     - 21 straps each, 0.544 um wide at a 10.8 um pitch, running north to south from y 2.15 um
+       to 287.29 um (249.37 um under the keep-out)
 
-Every mode bounds the paths between cclk and the link clocks with a 1.0 ns max delay that ignores
-clock latency, with a hold false path, and the reset inputs likewise. These are the only
-exceptions on crossings, and each has its reason written beside it in the SDC.
+The specification allows M7 for the north and south pins too, and the layout uses M5 alone there.
+Connect your grid to the M7 straps from M8.
 
-Clocks and PHY budget
----------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -158,66 +161,266 @@ Clocks and PHY budget
    * - Port
      - Source
      - Period
-     - Edge
+     - Modes
    * - cclk
      - Packet-buffer PLL
      - 1.0 ns
-     - South
+     - FULL, COMPAT
    * - lclk_a
      - Link PLL
      - 1.0 ns (four 16 Gb/s lanes a word)
-     - North, west of the keep-out
+     - FULL
    * - lclk_b
      - Link PLL
      - 1.6 ns (four 10 Gb/s lanes a word)
-     - North, west of the keep-out
+     - COMPAT
    * - scan_clk
      - Tester
      - 10 ns
-     - South
+     - SHIFT
 
-cclk is asynchronous to both link clocks, and the block selects between lclk_a and lclk_b
-inside. Drive both link clocks whenever the block is out of block reset. The PHYs abut the east
-edge with no routing between, so each side owns 40% of the lclk period for its input or output
-delay, 400 ps in FULL and 640 ps in COMPAT, counted from the mean clock arrival at the block's
-port registers. The PHY must be timed against the same lclk source that the block selects.
-Across the slice the manager gets 50% of cclk on each side of wr_*, rd_* and eg_*.
+cclk is asynchronous to both link clocks, and the block selects between lclk_a and lclk_b inside.
+Drive both link clocks whenever the block is out of block reset. The PHYs must be timed against the
+link clock that the block has selected.
+
+The table gives the insertion delay from each clock port to the block's registers, SRAM clock pins
+included, as the clock tree check measures it on run r21's final database (extracted, late rising
+arrival with the 5% derate). To balance the top to the block, aim the PHY and manager clocks at the
+mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Registers
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - FULL
+     - cclk
+     - 6,971
+     - 340.9 / 358.8 / 383.0
+     - 210.5 / 238.5 / 257.7
+   * - FULL
+     - lclk_a
+     - 28,115
+     - 457.1 / 528.3 / 574.0
+     - 294.5 / 352.2 / 401.5
+   * - COMPAT
+     - cclk
+     - 6,971
+     - 340.9 / 358.8 / 383.0
+     - 210.5 / 238.5 / 257.7
+   * - COMPAT
+     - lclk_b
+     - 28,115
+     - 456.7 / 527.9 / 573.5
+     - 294.2 / 351.9 / 401.1
+
+These figures miss the specification's insertion limits (350 ps for cclk and 420 ps for lclk at
+SS) and its 80 ps lclk skew, and the closing run will change them. The timing models carry a
+minimum and maximum clock tree path for each clock, without the derate (run r21 at SS: cclk 300.6
+and 359.5 ps, lclk_a 535.8 ps at most in FULL). Two lclk_a and two lclk_b flops, the link clock
+multiplexer's own synchronizers, sit ahead of the multiplexer. The minimum path of lclk_a and
+lclk_b (about 22 ps at SS) is theirs, and so is the whole path of the clock that the mode does not
+select.
+
+Port budgets and loads
+----------------------
+
+The block was timed with these external delays and loads. Each budget counts from the clock
+arrival at the block register nearest the mean of its clock, so your side of each budget starts
+from that arrival too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input and output delay (max, min)
+     - Output load
+   * - rx_data, rx_ctl, tx_data, tx_ctl
+     - FULL, COMPAT
+     - selected link clock
+     - 40% of its period (400 ps in FULL, 640 ps in COMPAT), 0
+     - 4 fF on tx_*
+   * - wr_*, rd_*, eg_*
+     - FULL, COMPAT
+     - cclk
+     - 500 ps, 0
+     - 10 fF
+   * - reg_*
+     - FULL, COMPAT
+     - cclk
+     - 500 ps, 0
+     - 10 fF
+   * - scan_in and scan_out of chains 0 to 2, scan_mode, scan_en
+     - FULL, COMPAT
+     - cclk
+     - 500 ps, 0
+     - 10 fF
+   * - scan_in and scan_out of chains 3 to 15
+     - FULL, COMPAT
+     - selected link clock
+     - 50% of its period, 0
+     - 10 fF
+   * - every port
+     - SHIFT
+     - scan_clk
+     - 2.5 ns, 0
+     - 10 fF
+   * - crst_n, lrst_n
+     - all
+     -
+     - 1.0 ns from the port to every reset synchronizer, no hold
+     -
+
+Every input, clocks included, was driven by a BUFx4_ASAP7_75t_R cell in the block's own timing. The
+timing models leave that driver out, so your own drivers count once.
+
+The PHYs abut the east edge with no routing between, so each side owns 40% of the lclk period.
+Across the slice the manager gets 50% of cclk on each side of wr_*, rd_* and eg_*. Every path
+between cclk and either link clock, and the reset inputs, are bounded by a 1.0 ns max delay that
+ignores clock latency, with a hold false path. These are the only exceptions on crossings, and each
+has its reason written in the committed constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks timed
+     - Case analysis
+   * - FULL
+     - cclk, lclk_a
+     - lclk_b branch held at the multiplexer's OR input, scan_mode and scan_en at 0
+   * - COMPAT
+     - cclk, lclk_b
+     - lclk_a branch held, scan_mode and scan_en at 0
+   * - SHIFT
+     - scan_clk
+     - scan_mode and scan_en at 1
 
 Resets
 ------
 
-crst_n and lrst_n are active low and may be asserted asynchronously. Hold each for at least its
-minimum length from the interface page: 3 cclk cycles, 3 cycles of the selected link clock, and
-for the block reset both low for 3 cclk and 3 lclk_a cycles. At power-up, assert both together
-with every clock running, which selects lclk_a. Either may later be pulsed alone. A link reset alone
-keeps lclk running, and the block stops and restarts traffic in both domains by itself. Ingress
-opens about 30 cycles after the later reset ends.
+crst_n and lrst_n are active low and may be asserted asynchronously. Each is released inside the
+block through a synchronizer on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Condition
+     - Minimum length
+   * - Block reset
+     - crst_n and lrst_n low together
+     - 3 cclk cycles and 3 lclk_a cycles, counted from the first lclk_a edge while both are low
+   * - cclk reset
+     - crst_n low
+     - 3 cclk cycles
+   * - Link reset
+     - lrst_n low
+     - 3 cycles of the selected link clock, from its first edge after the fall
+
+At power-up, start cclk, lclk_a and lclk_b, then assert both resets together. The block reset
+selects lclk_a. Release the two in either order. Later, either reset may be pulsed alone: a link
+reset keeps lclk running and the rate selected, and a cclk reset keeps the rate. The block stops
+and restarts traffic in both domains by itself. wr_ready and rd_ready stay low until both domains
+are out of reset and the configuration has been sent again, which the interface page gives as
+about 50 cclk cycles after the later reset ends.
+
+Note that a block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96
+ps in 2 of 8 simulated seeds, RTL simulation). Both domains are then in reset, so no state is
+lost.
 
 Rate switch
 -----------
 
-The rate is changed by software through CONTROL.rate with the block idle (STATUS.idle high). Keep
-both link PLL outputs running through the switch. lclk pauses for a few cycles and the switch ends
-within 20 lclk_b cycles, shown by STATUS.rate_active and STATUS.switching.
+The rate is changed by register writes with the block idle, and both link PLL outputs must keep
+running through the switch.
 
-Keep-out
---------
+.. list-table::
+   :header-rows: 1
 
-The 30 um wide, 40 um tall corner at the north-east of the block is empty on every layer, with no
-cells, routing or supply straps. It is reserved for the link PLL pair. lclk_a and lclk_b enter on
-the north edge just west of it.
+   * - Step
+     - Access
+     - Register
+     - Condition or value
+   * - 1
+     - Stop issuing writes and reads, then read until the condition holds
+     - STATUS (0x010)
+     - idle (bit 1) is 1
+   * - 2
+     - Write
+     - CONTROL (0x001)
+     - rate (bit 16) 1 for COMPAT or 0 for FULL, the other fields unchanged (0x0001FF01 or
+       0x0000FF01 after reset)
+   * - 3
+     - Read until the condition holds
+     - STATUS (0x010)
+     - rate_active (bit 2) equals the new rate and switching (bit 3) is 0
 
-Power
------
+The switch must end within 20 lclk_b cycles of the write's acknowledge, with no lclk phase under
+500 ps. The rate-switch simulation on run r21's routed netlist (Icarus, four-state, zero delay,
+five switches each way) took 5.0 lclk_b cycles for every switch, with 500 ps as the shortest lclk
+phase.
 
-The block's supply pins are its M7 straps. Static drop inside the block is held to 3% per rail,
-which the chip's share of the drop budget must allow for, since the drops add. The eight SRAMs are
-counted at 3 mW each, an assumption because the kit gives no SRAM power view.
+Power and IR drop
+-----------------
+
+The block's supplies are VDD and VSS on its M7 straps. The sign-off run of run r17 put the block at
+132.2 mW on the sustained workload (the bench's workload run, FULL at 1.0 GHz, random addresses),
+with its final netlist and parasitics. This is an estimate, since it counts each of the eight
+SRAMs at an assumed 3 mW (24 mW in all) because the kit gives no SRAM power view. The four copies
+therefore draw about 529 mW together.
+
+The specification limits the static drop to 3% on each rail, and the drops of the block and of
+the chip grid add, so the chip's share is what the block leaves. On run r17 the block used 0.88%
+on VDD (29% of its limit) and 4.45% on VSS (148%, a failure under reassembly bank 0). The grid was
+changed after run r17 at that place, and no IR run has judged run r21, so the VSS share is not
+known yet. Until it is, plan the chip grid for the block using its whole 3%.
 
 Scan
 ----
 
 scan_in[15:0] and scan_out[15:0] are on the south edge. Chain i runs from scan_in[i] to
-scan_out[i], shifts on scan_clk with scan_mode and scan_en high, and inverts, since the scan flops
-have only an inverting output. No chain mixes cclk and lclk flops. Connect the chains to the chip's
-compressor or tester channels as they stand. Outside SHIFT mode keep scan_mode and scan_en low.
+scan_out[i] and shifts on scan_clk with scan_mode and scan_en high. Chains 0 to 2 hold cclk flops
+(2,307 or 2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), on run r21's final
+netlist. Every chain inverts, since the scan flops have only an inverting output. Outside SHIFT
+keep scan_mode and scan_en low.
+
+What the views leave out
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Left out
+   * - GDS
+     - The SRAM layout. The eight fakeram7_64x256 cells are empty because the kit ships none, so
+       you must merge their layout or treat them as black boxes. There is no metal fill, only fill
+       and tap cells.
+   * - LEF
+     - Any opening in M1 to M7 over the block. Antenna data.
+   * - Netlists
+     - The SRAM model. You need the project's behavioural model (``model/fakeram7_64x256.sv``) to
+       simulate.
+   * - Timing models
+     - SHIFT mode, which you time from the netlist, the SPEF and its SDC. Derates and uncertainty.
+       The block's own wire on each output at loads other than that of the constraints. CCS, noise
+       and power data (VDD and VSS appear as plain pins without arcs). Arcs on inputs held by case
+       analysis (scan_mode and scan_en) and on reg_rdata[31], which every register reads as 0.
+   * - SPEF
+     - A second RC corner. ASAP7 has one set of extraction rules (``rcx_patterns.rules``), so both
+       files hold the same extraction, and coupling below 0.1 fF is grounded.
+   * - SDC
+     - Comments. The reasons for the exceptions stand in the committed constraints.
+
+Every figure that rests on the SRAM model is an estimate. The kit gives the SRAM a typical-only
+timing view, which both corners use with a 10% derate in the block's own timing, and no power
+view. The compared arcs of the timing models agree with the block's timing only once the 5% derate
+is removed, and whether the models keep the SRAMs' 10% derate was not checked, since no compared
+arc passes through an SRAM. The SRAM clock pins are among the registers of the insertion table,
+and the power figure counts the SRAMs at their assumed 3 mW.

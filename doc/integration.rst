@@ -10,9 +10,9 @@ specification*.
 
 The block is not signed off. Every layout figure on this page names the run that made it. Run r21
 is the newest layout (``make gds`` of commit 8579b6c), and its figures come from a layout that is
-not signed off: it still misses setup and hold, the slew limit, two DRC markers and the clock tree
-targets, and the closing run will replace them. Run r17 is the last layout that the whole sign-off
-command judged.
+not signed off. It still misses setup and hold, the slew limit, two DRC markers and the clock tree
+targets, and the closing run will replace its figures. Run r17 is the last layout that the whole
+sign-off command judged.
 
 Hand-off views
 --------------
@@ -92,8 +92,8 @@ orientation N only. A copy mirrored about the horizontal axis keeps its east and
 puts the keep-out and the link clock pins at the south-east. No mirrored copy has been timed or
 checked.
 
-Each copy has its own cclk, lclk_a, lclk_b, crst_n and lrst_n, its own register port and its own 16
-scan chains, so the chip has 64 chains from these blocks. The ID register reads 0x4D4C5301 in every
+Each copy has its own clock and reset ports, its own register port and its own 16 scan chains, so
+the chip has 64 chains from these blocks. The ID register reads 0x4D4C5301 in every
 copy, so software tells the copies apart by the manager's register address, not by the block.
 
 Keep-out
@@ -148,6 +148,31 @@ database.
      - VDD, VSS
      - 21 straps each, 0.544 um wide at a 10.8 um pitch, running north to south from y 2.15 um
        to 287.29 um (249.37 um under the keep-out)
+
+Each link's 130 pins (tx_data, rx_data, tx_ctl and rx_ctl of that link) lie in a band of about 10
+um on the east edge, as run r21's final DEF places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - y (um)
+     - 23.0 to 32.3
+     - 53.5 to 62.9
+     - 84.1 to 93.5
+     - 114.8 to 124.2
+     - 143.4 to 154.8
+     - 155.9 to 168.3
+     - 186.5 to 198.9
+     - 217.2 to 229.5
 
 The specification allows M7 for the north and south pins too, and the layout uses M5 alone there.
 Connect your grid to the M7 straps from M8.

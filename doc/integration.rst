@@ -86,15 +86,15 @@ in fF.
 Placing the four copies
 -----------------------
 
-The four copies are identical and use the same views. Place each one with its east edge against
-the PHYs of its slice and its west edge toward the manager. The views were written and checked in
-orientation N only. A copy mirrored about the horizontal axis keeps its east and west edges, and
-puts the keep-out and the link clock pins at the south-east. No mirrored copy has been timed or
-checked.
+The four copies are identical and use the same views. Place each one with its east edge against the
+PHYs of its slice and its west edge toward the manager. The views were written and checked in
+orientation N only, and the abstract declares no SYMMETRY. A copy mirrored about the horizontal axis
+would keep its east and west edges and put the keep-out and the link clock pins at the south-east,
+but no mirrored copy has been timed or checked.
 
 Each copy has its own clock and reset ports, its own register port and its own 16 scan chains, so
-the chip has 64 chains from these blocks. The ID register reads 0x4D4C5301 in every
-copy, so software tells the copies apart by the manager's register address, not by the block.
+the chip has 64 chains from these blocks. The ID register reads 0x4D4C5301 in every copy, so
+software tells the copies apart by the manager's register address, not by the block.
 
 Keep-out
 --------
@@ -209,8 +209,8 @@ Drive both link clocks whenever the block is out of block reset. The PHYs must b
 link clock that the block has selected.
 
 The table gives the insertion delay from each clock port to the block's registers, SRAM clock pins
-included, as the clock tree check measures it on run r21's final database (extracted, late rising
-arrival with the 5% derate). To balance the top to the block, aim the PHY and manager clocks at the
+included, as the clock tree check measured it on run r21's final database in run r23 (extracted,
+late rising arrival with the 5% derate). To balance the top to the block, aim the PHY and manager clocks at the
 mean.
 
 .. list-table::
@@ -428,7 +428,7 @@ What the views leave out
        you must merge their layout or treat them as black boxes. There is no metal fill, only fill
        and tap cells.
    * - LEF
-     - Any opening in M1 to M7 over the block. Antenna data.
+     - Any opening in M1 to M7 over the block. Antenna data and SYMMETRY.
    * - Netlists
      - The SRAM model. You need the project's behavioural model (``model/fakeram7_64x256.sv``) to
        simulate.

@@ -10,7 +10,8 @@ extraction. Run r16 gives the global-route stage's slack (it was ended in detail
 the sign-off command's slack (make signoff of 4a20ad5, the first whole run with --record), r18 and
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
-trial repair on run r19's routed database.
+trial repair on run r19's routed database. Run r23 writes the hand-off views from run r21's final
+database and times nothing new.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,16 @@ trial repair on run r19's routed database.
      - -28.8 (estimated; SHIFT FF hold +0.4)
      -
      - 9.8 (estimated)
+     - 223.6 x 289.4
+     -
+     -
+   * - r23
+     - 56485f9 (hand-off) on run r21's final database
+     - hand-off views, rate switch and scan shift on the routed netlist
+     - 139,936
+     - as r21 (not timed again)
+     -
+     - as r21
      - 223.6 x 289.4
      -
      -

@@ -10,8 +10,9 @@ specification*.
 
 The block is not signed off. Every layout figure on this page names the run that made it. Run r21
 is the newest layout (``make gds`` of commit 8579b6c), and its figures come from a layout that is
-not signed off. It still misses setup and hold, the slew limit, two DRC markers and the clock tree
-targets, and the closing run will replace its figures. Run r17 is the last layout that the whole
+not signed off. It misses setup and hold on the ECO stage's own extraction, two DRC markers and the
+clock tree targets, and no sign-off run has judged its slew or IR drop. The closing run will
+replace its figures. Run r17 is the last layout that the whole
 sign-off command judged.
 
 Hand-off views
@@ -387,9 +388,9 @@ running through the switch.
      - rate_active (bit 2) equals the new rate and switching (bit 3) is 0
 
 The switch must end within 20 lclk_b cycles of the write's acknowledge, with no lclk phase under
-500 ps. The rate-switch simulation on run r21's routed netlist (Icarus, four-state, zero delay,
-five switches each way) took 5.0 lclk_b cycles for every switch, with 500 ps as the shortest lclk
-phase.
+500 ps. The rate-switch simulation of run r23 on run r21's routed netlist (Icarus, four-state, zero
+delay, five switches each way) took 5.0 lclk_b cycles for every switch, with 500 ps as the shortest
+lclk phase.
 
 Power and IR drop
 -----------------
@@ -411,8 +412,8 @@ Scan
 
 scan_in[15:0] and scan_out[15:0] are on the south edge. Chain i runs from scan_in[i] to
 scan_out[i] and shifts on scan_clk with scan_mode and scan_en high. Chains 0 to 2 hold cclk flops
-(2,307 or 2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), on run r21's final
-netlist. Every chain inverts, since the scan flops have only an inverting output. Outside SHIFT
+(2,307 or 2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), as the scan shift
+of run r23 found them on run r21's final netlist. Every chain inverts, since the scan flops have only an inverting output. Outside SHIFT
 keep scan_mode and scan_en low.
 
 What the views leave out

@@ -3,8 +3,8 @@ r23: hand-off views and the job's own simulations on run r21's final database
 
 ``make handoff`` of commit 56485f9, with FLOW_DIR naming run r21's build folder, wrote and checked
 every hand-off view from run r21's final database (``make gds`` of commit 8579b6c), which is not
-signed off. The database was only read, and every output went into this run's own build folder. Each OpenROAD
-session ran alone with 4 threads. Then ``make rate-switch-netlist`` and ``make scan-shift
+signed off. The database was only read, and every output went into this run's own build folder. Each
+OpenROAD session ran alone with 4 threads. Then ``make rate-switch-netlist`` and ``make scan-shift
 SCAN_SIMULATOR=icarus`` ran on run r21's routed netlist (``final.v``).
 
 Views
@@ -14,9 +14,10 @@ The earlier hand-off wrote an abstract that obstructed each shape of the layout 
 rectangles on 16 layers, 9.8 MB) and left the keep-out open on M2 to M7, and its Liberty check
 counted arcs without reading a value. The last such views on this machine had been written from a
 placement database (their logs name place_0510.odb and the placement estimate of parasitics), and
-their clock-to-output arcs read 19 to 30 ns, which that check passed. The abstract now obstructs M1 to M7 over the whole outline and the keep-out on every
-layer of its blockage, the GDS and LEF are checked against the final DEF, and each timing model is
-compared with the block's own timing in the session that wrote it.
+their clock-to-output arcs read 19 to 30 ns, which that check passed. The abstract now obstructs M1
+to M7 over the whole outline and the keep-out on every layer of its blockage, the GDS and LEF are
+checked against the final DEF, and each timing model is compared with the block's own timing in the
+session that wrote it.
 
 .. code-block:: text
 
@@ -33,20 +34,20 @@ compared with the block's own timing in the session that wrote it.
    handoff: view caprera_mls_shift.sdc  810478 bytes  4 clocks, 909 input and 835 output ports delayed, 2 case analyses, 12 exceptions
    handoff: PASS, every view written and checked from /work/main/build/flow/final.odb
 
-The COMPAT models gave the same counts and differences (0.57 ps at SS, 0.56 ps at FF). The
-sessions took 14 s (netlists), 15 s (abstract), 245 to 463 s (timing models, 463 s for the FF
-extraction beside another team's sign-off run) and 187 to 270 s (constraints).
+The COMPAT models gave the same counts and differences (0.57 ps at SS, 0.56 ps at FF). The sessions
+took 14 s (netlists), 15 s (abstract), 245 to 463 s (timing models, 463 s for the FF extraction
+beside a sign-off run) and 187 to 270 s (constraints).
 
-Finding the comparison took four trial sessions. ``write_timing_model`` leaves out the
-constraints' 5% derate and the clock uncertainty. With the derate in place the setup and hold
-values missed the timer's by about 35 ps beyond the uncertainty, and without either they agreed to
-0.001 ps (rx_data[0] setup rise -160.915 ps in the model, the period less the setup slack with a
-zero input delay -160.914 ps). An output table holds the port's arrival at the load of the
-constraints and moves from there with the output driver's own table, without the port's wire. For
-eg_data[0], whose port net carries 10.3 fF of wire, the table read 679.2 ps at 1.44 fF and the timer
-703.8 ps with that load set. The check
-therefore reads each output table at the constraints' load (4 fF on tx_*, 10 fF elsewhere), and the
-integration notes say that the tables move without the wire at other loads.
+Finding the comparison took four trial sessions. ``write_timing_model`` leaves out the constraints'
+5% derate and the clock uncertainty. With the derate in place the setup and hold values missed the
+timer's by about 35 ps beyond the uncertainty, and without either they agreed to 0.001 ps
+(rx_data[0] setup rise -160.915 ps in the model, the period less the setup slack with a zero input
+delay -160.914 ps). An output table holds the port's arrival at the load of the constraints and
+moves from there with the output driver's own table, without the port's wire. For eg_data[0], whose
+port net carries 10.3 fF of wire, the table falls by 23.2 ps from 10 fF to 1.44 fF, as its output
+buffer would with no wire behind it. The check therefore reads each output table at the constraints'
+load (4 fF on tx_*, 10 fF elsewhere), and the integration notes say that the tables move without the
+wire at other loads.
 
 The abstract's pins, by edge, layer and use (``lef_check.log``):
 
@@ -121,15 +122,15 @@ Simulations on the routed netlist
    scan-shift: chain 15 length 2160, output 0 after the zeros
    scan-shift PASS: 16 chains, 34991 flops, lengths up to 2308, 74880 bits checked, scan_out never unknown
 
-The rate switch took 29 s and the scan shift 917 s in Icarus. Both are four-state and zero-delay:
-no SDF was annotated, so they show the netlist's function, not its timing.
+The rate switch took 29 s and the scan shift 917 s in Icarus. Both are four-state and zero-delay: no
+SDF was annotated, so they show the netlist's function, not its timing.
 
 Clock insertion for the integration notes
 -----------------------------------------
 
 ``make check-clock-tree`` on run r21's final database gave the insertion delays at both corners in
-both modes for the integration notes. The run records before this one give COMPAT at FF nowhere.
-The check fails, as it did on run r21:
+both modes for the integration notes. The run records before this one give COMPAT at FF nowhere. The
+check fails, as it did on run r21:
 
 .. code-block:: text
 
@@ -146,13 +147,14 @@ The check fails, as it did on run r21:
 Not run or not checked
 ----------------------
 
-- No sign-off run judged run r21's timing, IR drop or slew, so the views carry a layout that misses
-  setup and hold, slew, two DRC markers and the clock tree targets.
+- No sign-off run recorded here has judged run r21's timing, slew or IR drop. The views carry a
+  layout that misses setup and hold on the ECO stage's own extraction, two DRC markers and the
+  clock tree targets.
 - The abstract was not read by a router, and no chip-level flow placed the block or the PLL pair
   in its keep-out.
 - The timing models were not read by a second timer, and the SRAMs' 10% derate inside them was not
-  checked. Each output table was compared at the constraints' load alone: a load set after the
-  parasitics are read did not always reach the port's net in the trial sessions (eg_data[0] read
-  703.8 ps at both 0 and 1.44 fF), so the tables' other entries were not compared.
-- The GDS was not run through DRC or LVS again; it is byte for byte the stream that run r21's DRC
+  checked. Each output table was compared at the constraints' load alone, because a load set after
+  the parasitics are read did not always reach the port's net in the trial sessions (eg_data[0]
+  read 703.8 ps at both 0 and 1.44 fF). The tables' other entries were not compared.
+- The GDS was not run through DRC or LVS again. It is byte for byte the stream that run r21's DRC
   run read.

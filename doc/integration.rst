@@ -307,8 +307,8 @@ timing models leave that driver out, so your own drivers count once.
 
 The PHYs abut the east edge with no routing between, so each side owns 40% of the lclk period.
 Across the slice the manager gets 50% of cclk on each side of wr_*, rd_* and eg_*. Every path
-between cclk and either link clock, and the reset inputs, are bounded by a 1.0 ns max delay that
-ignores clock latency, with a hold false path. These are the only exceptions on crossings, and each
+between cclk and either link clock, and every path from a reset input, is bounded by a 1.0 ns max
+delay that ignores clock latency, with a hold false path. These are the only exceptions on crossings, and each
 has its reason written in the committed constraints.
 
 .. list-table::
@@ -357,8 +357,8 @@ are out of reset and the configuration has been sent again, which the interface 
 about 50 cclk cycles after the later reset ends.
 
 Note that a block reset asserted while lclk_b is selected can give one short lclk phase (65 to 96
-ps in 2 of 8 simulated seeds, RTL simulation). Both domains are then in reset, so no state is
-lost.
+ps in 2 of 8 simulated seeds). Both domains are then in reset. A switch to FULL before the block
+reset leaves the multiplexer nothing to change, but that order has not been simulated.
 
 Rate switch
 -----------
@@ -410,11 +410,11 @@ known yet. Until it is, plan the chip grid for the block using its whole 3%.
 Scan
 ----
 
-scan_in[15:0] and scan_out[15:0] are on the south edge. Chain i runs from scan_in[i] to
-scan_out[i] and shifts on scan_clk with scan_mode and scan_en high. Chains 0 to 2 hold cclk flops
-(2,307 or 2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), as the scan shift
-of run r23 found them on run r21's final netlist. Every chain inverts, since the scan flops have only an inverting output. Outside SHIFT
-keep scan_mode and scan_en low.
+scan_in[15:0] and scan_out[15:0] are on the south edge. Chain i runs from scan_in[i] to scan_out[i]
+and shifts on scan_clk with scan_mode and scan_en high. Chains 0 to 2 hold cclk flops (2,307 or
+2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), as the scan shift of run r23
+found them on run r21's final netlist. Every chain inverts, since the scan flops have only an
+inverting output. Outside SHIFT keep scan_mode and scan_en low.
 
 What the views leave out
 ------------------------

@@ -1,7 +1,4 @@
 # Caprera-MLS layout view checks
-#
-# Run as: klayout -zz -r flow/handoff_layout.py -rd view=lef|gds -rd view_file=... -rd def_file=...
-#   -rd top=... -rd layers="M1 ... M7" -rd fault=0|1 [-rd flow_gds=...]
 
 import hashlib
 import os

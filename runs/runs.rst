@@ -12,7 +12,8 @@ r20 the tree stage, and r19 sign-off's slack from a run of the slack and electri
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
 trial repair on run r19's routed database. Run r23 gives the tree stage's clock arrivals alone,
 before any repair, in place of slack. Run r25 is a testbench run (the workload over 32 seeds) with
-synthesis trials, so its row gives the cell counts and no timing.
+synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
+from run r21's final database and times nothing new.
 
 .. list-table::
    :header-rows: 1
@@ -265,5 +266,15 @@ synthesis trials, so its row gives the cell counts and no timing.
      -
      -
      -
+     -
+     -
+   * - r26
+     - 56485f9 (hand-off) on run r21's final database
+     - hand-off views, rate switch and scan shift on the routed netlist
+     - 139,936
+     - as r21 (not timed again)
+     -
+     - as r21
+     - 223.6 x 289.4
      -
      -

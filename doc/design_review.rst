@@ -210,7 +210,9 @@ delays of its first trial.
        early at FF.
      - Serious
      - SHIFT checks hold only on the scan inputs and ports, with a written reason, and the scan
-       chain check proves that every scan flop's enable comes from scan_en. The delay chain is gone.
+       chain check proves that every scan flop's enable comes from scan_en. The delay chain stays
+       for the port registers, which must shift near one mean edge, and is built of SLVT buffers
+       like the trees; the tree stage prints its balance at FF as well as at SS.
      - SHIFT timing in sign-off; check-scan-chains
    * - T5
      - At FF a chain that steps from an early leaf to a late one tolerates only about 8 ps of skew on

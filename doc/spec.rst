@@ -401,9 +401,14 @@ by 70 ps, for four reasons: the balance step logged the midpoint of early and la
 latest register by 17 ps, extraction added 8 ps on the route database, and the ECO stage 21 ps.
 
 In SHIFT the scan clock reaches the cclk tree at the south edge and the lclk tree through a
-buffered branch of about 290 um to the lclk test multiplexer, so the two trees shift well apart.
-Every chain stays inside one tree, and SHIFT checks hold only on the scan inputs and the ports, so
-the two trees are not balanced against each other.
+buffered branch of about 290 um to the lclk test multiplexer. A chain of SLVT buffers on the cclk
+test multiplexer's scan clock input delays the cclk tree until both trees shift on the same mean
+edge at the slow corner, because the port budgets of SHIFT count from one mean arrival over both
+trees and sign-off holds every port register near its clock's mean. Without it the cclk port
+registers shifted about 220 ps before the mean, and the repair of SHIFT's port holds put 5,273
+buffers on the egress and SRAM data paths, which left FULL at -388 ps before its last repair (run
+r24). Every chain stays inside one tree, and SHIFT checks hold only on the scan inputs and the
+ports.
 
 .. list-table::
    :header-rows: 1

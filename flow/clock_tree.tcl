@@ -470,6 +470,89 @@ proc tree_registers {root_inst} {
   return $registers
 }
 
+# Mean scan clock latency of the registers of each tree, in ps
+proc scan_clock_means {members {corner SS}} {
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies scan_clk]} {
+    error "balance: scan_clk reaches no register"
+  }
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} [dict get $latencies scan_clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict for {root registers} $members {
+      if {[dict exists $registers $inst]} {
+        dict incr counts $root
+        dict set sums $root [expr {([dict exists $sums $root] ? [dict get $sums $root] : 0.0) + [dict get $corners $corner] * 1e12}]
+      }
+    }
+  }
+  set means [dict create]
+  dict for {root registers} $members {
+    if {![dict exists $counts $root]} {
+      error "balance: no scan_clk register found below $root"
+    }
+    dict set means $root [expr {[dict get $sums $root] / [dict get $counts $root]}]
+    puts [format "clock tree: scan_clk reaches %d of %d registers below %s at %.1f ps on average at %s" \
+      [dict get $counts $root] [dict size $registers] $root [dict get $means $root] $corner]
+  }
+  return $means
+}
+
+# Delay the scan clock into the earlier of two trees, so that both shift on the same mean edge
+#
+# In SHIFT the scan clock enters both test muxes, and the port budgets count from its mean arrival.
+# The lclk tree is deeper and starts across the die, so without a delay ahead of the cclk tree the
+# two trees shift about 380 ps apart and every scan port path of the earlier tree misses hold. The
+# chain of buffers goes on the earlier tree's test clock pin. Its length is set again from the
+# delay that the first chain measured, and the last pass only reports.
+proc balance_scan_clock {roots test_pin buffer buffer_delay} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach root $roots {
+    dict set members $root [tree_registers $root]
+  }
+  set means [scan_clock_means $members]
+  lassign [lsort -real -stride 2 -index 1 $means] early early_mean late late_mean
+  set first_gap [expr {$late_mean - $early_mean}]
+  set input [[$block findInst $early] findITerm $test_pin]
+  lassign [[$input getInst] getLocation] x y
+  set source [$input getNet]
+  set chain {}
+  set count [expr {int(floor($first_gap / $buffer_delay + 0.5))}]
+  foreach pass {1 2} {
+    puts [format "clock tree: pass %d, %s is %.1f ps early, chain of %d buffers" $pass $early $first_gap $count]
+
+    # Lengthen or shorten the chain to count buffers
+    $input disconnect
+    while {[llength $chain] > $count} {
+      set last [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+      set net [[$last findITerm Y] getNet]
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $net
+    }
+    set net [expr {[llength $chain] ? [[[lindex $chain end] findITerm Y] getNet] : $source}]
+    while {[llength $chain] < $count} {
+      set net [add_clock_buffer clktree_scan_delay[incr ::scan_delay_count] $buffer $net $x $y]
+      lappend chain [$block findInst [$net getName]]
+    }
+    $input connect $net
+    estimate_parasitics -placement
+
+    set means [scan_clock_means $members]
+    set gap [expr {[dict get $means $late] - [dict get $means $early]}]
+    if {$pass == 1 && $count > 0} {
+      set buffer_delay [expr {max(1.0, ($first_gap - $gap) / $count)}]
+      set count [expr {int(floor($first_gap / $buffer_delay + 0.5))}]
+    }
+    puts [format "clock tree: pass %d, %s now %.1f ps early, %.1f ps a buffer" $pass $early $gap $buffer_delay]
+  }
+  set fast [scan_clock_means $members FF]
+  puts [format "clock tree: at FF %s is %.1f ps early" $early [expr {[dict get $fast $late] - [dict get $fast $early]}]]
+  return $gap
+}
+
 # Collect the buffers and gates of a tree below a root instance
 #
 # Returns {node {parent children registers}} for each buffer and gate, with the root as the node

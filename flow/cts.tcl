@@ -20,6 +20,21 @@ proc open_tree_db {mode} {
   read_built_mode $mode
 }
 
+# Balance the scan clock between the two trees, when called for that alone
+if {[info exists ::env(CTS_BALANCE_SCAN)]} {
+  open_tree_db SHIFT
+  estimate_parasitics -placement
+  source flow/clock_tree.tcl
+  lassign [list CLOCK 0 0] ::tree_signal_type ::clock_tree_buffers ::scan_delay_count
+  set gap [balance_scan_clock [dict keys $clock_tree_levels] B1 $scan_delay_buffer $scan_delay_guess]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  write_db $flow_dir/cts.odb
+  puts [format "cts: scan clock balanced to %.1f ps between the trees after %d s" $gap [expr {[clock seconds] - $start}]]
+  exit
+}
+
 # Balance the leaves of each tree, when called for that alone
 if {[info exists ::env(CTS_BALANCE_LEAVES)]} {
   open_tree_db FULL
@@ -292,6 +307,7 @@ if {[info exists ::env(CTS_TREES_ONLY)]} {
 # r17). FULL is repaired again last, since the hold buffers of the other modes can cost it setup.
 puts [exec env CTS_REPAIR_MODE=FULL openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 puts [exec env CTS_BALANCE_LEAVES=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
+puts [exec env CTS_BALANCE_SCAN=1 openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 foreach mode {COMPAT SHIFT FULL} {
   puts [exec env CTS_REPAIR_MODE=$mode openroad -no_init -exit -threads $thread_count flow/cts.tcl 2>@1]
 }

@@ -56,6 +56,10 @@ set clock_balance_passes 0
 # its registers launch, less this margin in ps
 set clock_balance_launch_margin 20
 
+# The scan clock into the earlier tree gets a chain of buffers of the trees' own threshold, so
+# that the balance holds at FF as well as at SS
+set scan_delay_buffer BUFx4_ASAP7_75t_SL
+set scan_delay_guess 21
 set cts_setup_margin 10
 set cts_hold_margin 5
 

@@ -183,8 +183,9 @@ delays of its first trial.
        cclk registers of the configuration and counter transfers had been placed up to 140 um east,
        which stretched the cclk tree over 156 um of width.
      - Serious
-     - The cclk registers are pulled into the west strip at placement, and the cclk pin stands under
-       the middle of the strip. The cclk tree covers 36 x 264 um and reaches 303 ps at the tree stage.
+     - Pulling the cclk registers into the west strip brought the tree stage to 303 ps, but congested
+       the channel south of the SRAM columns (17,782 overflowing edges against 17, run r24), so the
+       registers stay east and the miss stays open: about 338 ps at the tree stage.
      - tree stage report; clock tree check on the routed database
    * - T2
      - The claim that the lclk limit cannot be met did not add up: the first level ran at 0.74 ps per

@@ -338,19 +338,22 @@ its edges.
      - two, each cutting in four (16 parts of about 52 x 70 um)
      - about 1,250 gates, 650 leaf buffers and the 8 SRAMs
    * - cclk
-     - test multiplexer beside cclk, under the middle of the west strip
-     - about 138 um north along the west strip to its centre, 3 buffers
-     - two, cutting in two and then in four (8 parts of about 36 x 33 um)
+     - test multiplexer beside cclk at the south edge
+     - to the centre of its leaf drivers, 3 buffers
+     - two, cutting in two and then in four (8 parts)
      - about 350 gates and 120 leaf buffers
 
-The cclk registers of the configuration and counter transfers are pulled into the west strip at
-placement, since the placer draws them towards the links across their crossings. Their crossing
-paths are bounded by a maximum delay without clock latency, so the distance costs nothing, and the
-cclk tree covers the west strip alone.
+About 1,300 cclk registers of the configuration and counter transfers are placed east of the west
+strip, beside the link logic across their crossings, so the cclk tree spans about 156 um of width
+instead of the strip's 36 um. Pulling them into the strip (run r24) stacked 1,332 registers along
+the write-buffer column's edge, and the global router then found 17,782 overflowing edges on the
+channel south of the SRAM columns after two passes, against 17 without the pull, so they stay where
+placement puts them.
 
 The budget below is measured, not planned. It gives the stage delays of the latest register of each
 tree at the slow corner with the constraints' 5% late derate, on placement estimates with clock
-wires on M5, as the tree stage reports them (run r23, tree stage only).
+wires on M5, as the tree stage reports them (run r23, tree stage only: lclk from trial D, cclk from
+trial 9, the last trial without the cclk registers pulled west).
 
 .. list-table::
    :header-rows: 1
@@ -360,28 +363,28 @@ wires on M5, as the tree stage reports them (run r23, tree stage only).
      - cclk (ps)
    * - Root chain: clock gate, OR gate, test multiplexer
      - 71
-     - 33
+     - 28
    * - Trunk to the centre of the leaf drivers
      - 141
-     - 98
+     - 100
    * - First H-tree level, wire and buffer
      - 79
-     - 44
+     - 46
    * - Second H-tree level, wire and buffer
      - 69
-     - 42
+     - 57
    * - Local buffer, wire and buffer
      - 56
-     - 42
+     - 60
    * - Leaf driver (clock gate) and its wire to the register
      - 46
-     - 44
+     - 47
    * - Latest register
      - 461
-     - 303
+     - 338
    * - Earliest register
      - 411
-     - 268
+     - 287
 
 A buffered clock wire on these estimates costs about 0.53 ps per um on the trunk and up to 0.74 ps
 per um on the first H-tree level, whose arms of about 110 um are slowed by their own wire (118 ps
@@ -391,8 +394,8 @@ registers cover the whole die. The lclk tree therefore reaches about 460 ps at i
 at the tree stage, against the limit of 420 ps. The first-level buffers of the two western
 quadrants would stand on the write-buffer column, and legalization moves them about 18 um to its
 edge, which lengthens the arms to their western parts and costs about 15 ps. The skew is about 50
-ps for lclk and 35 ps for cclk. The cclk tree reaches about 303 ps, which leaves about 47 ps for
-extraction and repair.
+ps for lclk and about 50 ps for cclk. The cclk tree reaches about 338 ps, which leaves only 12 ps
+for extraction and repair.
 
 On run r21's routed database the latest register read 13 ps later on extracted wires than on
 placement estimates of the same database. Run r21's routed lclk tree exceeded its tree stage's log

@@ -285,10 +285,7 @@ spread_pins left $west_names [expr {$core_margin + 0.5}] [expr {$die_height - $c
 
 set_io_pin_constraint -pin_names {lclk_a lclk_b} \
   -region [format "top:%.3f-%.3f" [expr {$keepout_x1 - 12}] [expr {$keepout_x1 - 2}]]
-# Keep cclk under the middle of the west strip, where its tree's trunk runs north
-set_io_pin_constraint -pin_names {cclk} \
-  -region [format "bottom:%.3f-%.3f" [expr {$core_margin + 0.4 * $west_width}] [expr {$core_margin + 0.6 * $west_width}]]
-set_io_pin_constraint -pin_names {scan_clk crst_n lrst_n reg_* scan_*} \
+set_io_pin_constraint -pin_names {cclk scan_clk crst_n lrst_n reg_* scan_*} \
   -region [format "bottom:%.3f-%.3f" $core_margin $spine_x]
 
 place_pins -hor_layers $pin_layers_east_west -ver_layers $pin_layers_north_south -corner_avoidance 2

@@ -110,31 +110,6 @@ read_mode_sdc constraints/full.sdc
 global_placement -density $place_density
 puts "place: global placement done after [expr {[clock seconds] - $start}] s"
 
-# Pull the cclk registers into the west strip
-#
-# The placer pulled about 650 cclk registers of the configuration and counter transfers up to 140 um
-# east, towards the link logic across the crossings (run r23), and the cclk tree would have to
-# spread over the die to reach them. Their crossing paths are bounded by a 1 ns maximum delay
-# without clock latency, so they go back to the west edge of the write-buffer column's halo, in
-# columns a few um apart at their own height, and legalization settles them.
-set west_edge inf
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match *write_buffer* [$inst getName]]} {
-    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin] - round($macro_halo * [$block getDbUnitsPerMicron]))}]
-  }
-}
-set pulled 0
-foreach cell [all_registers -clock cclk -cells] {
-  set inst [sta::sta_to_db_inst $cell]
-  lassign [$inst getLocation] x y
-  if {$x + [[$inst getMaster] getWidth] > $west_edge} {
-    set column [expr {$pulled % 6}]
-    $inst setLocation [expr {$west_edge - [[$inst getMaster] getWidth] - 1000 - 1500 * $column}] $y
-    incr pulled
-  }
-}
-puts "place: $pulled cclk registers pulled into the west strip"
-
 # Move the clock roots beside their clock pins
 #
 # The placer pulls both test clock muxes to the scan_clk pin on the south edge, which would start

@@ -11,7 +11,7 @@ the sign-off command's slack (make signoff of 4a20ad5, the first whole run with 
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
 trial repair on run r19's routed database. Run r23 gives the tree stage's clock arrivals alone,
-before any repair, in place of slack. Run r25 is a testbench run (the workload over 32 seeds) with
+before any repair, in place of slack, and r24 the tree stage's figures. Run r25 is a testbench run (the workload over 32 seeds) with
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
 from run r21's final database and times nothing new.
 
@@ -257,6 +257,16 @@ from run r21's final database and times nothing new.
      -
      - 223.6 x 289.4
      -
+     -
+   * - r24
+     - 123d303 (placement and tree stage)
+     - global route, stopped on overflow (17,782 edges after two passes)
+     - 139,936
+     - -58.4 (tree stage's end, estimates)
+     - -4,307
+     - 11.5 (tree stage)
+     - 223.6 x 289.4
+     - 17,782
      -
    * - r25
      - 10a51c6 RTL, bench of 0edac54; REQ_QUEUE_ENTRIES 2 to 8 in bench copies

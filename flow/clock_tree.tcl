@@ -155,14 +155,15 @@ proc split_gate {gate leaf_size} {
 # A gate's registers can lie far apart even in a cluster of 16: with placement estimates, 14 gates
 # in run r14's first tree stage still left 63 clock pins over 60 ps at TT, on clusters spread over
 # a FIFO's rows. No half holds fewer than clock_min_cluster registers, since a gate with one
-# register arrives about 19 ps before one with twelve.
+# register arrives about 19 ps before one with twelve, unless the cluster spans more than twice the
+# span: in run r27 a gate kept a register 87 um away and reached it with a 99 ps slew.
 proc split_wide {groups span} {
   set result {}
   foreach group $groups {
     set xs [lmap item $group {lindex $item 0}]
     set ys [lmap item $group {lindex $item 1}]
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent > $span && [llength $group] >= 2 * $::clock_min_cluster} {
+    if {$extent > $span && ([llength $group] >= 2 * $::clock_min_cluster || $extent > 2 * $span)} {
       lappend result {*}[split_wide [split_items $group 2] $span]
     } else {
       lappend result $group

@@ -41,11 +41,13 @@ each. No layout has passed sign-off.
 
 The design is not signed off. The RTL is frozen at commit 10a51c6 (139,936 cells after synthesis).
 The figures above come from the runs named, and the table of runs gives each run's commit. Run r24
-(`make route` in build/flow, placement and tree stage of commit 123d303) is the first layout with
-the H-tree clock trees, the pins spread in bit order, the cclk registers kept in the west strip and
-SHIFT timed on its shift paths alone (runs/r24-htree-route.rst). Its tree stage ran without the
-scan clock balance, whose return (commit 6cdb59f) is not yet in a layout. The last whole `make
-signoff` (run r17) ended SIGNOFF FAIL.
+(placement and tree stage of commit 123d303) was the first layout with the H-tree clock trees, the
+pins spread in bit order and SHIFT timed on its shift paths alone; it was stopped in global
+routing, where the cclk registers that it pulled into the west strip congested the channel south
+of the SRAM columns (runs/r24-htree-route.rst). Run r27 (`make grt` of commit 4a84650 in
+build/flow) places again without that pull and with the scan clock balance back; its figures are
+in runs/r27-htree-grt.rst where it got that far. The last whole `make signoff` (run r17) ended
+SIGNOFF FAIL.
 
 Closed since run r17: the IR drop (run r21), the throughput measurement (the specification now
 defines its window), three of the five surviving mutants, and the hand-off views with their own

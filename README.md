@@ -8,9 +8,9 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Placed cells and SRAMs of run r24](runs/layout.png)
+![Placed cells and SRAMs of run r27](runs/layout.png)
 
-The picture shows the logic cells (blue) and SRAMs (orange) of run r24's tree-stage database
+The picture shows the logic cells (blue) and SRAMs (orange) of run r27's tree-stage database
 (`make picture`): the write-buffer and reassembly columns face east, the links run along the east
 edge, the manager's pins spread along the west edge in bit order, and the hatched corner is the
 keep-out for the link PLL pair.
@@ -29,13 +29,13 @@ each. No layout has passed sign-off.
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
 | Setup and hold, three modes, SS and FF | met | FULL -108.2 ps setup at SS, SHIFT -12.5 ps hold at FF (ECO stage's own extraction) | r21 |
 | Slew and capacitance | Liberty limits | 61 pins over the slew limit at SS, one output 0.5 fF over its capacitance limit | r21 (signoff, electrical) |
-| Skew, cclk and lclk | 80 ps | cclk 35.3, lclk 49.9 (tree stage, placement estimates); routed: cclk 42.1, lclk 116.8 (r21) | r24 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 303.1, lclk 461.1 (tree stage, placement estimates); routed: 383.0 and 574.0 (r21) | r24 |
+| Skew, cclk and lclk | 80 ps | cclk 36.9, lclk 60.2 (tree stage, placement estimates); routed: cclk 42.1, lclk 116.8 (r21) | r27 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 327.8, lclk 469.7 (tree stage, placement estimates); routed: 383.0 and 574.0 (r21) | r27 |
 | DRC and LVS | clean | two V1.S.2 markers at clock gate pins (r21); LVS passes (r17) | r21, r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 0.95% (6.6 mV) | r21 (signoff, ir) |
 | SLVT share | 28% of cells | 2.8% | r21 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output | r26 |
-| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out) | r24 floorplan |
+| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out) | r27 floorplan |
 
 ## Status
 
@@ -99,7 +99,7 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 
 ## Known weaknesses
 
-- The lclk tree reaches about 460 ps at the tree stage against 420 ps: its root must stay beside
+- The lclk tree reaches about 460 to 470 ps at the tree stage against 420 ps: its root must stay beside
   the link clock pins at the north-east corner, and its farthest registers lie about 440 um of
   wire away (specification, section Clock trees). Two first-level buffers are legalized 18 um off
   their part centres beside the write-buffer column.

@@ -11,7 +11,7 @@ the sign-off command's slack (make signoff of 4a20ad5, the first whole run with 
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
 trial repair on run r19's routed database. Run r23 gives the tree stage's clock arrivals alone,
-before any repair, in place of slack, and r24 the tree stage's figures. Run r25 is a testbench run (the workload over 32 seeds) with
+before any repair, in place of slack, and r24 the tree stage's figures. Run r27 gives the global-route stage's estimates. Run r25 is a testbench run (the workload over 32 seeds) with
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
 from run r21's final database and times nothing new.
 
@@ -287,4 +287,14 @@ from run r21's final database and times nothing new.
      - as r21
      - 223.6 x 289.4
      -
+     -
+   * - r27
+     - 4a84650
+     - global route and its repair
+     - 139,936
+     - -28.3 (global-route estimates; hold -6.6)
+     - -243.0
+     - 9.1
+     - 223.6 x 289.4
+     - 0
      -

@@ -45,8 +45,10 @@ The figures above come from the runs named, and the table of runs gives each run
 pins spread in bit order and SHIFT timed on its shift paths alone; it was stopped in global
 routing, where the cclk registers that it pulled into the west strip congested the channel south
 of the SRAM columns (runs/r24-htree-route.rst). Run r27 (`make grt` of commit 4a84650 in
-build/flow) places again without that pull and with the scan clock balance back; its figures are
-in runs/r27-htree-grt.rst where it got that far. The last whole `make signoff` (run r17) ended
+build/flow) places again without that pull and with the scan clock balance back, and reached
+global routing with no overflow and FULL at -28.3 ps, COMPAT at +9.1 ps and every hold at -6.6 ps
+or better on its estimates (runs/r27-htree-grt.rst). No layout with the new trees has been routed
+in detail. The last whole `make signoff` (run r17) ended
 SIGNOFF FAIL.
 
 Closed since run r17: the IR drop (run r21), the throughput measurement (the specification now
@@ -114,8 +116,12 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 - Setup on the routed extraction came out 21 to 51 ps worse than at global routing in runs r10,
   r13, r17 and r21.
 - The V1.S.2 markers sit where the router's via comes within about 21 nm corner to corner of a
-  clock gate's own V1 cut, under a corner rule that the technology abstract lacks. Run r24 uses
-  ICGx5 gates in place of ICGx8DC; no DRC run has judged it.
+  clock gate's own V1 cut, under a corner rule that the technology abstract lacks. Runs r24 and r27
+  use ICGx5 gates in place of ICGx8DC, which have a V1 cut of their own as well; no DRC run has
+  judged them.
+- The tree stage's FULL repair adds about 9,000 hold buffers, most on scan inputs where a chain
+  steps from an early clock leaf to a late one (run r27); ordering the leaves by falling arrival
+  is not done yet.
 - A whole sign-off run takes about four hours here, and the flow from a clean checkout about three
   and a half more, so `make signoff` from a clean checkout does not fit in one session.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.

@@ -65,6 +65,11 @@ The same buffers serve SHIFT, whose own repair then needed 95. Ordering each cha
 falling clock arrival, which the tree plan's review proposed (doc/design_review.rst, T5), would
 remove most of them; it is not done yet.
 
-Not run: detailed routing, extraction, the clock tree check on routed wires, and every sign-off
+The tree stage's log was overwritten when a make call started the stage again after commit c912ae8
+changed its script (stopped within seconds, the database untouched); the figures above were read
+from it before. A detailed route of the global-route database was started outside make, in a
+folder of its own, late in the session.
+
+Not run: detailed routing in make, extraction, the clock tree check on routed wires, and every sign-off
 group. The ECO stage, the V1 obstructions and the repair of all modes at global routing are on a
 branch that is not in make.

@@ -3,9 +3,19 @@
 source /opt/signoff/sdc.tcl
 
 # Give a port group its share of a clock period on both sides
+#
+# Each clock's mean arrival is measured once per reading of this file and shared by the clock's
+# groups, since a measurement walks the clock pins of every register (about 4 s at SS in run r23)
+# and no budget moves a register's clock. The table is cleared on every reading, because a session
+# that reads another mode, or the same mode after a repair, must measure again.
+set port_edges {}
 proc set_port_budget {clock share inputs outputs {add {}}} {
+  global port_edges
   set budget [expr {$share * [get_property [get_clocks $clock] period]}]
-  set edge [at_mean_arrival $clock]
+  if {![dict exists $port_edges $clock]} {
+    dict set port_edges $clock [at_mean_arrival $clock]
+  }
+  set edge [dict get $port_edges $clock]
   if {[llength $inputs]} {
     set_input_delay {*}$edge -max $budget {*}$add $inputs
     set_input_delay {*}$edge -min 0 {*}$add $inputs

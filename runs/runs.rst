@@ -10,7 +10,8 @@ extraction. Run r16 gives the global-route stage's slack (it was ended in detail
 the sign-off command's slack (make signoff of 4a20ad5, the first whole run with --record), r18 and
 r20 the tree stage, and r19 sign-off's slack from a run of the slack and electrical groups alone.
 Run r21 gives the ECO stage's own extraction of its routed database, and r22 the estimates of a
-trial repair on run r19's routed database.
+trial repair on run r19's routed database. Run r23 times the sign-off command's sdc group and the
+constraints' reading on run r21's final database, and judges no slack.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +243,16 @@ trial repair on run r19's routed database.
      - -28.8 (estimated; SHIFT FF hold +0.4)
      -
      - 9.8 (estimated)
+     - 223.6 x 289.4
+     -
+     -
+   * - r23
+     - 631308e (constraints), on run r21's final database
+     - sign-off sdc group before and after the constraint change, constraint read times
+     - 139,936
+     - not judged
+     -
+     - not judged
      - 223.6 x 289.4
      -
      -

@@ -114,8 +114,8 @@ foreach {key entry} [lsort -stride 2 -index {1 1} -real -decreasing $totals] {
   puts [format "%-28s %6d %9.1f" $key {*}$entry]
 }
 
-# Time a full update and one more arrival measurement on the valid timing
-puts [format "sdc_time: full timing update %.1f s" [expr {[lindex [time {sta::worst_slack_cmd max}] 0] / 1e6}]]
+# Time the slack update that follows the read, and one more arrival measurement on valid timing
+puts [format "sdc_time: worst slack after the read %.1f s" [expr {[lindex [time {sta::worst_slack_cmd max}] 0] / 1e6}]]
 set link_clock [expr {$mode eq "COMPAT" ? "lclk_b" : ($mode eq "SHIFT" ? "scan_clk" : "lclk_a")}]
 puts [format "sdc_time: at_mean_arrival %s again %.1f s" $link_clock [expr {[lindex [time {at_mean_arrival $link_clock}] 0] / 1e6}]]
 

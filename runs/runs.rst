@@ -13,7 +13,8 @@ Run r21 gives the ECO stage's own extraction of its routed database, and r22 the
 trial repair on run r19's routed database. Run r23 gives the tree stage's clock arrivals alone,
 before any repair, in place of slack, and r24 the tree stage's figures. Run r27 gives the global-route stage's estimates. Run r25 is a testbench run (the workload over 32 seeds) with
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
-from run r21's final database and times nothing new.
+from run r21's final database and times nothing new. Run r28 times the sign-off command's sdc
+group and the constraints' reading on run r21's final database, and judges no slack.
 
 .. list-table::
    :header-rows: 1
@@ -297,4 +298,14 @@ from run r21's final database and times nothing new.
      - 9.1
      - 223.6 x 289.4
      - 0
+     -
+   * - r28
+     - 631308e (constraints), on run r21's final database
+     - sign-off sdc group before and after the constraint change, constraint read times
+     - 139,936
+     - not judged
+     -
+     - not judged
+     - 223.6 x 289.4
+     -
      -

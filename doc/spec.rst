@@ -310,8 +310,9 @@ Clock trees
 -----------
 
 Both trees are built by the flow's own tree stage, the same way. Every register hangs on a leaf
-driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span and at least 4 after a
-span split) or a leaf buffer (BUFx12, at most 16 plain registers). Each SRAM clock pin (25 fF) gets
+driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span, and at least 4 after a
+span split unless they still spread over 80 um) or a leaf buffer (BUFx12, at most 16 plain
+registers). Each SRAM clock pin (25 fF) gets
 a leaf buffer of its own. A trunk of buffers runs from the test multiplexer to the centre of the
 tree's leaf drivers, and an H-tree spreads from there. Each H-tree level cuts every part of the box
 into parts of equal size and puts a buffer at the centre of each part that holds leaf drivers, so

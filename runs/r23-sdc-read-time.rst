@@ -64,7 +64,8 @@ The searches from the inputs are the slow ones. In the fact file the 512 rx_data
 ``SDC_PROBE_PORTS=20`` (``find_timing_paths -path_delay min_max`` from each of 20 rx_data inputs,
 then to each of 20 tx_data outputs), one search from an input took 1.00 s in FULL, 1.08 s in
 COMPAT and 0.97 s in SHIFT, and one search to an output under 5 ms. The search from a port visits
-far more than the port's own fan-out (an rx_data input reaches one receiver register). A copy of
+far more than the port's own fan-out (rx_data[5] reaches a single register through ten buffers in
+the final netlist). A copy of
 the constraints whose budgets named the clock alone, without the reference pin at the mean
 arrival, gave 1.07 s a search in FULL, so the reference pins are not the cause. About 1 s for each
 of 905 inputs, twice in each mode, is 30 minutes a mode, and no form of the constraints that
@@ -150,6 +151,48 @@ to 39% of the period, and the comparison fails as it should:
 
    compare_sdc: FAULT=1, the link PHY budget narrowed from 40% to 39% in the new constraints
    compare_sdc: FULL FAIL, 2080 lines differ (first below, all in build/fault/sdc_compare/full.diff)
+
+Sign-off before and after
+-------------------------
+
+Both runs passed the sdc group (32 of 32 items). The constraints that sign-off itself wrote
+(effective.sdc of the nine timing sessions at SS, TT and FF, and audit.sdc of the three audits) are
+byte for byte the same in the two runs, all 12 files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the run, run r23
+     - 611dc5f (min)
+     - 631308e (min)
+   * - Layout export and extraction
+     - 1.9
+     - 2.1
+   * - Six timing sessions, FULL and COMPAT
+     - 30.5
+     - 35.7
+   * - Three timing sessions, SHIFT
+     - 12.8
+     - 19.4
+   * - Audit, FULL
+     - 49.9
+     - 48.5
+   * - Audit, COMPAT
+     - 45.9
+     - 44.2
+   * - Audit, SHIFT
+     - 52.1
+     - 47.4
+   * - Whole run
+     - 193.4
+     - 197.6
+
+The second run took 4 minutes longer, and the change cannot be seen in it. Its SHIFT sessions,
+whose constraints measure once in both revisions, took 19.4 min against 12.8 min, because other
+flow stages loaded the machine (load average 4.2 from 22:26, 11.4 from 23:00 with peaks of 19.7, on
+15 cores). The SHIFT audit, unchanged too, moved by 4.7 min. The change saves about 20 s in each of
+the eight FULL and COMPAT reads of a run, under 3 minutes in all, which is less than the spread of
+one session to the next here. Nothing in the constraints shortens the audits.
 
 Flow time of run r21
 --------------------
@@ -247,8 +290,9 @@ These steps could be cut, largest first:
 
 - The ECO stage's route step (3,113 s) removes the wires of all 151,550 nets and routes them again
   along the kept guides, pin access included, where the repairs had taken the wires off 24,133
-  nets (49,796 nets had none when it started). Routing only the changed nets would remove most of its 45 minutes of pin access and
-  detailed routing (branch eco-fix has the step, and no route has finished with it yet).
+  nets (49,796 nets had none when it started). Routing only the changed nets would remove most of
+  its 45 minutes of pin access and detailed routing (branch eco-fix has the step, and no route has
+  finished with it yet).
 - The ECO stage's separate FULL and COMPAT repairs (2,858 s) come before the repair of all modes.
   On run r21 the FULL repair added 20,461 cells on the routed database for 1,450 FF hold endpoints
   (-42.6 ps) and 81 SS setup endpoints (-49.5 ps). Repairing before detailed routing, with a margin
@@ -277,5 +321,12 @@ What was not run or checked
   good to about half a minute. The cost of one search was probed on 20 inputs and 20 outputs.
 - The copy of the constraints without reference pins was a probe in the build folder and is not
   committed.
+- ``scripts/compare_sdc.sh`` ran on the worktree before 631308e, whose ports file differs from the
+  one compared only in the comment above the port budget. The second sign-off run read 631308e
+  itself, and its written constraints match the first run's, at SS only for the comparison script
+  but at every corner for sign-off's own files.
+- ``read_sdc`` evaluates the file at global level in OpenROAD (a short session on the floorplan
+  database reset a stale table and defined the procedure in the global namespace), so the flow's
+  sessions that read several modes one after another measure again for each.
 - The flow's own reads of the constraints (two corners, eight threads) were not timed, and no stage
   of the flow ran again with 631308e.

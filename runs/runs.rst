@@ -248,7 +248,7 @@ constraints' reading on run r21's final database, and judges no slack.
      -
    * - r23
      - 631308e (constraints), on run r21's final database
-     - sign-off sdc group before and after the constraint change, constraint read times
+     - sign-off sdc group before and after the constraint change (3 h 13 min and 3 h 18 min), constraint read times
      - 139,936
      - not judged
      -

@@ -315,8 +315,8 @@ What was not run or checked
 
 - Only the sdc group ran. The exceptions and constrained groups use the same audit sessions and
   were not run.
-- Both sign-off runs shared the machine with other engineers' flow stages and sign-off runs, so a
-  difference of a few minutes between them is within the spread of one session to the next.
+- Both sign-off runs shared the machine with other flow stages and sign-off runs, so a difference
+  of a few minutes between them is within the spread of one session to the next.
 - The audit's phase times come from the file's growth in 4 KB steps, sampled every 15 s, so each is
   good to about half a minute. The cost of one search was probed on 20 inputs and 20 outputs.
 - The copy of the constraints without reference pins was a probe in the build folder and is not

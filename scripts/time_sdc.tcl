@@ -34,10 +34,10 @@ if {![file exists $spef_file]} {
 read_spef $spef_file
 puts "sdc_time: $spef_file read after [elapsed] s"
 
-# Time each call of a constraint command, of the port budget and of the arrival helper
+# Time each call of a constraint command, of the port budget and of sign-off's arrival procedures
 #
-# Execution traces only observe the calls. The helper's procedures are traced as they are defined,
-# since the constraints source the helper themselves.
+# Execution traces only observe the calls. The arrival procedures are traced as they are defined,
+# since the constraints source their file themselves.
 set timed_commands {create_clock set_clock_uncertainty set_propagated_clock set_timing_derate set_max_delay
   set_false_path set_case_analysis set_driving_cell set_load set_input_delay set_output_delay sta::worst_slack_cmd}
 set timed_procs {::set_port_budget ::at_mean_arrival ::clock_arrival::measure ::clock_arrival::latencies}

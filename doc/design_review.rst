@@ -219,8 +219,11 @@ delays of its first trial.
      - At FF a chain that steps from an early leaf to a late one tolerates only about 8 ps of skew on
        its scan input, against about 30 ps between leaves.
      - Minor
-     - None in the tree. The repair of every mode at both corners buffers the scan inputs that miss
-       hold, with 10 ns of setup room.
+     - The tree stage orders each chain from its latest leaf to its earliest in bands of 10 ps (run
+       r29: the largest step to a later flop 10.1 ps, against up to 29.6 ps). The first FULL repair
+       still added 9,136 hold buffers, against 9,138: 350 of their sinks were scan inputs, and most of
+       the rest SRAM inputs and port inputs. The SRAMs now hang on local buffers, a leaf stage early,
+       and the repair added 5,998.
      - SHIFT hold at FF in sign-off
    * - T6
      - The plan's part sizes, extraction figures, scan chain counts and the SHIFT column of the port

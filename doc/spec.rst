@@ -312,8 +312,13 @@ Clock trees
 Both trees are built by the flow's own tree stage, the same way. Every register hangs on a leaf
 driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span, and at least 4 after a
 span split unless they still spread over 80 um) or a leaf buffer (BUFx12, at most 16 plain
-registers). Each SRAM clock pin (25 fF) gets
-a leaf buffer of its own. A trunk of buffers runs from the test multiplexer to the centre of the
+registers). Each SRAM clock pin (25 fF) hangs on a
+local buffer in the place of a leaf driver, so the SRAMs are clocked one leaf stage ahead of the
+registers. On leaf buffers of their own they were clocked with the registers, and the first FULL
+repair of the tree stage put most of its 9,136 hold buffers on their write data, address and enable
+inputs (hold at FF needs about 50 ps), whose setup slack was 556 ps or more; one stage earlier (397
+to 411 ps against 425 to 441 ps at the tree stage of run r29), the repair added 5,998 (run r29).
+A trunk of buffers runs from the test multiplexer to the centre of the
 tree's leaf drivers, and an H-tree spreads from there. Each H-tree level cuts every part of the box
 into parts of equal size and puts a buffer at the centre of each part that holds leaf drivers, so
 all branches of a level run the same length of wire. In each part of the last level, local buffers
@@ -437,6 +442,14 @@ stay out of them. The split is set from the synthesized flop counts so that chai
 within 10%. The synthesized netlist has 6,922 cclk and 28,069 lclk scan flops, so 3 cclk and 13
 lclk chains hold 2,307 and 2,159 flops a chain, 6.4% apart. The scan flops are SDFH cells, which have only an
 inverting output, so every chain inverts. SHIFT runs at 10 ns.
+
+Placement stitches each chain along its strip. Once the trees are built, the tree stage orders each
+chain's flops again by clock leaf: from the latest leaf to the earliest, in bands of 10 ps of mean
+leaf arrival (SS, placement estimates), and within a band along the strip, upward and downward in
+turn. A step from one flop to a later-clocked one is then under the band, which the scan flop's
+clock-to-output covers at FF, since the scan input's hold does not depend on SE. On run r29 the
+largest such step fell from 8.4 to 29.6 ps a chain to 6.6 to 10.1 ps, with three or four bands a
+chain, and the chains' wire between neighbours from 194 to 143 mm.
 
 Cells and sizing
 ----------------

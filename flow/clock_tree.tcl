@@ -358,13 +358,20 @@ proc build_clock_tree {root_iterm levels leaf_size local_load local_fanout trunk
     }
   }
 
-  # Give the plain registers leaf buffers, and each SRAM clock pin a leaf buffer of its own
+  # Give the plain registers leaf buffers, and hang each SRAM clock pin on a local buffer
   #
-  # An SRAM clock pin takes 25 fF, as much as a whole leaf of registers.
+  # An SRAM clock pin takes 25 fF, as much as a whole leaf of registers, and counts with that load
+  # in its local group. It stands where a leaf driver's input stands, one leaf stage ahead of the
+  # registers. On its own leaf buffer the SRAMs were clocked with the registers (425 to 441 ps at
+  # the tree stage), and their write data, address and enables missed hold by up to 36.5 ps at FF
+  # (median 12.5 ps over 2,112 pins) while their setup slack was 556 ps or more at SS and that of
+  # their read data 660 ps or more; the first FULL repair put most of its 9,136 hold buffers on
+  # those paths. Clocked a leaf stage early, the SRAMs need no delay on them.
   set groups [split_items $registers [expr {max(1, int(ceil(double([llength $registers]) / $leaf_size)))}]]
   set groups [split_wide $groups [expr {round($::clock_gate_span * [$block getDbUnitsPerMicron])}]]
   foreach macro $macros {
-    lappend groups [list $macro]
+    lassign $macro x y iterm
+    lappend drivers [list $x $y $iterm 0 [input_capacitance $iterm]]
   }
   set index 0
   foreach group $groups {

@@ -214,38 +214,96 @@ proc trace_chain {chain} {
   return $flops
 }
 
-# Order each chain by clock leaf
+# Order each chain by clock arrival
 #
 # Neighbours in a chain on different leaves see the skew between them as a hold miss on the scan
-# input, which in the first tree came to 21,700 endpoints and -106 ps. Each chain keeps its flops
-# and its direction along its strip, but runs through one leaf's flops before it moves to the next
-# leaf, ordered by the leaves' mean height.
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set flops [trace_chain $chain]
-  set first_y [lindex [[lindex $flops 0] getLocation] 1]
-  set last_y [lindex [[lindex $flops end] getLocation] 1]
-  set upward [expr {$last_y >= $first_y}]
-
+# input, whose hold arc does not depend on SE. Ordered by the leaves' mean height, run r27's chains
+# stepped from an earlier leaf to a later one about half of their 150 to 300 steps between leaves,
+# and the first FULL repair added 9,138 hold buffers at 3,204 endpoints. Each chain now keeps its
+# flops and runs through its leaves from the latest to the earliest, in bands of scan_order_band ps
+# of mean leaf arrival (SS, placement estimates). Within a band it runs along its strip, upward and
+# downward in turn, through one leaf's flops before the next leaf's. A step to a later leaf is then
+# shorter than the band, a step between bands goes to an earlier leaf, and each band adds one pass
+# along the strip.
+proc chain_order {flops arrivals band upward} {
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set keyed {}
+  set latest -1e9
   dict for {leaf members} $leaves {
-    set total 0
+    set time 0.0
+    set height 0
     foreach flop $members {
-      incr total [lindex [$flop getLocation] 1]
+      set time [expr {$time + [dict get $arrivals $flop]}]
+      incr height [lindex [$flop getLocation] 1]
     }
-    set members [lmap pair [lsort -integer -index 0 [lmap flop $members {list [lindex [$flop getLocation] 1] $flop}]] {lindex $pair 1}]
-    lappend keyed [list [expr {$total / [llength $members]}] $members]
+    set time [expr {$time / [llength $members]}]
+    set latest [expr {max($latest, $time)}]
+    lappend keyed [list $time [expr {$height / [llength $members]}] $members]
+  }
+  set bands [dict create]
+  foreach leaf $keyed {
+    dict lappend bands [expr {int(($latest - [lindex $leaf 0]) / $band)}] $leaf
   }
   set ordered {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend ordered {*}[lindex $pair 1]
+  foreach index [lsort -integer [dict keys $bands]] {
+    set direction [expr {$upward ? "-increasing" : "-decreasing"}]
+    foreach leaf [lsort -integer $direction -index 1 [dict get $bands $index]] {
+      set members [lmap flop [lindex $leaf 2] {list [lindex [$flop getLocation] 1] $flop}]
+      lappend ordered {*}[lmap pair [lsort -integer $direction -index 0 $members] {lindex $pair 1}]
+    }
+    set upward [expr {!$upward}]
   }
-  if {!$upward} {
-    set ordered [lreverse $ordered]
+  return [list $ordered [dict size $leaves] [dict size $bands]]
+}
+
+# Sum of the distances between neighbours in a chain, in um
+proc chain_length {flops} {
+  set total 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    incr total [expr {abs($ax - $bx) + abs($ay - $by)}]
   }
+  return [expr {double($total) / $dbu}]
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+read_built_mode FULL
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set time [get_property $pin arrival_max_rise]
+  if {[string is double -strict $time] && abs($time) < 1e6} {
+    dict set arrivals [sta::sta_to_db_inst [$pin instance]] $time
+  }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops [trace_chain $chain]
+  foreach flop $flops {
+    if {![dict exists $arrivals $flop]} {
+      error "cts: scan flop [$flop getName] of chain $chain has no clock arrival"
+    }
+  }
+  set first_y [lindex [[lindex $flops 0] getLocation] 1]
+  set last_y [lindex [[lindex $flops end] getLocation] 1]
+  lassign [chain_order $flops $arrivals $scan_order_band [expr {$last_y >= $first_y}]] ordered leaf_count band_count
+
+  # The largest step to a later leaf, before and after
+  set steps {}
+  foreach order [list $flops $ordered] {
+    set worst 0.0
+    foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+      set worst [expr {max($worst, [dict get $arrivals $b] - [dict get $arrivals $a])}]
+    }
+    lappend steps $worst
+  }
+  set length_before [chain_length $flops]
 
   # Move the scan input, the links between flops and the scan output
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
@@ -280,14 +338,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[llength [trace_chain $chain]] != [llength $flops]} {
     error "cts: chain $chain lost flops when it was reordered"
   }
-  puts "cts: chain $chain reordered over [dict size $leaves] clock leaves, [llength $flops] flops"
+  puts [format "cts: chain %d ordered over %d clock leaves in %d bands, %d flops, largest step to a later flop %.1f ps (was %.1f), %.0f um between neighbours (was %.0f)" \
+    $chain $leaf_count $band_count [llength $flops] [lindex $steps 1] [lindex $steps 0] [chain_length $ordered] $length_before]
 }
 
 # Save the built trees
-detailed_placement
-check_placement -verbose
-global_connect
-read_built_mode FULL
 estimate_parasitics -placement
 report_slack_summary "cts: trees built" FULL
 report_tree_latency "cts: trees built"

@@ -60,6 +60,10 @@ set clock_balance_launch_margin 20
 # that the balance holds at FF as well as at SS
 set scan_delay_buffer BUFx4_ASAP7_75t_SL
 set scan_delay_guess 21
+# Band of mean leaf arrival, in ps at SS, within which a scan chain runs along its strip (cts.tcl,
+# chain_order): a step to a later leaf stays under it, about half of it at FF, where the scan flop's
+# clock-to-QN covers it
+set scan_order_band 10
 set cts_setup_margin 10
 set cts_hold_margin 5
 

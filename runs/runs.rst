@@ -14,7 +14,8 @@ trial repair on run r19's routed database. Run r23 gives the tree stage's clock 
 before any repair, in place of slack, and r24 the tree stage's figures. Run r27 gives the global-route stage's estimates. Run r25 is a testbench run (the workload over 32 seeds) with
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
 from run r21's final database and times nothing new. Run r28 times the sign-off command's sdc
-group and the constraints' reading on run r21's final database, and judges no slack.
+group and the constraints' reading on run r21's final database, and judges no slack. Run r29
+gives the tree stage's estimates of two trials on run r27's placement.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +307,16 @@ group and the constraints' reading on run r21's final database, and judges no sl
      - not judged
      -
      - not judged
+     - 223.6 x 289.4
+     -
+     -
+   * - r29
+     - branch chain (chain order, SRAMs on local buffers), on run r27's placement
+     - tree stage, two trials
+     - 139,936
+     - -49.5 (tree stage; hold +5.0)
+     - -360.2
+     - 18.7
      - 223.6 x 289.4
      -
      -

@@ -60,7 +60,9 @@ if {[info exists ::env(CTS_REPAIR_MODE)]} {
   if {$mode ne "SHIFT"} {
     repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
   }
+  unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $cts_hold_margin
+  set_dont_use [get_lib_cells $hold_delay_cells]
   detailed_placement
   check_placement -verbose
   global_connect

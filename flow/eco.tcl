@@ -321,7 +321,9 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "repair"} {
     if {$mode ne "SHIFT"} {
       repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     }
+    unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use [get_lib_cells $hold_delay_cells]
 
     # Legalize only the new and resized cells
     set locked {}

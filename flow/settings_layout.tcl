@@ -64,6 +64,11 @@ set scan_delay_guess 21
 # chain_order): a step to a later leaf stays under it, about half of it at FF, where the scan flop's
 # clock-to-QN covers it
 set scan_order_band 10
+# Delay cells that hold repair may use. The platform's dont-use list bars every *xp* cell, the HB
+# delay cells with them. On the tree database of run r29's second trial, hold repair of FULL with
+# BUFx2 alone put 5,941 buffers (433 um2); with these freed it put 3,083 HB4xp67 (315 um2) and left
+# the same worst hold slack (run r29).
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 10
 set cts_hold_margin 5
 

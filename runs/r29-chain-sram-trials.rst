@@ -61,8 +61,25 @@ rx_data (1,222), wr_data (767), wr_addr and rd_addr (180) and the register port 
 behind registers of the write buffer (771) and the reassembly buffer (696), which feed the SRAMs;
 1,905 of them end at SRAM write data pins.
 
+A third probe repaired hold again on trial 2's database after the first FULL repair, its hold
+buffers removed, in FULL at both corners with the tree stage's margin of 5 ps, once with the flow's
+cells and once with the HB delay cells, which the platform's dont-use pattern for *xp* cells bars,
+freed for the hold repair alone (two threads each, side by side):
+
+.. code-block:: text
+
+   probe: before: FULL, worst slack max -53.7 worst slack min -63.7 tns max -441.6
+   probe: after: FULL, worst slack max -53.7 worst slack min 5.0 tns max -441.6
+   probe: hold cells 5941, area 433.1 um2: BUFx2_ASAP7_75t_R 5941
+   probe: after: FULL, worst slack max -53.7 worst slack min 5.0 tns max -494.9
+   probe: hold cells 3083, area 314.7 um2: HB4xp67_ASAP7_75t_R 3083
+
+The flow's hold repairs (tree stage and ECO stage) now free the HB cells around each hold repair
+and bar them again after it. No layout with HB cells has been routed yet.
+
 Not done: global routing of either trial, and the port input hold that now takes the most buffers
 (issue 14, F2).
 
 Probes (not committed): hold_sinks.tcl and hold_roots.tcl count the hold buffers by sink pin and
-by first driver, sram_slack.tcl reads the SRAM pins' slack with the hold buffers removed.
+by first driver, sram_slack.tcl reads the SRAM pins' slack with the hold buffers removed, and
+hb_trial.tcl repairs hold with and without the HB cells.

@@ -15,7 +15,8 @@ before any repair, in place of slack, and r24 the tree stage's figures. Run r27 
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
 from run r21's final database and times nothing new. Run r28 times the sign-off command's sdc
 group and the constraints' reading on run r21's final database, and judges no slack. Run r29
-gives the tree stage's estimates of two trials on run r27's placement.
+gives the tree stage's estimates of two trials on run r27's placement. Run r32, on a branch that
+is not merged, gives the global-route repair's estimates of every mode on run r21's tree database.
 
 .. list-table::
    :header-rows: 1
@@ -319,4 +320,14 @@ gives the tree stage's estimates of two trials on run r27's placement.
      - 18.7
      - 223.6 x 289.4
      -
+     -
+   * - r32
+     - 3a662e3 to c3802be (branch ecoflow, not merged), on run r21's databases
+     - global routing with the repair of every mode (estimates); ECO repair on run r21's route database; its route of the touched nets stopped (DRT-1231), then was left in its passes
+     - 139,936
+     - -11.0 (estimated; hold +5.0 at FF; SHIFT FF hold -0.5)
+     - not reported
+     - +17.4 (estimated)
+     - 223.6 x 289.4
+     - 0 before the repair, not measured after
      -

@@ -67,4 +67,4 @@ Every slew, capacitance and hold check passes, in every mode at every corner: th
 electrical is removed. Sign-off's FULL setup equals the ECO stage's own extraction (-31.0 ps), and
 its worst FULL hold at FF is +7.4 ps. SHIFT passes setup and hold.
 
-CLOCKS_DRC_PLACEHOLDER
+The clocks and drc groups had not ended when this record was written.

@@ -15,7 +15,8 @@ before any repair, in place of slack, and r24 the tree stage's figures. Run r27 
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
 from run r21's final database and times nothing new. Run r28 times the sign-off command's sdc
 group and the constraints' reading on run r21's final database, and judges no slack. Run r29
-gives the tree stage's estimates of two trials on run r27's placement. Run r32, on a branch that
+gives the tree stage's estimates of two trials on run r27's placement. Run r30 gives sign-off's slack on run r27's layout after routing and the ECO stage, and r31 the
+stages of a make run. Run r32, on a branch that
 is not merged, gives the global-route repair's estimates of every mode on run r21's tree database.
 
 .. list-table::
@@ -331,3 +332,13 @@ is not merged, gives the global-route repair's estimates of every mode on run r2
      - 223.6 x 289.4
      - 0 before the repair, not measured after
      -
+   * - r30
+     - b3959c5 (ECO stage) on run r27's layout (4a84650), routed outside make
+     - ECO stage, final database and GDS; sign-off slack, electrical, clocks and drc groups
+     - 139,936
+     - -31.0 (sign-off; hold met in every mode, FULL FF +7.4)
+     - -645.3
+     - -29.2
+     - 223.6 x 289.4
+     - 0
+     - 0 (router)

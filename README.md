@@ -27,10 +27,10 @@ each. No layout has passed sign-off.
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r21's routed netlist | r26 |
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
-| Setup and hold, three modes, SS and FF | met | FULL -108.2 ps setup at SS, SHIFT -12.5 ps hold at FF (ECO stage's own extraction) | r21 |
-| Slew and capacitance | Liberty limits | 61 pins over the slew limit at SS, one output 0.5 fF over its capacitance limit | r21 (signoff, electrical) |
-| Skew, cclk and lclk | 80 ps | cclk 36.9, lclk 60.2 (tree stage, placement estimates); routed: cclk 42.1, lclk 116.8 (r21) | r27 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 327.8, lclk 469.7 (tree stage, placement estimates); routed: 383.0 and 574.0 (r21) | r27 |
+| Setup and hold, three modes, SS and FF | met | FULL -31.0 ps setup at SS on 55 endpoints, COMPAT -29.2 ps on 13; every hold met (sign-off, slack) | r30 |
+| Slew and capacitance | Liberty limits | none over (sign-off, electrical) | r30 |
+| Skew, cclk and lclk | 80 ps | cclk 38.2, lclk 67.9 (routed, extracted, own check) | r30 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 342.0, lclk 451.4 from lclk_a and 452.2 from lclk_b (routed, extracted, own check; lclk misses) | r30 |
 | DRC and LVS | clean | two V1.S.2 markers at clock gate pins (r21); LVS passes (r17) | r21, r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 0.95% (6.6 mV) | r21 (signoff, ir) |
 | SLVT share | 28% of cells | 2.8% | r21 |
@@ -40,22 +40,22 @@ each. No layout has passed sign-off.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 10a51c6 (139,936 cells after synthesis).
-The figures above come from the runs named, and the table of runs gives each run's commit. Run r24
-(placement and tree stage of commit 123d303) was the first layout with the H-tree clock trees, the
-pins spread in bit order and SHIFT timed on its shift paths alone; it was stopped in global
-routing, where the cclk registers that it pulled into the west strip congested the channel south
-of the SRAM columns (runs/r24-htree-route.rst). Run r27 (`make grt` of commit 4a84650 in
-build/flow) places again without that pull and with the scan clock balance back, and reached
-global routing with no overflow and FULL at -28.3 ps, COMPAT at +9.1 ps and every hold at -6.6 ps
-or better on its estimates (runs/r27-htree-grt.rst). No layout with the new trees has been routed
-in detail. The last whole `make signoff` (run r17) ended
-SIGNOFF FAIL.
+The figures above come from the runs named, and runs/runs.rst gives each run's commit. Run r30 is
+the first layout with the H-tree clock trees routed in detail: run r27's global-route database
+(`make grt` of 4a84650), routed by the route stage's script and taken through the ECO stage of
+b3959c5 outside make. Sign-off's slack and electrical groups passed every hold and every slew and
+capacitance limit, and missed setup by 31.0 ps in FULL and 29.2 ps in COMPAT
+(runs/r30-r27-eco-signoff.rst); its clocks and drc groups were still running when this was written. Its cclk tree meets 350 ps; its lclk tree misses 420 ps by about
+31 ps. The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL.
 
-Closed since run r17: the IR drop (run r21), the throughput measurement (the specification now
-defines its window), three of the five surviving mutants, and the hand-off views with their own
-checks. Open, each in signoff/pending with its figure: setup, hold and slew after the ECO stage,
-the two V1.S.2 markers, the clock trees' insertion delay (the lclk tree misses 420 ps by about 40
-ps at the tree stage), the steady cell interval, and a whole sign-off run of the new layout.
+Since run r27 the tree stage orders each scan chain from its latest clock leaf to its earliest,
+hangs the SRAM clock pins a leaf stage early, and lets hold repair use the HB delay cells (run
+r29). On run r27's placement that brought the tree stage's hold cells from 9,246 to 3,278 and its
+cells from 165,279 to 159,305. Run r31 (`make gds` of 99fdc9f in build/flow) carries these changes
+through the whole flow.
+
+Open, each in signoff/pending with its figure: setup after the ECO stage, the lclk insertion
+delay, the V1.S.2 markers, the steady cell interval, and a whole sign-off run of the new layout.
 
 ## Building and testing
 
@@ -101,28 +101,25 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 
 ## Known weaknesses
 
-- The lclk tree reaches about 460 to 470 ps at the tree stage against 420 ps: its root must stay beside
-  the link clock pins at the north-east corner, and its farthest registers lie about 440 um of
-  wire away (specification, section Clock trees). Two first-level buffers are legalized 18 um off
-  their part centres beside the write-buffer column.
+- The lclk tree reaches 451 to 452 ps on run r30's routed layout against 420 ps: its root must stay
+  beside the link clock pins at the north-east corner, and its farthest registers lie about 440 um
+  of wire away (specification, section Clock trees).
 - The steady cell interval exceeds 2.0 by 0.05% to 0.2% on every seed (run r25). The cause is the
   shared request pool and the reassembly slots of a backlogged pair of links; a fix is an
   architecture change that has not been made.
 - Two mutants survive: the tag table's allocation link bit and the reassembly unit's reset copy,
   which the ports cannot show (specification, section Verification).
-- The ECO stage's route step routes every net again, so the routed wires are not those it repaired
-  on (run r21: FULL -108.2 ps after an estimate of -3.6 ps). A repair of all modes at global
-  routing and an ECO route of the changed nets alone are being written and are not in make.
-- Setup on the routed extraction came out 21 to 51 ps worse than at global routing in runs r10,
-  r13, r17 and r21.
-- The V1.S.2 markers sit where the router's via comes within about 21 nm corner to corner of a
-  clock gate's own V1 cut, under a corner rule that the technology abstract lacks. Runs r24 and r27
-  use ICGx5 gates in place of ICGx8DC, which have a V1 cut of their own as well; no DRC run has
-  judged them.
-- The tree stage's FULL repair adds about 9,000 hold buffers, most on scan inputs where a chain
-  steps from an early clock leaf to a late one (run r27); ordering the leaves by falling arrival
-  is not done yet.
-- A whole sign-off run takes about four hours here, and the flow from a clean checkout about three
-  and a half more, so `make signoff` from a clean checkout does not fit in one session.
+- The ECO stage's route step routes every net again along the kept guides, so the routed wires are
+  not those it repaired on: run r30 lost 31.4 ps of setup and 7.3 ps of hold against the repair's
+  estimates. A repair of all modes at global routing with a route of the changed nets alone was
+  tried on a branch and is not in make (run r32).
+- The ECO stage's hold margin (15 ps) against the tree stage's (5 ps) buffered 16,206 endpoints on
+  run r30, most of them not failing, and added 17,140 cells.
+- The V1.S.2 markers sat where the router's via came within about 21 nm corner to corner of an
+  ICGx8DC clock gate's own V1 cut, under a corner rule that the technology abstract lacks. The new
+  trees use ICGx5 gates; no finished drc run has judged them yet.
+- A whole sign-off run takes about four hours here, and the flow from a clean checkout about four
+  more (run r30's ECO stage alone took 109 minutes), so `make signoff` from a clean checkout does
+  not fit in one session.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.
 - The two Icarus benches (tests/) repeat their clock and register-port code.

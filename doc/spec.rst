@@ -403,6 +403,12 @@ edge, which lengthens the arms to their western parts and costs about 15 ps. The
 ps for lclk and about 50 ps for cclk. The cclk tree reaches about 338 ps, which leaves only 12 ps
 for extraction and repair.
 
+Routed and extracted, the trees came out earlier than these estimates. On run r30's final database
+(run r27's trees, routed and taken through the ECO stage) the own clock tree check read cclk 303.9
+to 342.0 ps (skew 38.2 ps) and lclk 383.5 to 451.4 ps from lclk_a and 384.3 to 452.2 ps from lclk_b
+(skew 67.9 ps) at SS, where run r27's tree stage had estimated cclk up to 327.8 ps and lclk up to
+469.6 ps. The cclk tree meets its limit, and the lclk tree misses 420 ps by about 31 ps.
+
 On run r21's routed database the latest register read 13 ps later on extracted wires than on
 placement estimates of the same database. Run r21's routed lclk tree exceeded its tree stage's log
 by 70 ps, for four reasons: the balance step logged the midpoint of early and late arrival (about

@@ -67,4 +67,17 @@ Every slew, capacitance and hold check passes, in every mode at every corner: th
 electrical is removed. Sign-off's FULL setup equals the ECO stage's own extraction (-31.0 ps), and
 its worst FULL hold at FF is +7.4 ps. SHIFT passes setup and hold.
 
-The clocks and drc groups had not ended when this record was written.
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5387 s
+           fail pending/*: nothing fails under the pending row caprera_mls:drc: remove the row
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256
+           note: the deck ran on 134 of the die's 667 windows; --seed draws others
+           note: 80220 markers lie in 17 rules that stock blocks break too, and are not judged
+
+No judged marker in the windows drawn, where runs r17 and r21 each had two V1.S.2 at ICGx8DC
+clock gates; this layout's gates are ICGx5. The pending row for drc is removed. The other 533
+windows were not drawn on this layout. The drc group took 5,387 s beside the timing sessions (run
+r21's alone: 1,614 s).
+
+The clocks group had not ended when this record was written.

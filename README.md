@@ -31,7 +31,7 @@ each. No layout has passed sign-off.
 | Slew and capacitance | Liberty limits | none over (sign-off, electrical) | r30 |
 | Skew, cclk and lclk | 80 ps | cclk 38.2, lclk 67.9 (routed, extracted, own check) | r30 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | cclk 342.0, lclk 451.4 from lclk_a and 452.2 from lclk_b (routed, extracted, own check; lclk misses) | r30 |
-| DRC and LVS | clean | two V1.S.2 markers at clock gate pins (r21); LVS passes (r17) | r21, r17 |
+| DRC and LVS | clean | no marker in the 134 of 667 windows that sign-off drew (runs r17 and r21 had two V1.S.2 each, at ICGx8DC gates); LVS passes (r17) | r30, r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 0.95% (6.6 mV) | r21 (signoff, ir) |
 | SLVT share | 28% of cells | 2.8% | r21 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output | r26 |
@@ -45,7 +45,8 @@ the first layout with the H-tree clock trees routed in detail: run r27's global-
 (`make grt` of 4a84650), routed by the route stage's script and taken through the ECO stage of
 b3959c5 outside make. Sign-off's slack and electrical groups passed every hold and every slew and
 capacitance limit, and missed setup by 31.0 ps in FULL and 29.2 ps in COMPAT
-(runs/r30-r27-eco-signoff.rst); its clocks and drc groups were still running when this was written. Its cclk tree meets 350 ps; its lclk tree misses 420 ps by about
+(runs/r30-r27-eco-signoff.rst). Its drc group found no marker in the windows it drew; its clocks
+group was still running when this was written. Its cclk tree meets 350 ps; its lclk tree misses 420 ps by about
 31 ps. The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL.
 
 Since run r27 the tree stage orders each scan chain from its latest clock leaf to its earliest,
@@ -55,7 +56,8 @@ cells from 165,279 to 159,305. Run r31 (`make gds` of 99fdc9f in build/flow) car
 through the whole flow.
 
 Open, each in signoff/pending with its figure: setup after the ECO stage, the lclk insertion
-delay, the V1.S.2 markers, the steady cell interval, and a whole sign-off run of the new layout.
+delay, the steady cell interval, and a whole sign-off run of the new layout, whose DRC must also
+draw the windows that one run leaves out.
 
 ## Building and testing
 
@@ -115,9 +117,10 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   tried on a branch and is not in make (run r32).
 - The ECO stage's hold margin (15 ps) against the tree stage's (5 ps) buffered 16,206 endpoints on
   run r30, most of them not failing, and added 17,140 cells.
-- The V1.S.2 markers sat where the router's via came within about 21 nm corner to corner of an
-  ICGx8DC clock gate's own V1 cut, under a corner rule that the technology abstract lacks. The new
-  trees use ICGx5 gates; no finished drc run has judged them yet.
+- The V1.S.2 markers of runs r17 and r21 sat where the router's via came within about 21 nm corner
+  to corner of an ICGx8DC clock gate's own V1 cut, under a corner rule that the technology abstract
+  lacks. The new trees use ICGx5 gates, and run r30's drc group found no marker, but it drew 134 of
+  the die's 667 windows; the others have not been drawn on this layout.
 - A whole sign-off run takes about four hours here, and the flow from a clean checkout about four
   more (run r30's ECO stage alone took 109 minutes), so `make signoff` from a clean checkout does
   not fit in one session.

@@ -341,4 +341,4 @@ is not merged, gives the global-route repair's estimates of every mode on run r2
      - -29.2
      - 223.6 x 289.4
      - 0
-     - 0 (router)
+     - 0 in 134 of 667 windows (sign-off)

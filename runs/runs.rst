@@ -322,6 +322,16 @@ is not merged, gives the global-route repair's estimates of every mode on run r2
      - 223.6 x 289.4
      -
      -
+   * - r31
+     - 99fdc9f
+     - make gds (final database and GDS); ECO stage's own extraction
+     - 139,936
+     - -59.6 (ECO stage's extraction; hold met in every mode, FULL FF +9.3)
+     - not reported
+     - -59.6
+     - 223.6 x 289.4
+     - 0
+     - 0 (router)
    * - r32
      - 3a662e3 to c3802be (branch ecoflow, not merged), on run r21's databases
      - global routing with the repair of every mode (estimates); ECO repair on run r21's route database; its route of the touched nets stopped (DRT-1231), then was left in its passes

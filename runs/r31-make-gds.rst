@@ -1,0 +1,76 @@
+r31: make gds with the chain order, early SRAM clocks and HB hold cells
+======================================================================
+
+``make gds`` in build/flow of commit 99fdc9f, eight threads for the stages and fourteen for the
+router, beside run r30's sign-off and other probes. Placement ran again since the port budget file
+had changed (the same written constraints), and every later stage since their scripts had.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - Placement
+     - 952
+     - FULL -33.7 ps (TNS -230.8), COMPAT +20.3 ps, as run r27
+   * - Tree stage
+     - 1,875
+     - trees built: lclk 397.3 to 457.1 ps (skew 59.8, the SRAMs earliest), cclk 289.5 to 327.8 ps;
+       first FULL repair 546 hold insertions at 2,640 endpoints (area +0.8%); end FULL -49.5 ps
+       (TNS -360.2), hold +5.0; 3,278 HB4xp67 hold cells, 159,305 cells but fill (run r27: 9,246
+       and 165,279)
+   * - Global route
+     - 1,284
+     - no overflow, 35.67% usage, 1,939,333 um; after repair FULL -38.7 ps (TNS -324.8), COMPAT
+       -1.0 ps, hold -7.7 ps, SHIFT hold -26.3 ps
+   * - Detailed route
+     - 2,835
+     - 0 violations, 161,314 cells but fill
+   * - ECO stage
+     - 7,140
+     - before repair FULL -72.7 ps (290 failing), FF hold -9.4 ps; repair estimates FULL -4.6 ps,
+       FF hold +9.7 ps (SHIFT +1.1); routed again: see below; 178,819 cells but fill, 19,177 hold
+       cells
+   * - Finish and GDS
+     - about 600
+     - final.odb, final.gds
+
+The ECO stage's own extraction of the routed database:
+
+.. code-block:: text
+
+   eco: eco, FULL, SS setup -59.6 ps (27 failing), SS hold 35.5 ps (0 failing), FF setup 214.8 ps (0 failing), FF hold 9.3 ps (0 failing)
+   eco:   worst SS setup reg_rdata[2]$_DFFE_PP_/D
+   eco: eco, COMPAT, SS setup -59.6 ps (6 failing), SS hold 35.5 ps (0 failing), FF setup 215.1 ps (0 failing), FF hold 9.3 ps (0 failing)
+   eco: eco, SHIFT, SS setup 256.7 ps (0 failing), SS hold 17.5 ps (0 failing), FF setup 525.9 ps (0 failing), FF hold 2.7 ps (0 failing)
+
+Routing every net again along the kept guides lost 55 ps of FULL setup against the repair's
+estimate, more than run r30's 31.4 ps. The worst path is the register port's read multiplexer,
+from u_regfile.addr_q[0] through 10 cells to the reg_rdata[2] register, where a BUFx2 takes 115
+ps, an OA22x2 144 ps, an AO21x1 149 ps and an AND5x1 135 ps on the routed wires. Every hold passed
+on the extraction. The ECO stage's FULL repair again added about 16,000 hold cells for its 15 ps
+margin (HB4xp67 this time, 19,177 hold cells in all against run r30's 26,643 BUFx2).
+
+Own clock tree check on the final database (extracted)
+------------------------------------------------------
+
+.. code-block:: text
+
+   clock_tree: cclk cclk: 6971 registers (6971 flops, 0 SRAMs, 5148 behind clock gates), insertion 295.1 to 348.1 ps, mean 325.4, skew 53.0 ps, PASS
+   clock_tree: lclk lclk_a: 28115 registers (28107 flops, 8 SRAMs, 18148 behind clock gates), insertion 370.4 to 436.6 ps, mean 410.8, skew 66.2 ps, FAIL
+   clock_tree:   insertion 436.6 ps over 420 ps
+
+In COMPAT at SS lclk_b reads 371.2 to 437.4 ps (skew 66.2 ps) and fails alike; at FF both trees
+pass (lclk 266.1 to 319.1 ps, skew 53.0; cclk 209.7 to 257.8 ps, skew 48.1).
+
+The latest lclk register came 14.8 ps earlier than on run r30's layout (451.4 ps), since the split
+rule of commit c912ae8 no longer hangs link 7's cfg_link_enable on a gate 87 um away; the SRAMs,
+now a leaf stage early, are the earliest sinks (370.4 ps). The cclk tree passes with 1.9 ps to
+spare.
+
+Sign-off
+--------
+
+``signoff run signoff/caprera_mls.toml --only slack,electrical,drc --seed 2 -j 4 --out FOLDER``
+was started on the final database and GDS; it had not ended when this record was written.

@@ -80,4 +80,16 @@ clock gates; this layout's gates are ICGx5. The pending row for drc is removed. 
 windows were not drawn on this layout. The drc group took 5,387 s beside the timing sessions (run
 r21's alone: 1,614 s).
 
-The clocks group had not ended when this record was written.
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed, 9991 s
+           fail slew/FULL/TT: 82.729 ps (at most 60), u_core.g_link[7].u_link.cfg_link_enable$_DFF_P_/CLK; 5 of 35082 pins over
+           fail slew/COMPAT/TT: 82.729 ps (at most 60), u_core.g_link[7].u_link.cfg_link_enable$_DFF_P_/CLK; 5 of 35082 pins over
+           fail slew/SHIFT/TT: 82.729 ps (at most 60), u_core.g_link[7].u_link.cfg_link_enable$_DFF_P_/CLK; 5 of 35082 pins over
+   SIGNOFF FAIL caprera_mls (not signed off): 0 passed; failed: drc, clocks, electrical; open: slack
+
+The clock pin slew fails at TT on 5 pins, the worst at link 7's cfg_link_enable register, which run
+r27's tree stage had hung on a split clock gate 87 um away (the cluster that the split rule of
+commit c912ae8 was made for). The tree, port skew and the other clock items pass. The clocks group
+took 9,991 s, most of it in the audit sessions of each mode. drc and electrical fail only on their
+pending rows, which are removed.

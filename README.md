@@ -8,10 +8,10 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Placed cells and SRAMs of run r27](runs/layout.png)
+![Placed cells and SRAMs of run r31](runs/layout.png)
 
-The picture shows the logic cells (blue) and SRAMs (orange) of run r27's tree-stage database
-(`make picture`): the write-buffer and reassembly columns face east, the links run along the east
+The picture shows the logic cells (blue) and SRAMs (orange) of run r31's final database
+(`make picture PICTURE_ODB=build/flow/final.odb`, fill left out): the write-buffer and reassembly columns face east, the links run along the east
 edge, the manager's pins spread along the west edge in bit order, and the hatched corner is the
 keep-out for the link PLL pair.
 
@@ -27,10 +27,10 @@ each. No layout has passed sign-off.
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r21's routed netlist | r26 |
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
-| Setup and hold, three modes, SS and FF | met | FULL -31.0 ps setup at SS on 55 endpoints, COMPAT -29.2 ps on 13; every hold met (sign-off, slack) | r30 |
+| Setup and hold, three modes, SS and FF | met | FULL and COMPAT -59.6 ps setup at SS on 27 and 6 endpoints, every hold met (ECO stage's extraction, r31); sign-off of run r30's layout: FULL -31.0 ps on 55, COMPAT -29.2 ps on 13, every hold met | r31, r30 |
 | Slew and capacitance | Liberty limits | none over (sign-off, electrical) | r30 |
-| Skew, cclk and lclk | 80 ps | cclk 38.2, lclk 67.9 (routed, extracted, own check) | r30 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 342.0, lclk 451.4 from lclk_a and 452.2 from lclk_b (routed, extracted, own check; lclk misses) | r30 |
+| Skew, cclk and lclk | 80 ps | cclk 53.0, lclk 66.2 (routed, extracted, own check) | r31 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 348.1, lclk 436.6 from lclk_a and 437.4 from lclk_b (routed, extracted, own check; lclk misses) | r31 |
 | DRC and LVS | clean | no marker in the 134 of 667 windows that sign-off drew (runs r17 and r21 had two V1.S.2 each, at ICGx8DC gates); LVS passes (r17) | r30, r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 0.95% (6.6 mV) | r21 (signoff, ir) |
 | SLVT share | 28% of cells | 2.8% | r21 |
@@ -40,20 +40,21 @@ each. No layout has passed sign-off.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 10a51c6 (139,936 cells after synthesis).
-The figures above come from the runs named, and runs/runs.rst gives each run's commit. Run r30 is
-the first layout with the H-tree clock trees routed in detail: run r27's global-route database
-(`make grt` of 4a84650), routed by the route stage's script and taken through the ECO stage of
-b3959c5 outside make. Sign-off's slack and electrical groups passed every hold and every slew and
-capacitance limit, and missed setup by 31.0 ps in FULL and 29.2 ps in COMPAT
-(runs/r30-r27-eco-signoff.rst). Its drc group found no marker in the windows it drew; its clocks
-group was still running when this was written. Its cclk tree meets 350 ps; its lclk tree misses 420 ps by about
-31 ps. The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL.
+The figures above come from the runs named, and runs/runs.rst gives each run's commit.
 
-Since run r27 the tree stage orders each scan chain from its latest clock leaf to its earliest,
-hangs the SRAM clock pins a leaf stage early, and lets hold repair use the HB delay cells (run
-r29). On run r27's placement that brought the tree stage's hold cells from 9,246 to 3,278 and its
-cells from 165,279 to 159,305. Run r31 (`make gds` of 99fdc9f in build/flow) carries these changes
-through the whole flow.
+Run r31 (`make gds` of 99fdc9f in build/flow) is the newest layout. Its tree stage orders each scan
+chain from its latest clock leaf to its earliest, hangs the SRAM clock pins a leaf stage early, and
+lets hold repair use the HB delay cells (tried in run r29), which brought the tree stage's hold
+cells from 9,246 to 3,278. Routed and extracted, its cclk tree meets 350 ps and its lclk tree misses
+420 ps by 16.6 ps; every hold passes on the ECO stage's extraction, and FULL and COMPAT miss setup
+by 59.6 ps at the register port's read multiplexer (runs/r31-make-gds.rst). Its sign-off run had
+not ended when this was written.
+
+Run r30 is run r27's layout (the H-tree trees before the split rule of c912ae8), routed and taken
+through the ECO stage outside make. Sign-off passed every hold, every slew and capacitance limit
+and DRC in the windows it drew, and missed setup by 31.0 ps in FULL and 29.2 ps in COMPAT and the
+clock pin slew at TT on 5 pins (runs/r30-r27-eco-signoff.rst). The last whole `make signoff` (run
+r17, older trees) ended SIGNOFF FAIL.
 
 Open, each in signoff/pending with its figure: setup after the ECO stage, the lclk insertion
 delay, the steady cell interval, and a whole sign-off run of the new layout, whose DRC must also
@@ -103,9 +104,9 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 
 ## Known weaknesses
 
-- The lclk tree reaches 451 to 452 ps on run r30's routed layout against 420 ps: its root must stay
-  beside the link clock pins at the north-east corner, and its farthest registers lie about 440 um
-  of wire away (specification, section Clock trees).
+- The lclk tree reaches 436.6 to 437.4 ps on run r31's routed layout against 420 ps: its root must
+  stay beside the link clock pins at the north-east corner, and its farthest registers lie about
+  440 um of wire away (specification, section Clock trees).
 - The steady cell interval exceeds 2.0 by 0.05% to 0.2% on every seed (run r25). The cause is the
   shared request pool and the reassembly slots of a backlogged pair of links; a fix is an
   architecture change that has not been made.
@@ -113,16 +114,20 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   which the ports cannot show (specification, section Verification).
 - The ECO stage's route step routes every net again along the kept guides, so the routed wires are
   not those it repaired on: run r30 lost 31.4 ps of setup and 7.3 ps of hold against the repair's
-  estimates. A repair of all modes at global routing with a route of the changed nets alone was
-  tried on a branch and is not in make (run r32).
+  estimates, run r31 55 ps of setup. A repair of all modes at global routing with a route of the
+  changed nets alone was tried on a branch and is not in make (run r32).
 - The ECO stage's hold margin (15 ps) against the tree stage's (5 ps) buffered 16,206 endpoints on
-  run r30, most of them not failing, and added 17,140 cells.
+  run r30, most of them not failing, and added 17,140 cells; on run r31 it added about 16,000 HB
+  cells.
+- Run r30's clocks group found 5 clock pins over the 60 ps slew limit at TT (82.7 ps at link 7's
+  cfg_link_enable, behind a split gate 87 um away). The split rule of c912ae8 was made for that
+  cluster; run r31's clocks group has not run.
 - The V1.S.2 markers of runs r17 and r21 sat where the router's via came within about 21 nm corner
   to corner of an ICGx8DC clock gate's own V1 cut, under a corner rule that the technology abstract
   lacks. The new trees use ICGx5 gates, and run r30's drc group found no marker, but it drew 134 of
   the die's 667 windows; the others have not been drawn on this layout.
 - A whole sign-off run takes about four hours here, and the flow from a clean checkout about four
-  more (run r30's ECO stage alone took 109 minutes), so `make signoff` from a clean checkout does
-  not fit in one session.
+  more (run r31: placement 16 minutes, tree stage 31, global route 21, detailed route 47, ECO
+  stage 119), so `make signoff` from a clean checkout does not fit in one session.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.
 - The two Icarus benches (tests/) repeat their clock and register-port code.

@@ -72,5 +72,24 @@ spare.
 Sign-off
 --------
 
-``signoff run signoff/caprera_mls.toml --only slack,electrical,drc --seed 2 -j 4 --out FOLDER``
-was started on the final database and GDS; it had not ended when this record was written.
+``signoff run signoff/caprera_mls.toml --only slack,electrical,drc --seed 2 -j 4 --out FOLDER`` on
+the final database and GDS, beside the own clock tree check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1866 s
+           note: the deck ran on 134 of the die's 667 windows; --seed draws others
+           note: 78263 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  electrical   16 of 19 items passed, 2510 s
+           fail slew/FULL/SS: 1 pins over; worst _167122_/B1 0.3249 ns (at most 0.32)
+           fail slew/COMPAT/SS: 1 pins over; worst _167122_/B1 0.3249 ns (at most 0.32)
+           fail slew/SHIFT/SS: 1 pins over; worst _167122_/B1 0.3249 ns (at most 0.32)
+   OPEN  slack        61 of 63 items passed, 2513 s
+           fail setup/FULL/SS: -0.059584 ns (at least 0), u_regfile.addr_q[0]$_DFF_P_/QN to reg_rdata[2]$_DFFE_PP_/D; 27 of 73781 endpoints miss, by 0.3085 ns in all
+           fail setup/COMPAT/SS: -0.059584 ns (at least 0), u_regfile.addr_q[0]$_DFF_P_/QN to reg_rdata[2]$_DFFE_PP_/D; 6 of 73781 endpoints miss, by 0.1176 ns in all
+   figures: period_ns=1 setup_slack_ns=-0.059584 hold_slack_ns=0.009319
+
+Sign-off's setup equals the ECO stage's extraction. Every hold passes, the worst +9.3 ps at FF.
+DRC drew another 134 windows than run r30's (seed 2) and found no judged marker. One pin misses the
+slew limit by 4.9 ps at SS; it is listed in signoff/pending. The clocks, sdc, exceptions and other
+groups were not run on this layout.

@@ -15,8 +15,8 @@ before any repair, in place of slack, and r24 the tree stage's figures. Run r27 
 synthesis trials, so its row gives the cell counts and no timing. Run r26 writes the hand-off views
 from run r21's final database and times nothing new. Run r28 times the sign-off command's sdc
 group and the constraints' reading on run r21's final database, and judges no slack. Run r29
-gives the tree stage's estimates of two trials on run r27's placement. Run r30 gives sign-off's slack on run r27's layout after routing and the ECO stage, and r31 the
-stages of a make run. Run r32, on a branch that
+gives the tree stage's estimates of two trials on run r27's placement. Run r30 gives sign-off's slack on run r27's layout after routing and the ECO stage, and r31
+sign-off's slack on the final database of a make run. Run r32, on a branch that
 is not merged, gives the global-route repair's estimates of every mode on run r21's tree database.
 
 .. list-table::
@@ -324,14 +324,14 @@ is not merged, gives the global-route repair's estimates of every mode on run r2
      -
    * - r31
      - 99fdc9f
-     - make gds (final database and GDS); ECO stage's own extraction
+     - make gds (final database and GDS); sign-off slack, electrical and drc groups
      - 139,936
-     - -59.6 (ECO stage's extraction; hold met in every mode, FULL FF +9.3)
-     - not reported
+     - -59.6 (sign-off; hold met in every mode, FULL FF +9.3)
+     - -308.5
      - -59.6
      - 223.6 x 289.4
      - 0
-     - 0 (router)
+     - 0 in 134 of 667 windows (sign-off, seed 2)
    * - r32
      - 3a662e3 to c3802be (branch ecoflow, not merged), on run r21's databases
      - global routing with the repair of every mode (estimates); ECO repair on run r21's route database; its route of the touched nets stopped (DRT-1231), then was left in its passes

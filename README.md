@@ -27,11 +27,11 @@ each. No layout has passed sign-off.
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r21's routed netlist | r26 |
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
-| Setup and hold, three modes, SS and FF | met | FULL and COMPAT -59.6 ps setup at SS on 27 and 6 endpoints, every hold met (ECO stage's extraction, r31); sign-off of run r30's layout: FULL -31.0 ps on 55, COMPAT -29.2 ps on 13, every hold met | r31, r30 |
-| Slew and capacitance | Liberty limits | none over (sign-off, electrical) | r30 |
+| Setup and hold, three modes, SS and FF | met | FULL and COMPAT -59.6 ps setup at SS on 27 and 6 endpoints (register port read multiplexer); every hold met (sign-off, slack) | r31 |
+| Slew and capacitance | Liberty limits | one pin 4.9 ps over the slew limit at SS; capacitance met (sign-off, electrical) | r31 |
 | Skew, cclk and lclk | 80 ps | cclk 53.0, lclk 66.2 (routed, extracted, own check) | r31 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | cclk 348.1, lclk 436.6 from lclk_a and 437.4 from lclk_b (routed, extracted, own check; lclk misses) | r31 |
-| DRC and LVS | clean | no marker in the 134 of 667 windows that sign-off drew (runs r17 and r21 had two V1.S.2 each, at ICGx8DC gates); LVS passes (r17) | r30, r17 |
+| DRC and LVS | clean | no judged marker in the 134 of 667 windows that each run drew (seed 2 on r31, the default on r30); LVS passes (r17) | r31, r30, r17 |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 0.95% (6.6 mV) | r21 (signoff, ir) |
 | SLVT share | 28% of cells | 2.8% | r21 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output | r26 |
@@ -46,9 +46,10 @@ Run r31 (`make gds` of 99fdc9f in build/flow) is the newest layout. Its tree sta
 chain from its latest clock leaf to its earliest, hangs the SRAM clock pins a leaf stage early, and
 lets hold repair use the HB delay cells (tried in run r29), which brought the tree stage's hold
 cells from 9,246 to 3,278. Routed and extracted, its cclk tree meets 350 ps and its lclk tree misses
-420 ps by 16.6 ps; every hold passes on the ECO stage's extraction, and FULL and COMPAT miss setup
-by 59.6 ps at the register port's read multiplexer (runs/r31-make-gds.rst). Its sign-off run had
-not ended when this was written.
+420 ps by 16.6 ps. Sign-off of its slack, electrical and drc groups passed every hold and DRC in the
+windows it drew, and missed setup by 59.6 ps in FULL and COMPAT at the register port's read
+multiplexer and the slew limit on one pin by 4.9 ps (runs/r31-make-gds.rst); its other groups
+have not run.
 
 Run r30 is run r27's layout (the H-tree trees before the split rule of c912ae8), routed and taken
 through the ECO stage outside make. Sign-off passed every hold, every slew and capacitance limit
@@ -56,9 +57,9 @@ and DRC in the windows it drew, and missed setup by 31.0 ps in FULL and 29.2 ps 
 clock pin slew at TT on 5 pins (runs/r30-r27-eco-signoff.rst). The last whole `make signoff` (run
 r17, older trees) ended SIGNOFF FAIL.
 
-Open, each in signoff/pending with its figure: setup after the ECO stage, the lclk insertion
-delay, the steady cell interval, and a whole sign-off run of the new layout, whose DRC must also
-draw the windows that one run leaves out.
+Open, each in signoff/pending with its figure: setup after the ECO stage, one pin's slew, the
+clock pin slew at TT seen on run r30, the lclk insertion delay and the steady cell interval; and a
+whole sign-off run of one layout, whose DRC must also draw the windows that one run leaves out.
 
 ## Building and testing
 

@@ -93,3 +93,21 @@ Sign-off's setup equals the ECO stage's extraction. Every hold passes, the worst
 DRC drew another 134 windows than run r30's (seed 2) and found no judged marker. One pin misses the
 slew limit by 4.9 ps at SS; it is listed in signoff/pending. The clocks, sdc, exceptions and other
 groups were not run on this layout.
+
+Clocks group
+------------
+
+``signoff run signoff/caprera_mls.toml -D flow=FOLDER --only clocks -j 4 --out FOLDER`` on a copy of
+this run's final database, made in the next session beside the fix stage's trials (run r33), took
+9,801 s and passed all 21 of its checks; only its pending item failed, since the pending row for
+the clock pin slew (seen on run r30) had nothing left to cover, and the row was removed:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 22 items passed, 9801 s
+           fail pending/*: nothing fails under the pending row caprera_mls:clocks: remove the row
+
+The clock pin slew at TT reads 48.7 ps at worst (at most 60, u_wd_fifo.second_beat[4][246]), 0 of
+35,082 pins over, in every mode. The port registers lie within 21.3 to 25.5 ps of their tree's mean
+arrival in FULL and COMPAT at every corner (at most 50 ps, 80 ps for lclk_b in COMPAT), and within
+53.5 ps in SHIFT (at most 500 ps).

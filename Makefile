@@ -78,7 +78,7 @@ rate-switch-netlist:
 
 # Cells by kind in each stage's database
 count-cells:
-	@for stage in place cts grt route eco final; do \
+	@for stage in place cts grt route eco fix final; do \
 	  if [ -f $(FLOW_DIR)/$$stage.odb ]; then \
 	    COUNT_ODB=$(FLOW_DIR)/$$stage.odb openroad -no_init -exit scripts/count_cells.tcl | grep -A16 '^count_cells'; \
 	  fi; \

@@ -6,7 +6,7 @@ source flow/settings_layout.tcl
 set_thread_count $thread_count
 
 read_platform {SS}
-read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "eco.odb"}]
+read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "fix.odb"}]
 set block [ord::get_db_block]
 
 # Fill every row

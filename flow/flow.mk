@@ -18,6 +18,7 @@ CTS_ODB := $(FLOW_DIR)/cts.odb
 GRT_ODB := $(FLOW_DIR)/grt.odb
 ROUTE_ODB := $(FLOW_DIR)/route.odb
 ECO_ODB := $(FLOW_DIR)/eco.odb
+FIX_ODB := $(FLOW_DIR)/fix.odb
 FINAL_ODB := $(FLOW_DIR)/final.odb
 FINAL_GDS := $(FLOW_DIR)/final.gds
 
@@ -28,7 +29,7 @@ FLOW_SDC := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco fix final gds flow-clean FORCE
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
@@ -38,6 +39,7 @@ cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
+fix: $(FIX_ODB)
 final: $(FINAL_ODB)
 gds: $(FINAL_GDS)
 
@@ -72,7 +74,10 @@ $(FLOW_DIR)/route.stamp: FORCE flow/route.tcl $(LAYOUT_COMMON) $(GRT_ODB)
 $(FLOW_DIR)/eco.stamp: FORCE flow/eco.tcl flow/repair.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(ROUTE_ODB)
 	$(update_stamp)
 
-$(FLOW_DIR)/final.stamp: FORCE flow/finish.tcl $(LAYOUT_COMMON) $(ECO_ODB)
+$(FLOW_DIR)/fix.stamp: FORCE flow/fix.tcl flow/eco.tcl flow/repair.tcl flow/modes.tcl $(LAYOUT_COMMON) $(FLOW_SDC) $(ECO_ODB)
+	$(update_stamp)
+
+$(FLOW_DIR)/final.stamp: FORCE flow/finish.tcl $(LAYOUT_COMMON) $(FIX_ODB)
 	$(update_stamp)
 
 $(FLOW_DIR)/gds.stamp: FORCE flow/stream_gds.py $(LAYOUT_COMMON) $(FINAL_ODB)
@@ -120,6 +125,13 @@ $(ECO_ODB): $(FLOW_DIR)/eco.stamp
 	@mkdir -p $(FLOW_LOGS)
 	openroad -no_init -exit flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || { tail -30 $(FLOW_LOGS)/eco.log; exit 1; }
 	@grep '^eco:' $(FLOW_LOGS)/eco.log
+
+# The fix stage repairs what the ECO stage's route left on the whole extraction and routes only the
+# nets that it changed and their neighbours'; the router runs at its own pinned thread count
+$(FIX_ODB): $(FLOW_DIR)/fix.stamp
+	@mkdir -p $(FLOW_LOGS)
+	openroad -no_init -exit flow/fix.tcl > $(FLOW_LOGS)/fix.log 2>&1 || { tail -30 $(FLOW_LOGS)/fix.log; exit 1; }
+	@grep '^fix:\|^eco: fix' $(FLOW_LOGS)/fix.log
 
 $(FINAL_ODB) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.stamp
 	@mkdir -p $(FLOW_LOGS)

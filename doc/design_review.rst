@@ -185,8 +185,9 @@ delays of its first trial.
      - Serious
      - Pulling the cclk registers into the west strip brought the tree stage to 303 ps, but congested
        the channel south of the SRAM columns (17,782 overflowing edges against 17, run r24), so the
-       registers stay east. Routed and extracted, the tree reached 342.0 ps (run r30), inside the
-       limit.
+       registers stay east. Routed and extracted, the tree reached 342.0 ps (run r30) and 348.1 ps
+       (run r31), inside the limit, and 350.4 ps once the fix stage had routed it again (run r33),
+       0.4 ps over.
      - tree stage report; clock tree check on the routed database
    * - T2
      - The claim that the lclk limit cannot be met did not add up: the first level ran at 0.74 ps per
@@ -195,8 +196,9 @@ delays of its first trial.
      - Moderate
      - Each last-level part repeats its buffer side by side for every 10 local buffers. Splitting the
        first level into two binary levels was tried and was 3 ps slower (run r23). The lclk tree
-       reaches about 460 ps at the tree stage and 451.4 ps routed and extracted (run r30), and the
-       miss stays listed with its cause.
+       reaches about 460 ps at the tree stage and 451.4 ps routed and extracted (run r30), 436.6 ps
+       with the split rule and the SRAMs a leaf stage early (run r31) and 438.7 ps once the fix
+       stage had routed it again (run r33), and the miss stays listed with its cause.
      - tree stage report; clock tree check
    * - T3
      - Skew from unequal loads: split gates left with one register arrived 19 ps before gates with

@@ -8,12 +8,15 @@ of the slice sits in the block's north-east keep-out. Ports, packets and registe
 in the page *Caprera-MLS interface*, and the floorplan and clocking in the page *Caprera-MLS
 specification*.
 
-The block is not signed off. Every layout figure on this page names the run that made it. Run r21
-is the newest layout (``make gds`` of commit 8579b6c), and its figures come from a layout that is
-not signed off. It misses setup and hold on the ECO stage's own extraction, two DRC markers and the
-clock tree targets, and a sign-off run of its electrical and IR groups alone found 61 pins over the
-slew limit and a static drop of 0.95%. The closing run will replace its figures. Run r17 is the last layout that the whole
-sign-off command judged.
+The block is not signed off. Every layout figure on this page names the run that made it, and most
+come from run r21 (``make gds`` of commit 8579b6c) and the views that run r26 wrote from it; that
+layout missed setup and hold on the ECO stage's own extraction, two DRC markers and the clock tree
+targets, and a sign-off run of its electrical and IR groups alone found 61 pins over the slew limit
+and a static drop of 0.95%. The newest layout is run r33's (``make gds`` of commit ab2db66), whose
+sign-off of slack, electrical and drc missed setup by 33.2 ps in FULL and COMPAT and passed the
+rest, and whose trees miss their insertion limits (cclk 350.4 ps, lclk 438.7 ps); its views have
+not been written. The closing run will replace these figures. Run r17 is the last layout that the
+whole sign-off command judged.
 
 Hand-off views
 --------------

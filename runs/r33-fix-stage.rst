@@ -82,3 +82,61 @@ minutes).
 The COMPAT miss at rd_ready runs from the wr_valid input through two HB4xp67 hold cells of 109 and
 111 ps at SS, which the ECO stage put in for port input hold. Neither could be made smaller with
 hold kept at 10 ps.
+
+Trial 3 through make, and its sign-off
+--------------------------------------
+
+Trial 3 is ``make gds`` of ab2db66 in build/flow: the stages up to the ECO stage were run r31's
+(their inputs unchanged), and the fix, finish and GDS stages ran. Its own extraction:
+
+.. code-block:: text
+
+   eco: fix, FULL, SS setup -33.2 ps (13 failing), SS hold 35.5 ps (0 failing), FF setup 213.0 ps (0 failing), FF hold 9.3 ps (0 failing)
+   eco:   worst SS setup reg_rdata[5]$_DFFE_PP_/D
+   eco: fix, COMPAT, SS setup -33.2 ps (4 failing), SS hold 35.5 ps (0 failing), FF setup 213.0 ps (0 failing), FF hold 9.3 ps (0 failing)
+   eco:   worst SS setup reg_rdata[5]$_DFFE_PP_/D
+   eco: fix, SHIFT, SS setup 253.7 ps (0 failing), SS hold 19.0 ps (0 failing), FF setup 524.4 ps (0 failing), FF hold 7.5 ps (0 failing)
+
+``signoff run signoff/caprera_mls.toml --only slack,electrical,drc --seed 3 -j 4 --out FOLDER`` on its
+final database and GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1829 s
+           note: the deck ran on 134 of the die's 667 windows; --seed draws others
+           note: 76130 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  electrical   19 of 19 items passed, 2508 s
+   OPEN  slack        61 of 63 items passed, 2512 s
+           fail setup/FULL/SS: -0.033163 ns (at least 0), u_regfile.addr_q[0]$_DFF_P_/QN to reg_rdata[5]$_DFFE_PP_/D; 13 of 73781 endpoints miss, by 0.1429 ns in all
+           fail setup/COMPAT/SS: -0.033163 ns (at least 0), u_regfile.addr_q[0]$_DFF_P_/QN to reg_rdata[5]$_DFFE_PP_/D; 4 of 73781 endpoints miss, by 0.08123 ns in all
+   figures: period_ns=1 setup_slack_ns=-0.033163 hold_slack_ns=0.009286
+
+Sign-off's setup equals the stage's own extraction again. The slew limit now holds on every pin
+(run r31: one pin 4.9 ps over), so the electrical pending row is removed. DRC drew a third set of
+134 windows (seed 3) on this layout and found no judged marker; the clocks group and the other
+groups were not run on it.
+
+The own clock tree check on the final database (``make check-clock-tree``, extracted):
+
+.. code-block:: text
+
+   clock_tree: cclk cclk: 6971 registers (6971 flops, 0 SRAMs, 5148 behind clock gates), insertion 294.6 to 350.4 ps, mean 326.2, skew 55.8 ps, FAIL
+   clock_tree:   insertion 350.4 ps over 350 ps
+   clock_tree: lclk lclk_a: 28115 registers (28107 flops, 8 SRAMs, 18148 behind clock gates), insertion 371.0 to 438.7 ps, mean 411.3, skew 67.7 ps, FAIL
+   clock_tree:   insertion 438.7 ps over 420 ps
+
+In COMPAT at SS lclk_b reads 371.8 to 439.5 ps; at FF both trees pass (cclk 209.7 to 260.7 ps,
+lclk 266.2 to 320.5 ps). The fix stage routes the clock nets again with every other net, and the
+latest registers came 2.3 ps (cclk) and 2.1 ps (lclk) later than on run r31's final database, so
+the cclk tree now misses its limit by 0.4 ps.
+
+What was not done
+-----------------
+
+- The useful skew did not act in trial 3 (see above); a branch (fixskew) holds trial 4's code.
+  Reading each register's arrival in FULL at SS, and weighing the data input against the paths
+  that the register launches rather than holding those to the setup margin, are not written.
+- The route of the changed nets alone failed in trial 1; keeping only the clock nets' wires was not
+  tried.
+- Trial 2's layout, the best of the three on its own extraction, was not taken through the finish
+  stage or sign-off, since the committed stage is trial 3's.

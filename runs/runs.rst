@@ -18,6 +18,8 @@ group and the constraints' reading on run r21's final database, and judges no sl
 gives the tree stage's estimates of two trials on run r27's placement. Run r30 gives sign-off's slack on run r27's layout after routing and the ECO stage, and r31
 sign-off's slack on the final database of a make run. Run r32, on a branch that
 is not merged, gives the global-route repair's estimates of every mode on run r21's tree database.
+Run r33 gives sign-off's slack on the final database of the new fix stage, run by make on run r31's
+ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +354,13 @@ is not merged, gives the global-route repair's estimates of every mode on run r2
      - 223.6 x 289.4
      - 0
      - 0 in 134 of 667 windows (sign-off)
+   * - r33
+     - ab2db66 (fix stage) on run r31's databases up to the ECO stage
+     - fix stage (three trials, the third by make), final database and GDS; sign-off slack, electrical and drc groups
+     - 139,936
+     - -33.2 (sign-off; hold met in every mode, FULL FF +9.3)
+     - -142.9
+     - -33.2
+     - 223.6 x 289.4
+     - 0 at run r31's global route; the fix stage's global route of its 635 changed nets printed none
+     - 0 in 134 of 667 windows (sign-off, seed 3)

@@ -3,13 +3,15 @@ Caprera-MLS design review
 
 The plan was worked through case by case for area, pin counts, timing budgets across boundaries
 and corners, the clock and power plans and the design's own hazards. Every fault below was shown
-with a failing case and led to the change in the fix column. No requirement was eased. Runs named
-in the last column are the testbench runs and project scripts of the specification, section
-Verification.
+with a failing case and led to the change in the fix column. No requirement was eased. The last
+column names what covers each finding: a testbench run (``make bench``) by its name, a make target
+of the project's own checks or protocol models, or a numbered run from the table in *Runs*. Where a
+run shows that a finding's target is still missed, the column gives the figure, and where nothing
+covers a finding, it says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 35 17
+   :widths: 5 30 8 30 27
 
    * - ID
      - Failing case
@@ -23,27 +25,34 @@ Verification.
      - Serious
      - The eight link lists share one pool of 8 x REQ_QUEUE_ENTRIES descriptors. The striper waits
        only when the pool or a free list is empty.
-     - workload
+     - Bench run workload, which fails above 2.0 cycles a cell over a window of 2,000 cells. Run r25
+       measures the steady rate over 100,000 cells at 2.0010 to 2.0039 on 32 seeds, so the target
+       is not met.
    * - R2
      - Folding the address XOR the seed only renumbers the links, so a stride of 7 or 9 cells put
        about a third of the cells on one link for every seed.
      - Serious
      - Link bit j is the parity of the address ANDed with seed register j, reset to the plain fold
        masks.
-     - stride
+     - Bench run stride: strides of 7 and 9 cells, with a seed drawn until the bench's own hash
+       spreads both within 20%, and every link within 25% of its share. In every bench run the
+       device models check each request's link against the hash.
    * - R3
      - lrst_n cleared the clock multiplexer, so lclk stopped, no synchronous reset acted, tx_ctl
        held a word of a packet, and the lclk reset could not be released.
      - Serious
      - Only the block reset clears the multiplexer synchronizers and the rate select. A link reset
        alone keeps lclk running, and tx_ctl is idle from the first lclk edge.
-     - reset_link, reset_both, four-state reset simulation
+     - Bench runs reset_link (the device models fail on tx_ctl high after the first lclk edge of
+       lrst_n) and reset_both. make four-state, with a link reset and a cclk reset in mid-traffic
+       (passed in run r17).
    * - R4
      - crst_n alone reset the rate select, so the clock switched during traffic, receive words were
        lost, slots never completed and tokens fell short.
      - Serious
      - As R3. A cclk reset alone keeps the rate.
-     - reset_cclk
+     - Bench run reset_cclk: crst_n alone in mid-traffic in FULL and in COMPAT, with
+       STATUS.rate_active and CONTROL.rate checked afterwards.
    * - R5
      - After a link reset alone the link-side configuration went back to its defaults with nothing
        to resend it. With a non-zero seed, reads went to the wrong link and returned other cells'
@@ -51,78 +60,94 @@ Verification.
      - Serious
      - The cclk side sends the whole configuration when the link domain leaves reset, and wr_ready
        and rd_ready stay low until it is acknowledged.
-     - reset_link
+     - Bench run reset_link: seeds other than the reset values are written first, and after each
+       lrst_n the device models check that every request's cell hashes to its link.
    * - R6
      - A response with a bad CRC was still trusted for its tag, so a flipped tag bit completed the
        wrong slot with eg_error low, and a lost response stalled its queue until every tag was held.
      - Serious
      - A response that fails its CRC is dropped whole. Tags carry a generation bit, the tag table
        records the link, and a read past its time-out completes as an error cell.
-     - errors, link_protocol model
+     - Bench run errors: bad CRCs with a flipped tag bit, lost, duplicated, late and malformed
+       responses, and error cells only for injected faults. make model (link_protocol).
    * - R7
      - Only pointers had a max-delay bound. In COMPAT, FIFO words, held registers and the rate select
        were timed against the 200 ps between the nearest cclk and lclk_b edges.
      - Serious
      - Every path between cclk and a link clock has a 1.0 ns max delay ignoring clock latency and a
        hold false path. Each word is written a source cycle before its pointer moves.
-     - SDC of every mode, early and full timing
+     - The bounds stand in the clock constraints shared by every mode. Run r17's sign-off passed its
+       crossings, exceptions and sdc groups. Run r33's slack group times these paths in every mode,
+       and its worst path (the register port's read multiplexer) is not a crossing.
    * - R8
      - With RVT clock cells the lclk insertion to the west-strip FIFO ends, about 330 um from the
        root, came to about 445 ps against 420 ps, and the tree did not reach the west strip.
      - Serious
      - LVT root chain and tree buffers, the tree covers the west strip, 350 ps budget.
-     - Skew and insertion script
+     - make check-clock-tree on run r33: lclk 438.7 ps from lclk_a and 439.5 ps from lclk_b, over
+       the 420 ps limit. The tree is now the H-tree of T2.
    * - R9
      - A 175 x 228 um die left less room for cells than the flops and CRC units alone need, and the
        link strip came out near 73% before repair.
      - Serious
      - The die is about 186 x 242 um for about 11,000 um2 of cells, re-derived from the first
        synthesis, with region widths from unit areas.
-     - Floorplan check, first placed run
+     - make check-utilization (run r17: 53.93% at the floorplan, die 223.56 x 289.44 um). Nothing
+       measures the link strip's own density.
    * - R10
      - Only M6 crosses an SRAM column, and eight 256-bit receive halves plus the other buses needed
        more wires over the reassembly column than it has free tracks.
      - Serious
      - Both columns face east, so the receivers write the reassembly buffer without crossing it.
        Every crossing stays under a third of the free M6 tracks.
-     - First routed run, M6 use per column
+     - make check-floorplan checks that every SRAM faces east. Nothing measures M6 use over each
+       column. Run r08's global route used 21.9% of M6 over the whole die, and runs r08 and r31
+       routed without overflow.
    * - R11
      - Crossing FIFOs of 8 entries are shorter than their pointer round trip of 9 to 10 cycles, so
        write and egress rates fell to 2.25 to 2.5 cycles a cell.
      - Serious
      - Each crossing FIFO has 16 entries.
-     - workload, backpressure
+     - Bench runs workload (write and read intervals) and release (64 cells leave through the egress
+       FIFO at 2.0 cclk cycles a cell).
    * - R12
      - A slot was marked ready at its tail check while its second half still waited for the bank, so
        the release read the previous cell's data with eg_error low.
      - Serious
      - A slot is ready only with its tail checked and both halves written, and receivers hold the
        halves until the bank takes them.
-     - release, release_pipeline model
+     - Bench runs release (eight responses in one bank answered together) and errors (cut-short
+       copies ahead of good ones). The bench checks the data of every cell. make model
+       (release_pipeline).
    * - R13
      - Eight responses to tags in one bank needed 16 writes in that bank at once, and the receivers
        have no backpressure.
      - Moderate
      - Slots come from bank link % 4, so a bank serves two links. The release has priority over
        receiver writes, and a framer starts a WRITE only when the rest of the cell will be in time.
-     - release
+     - Bench run release: eight responses in one bank answered together, in eight rounds. In every
+       bench run the device models fail on a request packet that ends early or has a wrong CRC, and
+       bench run workload sends writes at the full rate.
    * - R14
      - A fixed split of 4 cclk and 12 lclk chains gave lengths 38% apart.
      - Minor
      - The split follows the synthesized flop counts (about 3 and 13).
-     - Floorplan check, scan shift simulation
+     - make check-scan-chains (runs r09, r12, r13 and r17: 16 chains of 2,159 to 2,308 flops, each
+       on one clock). make scan-shift on run r21's routed netlist (run r26).
    * - R15
      - The SRAM columns were drawn 33 um wide for a 33.25 um macro.
      - Minor
      - Columns are 33.25 um wide.
-     - Floorplan check
+     - Nothing tests it. The floorplan stage sizes each column from the SRAM's own width, and make
+       check-floorplan checks only the SRAMs' orientation.
    * - C1
      - Receiver writes won every bank conflict against the release, which then reached only 80% of
        the read rate.
      - Serious
      - The release has priority in the reassembly bank, and it skips a head whose bank has a
        receiver half waiting, so a receiver is never held long enough to lose a half.
-     - workload, release, release_pipeline model
+     - Bench runs release (64 ready heads leave at 2.0 cclk cycles a cell, and eight responses in
+       one bank) and workload. make model (release_pipeline).
    * - C2
      - Tokens returned in a response that failed its CRC were lost for good, and the link finally
        hung with no token.
@@ -130,7 +155,8 @@ Verification.
      - Tails carry the device's running total, and the link adds the difference to the last good
        total. A starved link with nothing received for QUIET_TIME cycles sends a SYNC, whose answer
        restores its tokens.
-     - tokens, link_protocol model
+     - Bench run tokens: runs of TOKEN packets with a bad CRC, token limits of 1 to 3, a device that
+       keeps its write tokens and a link whose tails are lost. make model (link_protocol).
    * - C3
      - With one generation bit, after two time-outs of one slot an old response completed a newer
        read.
@@ -138,28 +164,35 @@ Verification.
      - A released read whose request or response is still outstanding leaves its slot ORPHAN until
        the framer drops the request, the response arrives, or a second time-out passes after the
        READ was sent. The framer drops a timed-out request without sending it.
-     - errors, stale, link_protocol model
+     - Bench runs errors (reads timed out on a disabled link are never sent, and responses are
+       repeated after their slot is reused) and stale (ORPHAN slots behind a disabled link, and a
+       second time-out of every slot). make model (link_protocol).
    * - C4
      - After a link reset alone, old responses matched new reads and the token counter overstated
        the device's free space.
      - Serious
      - After a link reset each link is silent for QUIET_TIME cycles, then exchanges a SYNC. Packets
        before the answer are dropped, and the answer sets the tokens.
-     - reset_link, link_protocol model
+     - Bench runs reset_link (lrst_n right after a READ, with a TOKEN packet and the old response
+       late in the quiet time) and stale (lrst_n with requests at the devices, then exactly
+       TOKEN_LIMIT requests after the SYNC answer). make model (link_protocol).
    * - C5
      - A reset of one domain let the other domain see the pointer cleared before its own reset
        state and take a command that was never sent.
      - Serious
      - The traffic control sequence stops both sides, clears the cclk side first and the link side
        second, and reopens only when both are cleared and out of reset.
-     - reset_cclk, reset_link, reset_both
+     - Bench runs reset_cclk, reset_link (a second lrst_n at each of 64 cycle offsets after the
+       first) and reset_both (block resets at 17 offsets after a write beat and at random points).
    * - C6
      - A link reset between the two beats of a write shifted every later cell by one beat, and an
        egress cell cut by a reset did the same on eg_*.
      - Serious
      - Ingress checks wr_last and discards a second beat whose first was dropped. After a link reset
        egress ends a cell already started with one beat that has eg_last and eg_error high.
-     - reset_link, reset_cclk
+     - Bench runs reset_link (a write cut between its beats and an egress cell cut, checked for the
+       INGRESS_ERRORS count and the termination beat) and registers (lone and abandoned beats
+       counted in INGRESS_ERRORS).
 
 Clock tree plan
 ---------------
@@ -170,7 +203,7 @@ delays of its first trial.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 35 17
+   :widths: 5 30 8 30 27
 
    * - ID
      - Failing case
@@ -188,7 +221,8 @@ delays of its first trial.
        registers stay east. Routed and extracted, the tree reached 342.0 ps (run r30) and 348.1 ps
        (run r31), inside the limit, and 350.4 ps once the fix stage had routed it again (run r33),
        0.4 ps over.
-     - tree stage report; clock tree check on the routed database
+     - make check-clock-tree on runs r30 (342.0 ps), r31 (348.1 ps) and r33 (350.4 ps, 0.4 ps over
+       the limit).
    * - T2
      - The claim that the lclk limit cannot be met did not add up: the first level ran at 0.74 ps per
        um with 124 ps slews at its buffers, and one second-level buffer drove 18 local buffers in 60
@@ -199,7 +233,8 @@ delays of its first trial.
        reaches about 460 ps at the tree stage and 451.4 ps routed and extracted (run r30), 436.6 ps
        with the split rule and the SRAMs a leaf stage early (run r31) and 438.7 ps once the fix
        stage had routed it again (run r33), and the miss stays listed with its cause.
-     - tree stage report; clock tree check
+     - make check-clock-tree on runs r30, r31 and r33 (451.4, 436.6 and 438.7 ps, each over 420 ps),
+       and the tree stage trials of run r23.
    * - T3
      - Skew from unequal loads: split gates left with one register arrived 19 ps before gates with
        twelve, and an SRAM clock pin (25 fF) on a register leaf buffer added about 10 ps and a 53 ps
@@ -207,7 +242,7 @@ delays of its first trial.
      - Moderate
      - A split gate keeps at least 4 registers, and each SRAM clock pin gets a leaf buffer of its
        own that counts in its local group's load.
-     - tree stage report; clock tree check
+     - make check-clock-tree on run r33: skew 55.8 ps for cclk and 67.7 ps for lclk, within 80 ps.
    * - T4
      - In SHIFT every crossing between cclk and lclk registers becomes a scan_clk path whose hold on
        the functional input was checked, since the scan flop's hold arc on D does not depend on SE.
@@ -218,7 +253,9 @@ delays of its first trial.
        chain check proves that every scan flop's enable comes from scan_en. The delay chain stays
        for the port registers, which must shift near one mean edge, and is built of SLVT buffers
        like the trees; the tree stage prints its balance at FF as well as at SS.
-     - SHIFT timing in sign-off; check-scan-chains
+     - Run r33's sign-off slack group meets every SHIFT hold. make check-scan-chains checks that
+       every scan enable comes from scan_en, last recorded on run r17's layout, before the chains
+       were reordered.
    * - T5
      - At FF a chain that steps from an early leaf to a late one tolerates only about 8 ps of skew on
        its scan input, against about 30 ps between leaves.
@@ -228,11 +265,12 @@ delays of its first trial.
        still added 9,136 hold buffers, against 9,138: 350 of their sinks were scan inputs, and most of
        the rest SRAM inputs and port inputs. The SRAMs now hang on local buffers, a leaf stage early,
        and the repair added 5,998.
-     - SHIFT hold at FF in sign-off
+     - Run r29 (largest step to a later flop 10.1 ps, 5,998 hold buffers). The sign-off slack groups
+       of runs r31 and r33 meet SHIFT hold at FF.
    * - T6
      - The plan's part sizes, extraction figures, scan chain counts and the SHIFT column of the port
        table were wrong.
      - Minor
      - Corrected in the specification.
-     - none
+     - Nothing covers it. It is a correction of the specification's text.
 

@@ -235,7 +235,8 @@ The block checks wr_last against the beat order.
   discarded and counted.
 
 A write is accepted when its second beat is transferred. Its place in the order of commands is the
-cycle of its first beat.
+cycle of its first beat. If CONTROL.enable is cleared between the two beats, the first beat is kept
+and the second waits until enable is set again.
 
 The write buffer keeps 32 cells for each pair of links n and n + 4 (n from 0 to 3). When neither
 link of a pair sends, for example with both cleared in CONTROL.link_enable, and only writes to that
@@ -248,6 +249,10 @@ Read requests
 A read request is one transfer of rd_addr and rd_queue. It produces exactly one cell on the egress
 stream with eg_queue equal to rd_queue, unless a reset discards it. rd_ready does not depend on
 rd_valid in the same cycle.
+
+From the cycle of a write's first beat until its second beat, the block takes at most one read,
+which is ordered after the write. rd_ready then stays low until the second beat has been
+transferred.
 
 Each read holds one of the 32 slots of its pair of links (n and n + 4) until its cell has left, or
 longer after a time-out (see `Read timeout`_). The slot number is part of the tag of its READ. A
@@ -270,8 +275,10 @@ A read whose response has not been stored within its time-out is completed with 
 eg_error high on both beats and eg_data zero. With TIMEOUT set to I (not zero), the time-out falls
 between 2I and 3I lclk cycles after the read request left the command FIFO, which is within a few
 cycles of its acceptance when the block is not backed up. TIMEOUT zero disables it. A response
-that arrives after the time-out is dropped and counted as unmatched. A read that times out before its
-request packet was sent is never sent.
+that arrives after the time-out is dropped and counted as unmatched. A response that was matched to
+its read before the time-out, but not yet both checked and stored, is dropped without being
+counted. A read that times out before its request packet was sent is never sent, but a READ that
+starts in the cycle of its time-out is still sent, and its cell is an error cell.
 
 Set TIMEOUT so that 2I exceeds the longest time that a read can wait in the block's queues plus the
 device's response time. The reset value gives 2048 cycles.
@@ -289,6 +296,11 @@ cycle, at least one cycle after reg_req rises, and reg_rdata is valid in that cy
 acknowledged once it is stored in the cclk domain. The link domain takes configuration changes a
 few cycles later, and STATUS.config_pending is high until it has. Reads of unmapped registers
 return zero. Writes to read-only or unmapped registers are acknowledged and ignored.
+
+The port carries out one access at a time in request order, so a read that follows a write of the
+same register returns the written value, with the bits outside the register's fields read as zero.
+A request that is raised or held during a cclk reset is acknowledged only after the reset ends, and
+it then acts on the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +392,24 @@ return zero. Writes to read-only or unmapped registers are acknowledged and igno
 
 The counters from TIMEOUTS on are kept in the link domain and copied to the cclk domain
 continuously. A read returns a value that is at most 64 lclk cycles old. They clear on either reset.
+INGRESS_ERRORS is kept in the cclk domain and clears only on a cclk reset.
 
 Configuration registers (CONTROL.link_enable, the seeds, TIMEOUT, QUIET_TIME and the token limits)
-should be changed only while STATUS.idle is high. If a seed changes with traffic in flight, later
-requests to a cell can go to another link than earlier ones, and their order is then free.
+should be changed only while STATUS.idle is high. A change has these effects.
+
+* Each command takes its link from the seeds that the link domain holds when the command leaves the
+  command FIFO, so a command accepted shortly before a seed write can already use the new seeds.
+  Later requests to a cell can then go to another link than earlier ones, and their order is free.
+* A link whose link_enable bit is cleared finishes the packet that it is sending and then sends
+  nothing, a SYNC included. Its receiver keeps taking packets.
+* A lower TOKEN_LIMIT caps the link's tokens at once. A higher one adds no token until the link's
+  next SYNC answer, which sets its tokens to the new limit (after a link reset, or when the link
+  starves).
+* A new TIMEOUT applies from the next tick, and a waiting read keeps the ticks that it has already
+  counted. While TIMEOUT is zero no read ages.
+* If QUIET_TIME is written below the count that a link has reached in its quiet time, while it
+  waits for a SYNC answer or while it starves, that link's next SYNC is delayed by up to 65,536
+  cycles, until its 16-bit counter wraps.
 
 Hash
 ----
@@ -503,24 +529,70 @@ order.
    * - Requests that meet
      - Outcome
    * - A write, then a read of the same cell, accepted later or in the cycle of the write's first beat
-     - The read returns that write's data, or a later write's if one was accepted before the read
+     - The read returns that write's data, or a later write's if that write's first beat came
+       before the read
    * - A read, then a write of the same cell whose first beat is accepted later
      - The read returns the data from before the write
    * - Two writes of the same cell
      - The memory keeps the later one
+   * - Two reads of the same cell
+     - Each produces a cell of its own, with the data that the order of commands gives. Reads are
+       never merged
+   * - Requests of any kind for one link
+     - Sent on the link in the order of commands
+   * - Requests for different links
+     - Free
    * - Two reads in one queue
      - Their cells leave in request order
    * - Two reads in different queues
      - Free
    * - A response and the time-out of the same read
-     - Exactly one cell. It carries the data if the response was stored first, else it is an error
-       cell. Within a few cycles of the time-out either can happen
+     - Exactly one cell. It carries the data if the response was checked and stored first, else it
+       is an error cell. Within a few cycles of the time-out either can happen
    * - A response and a release on one slot
      - A cell leaves only after its whole response has been checked and stored
+   * - A register write and a read of the same register
+     - Carried out in request order (see `Register port`_)
    * - A configuration write and traffic
-     - See `Register port`_: free for requests in flight
+     - See `Register port`_
    * - A rate switch and traffic
-     - Not allowed; cells in flight can be lost
+     - Not allowed, because cells in flight can be lost
+
+Full queues
+~~~~~~~~~~~
+
+No queue in the block drops a request when it is full. A command that the striper cannot place
+waits there, and the commands behind it wait too, whatever their link. wr_ready and rd_ready fall
+once the command FIFO or the write data FIFO has no room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Size
+     - When it is used up
+   * - Command FIFO
+     - 16 commands
+     - wr_ready and rd_ready fall
+   * - Write data FIFO
+     - 8 cells
+     - wr_ready falls
+   * - Request pool
+     - 32 shared entries, and for each link one head register and the request in its framer
+     - The command that needs an entry waits in the striper
+   * - Write slots of links n and n + 4
+     - 32
+     - The write waits in the striper (see `Write cells`_)
+   * - Read slots of links n and n + 4
+     - 32
+     - The read waits in the striper (see `Read requests`_)
+   * - Tokens of a link
+     - TOKEN_LIMIT
+     - The link's requests wait in its list, and the other links go on sending
+   * - Egress FIFO
+     - 16 beats
+     - The release picks no cell until there is room. Responses are still checked and stored, and
+       their slots stay held until their cells leave
 
 Throughput and latency
 ----------------------

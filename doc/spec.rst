@@ -213,59 +213,141 @@ Power analysis assumes 3 mW for each SRAM (plan value, no power view exists).
 Floorplan
 ---------
 
-The die is about 186 um wide and 242 um tall (plan). You derive it again from the first
-synthesis so that cells and macros fill 54% of the core less the keep-out. With the synthesized
-area of run r06 (20,091 um2 of cells and 12,449 um2 of SRAM) the flow gives a die of 222.7 by
-289.4 um at 53.7% utilization outside the keep-out.
+The block is a rectangle 223.56 um wide and 289.44 um tall, with a core 2.16 um inside the die
+edge (run r33's DEF). The floorplan stage sizes the core from the synthesized netlist so that cells
+and SRAMs fill 54% of the core outside the keep-out, at a height 1.3 times the width. Core heights
+are multiples of 2.16 um, which keeps the SRAM pins on M4 tracks and the SRAM edges on row
+boundaries. The plan estimated a core of 186 by 242 um.
 
 The RTL is frozen at commit 10a51c6. Its synthesized netlist (139,936 cells, 20,693 um2 of
 standard cells) gives a die of 223.56 by 289.44 um (64,707 um2) at 53.9% utilization outside the
-keep-out (run r10). A later RTL change needs a reason from a report, a review or a failing test.
+keep-out (run r10, and the floorplan of run r33). A later RTL change needs a reason from a report,
+a review or a failing test.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2, plan)
-   * - Core, 186 x 242
-     - 45,012
+     - Area (um2, run r33)
+   * - Core
+     - 45,012 (186 x 242)
+     - 62,510 (219.24 x 285.12)
    * - Keep-out, 30 x 40
      - 1,200
+     - 1,200 on the die, 1,053 of it inside the core
    * - Eight SRAMs, 8 x 33.25 x 46.8
      - 12,449
-   * - Standard cells at 54% of 43,812
-     - about 11,200
+     - 12,449
+   * - Standard cells
+     - about 11,200 (54% of 43,812)
+     - 20,693 after synthesis (53.9% with the SRAMs)
+
+The core is divided into five strips from west to east. Their widths follow the synthesized area
+of their units at equal density (west 4,549 um2, spine 7,533 um2 and link strip 8,610 um2 in run
+r33's floorplan), and they set the x positions of the two SRAM columns. The strips are not fenced,
+so placement puts each cell where its connections pull it. The x ranges below are in die
+coordinates.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - x (um, plan)
+     - x (um, run r33)
      - Content
    * - West strip
      - 0 to 30
+     - 2.16 to 39.96
      - cclk logic, the cclk ends of the three FIFOs, ingress and egress registers, register file at
        the south end
    * - Write-buffer column
      - 30 to 63.25
+     - 39.96 to 77.54
      - Four SRAMs stacked, pins facing east
    * - Spine
      - 63.25 to 97
+     - 77.54 to 108.43
      - Write-buffer access, striper, request pool, tag table, queue lists and release
    * - Reassembly column
      - 97 to 130.25
+     - 108.43 to 146.02
      - Four SRAMs stacked, pins facing east
    * - Link strip
      - 130.25 to 186
+     - 146.02 to 221.40
      - Reassembly access on its west side, links 0 to 7 from south to north
 
-Region widths are set from the synthesized area of their units at equal density. The keep-out is
-the 30 um wide, 40 um tall corner at the north-east, with a hard placement blockage and a routing
-blockage on every layer, supply straps included. It holds the link PLL pair. Link 7 sits just
-below it.
+The keep-out is the 30 um wide, 40 um tall corner at the north-east (x 193.56 to 223.56 um and
+y 249.44 to 289.44 um in run r33's DEF). It holds the link PLL pair. It carries a hard placement
+blockage and a routing blockage on every routing layer, the rows beside it stop 2.18 um short of
+it, and no supply strap enters it. Link 7 sits just below it.
+
+Each column holds four SRAMs with bank 0 to the south. Every SRAM is mirrored about its vertical
+axis (MY, written FN in the DEF) so that its pin edge faces east, and it is fixed in place. The
+stacks are centred on the core height at a pitch of 51.84 um, which leaves 5.04 um between SRAMs,
+and span y 43.20 to 245.52 um. The table gives the lower-left corners in run r33's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Write buffer (x, y in um)
+     - Reassembly buffer (x, y in um)
+   * - 0
+     - 42.120, 43.200
+     - 110.592, 43.200
+   * - 1
+     - 42.120, 95.040
+     - 110.592, 95.040
+   * - 2
+     - 42.120, 146.880
+     - 110.592, 146.880
+   * - 3
+     - 42.120, 198.720
+     - 110.592, 198.720
+
+The pins are placed by interface. Each data pin gets a window of its own in bit order along its
+band, so that its port register sits beside it. The positions and layer counts below are those of
+run r33's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position
+     - Layers
+   * - East
+     - tx_* and rx_* of links 0 to 7, 130 pins a link (tx_ctl, tx_data, rx_ctl, rx_data)
+     - Eight bands of 30.58 um from y 2.66 to 247.28 um, link 0 at the south (its pins at y 2.83
+       to 32.65 um) and link 7 below the keep-out (216.72 to 246.64 um)
+     - M4 and M6 (546 and 494 pins)
+   * - West
+     - eg_*, rd_*, wr_* (591 pins)
+     - eg_* at y 3.09 to 129.94 um, rd_* at 130.45 to 147.37 um, wr_* at 147.85 to 286.38 um
+     - M4 and M6 (288 and 303 pins)
+   * - North
+     - lclk_a, lclk_b, next to the clock multiplexer
+     - x 181.64 and 181.74 um, 11.8 um west of the keep-out
+     - M5 and M7 allowed, both on M5
+   * - South
+     - cclk, scan_clk, crst_n, lrst_n, scan ports, register port (117 pins)
+     - x 2.22 to 77.48 um, under the west strip and the write-buffer column
+     - M5 and M7 allowed, all on M5
+   * - Supplies
+     - VDD, VSS
+     - 21 pin shapes each on the M7 straps, stopping south of the keep-out where they pass under it
+     - M7
+
+Signals route on M1 to M7. The router is given M2 to M7 for signal nets and M4 to M7 for clock
+nets, and M1 holds the cell pins and rails. Run r33's DEF has no wire above M7.
 
 Because M5 and M7 run north to south and the SRAMs block M1 to M4, M6 is the only layer that
-crosses a column. Keep every crossing under a third of the free tracks.
+crosses a column over its SRAMs. Keep every crossing under a third of the free tracks. The plan
+estimated the crossings from the buses. On run r33's DEF the built figures count the M6 wires that
+cross each column's centre line between y 43.20 and 245.52 um. That height holds 3,162 M6 tracks
+(64 nm pitch), and 2,830 of them lie under no strap.
 
 .. list-table::
    :header-rows: 1
@@ -273,93 +355,139 @@ crosses a column. Keep every crossing under a third of the free tracks.
    * - Column
      - M6 tracks after straps (plan)
      - Crossing wires (plan)
-     - Share
+     - Share (plan)
+     - M6 wires over the SRAMs (run r33)
+     - Share of 2,830 (run r33)
    * - Write buffer
      - about 2,400
      - about 560 (ingress and egress data)
      - 23%
+     - 438
+     - 15%
    * - Reassembly
      - about 2,400
      - about 700 (write data to the links, release data, descriptors, tags, tokens)
      - 29%
+     - 682
+     - 24%
+
+In all, 1,311 nets cross the write-buffer column's centre line and 2,164 cross the reassembly
+column's (run r33). The others use M2, M4 and M6 in the gaps between the SRAMs and in the channels
+north and south of the stacks.
+
+The power grid has rails on M1 and M2 along every row, straps on M5 and M6, and M7 straps that
+carry the block's supply pins. The M5 straps cross the SRAMs and connect to their supply pins on
+M4. The SRAMs' own grid keeps a halo on their east and west sides only, because with a halo above
+and below, the rail under reassembly bank 0 had no via to the straps for 43 um and sign-off read a
+4.45% VSS drop there (run r17). Static drop is held to 3% per rail. The IR group of the sign-off
+command has not run on run r33's layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Layers
-   * - East
-     - tx_* and rx_* of links 0 to 7 in link order, each link's 130 pins in its own band
-     - M4, M6
-   * - West
-     - wr_* (north part), rd_* (middle), eg_* (south part)
-     - M4, M6
-   * - North, west of the keep-out
-     - lclk_a, lclk_b, next to the clock multiplexer
-     - M5, M7
-   * - South
-     - cclk, scan_clk, crst_n, lrst_n, scan ports, register port
-     - M5, M7
-
-Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps, and M7 straps that carry the
-block's supply pins. M5 straps cross the SRAMs, whose supply pins are on M4, and no strap enters
-the keep-out. Static drop is held to 3% per rail.
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Shapes in run r33
+   * - M1, M2
+     - east to west, on the rows
+     - 0.018
+     - 0.54
+     - a rail on every row boundary
+   * - M5
+     - north to south
+     - 0.12
+     - 5.4
+     - 41 VDD and 41 VSS straps
+   * - M6
+     - east to west
+     - 0.288
+     - 5.4
+     - 53 VDD and 53 VSS straps
+   * - M7
+     - north to south
+     - 0.544
+     - 10.8
+     - 21 VDD and 21 VSS straps, which are the supply pins
 
 Clock trees
 -----------
 
-Both trees are built by the flow's own tree stage, the same way. Every register hangs on a leaf
-driver: a split clock gate (ICGx5, at most 16 registers within a 40 um span, and at least 4 after a
-span split unless they still spread over 80 um) or a leaf buffer (BUFx12, at most 16 plain
-registers). Each SRAM clock pin (25 fF) hangs on a
-local buffer in the place of a leaf driver, so the SRAMs are clocked one leaf stage ahead of the
-registers. On leaf buffers of their own they were clocked with the registers, and the first FULL
-repair of the tree stage put most of its 9,136 hold buffers on their write data, address and enable
-inputs (hold at FF needs about 50 ps), whose setup slack was 556 ps or more; one stage earlier (397
-to 411 ps against 425 to 441 ps at the tree stage of run r29), the repair added 5,998 (run r29).
-A trunk of buffers runs from the test multiplexer to the centre of the
-tree's leaf drivers, and an H-tree spreads from there. Each H-tree level cuts every part of the box
-into parts of equal size and puts a buffer at the centre of each part that holds leaf drivers, so
-all branches of a level run the same length of wire. In each part of the last level, local buffers
-(BUFx24) drive the leaf drivers in compact groups of at most 60 fF, counting 2.5 fF of wire for each
-leaf driver, and the part's buffer is repeated side by side so that each copy drives at most 10
-local buffers. Every register is therefore the same number of cells from its root, and no buffer is
-added to balance a branch. The tree cells are SLVT, and the root chain's cells (the multiplexer's
-clock gates and OR gate, both test multiplexers) are swapped for SLVT cells of the same function.
-The box of the leaf drivers leaves out the outermost 0.5% on each side, and those join the parts at
-its edges.
+Both trees are built by the flow's own tree stage, in the same way. Every register hangs on a leaf
+driver. A leaf driver is a split clock gate (ICGx5, at most 16 registers within a 40 um span, and
+at least 4 after a span split unless they still spread over 80 um) or a leaf buffer (BUFx12, at
+most 16 plain registers under the same span rule). Each SRAM clock pin (25 fF) hangs on a local
+buffer in the place of a leaf driver, so the SRAMs are clocked one leaf stage ahead of the
+registers. This keeps their write data, address and enables out of hold repair. On leaf buffers of
+their own the SRAMs were clocked with the registers (425 to 441 ps at the tree stage of run r29),
+and the first FULL repair put most of its 9,136 hold buffers on those inputs, whose setup slack was
+556 ps or more. One stage earlier (397 to 411 ps) the repair added 5,998 (run r29).
+
+A trunk of buffers (BUFx16f, at most 90 um apart, the first beside the root and the last an H-tree
+buffer) runs in a straight line from the root's test multiplexer to the centre of the box of the
+tree's leaf drivers. The box leaves out the outermost 0.5% of the leaf drivers on each side, and
+those join the parts at its edges. An H-tree spreads from the centre. Each level cuts every part of
+the box across its longer side into halves of equal size, as often as the tree's setting asks, and
+puts a buffer (BUFx24) at the centre of each part that holds leaf drivers, so all branches of a
+level run the same length of wire. In each part of the last level, local buffers (BUFx24) drive the
+leaf drivers in compact groups of at most 60 fF, counting 2.5 fF of wire for each leaf driver, and
+the part's buffer is repeated side by side so that each copy drives at most 10 local buffers. Every
+register is therefore the same number of cells from its root. The tree stage's balance step is set
+to no passes, so no buffer is added to balance a branch.
+
+The tree cells are SLVT. Before the trees are built, the root chain's cells (the multiplexer's
+ICGx2 clock gates and OR2x4 gate, and the AO22x2 of both test multiplexers) are swapped for SLVT
+cells of the same function. lclk_a and lclk_b each clock the two stages of their own multiplexer
+synchronizer through one BUFx4 (LVT), so that no register hangs directly on a clock port. The tree
+stage estimates clock wires on M5.
+
+The table gives the trees of run r33, which are run r31's (tree stage log of run r31, cell
+positions and counts from run r33's DEF).
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree
-     - Root
-     - Trunk
-     - H-tree levels
-     - Leaf drivers
-   * - lclk
-     - test multiplexer beside lclk_a and lclk_b, north-west of the keep-out
-     - about 207 um to the die centre, 4 buffers
-     - two, each cutting in four (16 parts of about 52 x 70 um)
-     - about 1,250 gates, 650 leaf buffers and the 8 SRAMs
-   * - cclk
-     - test multiplexer beside cclk at the south edge
-     - to the centre of its leaf drivers, 3 buffers
-     - two, cutting in two and then in four (8 parts)
-     - about 350 gates and 120 leaf buffers
+   * - Item
+     - lclk
+     - cclk
+   * - Root
+     - lclk test multiplexer at x 181.2, y 285.4 um, beside lclk_a and lclk_b, west of the keep-out
+     - cclk test multiplexer at x 68.4, y 3.5 um, beside cclk at the south edge
+   * - Trunk
+     - 4 buffers over 206 um
+     - 3 buffers over 144 um
+   * - Box of the leaf drivers
+     - 207.0 x 278.4 um
+     - 155.8 x 263.5 um
+   * - H-tree levels
+     - two, each cutting in four (16 parts of about 52 x 70 um, all with leaf drivers)
+     - two, cutting in two and then in four (8 parts of about 78 x 66 um, 5 with leaf drivers)
+   * - H-tree buffers
+     - 4 at the first level, 16 at the second with 6 copies
+     - 2 at the first level, 5 at the second with 2 copies
+   * - Local buffers
+     - 146
+     - 37
+   * - Leaf drivers
+     - 1,907 (1,250 gates, 649 leaf buffers over 9,959 registers, and the 8 SRAMs)
+     - 472 (347 gates, 125 leaf buffers over 1,823 registers)
+   * - Registers
+     - 28,115 (28,107 flops and 8 SRAMs)
+     - 6,971
 
 About 1,300 cclk registers of the configuration and counter transfers are placed east of the west
-strip, beside the link logic across their crossings, so the cclk tree spans about 156 um of width
-instead of the strip's 36 um. Pulling them into the strip (run r24) stacked 1,332 registers along
+strip, beside the link logic across their crossings, so the cclk tree spans 155.8 um of width
+instead of the strip's 37.8 um. Pulling them into the strip (run r24) stacked 1,332 registers along
 the write-buffer column's edge, and the global router then found 17,782 overflowing edges on the
 channel south of the SRAM columns after two passes, against 17 without the pull, so they stay where
 placement puts them.
 
-The budget below is measured, not planned. It gives the stage delays of the latest register of each
-tree at the slow corner with the constraints' 5% late derate, on placement estimates with clock
-wires on M5, as the tree stage reports them (run r23, tree stage only: lclk from trial D, cclk from
-trial 9, the last trial without the cclk registers pulled west).
+The stage delays below come from a trial of this tree structure on an earlier placement, before the
+SRAMs moved a leaf stage early (run r23, tree stage only: lclk from trial D, cclk from trial 9, the
+last trial without the cclk registers pulled west). They are the delays to the latest register of
+each tree at the slow corner with the constraints' 5% late derate, on placement estimates with clock
+wires on M5, as the tree stage reports them.
 
 .. list-table::
    :header-rows: 1
@@ -397,29 +525,49 @@ per um on the first H-tree level, whose arms of about 110 um are slowed by their
 slew at the next buffer). The farthest part of the lclk tree lies about 440 um of wire from the
 root, because the root must stay beside the link clock pins at the north-east corner while the
 registers cover the whole die. The lclk tree therefore reaches about 460 ps at its latest register
-at the tree stage, against the limit of 420 ps. The first-level buffers of the two western
-quadrants would stand on the write-buffer column, and legalization moves them about 18 um to its
-edge, which lengthens the arms to their western parts and costs about 15 ps. The skew is about 50
-ps for lclk and about 50 ps for cclk. The cclk tree reaches about 338 ps, which leaves only 12 ps
-for extraction and repair.
+at the tree stage (457.1 ps in run r31), against the limit of 420 ps. The first-level buffers of
+the two western quadrants would stand on the write-buffer column, and legalization moves them to
+its east edge (x 77.65 um in run r33's DEF), which lengthens the arms to their western parts.
 
-Routed and extracted, the trees came out earlier than these estimates. On run r30's final database
-(run r27's trees, routed and taken through the ECO stage) the own clock tree check read cclk 303.9
-to 342.0 ps (skew 38.2 ps) and lclk 383.5 to 451.4 ps from lclk_a and 384.3 to 452.2 ps from lclk_b
-(skew 67.9 ps) at SS, where run r27's tree stage had estimated cclk up to 327.8 ps and lclk up to
-469.6 ps. The cclk tree meets its limit, and the lclk tree misses 420 ps by about 31 ps.
+The insertion delays of the built trees are given below at SS, as late arrivals with the
+constraints' 5% derate. The routed figures are those of the project's own clock tree check on the
+extracted final database.
 
-On run r21's routed database the latest register read 13 ps later on extracted wires than on
-placement estimates of the same database. Run r21's routed lclk tree exceeded its tree stage's log
-by 70 ps, for four reasons: the balance step logged the midpoint of early and late arrival (about
-25 ps below the late arrival that the check reads), the mode repairs after the balance moved the
-latest register by 17 ps, extraction added 8 ps on the route database, and the ECO stage 21 ps.
+.. list-table::
+   :header-rows: 1
 
-In SHIFT the scan clock reaches the cclk tree at the south edge and the lclk tree through a
-buffered branch of about 290 um to the lclk test multiplexer. A chain of SLVT buffers on the cclk
-test multiplexer's scan clock input delays the cclk tree until both trees shift on the same mean
-edge at the slow corner, because the port budgets of SHIFT count from one mean arrival over both
-trees and sign-off holds every port register near its clock's mean. Without it the cclk port
+   * - Run and database
+     - cclk (ps)
+     - lclk from lclk_a (ps)
+     - lclk from lclk_b (ps)
+   * - r31, tree stage, placement estimates
+     - 289.5 to 327.8, skew 38.3
+     - 397.3 to 457.1, skew 59.8
+     - not reported
+   * - r31, final database
+     - 295.1 to 348.1, skew 53.0
+     - 370.4 to 436.6, skew 66.2
+     - 371.2 to 437.4, skew 66.2
+   * - r33, final database
+     - 294.6 to 350.4, skew 55.8
+     - 371.0 to 438.7, skew 67.7
+     - 371.8 to 439.5
+
+On run r33's final database the cclk tree misses its limit by 0.4 ps and the lclk tree misses 420 ps
+by 18.7 ps from lclk_a and 19.5 ps from lclk_b. Both skews are within 80 ps, and at FF both trees
+pass (cclk 209.7 to 260.7 ps, lclk 266.2 to 320.5 ps). Routed and extracted, the latest lclk
+register of run r31 came 20.5 ps earlier than its tree stage had estimated, and the SRAMs, a leaf
+stage early, were its earliest lclk sinks. Run r33's fix stage routes the clock nets again with
+every other net, and its latest registers came 2.3 ps (cclk) and 2.1 ps (lclk) later than run r31's.
+
+In SHIFT the scan clock reaches the cclk tree at the south edge, and the lclk tree through a branch
+of five BUFx16f buffers over about 400 um, from the scan_clk pin (x 69.9 um on the south edge) to
+the lclk test multiplexer. A chain of SLVT buffers (BUFx4) on the cclk test multiplexer's scan
+clock input delays the cclk tree until both trees shift on the same mean edge at the slow corner,
+because the port budgets of SHIFT count from one mean arrival over both trees and sign-off holds
+every port register near its clock's mean. The tree stage sizes the chain from the gap that it
+measures. In run r31 the cclk tree shifted 254.2 ps early, and 12 buffers of 21.2 ps brought the
+two means within 0.6 ps at SS, with cclk 34.0 ps early at FF. Without the chain the cclk port
 registers shifted about 220 ps before the mean, and the repair of SHIFT's port holds put 5,273
 buffers on the egress and SRAM data paths, which left FULL at -388 ps before its last repair (run
 r24). Every chain stays inside one tree, and SHIFT checks hold only on the scan inputs and the
@@ -453,9 +601,10 @@ Placement stitches each chain along its strip. Once the trees are built, the tre
 chain's flops again by clock leaf: from the latest leaf to the earliest, in bands of 10 ps of mean
 leaf arrival (SS, placement estimates), and within a band along the strip, upward and downward in
 turn. A step from one flop to a later-clocked one is then under the band, which the scan flop's
-clock-to-output covers at FF, since the scan input's hold does not depend on SE. On run r29 the
-largest such step fell from 8.4 to 29.6 ps a chain to 6.6 to 10.1 ps, with three or four bands a
-chain, and the chains' wire between neighbours from 194 to 143 mm.
+clock-to-output covers at FF, since the scan input's hold does not depend on SE. At run r31's tree
+stage, whose chains run r33 keeps, the largest such step fell from 8.4 to 29.8 ps a chain to 6.6
+to 10.1 ps, with three or four bands a chain, and the chains' wire between neighbours from 194 to
+143 mm.
 
 Cells and sizing
 ----------------

@@ -379,8 +379,8 @@ The power grid has rails on M1 and M2 along every row, straps on M5 and M6, and 
 carry the block's supply pins. The M5 straps cross the SRAMs and connect to their supply pins on
 M4. The SRAMs' own grid keeps a halo on their east and west sides only, because with a halo above
 and below, the rail under reassembly bank 0 had no via to the straps for 43 um and sign-off read a
-4.45% VSS drop there (run r17). Static drop is held to 3% per rail. The IR group of the sign-off
-command has not run on run r33's layout.
+4.45% VSS drop there (run r17). Static drop is held to 3% per rail. On run r33's layout the
+sign-off command's ir group read 1.85% (12.9 mV) on VSS and 1.11% on VDD.
 
 .. list-table::
    :header-rows: 1

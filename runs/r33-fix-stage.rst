@@ -113,8 +113,8 @@ final database and GDS:
 
 Sign-off's setup equals the stage's own extraction again. The slew limit now holds on every pin
 (run r31: one pin 4.9 ps over), so the electrical pending row is removed. DRC drew a third set of
-134 windows (seed 3) on this layout and found no judged marker; the clocks group and the other
-groups were not run on it.
+134 windows (seed 3) on this layout and found no judged marker; the ir group ran later (below), and
+the clocks group and the other groups were not run on it.
 
 The own clock tree check on the final database (``make check-clock-tree``, extracted):
 
@@ -129,6 +129,22 @@ In COMPAT at SS lclk_b reads 371.8 to 439.5 ps; at FF both trees pass (cclk 209.
 lclk 266.2 to 320.5 ps). The fix stage routes the clock nets again with every other net, and the
 latest registers came 2.3 ps (cclk) and 2.1 ps (lclk) later than on run r31's final database, so
 the cclk tree now misses its limit by 0.4 ps.
+
+Static IR drop
+--------------
+
+The ir group ran on run r33's final database in a session of its own (``signoff run
+signoff/caprera_mls.toml --only ir -j 2``, 880 s), on the power grid that runs r30 to r33 share:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 880 s
+           note: static, with ideal supplies: VDD over its 21 pin shapes on M7; VSS over its 21 pin shapes on M7
+   drop/VDD: 1.1073 % (at most 3), 7.75 mV at clktree_lclk_root_0_2 (39.042, 109.35)
+   drop/VSS: 1.8479 % (at most 3), 12.9 mV at clktree_cclk_root_1_1_p1 (39.042, 234.36)
+
+Run r17's VSS drop of 4.45% under reassembly bank 0, with the older grid, is gone. The supplies are
+the block's own M7 pin shapes, as sign-off's configuration gives them.
 
 What was not done
 -----------------

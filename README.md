@@ -33,7 +33,8 @@ each. No layout has passed sign-off.
 | Skew, cclk and lclk | 80 ps | cclk 55.8, lclk 67.7 (routed, extracted, own check) | r33 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | cclk 350.4, lclk 438.7 from lclk_a and 439.5 from lclk_b (routed, extracted, own check; both miss) | r33 |
 | DRC and LVS | clean | no judged marker in the 134 of 667 windows that each run drew (seed 3 on r33, seed 2 on r31, the default on r30); LVS passes (r17) | r33, r31, r30, r17 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 0.95% (6.6 mV) | r21 (signoff, ir) |
+| Static IR drop | 3% per rail | VSS 1.85% (12.9 mV), VDD 1.11% (sign-off, ir) | r33 |
+| SRAM power | 3 mW per SRAM | met (sign-off, power; not judged on a later layout) | r17 |
 | SLVT share | 28% of cells | 2.8% | r21 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output | r26 |
 | Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out) | r27 floorplan |

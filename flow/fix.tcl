@@ -63,6 +63,7 @@ set mode ALL
 set fix_from [expr {[info exists ::env(FIX_FROM)] ? $::env(FIX_FROM) : "$flow_dir/eco.odb"}]
 set fix_repaired $flow_dir/fix_repair.odb
 set fix_to [expr {[info exists ::env(FIX_TO)] ? $::env(FIX_TO) : "$flow_dir/fix.odb"}]
+set fix_round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
 
 # Margins on the whole extraction. The changed nets are estimated from placement, and every net is
 # routed again afterwards. With a setup margin of 10 ps, run r33's second trial reached COMPAT
@@ -74,22 +75,27 @@ set fix_hold_margin 5
 # Percent of the slew limit: run r31's sign-off found one pin 4.9 ps (1.5%) over 320 ps at SS
 set fix_slew_margin 5
 # Useful skew: a register whose data input still misses the setup margin after the first repair
-# gets up to this many buffers ahead of its clock pin, each only while every path that the
-# register launches keeps the setup margin and its data input the hold margin, in every mode at SS
-# and FF.
+# gets up to this many buffers ahead of its clock pin, each only while the worst path that the
+# register launches stays better than its data input by more than one step (so that the worse of
+# the two gains) and its data input keeps the hold margin, in every mode at SS and FF.
 # Run r31's FULL misses that the repair could not mend were first_valid_q into fetch_slot_q and
-# the descriptor registers: 870 ps of SLVT logic, captured 55 ps earlier than launched.
+# the descriptor registers: 870 ps of SLVT logic, captured 55 ps earlier than launched. There the
+# registers' own launched paths had 18.7 to 32.8 ps (run r33), under the setup margin and one
+# step, so a rule that held those to the margin put no buffer in.
 set fix_skew_buffer BUFx2_ASAP7_75t_SL
 set fix_skew_depth 3
 # A bound on what one such buffer beside its register takes from the paths that the register
-# launches and from its hold, in ps at any corner, so that a buffer goes in only where both margins
-# hold after it (remove_buffers cannot take one back: on a tree database it stripped the whole
-# lclk tree). On run r31's ECO database, six such buffers took 13.1 to 15.0 ps from launch and 7.7
-# to 9.4 ps from hold (run r33).
+# launches and from its hold, in ps at any corner, so that a buffer goes in only where hold keeps
+# its margin and the launched paths stay no worse than the data input after it (remove_buffers
+# cannot take one back: on a tree database it stripped the whole lclk tree). On run r31's ECO
+# database, six such buffers took 13.1 to 15.0 ps from launch and 7.7 to 9.4 ps from hold (run
+# r33).
 set fix_skew_step 16
 # A delayed register stays this far inside its tree's insertion limit at SS (specification, section
-# Clock trees), so that useful skew never makes a tree's latest register later
-set fix_skew_insertion_limits {cclk 350 lclk_a 420 lclk_b 420}
+# Clock trees), or inside the latest of the tree's sampled registers where the tree already misses
+# its limit, so that useful skew never makes a tree's latest register later. The limits are keyed
+# by the root cell of each tree, since the clocks that a pin carries depend on the mode.
+set fix_skew_insertion_limits {u_cclk_test_mux.u_ao 350 u_lclk_test_mux.u_ao 420}
 set fix_skew_insertion_margin 5
 # Passes over the registers that still miss setup, since delaying one register's clock gives the
 # registers that launch into it room to be delayed as well
@@ -100,8 +106,9 @@ proc data_inputs {register} {
   return [get_pins -of_objects $register -filter "direction == input && !is_register_clock && name != SE && name != SI"]
 }
 
-# The registers at ports keep their clocks, since the port budgets count from the mean arrival.
-# A port's pin has no hierarchy separator in its name.
+# Whether a register sits at a port. The port budgets count from the tree's mean arrival, so a
+# register at a port gets a skew buffer only where that brings it no later than the mean
+# (tree_mean). A port's pin has no hierarchy separator in its name.
 proc at_port {register} {
   foreach pin [data_inputs $register] {
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
@@ -120,6 +127,100 @@ proc at_port {register} {
   return 0
 }
 
+# The root cell of the tree that clocks a register pin, followed back from the pin through the
+# drivers' clock or buffer inputs; empty where no listed root is reached
+proc clock_root {clock_pin} {
+  global fix_skew_insertion_limits
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  for {set level 0} {$level < 64} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach each [$net getITerms] {
+      if {[$each isOutputSignal]} {
+        set driver $each
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $fix_skew_insertion_limits [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm ""
+    foreach name {CLK A} {
+      set each [$inst findITerm $name]
+      if {$each ne "NULL" && [$each getNet] ne "NULL"} {
+        set iterm $each
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The clock's late arrival at a register's clock pin in FULL at SS, with the constraints' derate:
+# the capture clock's delay on the register's worst hold path there, which uses the late clock;
+# empty where no hold path ends at it. A pin's own arrival property is the latest over every scene
+# of the session, and SHIFT's scan clock reaches the lclk tree's registers at 551 to 565 ps (run
+# r33, fourth trial). A query from the register (find_timing_paths -from) searched the whole design
+# again for each call and did not end in 20 minutes.
+proc full_ss_arrival {register} {
+  set path_ends [find_timing_paths -path_delay min -to [data_inputs $register] -scenes FULL_SS -group_path_count 1]
+  if {[llength $path_ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $path_ends 0] target_clk_delay]]
+}
+
+# The mean and the latest arrival in FULL at SS over the registers of the tree with the given root
+# cell, from
+# every 64th register of the design (about 110 of cclk's and 440 of lclk's registers, whose
+# arrivals spread over about 60 ps), worked out once for every tree
+proc tree_mean {root} {
+  if {![info exists ::fix_tree_means]} {
+    set started [clock seconds]
+    set sums [dict create]
+    set index 0
+    foreach register [all_registers -edge_triggered] {
+      if {[incr index] % 64 != 0} {
+        continue
+      }
+      set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock"]
+      if {[llength $clock_pin] != 1} {
+        continue
+      }
+      set each [clock_root $clock_pin]
+      if {$each eq ""} {
+        continue
+      }
+      set arrival [full_ss_arrival $register]
+      if {$arrival eq ""} {
+        continue
+      }
+      dict lappend sums $each $arrival
+    }
+    set ::fix_tree_means [dict create]
+    dict for {each arrivals} $sums {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      dict set ::fix_tree_means $each [list $mean $latest]
+      puts [format "fix: skew: tree %s arrival in FULL at SS over %d sampled registers: mean %.1f ps, latest %.1f ps (%d s)" $each [llength $arrivals] $mean $latest [expr {[clock seconds] - $started}]]
+    }
+  }
+  if {![dict exists $::fix_tree_means $root]} {
+    error "fix: skew: no sampled register of the tree at $root"
+  }
+  return [dict get $::fix_tree_means $root]
+}
+
 # Worst slack of the paths through a pin, over every scene; a large figure when there is none
 proc worst_slack {delay args} {
   set worst 1e30
@@ -136,7 +237,8 @@ proc skew_failing_registers {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set inserted 0
-  set depths [dict create]
+  global fix_skew_depths
+  set depths $fix_skew_depths
   for {set pass 1} {$pass <= $fix_skew_passes} {incr pass} {
     set registers {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $fix_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -154,12 +256,13 @@ proc skew_failing_registers {} {
     foreach register $registers {
       set name [get_full_name $register]
       set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock"]
-      if {[llength $clock_pin] != 1 || [at_port $register]} {
+      if {[llength $clock_pin] != 1} {
         if {$pass == 1} {
-          puts "fix: skew: $name left alone ([expr {[llength $clock_pin] != 1 ? "no single clock pin" : "at a port"}])"
+          puts "fix: skew: $name left alone (no single clock pin)"
         }
         continue
       }
+      set port [at_port $register]
       set data_pins [data_inputs $register]
       set output_pins [get_pins -of_objects $register -filter "direction == output"]
       set depth [expr {[dict exists $depths $name] ? [dict get $depths $name] : 0}]
@@ -170,25 +273,27 @@ proc skew_failing_registers {} {
         }
         set setup_out [worst_slack max -from $output_pins]
         set hold_in [worst_slack min -to $data_pins]
-        set arrival [get_property $clock_pin arrival_max_rise]
-        set latest 1e30
-        set clock ""
-        foreach each [get_property $clock_pin clocks] {
-          set clock [get_name $each]
-          if {[dict exists $fix_skew_insertion_limits $clock]} {
-            set latest [expr {min($latest, [dict get $fix_skew_insertion_limits $clock] - $fix_skew_insertion_margin - $fix_skew_step)}]
-          }
-        }
-        if {$latest > 1e29} {
-          puts "fix: skew: $name left alone (no clock with an insertion limit)"
+        set arrival [full_ss_arrival $register]
+        if {$arrival eq ""} {
+          puts "fix: skew: $name left alone (no hold path ends at it in FULL at SS)"
           break
         }
-        if {$setup_out < $fix_setup_margin + $fix_skew_step || $hold_in < $fix_hold_margin + $fix_skew_step || $arrival > $latest} {
-          puts [format "fix: skew: pass %d, %s stays at %d buffers (data in %.1f ps, launch %.1f ps, hold %.1f ps, %s arrival %.1f ps)" $pass $name $depth $setup_in $setup_out $hold_in $clock $arrival]
+        set clock [clock_root $clock_pin]
+        if {$clock eq ""} {
+          puts "fix: skew: $name left alone (no tree root found behind its clock pin)"
+          break
+        }
+        lassign [tree_mean $clock] mean sampled_latest
+        set latest [expr {max([dict get $fix_skew_insertion_limits $clock], $sampled_latest) - $fix_skew_insertion_margin - $fix_skew_step}]
+        if {$port} {
+          set latest [expr {min($latest, $mean - $fix_skew_step)}]
+        }
+        if {$setup_out - $fix_skew_step <= $setup_in || $hold_in < $fix_hold_margin + $fix_skew_step || $arrival > $latest} {
+          puts [format "fix: skew: pass %d, %s%s stays at %d buffers (data in %.1f ps, launch %.1f ps, hold %.1f ps, %s arrival %.1f ps, latest %.1f ps)" $pass $name [expr {$port ? " (at a port)" : ""}] $depth $setup_in $setup_out $hold_in $clock $arrival $latest]
           break
         }
         incr depth
-        set buffer_name "fix_skew_${depth}_[llength [$block getInsts]]"
+        set buffer_name "fix${::fix_round}_skew_${depth}_[llength [$block getInsts]]"
         lassign [[sta::sta_to_db_inst $register] getLocation] x y
         insert_buffer -buffer_cell $fix_skew_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
           -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name $buffer_name -net_name ${buffer_name}_net
@@ -203,11 +308,13 @@ proc skew_failing_registers {} {
       break
     }
   }
+  set fix_skew_depths $depths
   puts "fix: skew: $inserted clock buffers ahead of [dict size $depths] registers that missed the setup margin"
 }
 
 # Swap the hold cells on paths that miss the setup margin for smaller ones, while every hold
-# through them keeps twice the hold margin
+# through them keeps the hold margin (run r33's second trial lost 0.2 ps of FF hold once routed
+# again)
 #
 # The ECO stage buffers hold with a margin of 15 ps, so its delay cells can hold a path back by
 # more than the hold margin needs. On run r33's repair the COMPAT miss at rd_ready ran from the
@@ -241,7 +348,7 @@ proc trim_hold_cells {} {
       set setup_before [worst_slack max -through $pin]
       replace_cell $cell HB${smaller}xp67_ASAP7_75t_$flavor
       set hold_after [worst_slack min -through $pin]
-      if {$hold_after < 2 * $fix_hold_margin} {
+      if {$hold_after < $fix_hold_margin} {
         replace_cell $cell $was
         break
       }
@@ -291,7 +398,12 @@ if {[info exists ::env(FIX_STEP)] && $::env(FIX_STEP) eq "repair"} {
   puts "fix: wire of [$net getName] removed ahead of the repair"
 
   # Slew and capacitance with each mode's case analysis, then setup, then hold
+  # Useful skew first, while every net still has its extracted wire: in run r33 the setup repair
+  # had changed the register port's read multiplexer and estimated it at +23.5 ps (COMPAT,
+  # reg_rdata[5]), and routed it read -33.2 ps, so no register on it was left for the skew step
+  set fix_skew_depths [dict create]
   repair_design -slew_margin $fix_slew_margin -cap_margin $fix_slew_margin
+  skew_failing_registers
   repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100
   trim_hold_cells
   skew_failing_registers
@@ -418,36 +530,52 @@ if {[info exists ::env(FIX_STEP)] && $::env(FIX_STEP) eq "route"} {
 }
 
 # Run one step in a session of its own
-proc run_fix_step {step} {
+proc run_fix_step {step round from to} {
   global fix_threads
   global flow_dir
-  puts [exec env FIX_STEP=$step openroad -no_init -exit -threads $fix_threads flow/fix.tcl |& tee $flow_dir/logs/fix_$step.log]
+  puts [exec env FIX_STEP=$step FIX_ROUND=$round FIX_FROM=$from FIX_TO=$to openroad -no_init -exit -threads $fix_threads flow/fix.tcl |& tee $flow_dir/logs/fix_${step}_$round.log]
 }
 
-# Write each mode's constraints on the ECO stage's database, side by side, as the ECO stage does
-set pipes {}
-foreach each $modes {
-  file delete -force [mode_sdc_file $each]
-  lappend pipes [open "|env ECO_STEP=sdc ECO_MODE=$each ECO_FROM=$fix_from openroad -no_init -exit -threads 4 flow/eco.tcl 2>@1" r]
-}
-foreach pipe $pipes {
-  puts [read $pipe]
-  close $pipe
-}
-foreach each $modes {
-  if {![file exists [mode_sdc_file $each]]} {
-    error "fix: no constraints written for $each"
+# Write each mode's constraints on a database, side by side, as the ECO stage does
+proc write_mode_constraints {from} {
+  global modes
+  set pipes {}
+  foreach each $modes {
+    file delete -force [mode_sdc_file $each]
+    lappend pipes [open "|env ECO_STEP=sdc ECO_MODE=$each ECO_FROM=$from openroad -no_init -exit -threads 4 flow/eco.tcl 2>@1" r]
+  }
+  foreach pipe $pipes {
+    puts [read $pipe]
+    close $pipe
+  }
+  foreach each $modes {
+    if {![file exists [mode_sdc_file $each]]} {
+      error "fix: no constraints written for $each"
+    }
   }
 }
 
-file delete -force $fix_repaired $fix_to
-run_fix_step repair
-if {![file exists $fix_repaired]} {
-  error "fix: the repair wrote no database"
-}
-run_fix_step route
-if {![file exists $fix_to]} {
-  error "fix: the route wrote no database"
+# Each round repairs the routed database that the one before it wrote, on its whole extraction,
+# and routes it again. A second round sees the wires that the first round's repair had only
+# estimated: in run r33 the repair estimated the register port's read multiplexer at +23.5 ps
+# (COMPAT, reg_rdata[5]), and routed it read -33.2 ps, since the nets that the repair changed were
+# routed for up to 84 um on M2 where their estimate assumed the platform's average layer.
+set fix_rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 2}]
+set from $fix_from
+for {set round 1} {$round <= $fix_rounds} {incr round} {
+  set to [expr {$round == $fix_rounds ? $fix_to : "$flow_dir/fix_round$round.odb"}]
+  puts "fix: round $round of $fix_rounds, from $from to $to"
+  write_mode_constraints $from
+  file delete -force $fix_repaired $to
+  run_fix_step repair $round $from $to
+  if {![file exists $fix_repaired]} {
+    error "fix: the repair of round $round wrote no database"
+  }
+  run_fix_step route $round $from $to
+  if {![file exists $to]} {
+    error "fix: the route of round $round wrote no database"
+  }
+  set from $to
 }
 
 # Report every mode on the routed database, side by side

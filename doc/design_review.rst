@@ -77,14 +77,14 @@ covers a finding, it says so.
      - Every path between cclk and a link clock has a 1.0 ns max delay ignoring clock latency and a
        hold false path. Each word is written a source cycle before its pointer moves.
      - The bounds stand in the clock constraints shared by every mode. Run r17's sign-off passed its
-       crossings, exceptions and sdc groups. Run r33's slack group times these paths in every mode,
-       and its worst path (the register port's read multiplexer) is not a crossing.
+       crossings, exceptions and sdc groups. Run r34's slack group times these paths in every mode,
+       and its worst path (first_valid_q to fetch_slot_q[2], inside lclk) is not a crossing.
    * - R8
      - With RVT clock cells the lclk insertion to the west-strip FIFO ends, about 330 um from the
        root, came to about 445 ps against 420 ps, and the tree did not reach the west strip.
      - Serious
      - LVT root chain and tree buffers, the tree covers the west strip, 350 ps budget.
-     - make check-clock-tree on run r33: lclk 438.7 ps from lclk_a and 439.5 ps from lclk_b, over
+     - make check-clock-tree on run r34: lclk 438.2 ps from lclk_a and 439.0 ps from lclk_b, over
        the 420 ps limit. The tree is now the H-tree of T2.
    * - R9
      - A 175 x 228 um die left less room for cells than the flops and CRC units alone need, and the
@@ -219,10 +219,10 @@ delays of its first trial.
      - Pulling the cclk registers into the west strip brought the tree stage to 303 ps, but congested
        the channel south of the SRAM columns (17,782 overflowing edges against 17, run r24), so the
        registers stay east. Routed and extracted, the tree reached 342.0 ps (run r30) and 348.1 ps
-       (run r31), inside the limit, and 350.4 ps once the fix stage had routed it again (run r33),
-       0.4 ps over.
-     - make check-clock-tree on runs r30 (342.0 ps), r31 (348.1 ps) and r33 (350.4 ps, 0.4 ps over
-       the limit).
+       (run r31), inside the limit, 350.4 ps once the fix stage had routed it again (run r33), 0.4
+       ps over, and 348.7 ps after two fix rounds (run r34).
+     - make check-clock-tree on runs r30 (342.0 ps), r31 (348.1 ps), r33 (350.4 ps, 0.4 ps over
+       the limit) and r34 (348.7 ps).
    * - T2
      - The claim that the lclk limit cannot be met did not add up: the first level ran at 0.74 ps per
        um with 124 ps slews at its buffers, and one second-level buffer drove 18 local buffers in 60
@@ -231,10 +231,11 @@ delays of its first trial.
      - Each last-level part repeats its buffer side by side for every 10 local buffers. Splitting the
        first level into two binary levels was tried and was 3 ps slower (run r23). The lclk tree
        reaches about 460 ps at the tree stage and 451.4 ps routed and extracted (run r30), 436.6 ps
-       with the split rule and the SRAMs a leaf stage early (run r31) and 438.7 ps once the fix
-       stage had routed it again (run r33), and the miss stays listed with its cause.
-     - make check-clock-tree on runs r30, r31 and r33 (451.4, 436.6 and 438.7 ps, each over 420 ps),
-       and the tree stage trials of run r23.
+       with the split rule and the SRAMs a leaf stage early (run r31), 438.7 ps once the fix stage
+       had routed it again (run r33) and 438.2 ps after two fix rounds (run r34), and the miss
+       stays listed with its cause.
+     - make check-clock-tree on runs r30, r31, r33 and r34 (451.4, 436.6, 438.7 and 438.2 ps, each
+       over 420 ps), and the tree stage trials of run r23.
    * - T3
      - Skew from unequal loads: split gates left with one register arrived 19 ps before gates with
        twelve, and an SRAM clock pin (25 fF) on a register leaf buffer added about 10 ps and a 53 ps
@@ -242,7 +243,7 @@ delays of its first trial.
      - Moderate
      - A split gate keeps at least 4 registers, and each SRAM clock pin gets a leaf buffer of its
        own that counts in its local group's load.
-     - make check-clock-tree on run r33: skew 55.8 ps for cclk and 67.7 ps for lclk, within 80 ps.
+     - make check-clock-tree on run r34: skew 53.2 ps for cclk and 67.1 ps for lclk, within 80 ps.
    * - T4
      - In SHIFT every crossing between cclk and lclk registers becomes a scan_clk path whose hold on
        the functional input was checked, since the scan flop's hold arc on D does not depend on SE.

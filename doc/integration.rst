@@ -12,10 +12,9 @@ The block is not signed off. Every layout figure on this page names the run that
 come from run r21 (``make gds`` of commit 8579b6c) and the views that run r26 wrote from it; that
 layout missed setup and hold on the ECO stage's own extraction, two DRC markers and the clock tree
 targets, and a sign-off run of its electrical and IR groups alone found 61 pins over the slew limit
-and a static drop of 0.95%. The newest layout is run r33's (``make gds`` of commit ab2db66), whose
-sign-off of slack, electrical and drc missed setup by 33.2 ps in FULL and COMPAT and passed the
-rest, and whose trees miss their insertion limits (cclk 350.4 ps, lclk 438.7 ps); its views have
-not been written. The closing run will replace these figures. Run r17 is the last layout that the
+and a static drop of 0.95%. The newest layout is run r34's (``make gds`` of commit f12299b), whose
+own extraction misses FULL setup by 6.7 ps at two endpoints and meets COMPAT and SHIFT, and whose
+lclk tree misses its insertion limit (438.2 ps against 420); its views have not been written. The closing run will replace these figures. Run r17 is the last layout that the
 whole sign-off command judged.
 
 Hand-off views
@@ -405,9 +404,9 @@ SRAMs at an assumed 3 mW (24 mW in all) because the kit gives no SRAM power view
 therefore draw about 529 mW together.
 
 The specification limits the static drop to 3% on each rail, and the drops of the block and of
-the chip grid add, so the chip's share is what the block leaves. On run r21 (``signoff run --only
-ir,electrical`` on its final database, 3 mW for each SRAM) the worst rail dropped 0.95% (6.6 mV),
-32% of the limit, which leaves the chip grid 2.05%. On run r17, before the grid's vias beside the
+the chip grid add, so the chip's share is what the block leaves. On run r33 (``signoff run --only ir`` on its
+final database, the grid of runs r30 to r34) the worst rail dropped 1.85% (12.9 mV on VSS), 62% of
+the limit, which leaves the chip grid 1.15%. VDD dropped 1.11%. On run r17, before the grid's vias beside the
 SRAMs were added, VSS had dropped 4.45% under reassembly bank 0.
 
 Scan

@@ -552,13 +552,19 @@ extracted final database.
      - 294.6 to 350.4, skew 55.8
      - 371.0 to 438.7, skew 67.7
      - 371.8 to 439.5
+   * - r34, final database
+     - 295.6 to 348.7, skew 53.2
+     - 371.1 to 438.2, skew 67.1
+     - 371.9 to 439.0, skew 67.1
 
-On run r33's final database the cclk tree misses its limit by 0.4 ps and the lclk tree misses 420 ps
-by 18.7 ps from lclk_a and 19.5 ps from lclk_b. Both skews are within 80 ps, and at FF both trees
-pass (cclk 209.7 to 260.7 ps, lclk 266.2 to 320.5 ps). Routed and extracted, the latest lclk
-register of run r31 came 20.5 ps earlier than its tree stage had estimated, and the SRAMs, a leaf
-stage early, were its earliest lclk sinks. Run r33's fix stage routes the clock nets again with
-every other net, and its latest registers came 2.3 ps (cclk) and 2.1 ps (lclk) later than run r31's.
+On run r34's final database the cclk tree meets its limit with 1.3 ps to spare and the lclk tree
+misses 420 ps by 18.2 ps from lclk_a and 19.0 ps from lclk_b. Both skews are within 80 ps, and at FF
+both trees pass (cclk 209.9 to 258.7 ps, lclk 266.1 to 320.4 ps). Routed and extracted, the latest
+lclk register of run r31 came 20.5 ps earlier than its tree stage had estimated, and the SRAMs, a
+leaf stage early, were its earliest lclk sinks. The fix stage routes the clock nets again with
+every other net (run r33: 2.3 ps later for cclk and 2.1 ps for lclk than run r31), and its useful
+skew delays single registers no later than their tree's latest register, so run r34's 413 skew
+buffers left both trees' latest registers in place.
 
 In SHIFT the scan clock reaches the cclk tree at the south edge, and the lclk tree through a branch
 of five BUFx16f buffers over about 400 um, from the scan_clk pin (x 69.9 um on the south edge) to

@@ -1,5 +1,5 @@
 r33: the fix stage, a repair of the ECO stage's residue on its whole extraction
-==============================================================================
+===============================================================================
 
 Run r31's ECO stage repaired every mode on estimates and then routed every net again along the kept
 guides; its routed extraction read FULL and COMPAT -59.6 ps at the register port's read

@@ -19,7 +19,8 @@ gives the tree stage's estimates of two trials on run r27's placement. Run r30 g
 sign-off's slack on the final database of a make run. Run r32, on a branch that
 is not merged, gives the global-route repair's estimates of every mode on run r21's tree database.
 Run r33 gives sign-off's slack on the final database of the new fix stage, run by make on run r31's
-ECO database.
+ECO database. Run r34 gives sign-off's slack on the final database of the fix stage's two rounds, run
+by make on the same ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,13 @@ ECO database.
      - 223.6 x 289.4
      - 0 at run r31's global route; the fix stage's global route of its 635 changed nets printed none
      - 0 in 134 of 667 windows (sign-off, seed 3)
+   * - r34
+     - f12299b (fix stage, two rounds) on run r31's databases up to the ECO stage
+     - fix stage (two rounds, by make), final database and GDS; sign-off slack, electrical and drc groups
+     - 139,936
+     - -6.7 (sign-off; COMPAT and SHIFT met; hold met in every mode, FF +5.8)
+     - -7.6
+     - +4.8 (the stage's extraction)
+     - 223.6 x 289.4
+     - 0 at run r31's global route; the fix stage's global routes of 785 and 322 nets printed none
+     - 0 in 134 of 667 windows (sign-off, seed 4)

@@ -92,8 +92,8 @@ set fix_skew_depth 3
 # r33).
 set fix_skew_step 16
 # A delayed register stays this far inside its tree's insertion limit at SS (specification, section
-# Clock trees), or inside the latest of the tree's sampled registers where the tree already misses
-# its limit, so that useful skew never makes a tree's latest register later. The limits are keyed
+# Clock trees), or inside the tree's latest register where the tree already misses its limit, so
+# that useful skew never makes a tree's latest register later. The limits are keyed
 # by the root cell of each tree, since the clocks that a pin carries depend on the mode.
 set fix_skew_insertion_limits {u_cclk_test_mux.u_ao 350 u_lclk_test_mux.u_ao 420}
 set fix_skew_insertion_margin 5
@@ -181,18 +181,13 @@ proc full_ss_arrival {register} {
 }
 
 # The mean and the latest arrival in FULL at SS over the registers of the tree with the given root
-# cell, from
-# every 64th register of the design (about 110 of cclk's and 440 of lclk's registers, whose
-# arrivals spread over about 60 ps), worked out once for every tree
+# cell, worked out once for every tree. In run r34 a sample of every 64th register put the lclk
+# tree's latest at 432.2 ps against 438.7 ps for the whole tree, which held fetch_slot_q[2] back.
 proc tree_mean {root} {
   if {![info exists ::fix_tree_means]} {
     set started [clock seconds]
     set sums [dict create]
-    set index 0
     foreach register [all_registers -edge_triggered] {
-      if {[incr index] % 64 != 0} {
-        continue
-      }
       set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock"]
       if {[llength $clock_pin] != 1} {
         continue
@@ -212,11 +207,11 @@ proc tree_mean {root} {
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       set latest [tcl::mathfunc::max {*}$arrivals]
       dict set ::fix_tree_means $each [list $mean $latest]
-      puts [format "fix: skew: tree %s arrival in FULL at SS over %d sampled registers: mean %.1f ps, latest %.1f ps (%d s)" $each [llength $arrivals] $mean $latest [expr {[clock seconds] - $started}]]
+      puts [format "fix: skew: tree %s arrival in FULL at SS over %d registers: mean %.1f ps, latest %.1f ps (%d s)" $each [llength $arrivals] $mean $latest [expr {[clock seconds] - $started}]]
     }
   }
   if {![dict exists $::fix_tree_means $root]} {
-    error "fix: skew: no sampled register of the tree at $root"
+    error "fix: skew: no register of the tree at $root"
   }
   return [dict get $::fix_tree_means $root]
 }
@@ -283,8 +278,8 @@ proc skew_failing_registers {} {
           puts "fix: skew: $name left alone (no tree root found behind its clock pin)"
           break
         }
-        lassign [tree_mean $clock] mean sampled_latest
-        set latest [expr {max([dict get $fix_skew_insertion_limits $clock], $sampled_latest) - $fix_skew_insertion_margin - $fix_skew_step}]
+        lassign [tree_mean $clock] mean tree_latest
+        set latest [expr {max([dict get $fix_skew_insertion_limits $clock], $tree_latest) - $fix_skew_insertion_margin - $fix_skew_step}]
         if {$port} {
           set latest [expr {min($latest, $mean - $fix_skew_step)}]
         }

@@ -148,3 +148,27 @@ What was not done
 - The hand-off views were not written from this database.
 - The tree bound of this run came from a sample of every 64th register; see the third round
   below.
+
+A third round outside make
+--------------------------
+
+flow/fix.tcl of the next commit reads every register for the tree bounds (16 s for 34,865
+registers) instead of every 64th. With it, one more round ran on this run's final fix database
+(``FIX_FROM=build/flow/fix.odb FIX_TO=build/flow/fix_round3.odb FIX_ROUNDS=1 openroad -no_init
+-exit flow/fix.tcl`` in the second checkout, outside make, beside this run's sign-off):
+
+.. code-block:: text
+
+   fix: skew: tree u_cclk_test_mux.u_ao arrival in FULL at SS over 6947 registers: mean 325.7 ps, latest 348.7 ps (16 s)
+   fix: skew: tree u_lclk_test_mux.u_ao arrival in FULL at SS over 27918 registers: mean 411.5 ps, latest 437.4 ps (16 s)
+   fix: skew: 81 clock buffers ahead of 104 registers that missed the setup margin
+   fix: repair added 97 cells, removed 0 and changed 29
+   eco: fix after repair, FULL, SS setup 3.5 ps (0 failing), SS hold 27.9 ps (0 failing), FF setup 212.5 ps (0 failing), FF hold 5.8 ps (0 failing)
+   eco: fix_round3, FULL, SS setup 4.9 ps (0 failing), SS hold 27.2 ps (0 failing), FF setup 211.0 ps (0 failing), FF hold 5.1 ps (0 failing)
+   eco: fix_round3, COMPAT, SS setup 10.6 ps (0 failing), SS hold 27.2 ps (0 failing), FF setup 213.4 ps (0 failing), FF hold 5.1 ps (0 failing)
+   eco: fix_round3, SHIFT, SS setup 253.3 ps (0 failing), SS hold 27.2 ps (0 failing), FF setup 524.1 ps (0 failing), FF hold 5.1 ps (0 failing)
+
+On its own extraction every mode meets setup and hold at SS and FF (FULL +4.9 ps at fetch_slot_q[2],
+FF hold +5.1 ps). The round took 3,708 s. Its database is not a make result: make with the next
+commit's fix.tcl runs the tree bounds from every register in both rounds, which this database's
+first two rounds did not. Sign-off has not judged it.

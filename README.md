@@ -139,5 +139,11 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   more (run r31: placement 16 minutes, tree stage 31, global route 21, detailed route 47, ECO
   stage 119; run r34: fix stage 128), so `make signoff` from a clean checkout does not fit in one
   session.
+- A CONTROL write whose access cycle meets the fall of crst_n updates CONTROL.rate (which a cclk
+  reset keeps) without reg_ack, and the write is carried out again after the reset if the request
+  is held. This was read from the RTL, not simulated, and the interface does not describe it.
+- The interface leaves out two ordering cases that were not confirmed from the RTL: whether the
+  receiver can drop a response as unmatched when links n and n + 4 answer together, and how many
+  commands are taken before wr_ready and rd_ready fall once the request pool runs out.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.
 - The two Icarus benches (tests/) repeat their clock and register-port code.

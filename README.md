@@ -51,7 +51,9 @@ of its slack, electrical and drc groups passed COMPAT and SHIFT, every hold, eve
 capacitance limit and DRC in the windows it drew (seed 4), and missed FULL setup by 6.7 ps on two
 endpoints of the first_valid_q to fetch_slot_q loop (run r33: 33.2 ps in FULL and COMPAT). Its cclk
 tree meets 350 ps again (348.7 ps), and its lclk tree misses 420 ps by 18.2 ps
-(runs/r34-fix-rounds.rst). Its clocks group and the other groups have not run; run r31's clocks
+(runs/r34-fix-rounds.rst). A third fix round, run outside make on run r34's fix database with the
+tree bounds of commit 56f7e50, met setup and hold in every mode on its own extraction (FULL +4.9
+ps); it is not a make result. Run r34's clocks group and the other groups have not run; run r31's clocks
 group, on the same trees before the fix stage, passed, and run r33's ir group passed on the same
 grid.
 

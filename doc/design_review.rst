@@ -254,9 +254,9 @@ delays of its first trial.
        chain check proves that every scan flop's enable comes from scan_en. The delay chain stays
        for the port registers, which must shift near one mean edge, and is built of SLVT buffers
        like the trees; the tree stage prints its balance at FF as well as at SS.
-     - Run r33's sign-off slack group meets every SHIFT hold. make check-scan-chains checks that
-       every scan enable comes from scan_en, last recorded on run r17's layout, before the chains
-       were reordered.
+     - The sign-off slack groups of runs r33 and r34 meet every SHIFT hold. make
+       check-scan-chains checks that every scan enable comes from scan_en, last recorded on run
+       r17's layout, before the chains were reordered.
    * - T5
      - At FF a chain that steps from an early leaf to a late one tolerates only about 8 ps of skew on
        its scan input, against about 30 ps between leaves.
@@ -267,7 +267,7 @@ delays of its first trial.
        the rest SRAM inputs and port inputs. The SRAMs now hang on local buffers, a leaf stage early,
        and the repair added 5,998.
      - Run r29 (largest step to a later flop 10.1 ps, 5,998 hold buffers). The sign-off slack groups
-       of runs r31 and r33 meet SHIFT hold at FF.
+       of runs r31, r33 and r34 meet SHIFT hold at FF.
    * - T6
      - The plan's part sizes, extraction figures, scan chain counts and the SHIFT column of the port
        table were wrong.

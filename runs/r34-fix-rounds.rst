@@ -171,4 +171,17 @@ registers) instead of every 64th. With it, one more round ran on this run's fina
 On its own extraction every mode meets setup and hold at SS and FF (FULL +4.9 ps at fetch_slot_q[2],
 FF hold +5.1 ps). The round took 3,708 s. Its database is not a make result: make with the next
 commit's fix.tcl runs the tree bounds from every register in both rounds, which this database's
-first two rounds did not. Sign-off has not judged it.
+first two rounds did not. It is run r35 in the runs table.
+
+Its finish stage (flow/finish.tcl) and GDS ran by hand in a folder of their own, and sign-off's
+slack group judged it (``signoff run signoff/caprera_mls.toml --only slack -j 4 -D flow=FOLDER``):
+
+.. code-block:: text
+
+   FAIL  slack        63 of 64 items passed, 1864 s
+           fail pending/*: nothing fails under the pending row caprera_mls:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.00494 hold_slack_ns=0.005094
+
+Every setup and hold item passed in every mode at every corner (setup +4.9 ps, hold +5.1 ps). The
+one failure is the pending row itself, which stays because it describes run r34, the make layout.
+The electrical, drc, clocks and other groups did not run on this database.

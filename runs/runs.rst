@@ -20,7 +20,8 @@ sign-off's slack on the final database of a make run. Run r32, on a branch that
 is not merged, gives the global-route repair's estimates of every mode on run r21's tree database.
 Run r33 gives sign-off's slack on the final database of the new fix stage, run by make on run r31's
 ECO database. Run r34 gives sign-off's slack on the final database of the fix stage's two rounds, run
-by make on the same ECO database.
+by make on the same ECO database. Run r35 gives sign-off's slack on a third fix round run outside make on run r34's
+database.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +376,13 @@ by make on the same ECO database.
      - 223.6 x 289.4
      - 0 at run r31's global route; the fix stage's global routes of 785 and 322 nets printed none
      - 0 in 134 of 667 windows (sign-off, seed 4)
+   * - r35
+     - 56f7e50's fix.tcl, one round outside make on run r34's fix database
+     - third fix round, finish and GDS by hand; sign-off slack group
+     - 139,936
+     - +4.9 (sign-off; every mode and corner met, hold +5.1)
+     - 0
+     - +10.6 (the stage's extraction)
+     - 223.6 x 289.4
+     - not reported (global route of the changed nets printed none)
+     - not run

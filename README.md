@@ -53,7 +53,8 @@ endpoints of the first_valid_q to fetch_slot_q loop (run r33: 33.2 ps in FULL an
 tree meets 350 ps again (348.7 ps), and its lclk tree misses 420 ps by 18.2 ps
 (runs/r34-fix-rounds.rst). A third fix round, run outside make on run r34's fix database with the
 tree bounds of commit 56f7e50, met setup and hold in every mode on its own extraction (FULL +4.9
-ps); it is not a make result. Run r34's clocks group and the other groups have not run; run r31's clocks
+ps), and sign-off's slack group passed every setup and hold item on it (run r35: setup +4.9 ps,
+hold +5.1 ps); it is not a make result, and its other groups have not run. Run r34's clocks group and the other groups have not run; run r31's clocks
 group, on the same trees before the fix stage, passed, and run r33's ir group passed on the same
 grid.
 

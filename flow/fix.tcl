@@ -555,11 +555,49 @@ proc write_mode_constraints {from} {
 # estimated: in run r33 the repair estimated the register port's read multiplexer at +23.5 ps
 # (COMPAT, reg_rdata[5]), and routed it read -33.2 ps, since the nets that the repair changed were
 # routed for up to 84 um on M2 where their estimate assumed the platform's average layer.
-set fix_rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 2}]
+#
+# FIX_ROUNDS is the most rounds that the stage runs. A round's routed database that has no failing
+# setup or hold endpoint in any mode at SS or FF on its own extraction ends the stage early: run
+# r34's two rounds left FULL at -6.7 ps, and a third round (run r35, outside make) met every mode,
+# but each round takes about an hour.
+set fix_rounds [expr {[info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 3}]
+
+# The failing endpoints of every mode on a routed database, from one report session per mode
+proc routed_failing {odb} {
+  global modes
+  set pipes {}
+  foreach mode $modes {
+    lappend pipes [open "|env ECO_STEP=report ECO_MODE=$mode ECO_FROM=$odb openroad -no_init -exit -threads 4 flow/eco.tcl 2>@1" r]
+  }
+  set text ""
+  foreach pipe $pipes {
+    set output [read $pipe]
+    puts $output
+    close $pipe
+    append text $output
+  }
+  set stage [file rootname [file tail $odb]]
+  set failing 0
+  foreach mode $modes {
+    set lines [regexp -all -inline -line "^eco: $stage, $mode, .*\$" $text]
+    if {[llength $lines] != 1} {
+      error "fix: [llength $lines] report lines for $mode on $odb, one expected"
+    }
+    set counts [regexp -all -inline {\((\d+) failing\)} [lindex $lines 0]]
+    if {[llength $counts] != 8} {
+      error "fix: the report line of $mode on $odb gives [expr {[llength $counts] / 2}] figures, four expected"
+    }
+    foreach {all count} $counts {
+      incr failing $count
+    }
+  }
+  return $failing
+}
+
 set from $fix_from
 for {set round 1} {$round <= $fix_rounds} {incr round} {
   set to [expr {$round == $fix_rounds ? $fix_to : "$flow_dir/fix_round$round.odb"}]
-  puts "fix: round $round of $fix_rounds, from $from to $to"
+  puts "fix: round $round of at most $fix_rounds, from $from to $to"
   write_mode_constraints $from
   file delete -force $fix_repaired $to
   run_fix_step repair $round $from $to
@@ -571,6 +609,15 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     error "fix: the route of round $round wrote no database"
   }
   set from $to
+  if {$round < $fix_rounds} {
+    set failing [routed_failing $to]
+    puts "fix: round $round leaves $failing failing endpoints over every mode at SS and FF"
+    if {$failing == 0} {
+      file copy -force $to $fix_to
+      puts "fix: round $round meets every mode; no further round"
+      break
+    }
+  }
 }
 
 # Report every mode on the routed database, side by side

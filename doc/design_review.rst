@@ -77,14 +77,15 @@ covers a finding, it says so.
      - Every path between cclk and a link clock has a 1.0 ns max delay ignoring clock latency and a
        hold false path. Each word is written a source cycle before its pointer moves.
      - The bounds stand in the clock constraints shared by every mode. Run r17's sign-off passed its
-       crossings, exceptions and sdc groups. Run r34's slack group times these paths in every mode,
-       and its worst path (first_valid_q to fetch_slot_q[2], inside lclk) is not a crossing.
+       crossings, exceptions and sdc groups, and run r36's whole sign-off run passed its crossings
+       group. The slack groups of runs r34 and r36 time these paths in every mode, and run r34's
+       worst path (first_valid_q to fetch_slot_q[2], inside lclk) is not a crossing.
    * - R8
      - With RVT clock cells the lclk insertion to the west-strip FIFO ends, about 330 um from the
        root, came to about 445 ps against 420 ps, and the tree did not reach the west strip.
      - Serious
      - LVT root chain and tree buffers, the tree covers the west strip, 350 ps budget.
-     - make check-clock-tree on run r34: lclk 438.2 ps from lclk_a and 439.0 ps from lclk_b, over
+     - make check-clock-tree on run r36: lclk 437.9 ps from lclk_a and 438.7 ps from lclk_b, over
        the 420 ps limit. The tree is now the H-tree of T2.
    * - R9
      - A 175 x 228 um die left less room for cells than the flops and CRC units alone need, and the
@@ -220,9 +221,9 @@ delays of its first trial.
        the channel south of the SRAM columns (17,782 overflowing edges against 17, run r24), so the
        registers stay east. Routed and extracted, the tree reached 342.0 ps (run r30) and 348.1 ps
        (run r31), inside the limit, 350.4 ps once the fix stage had routed it again (run r33), 0.4
-       ps over, and 348.7 ps after two fix rounds (run r34).
+       ps over, 348.7 ps after two fix rounds (run r34) and 348.9 ps after one (run r36).
      - make check-clock-tree on runs r30 (342.0 ps), r31 (348.1 ps), r33 (350.4 ps, 0.4 ps over
-       the limit) and r34 (348.7 ps).
+       the limit), r34 (348.7 ps) and r36 (348.9 ps).
    * - T2
      - The claim that the lclk limit cannot be met did not add up: the first level ran at 0.74 ps per
        um with 124 ps slews at its buffers, and one second-level buffer drove 18 local buffers in 60
@@ -232,10 +233,10 @@ delays of its first trial.
        first level into two binary levels was tried and was 3 ps slower (run r23). The lclk tree
        reaches about 460 ps at the tree stage and 451.4 ps routed and extracted (run r30), 436.6 ps
        with the split rule and the SRAMs a leaf stage early (run r31), 438.7 ps once the fix stage
-       had routed it again (run r33) and 438.2 ps after two fix rounds (run r34), and the miss
-       stays listed with its cause.
-     - make check-clock-tree on runs r30, r31, r33 and r34 (451.4, 436.6, 438.7 and 438.2 ps, each
-       over 420 ps), and the tree stage trials of run r23.
+       had routed it again (run r33), 438.2 ps after two fix rounds (run r34) and 437.9 ps after
+       one (run r36), and the miss stays listed with its cause.
+     - make check-clock-tree on runs r30, r31, r33, r34 and r36 (451.4, 436.6, 438.7, 438.2 and
+       437.9 ps, each over 420 ps), and the tree stage trials of run r23.
    * - T3
      - Skew from unequal loads: split gates left with one register arrived 19 ps before gates with
        twelve, and an SRAM clock pin (25 fF) on a register leaf buffer added about 10 ps and a 53 ps
@@ -243,7 +244,7 @@ delays of its first trial.
      - Moderate
      - A split gate keeps at least 4 registers, and each SRAM clock pin gets a leaf buffer of its
        own that counts in its local group's load.
-     - make check-clock-tree on run r34: skew 53.2 ps for cclk and 67.1 ps for lclk, within 80 ps.
+     - make check-clock-tree on run r36: skew 53.5 ps for cclk and 65.7 ps for lclk, within 80 ps.
    * - T4
      - In SHIFT every crossing between cclk and lclk registers becomes a scan_clk path whose hold on
        the functional input was checked, since the scan flop's hold arc on D does not depend on SE.
@@ -254,9 +255,9 @@ delays of its first trial.
        chain check proves that every scan flop's enable comes from scan_en. The delay chain stays
        for the port registers, which must shift near one mean edge, and is built of SLVT buffers
        like the trees; the tree stage prints its balance at FF as well as at SS.
-     - The sign-off slack groups of runs r33 and r34 meet every SHIFT hold. make
-       check-scan-chains checks that every scan enable comes from scan_en, last recorded on run
-       r17's layout, before the chains were reordered.
+     - The sign-off slack groups of runs r33, r34 and r36 meet every SHIFT hold. make
+       check-scan-chains checks that every scan enable comes from scan_en, and passed on run r36's
+       final database (16 chains, 34,991 scan flops).
    * - T5
      - At FF a chain that steps from an early leaf to a late one tolerates only about 8 ps of skew on
        its scan input, against about 30 ps between leaves.
@@ -267,7 +268,7 @@ delays of its first trial.
        the rest SRAM inputs and port inputs. The SRAMs now hang on local buffers, a leaf stage early,
        and the repair added 5,998.
      - Run r29 (largest step to a later flop 10.1 ps, 5,998 hold buffers). The sign-off slack groups
-       of runs r31, r33 and r34 meet SHIFT hold at FF.
+       of runs r31, r33, r34 and r36 meet SHIFT hold at FF.
    * - T6
      - The plan's part sizes, extraction figures, scan chain counts and the SHIFT column of the port
        table were wrong.

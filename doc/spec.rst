@@ -556,15 +556,19 @@ extracted final database.
      - 295.6 to 348.7, skew 53.2
      - 371.1 to 438.2, skew 67.1
      - 371.9 to 439.0, skew 67.1
+   * - r36, final database
+     - 295.4 to 348.9, skew 53.5
+     - 372.2 to 437.9, skew 65.7
+     - 373.0 to 438.7, skew 65.7
 
-On run r34's final database the cclk tree meets its limit with 1.3 ps to spare and the lclk tree
-misses 420 ps by 18.2 ps from lclk_a and 19.0 ps from lclk_b. Both skews are within 80 ps, and at FF
-both trees pass (cclk 209.9 to 258.7 ps, lclk 266.1 to 320.4 ps). Routed and extracted, the latest
+On run r36's final database the cclk tree meets its limit with 1.1 ps to spare and the lclk tree
+misses 420 ps by 17.9 ps from lclk_a and 18.7 ps from lclk_b. Both skews are within 80 ps, and at FF
+both trees pass (cclk 209.7 to 258.8 ps, lclk 267.4 to 319.9 ps). Routed and extracted, the latest
 lclk register of run r31 came 20.5 ps earlier than its tree stage had estimated, and the SRAMs, a
 leaf stage early, were its earliest lclk sinks. The fix stage routes the clock nets again with
 every other net (run r33: 2.3 ps later for cclk and 2.1 ps for lclk than run r31), and its useful
-skew delays single registers no later than their tree's latest register, so run r34's 413 skew
-buffers left both trees' latest registers in place.
+skew delays single registers no later than their tree's latest register, so the 413 skew buffers
+of run r34 and of run r36 left both trees' latest registers in place.
 
 In SHIFT the scan clock reaches the cclk tree at the south edge, and the lclk tree through a branch
 of five BUFx16f buffers over about 400 um, from the scan_clk pin (x 69.9 um on the south edge) to

@@ -8,14 +8,25 @@ of the slice sits in the block's north-east keep-out. Ports, packets and registe
 in the page *Caprera-MLS interface*, and the floorplan and clocking in the page *Caprera-MLS
 specification*.
 
-The block is not signed off. Every layout figure on this page names the run that made it, and most
-come from run r21 (``make gds`` of commit 8579b6c) and the views that run r26 wrote from it; that
-layout missed setup and hold on the ECO stage's own extraction, two DRC markers and the clock tree
-targets, and a sign-off run of its electrical and IR groups alone found 61 pins over the slew limit
-and a static drop of 0.95%. The newest layout is run r34's (``make gds`` of commit f12299b), whose
-own extraction misses FULL setup by 6.7 ps at two endpoints and meets COMPAT and SHIFT, and whose
-lclk tree misses its insertion limit (438.2 ps against 420); its views have not been written. The closing run will replace these figures. Run r17 is the last layout that the
-whole sign-off command judged.
+The block is not signed off, and no layout of it has passed sign-off. Every layout figure on this
+page names the run that made it. The newest layout is run r36 (``make gds`` of commit 606a994 on
+run r31's databases up to the ECO stage), and the views below were written from its final
+database. The fix stage of run r36 ran one round, after which its own extraction met setup and
+hold in every mode at SS and FF (FULL setup +3.7 ps and COMPAT +8.2 ps at SS, hold +4.2 ps at FF).
+Its cclk tree meets the 350 ps insertion limit (348.9 ps at SS), and its lclk tree misses the 420
+ps limit at SS with 437.9 ps from lclk_a and 438.7 ps from lclk_b. Without fill, decap and tap
+cells, its 171,056 cells and eight SRAMs cover 64.63% of the core outside the keep-out.
+
+Sign-off judged run r36 by ``make signoff`` in the checkout that built it. Every setup and hold
+check of its slack group passed in FULL, COMPAT and SHIFT at SS, TT and FF (setup at SS +3.7 ps in
+FULL and +11.3 ps in COMPAT, hold +4.2 ps at FF), and so did its electrical (slew and
+capacitance), lvs, drc, power, crossings and corners groups. The disk filled up during that
+command, and its sdc, exceptions, clocks and constrained groups ended in error without a verdict.
+Run again on their own, the sdc, exceptions, clocks and constrained groups passed. So did the ir group (VSS 1.84%, VDD 1.10%). Its routing, levels, goals, faults and record
+groups had not ended when this page was written, so the block has no whole sign-off verdict.
+
+Where run r36 gives no figure, the older run that made one is named. Power comes from run r17,
+which is also the last layout that the whole sign-off command judged (SIGNOFF FAIL).
 
 Hand-off views
 --------------
@@ -65,6 +76,53 @@ view that fails, and ends with one line for each file. The logs are in ``build/h
      - caprera_mls_full.sdc, caprera_mls_compat.sdc, caprera_mls_shift.sdc
      - One resolved file for each mode
      - Clock count, and a delay on every port that needs one
+
+Run r36's views were written by ``make handoff`` with FLOW_DIR naming run r36's build folder, and
+each check printed these figures (logs ``gds_check.log``, ``lef_check.log``, ``netlist.log``,
+``liberty_*.log`` and ``sdc_*.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Run r36
+     - Check
+   * - caprera_mls.gds
+     - 294,634,804 bytes, 835,491 instances (656,227 fill and 8,200 tap cells)
+     - Passed, every cell count as in the DEF
+   * - caprera_mls.lef
+     - 271,993 bytes, 1,752 pins, M1 to M7 obstructed over the whole block, keep-out on 10 layers
+     - Written in 15 s, passed against the DEF
+   * - caprera_mls.v
+     - 1,752 ports, 835,491 instances
+     - Passed in 12 s
+   * - caprera_mls_sim.v
+     - 1,750 ports, 171,064 instances (664,427 fill and tap cells left out, no decap cells)
+     - Passed
+   * - caprera_mls_ss.spef, caprera_mls_ff.spef
+     - 173,978 nets each, extracted from the routed layout
+     - Passed, in the FULL session of each corner
+   * - caprera_mls_full_ss.lib
+     - 1,752 pins (3 constant), 911 setup, 905 hold and 834 clock-to-output arcs
+     - Passed in 214 s, 38 arcs compared, largest difference 0.06 ps (tx_ctl[5] fall at 4 fF)
+   * - caprera_mls_full_ff.lib
+     - 1,752 pins (3 constant), 911 setup, 905 hold and 834 clock-to-output arcs
+     - Passed in 217 s, 38 arcs compared, largest difference 0.13 ps (scan_out[15] fall at 10 fF)
+   * - caprera_mls_compat_ss.lib
+     - 1,752 pins (3 constant), 911 setup, 905 hold and 834 clock-to-output arcs
+     - Passed in 158 s, 38 arcs compared, largest difference 0.06 ps (tx_ctl[5] fall at 4 fF)
+   * - caprera_mls_compat_ff.lib
+     - 1,752 pins (3 constant), 911 setup, 905 hold and 834 clock-to-output arcs
+     - Passed in 156 s, 38 arcs compared, largest difference 0.13 ps (scan_out[15] rise at 10 fF)
+   * - caprera_mls_full.sdc
+     - 4 clocks, 909 input and 835 output ports delayed, 3 case analyses, 12 exceptions
+     - Passed in 132 s
+   * - caprera_mls_compat.sdc
+     - 4 clocks, 909 input and 835 output ports delayed, 3 case analyses, 12 exceptions
+     - Passed in 135 s
+   * - caprera_mls_shift.sdc
+     - 4 clocks, 909 input and 835 output ports delayed, 2 case analyses, 13 exceptions
+     - Passed in 118 s
 
 ``make handoff FAULT=1 -k`` gives each check a damaged copy of its view (a pin moved to the other
 edge and the keep-out left open on Pad, one fill cell removed, one instance and one port renamed,
@@ -116,8 +174,9 @@ of the keep-out, so the PLL outputs reach them along the outside of that edge.
 Pin map
 -------
 
-Every signal pin is a rectangle 24 nm wide that reaches 84 nm into the block from its edge. The
-table follows the lines that the abstract's check prints in ``make handoff`` on run r21's final
+Every signal pin on M4 and M5 is a rectangle 24 nm wide that reaches 84 nm into the block from its
+edge, and every pin on M6 is 32 nm wide and reaches 69 nm, as run r36's final DEF gives them. The
+table follows the lines that the abstract's check printed in ``make handoff`` on run r36's final
 database.
 
 .. list-table::
@@ -129,13 +188,14 @@ database.
      - Ports, along the edge
    * - East
      - M4 and M6
-     - 892 on M4, 148 on M6
+     - 546 on M4, 494 on M6
      - tx_data, tx_ctl, rx_data and rx_ctl of links 0 to 7, from south to north, each link in its own
-       band between y 23.0 and 229.5 um
+       band between y 2.8 and 246.6 um
    * - West
      - M4 and M6
-     - 407 on M4, 184 on M6
-     - eg_* from y 110.3 to 129.4 um, rd_* from 142.5 to 147.1 um, wr_* from 148.4 to 168.2 um
+     - 288 on M4, 303 on M6
+     - eg_* from y 3.1 to 129.9 um, rd_* from 130.4 to 147.4 um, wr_* from 147.9 to 286.4 um, each
+       bus in bit order from south to north
    * - North
      - M5
      - 2
@@ -152,8 +212,9 @@ database.
      - 21 straps each, 0.544 um wide at a 10.8 um pitch, running north to south from y 2.15 um
        to 287.29 um (249.37 um under the keep-out)
 
-Each link's 130 pins (tx_data, rx_data, tx_ctl and rx_ctl of that link) lie in a band of about 10
-um on the east edge, as run r21's final DEF places them.
+Each link's 130 pins (tx_data, rx_data, tx_ctl and rx_ctl of that link) lie in a band of about 30
+um on the east edge, as run r36's final DEF places them. The band of link 7 ends 2.8 um below the
+keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -168,14 +229,14 @@ um on the east edge, as run r21's final DEF places them.
      - 6
      - 7
    * - y (um)
-     - 23.0 to 32.3
-     - 53.5 to 62.9
-     - 84.1 to 93.5
-     - 114.8 to 124.2
-     - 143.4 to 154.8
-     - 155.9 to 168.3
-     - 186.5 to 198.9
-     - 217.2 to 229.5
+     - 2.8 to 32.7
+     - 33.4 to 63.3
+     - 64.0 to 93.8
+     - 94.6 to 124.4
+     - 125.2 to 154.9
+     - 155.6 to 185.5
+     - 186.1 to 216.0
+     - 216.7 to 246.6
 
 The specification allows M7 for the north and south pins too, and the layout uses M5 alone there.
 Connect your grid to the M7 straps from M8.
@@ -211,10 +272,10 @@ cclk is asynchronous to both link clocks, and the block selects between lclk_a a
 Drive both link clocks whenever the block is out of block reset. The PHYs must be timed against the
 link clock that the block has selected.
 
-The table gives the insertion delay from each clock port to the block's registers, SRAM clock pins
-included, as the clock tree check measured it on run r21's final database in run r26 (extracted,
-late rising arrival with the 5% derate). To balance the top to the block, aim the PHY and manager clocks at the
-mean.
+The table gives the insertion delay and skew from each clock port to the block's registers, SRAM
+clock pins included, as the clock tree check (``make check-clock-tree``) measured them on run r36's
+final database (extracted, late rising arrival with the 5% derate). To balance the top to the
+block, aim the PHY and manager clocks at the mean.
 
 .. list-table::
    :header-rows: 1
@@ -224,34 +285,40 @@ mean.
      - Registers
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
+     - Skew SS / FF (ps)
    * - FULL
      - cclk
      - 6,971
-     - 340.9 / 358.8 / 383.0
-     - 210.5 / 238.5 / 257.7
+     - 295.4 / 325.3 / 348.9
+     - 209.7 / 237.5 / 258.8
+     - 53.5 / 49.1
    * - FULL
      - lclk_a
      - 28,115
-     - 457.1 / 528.3 / 574.0
-     - 294.5 / 352.2 / 401.5
+     - 372.2 / 411.5 / 437.9
+     - 267.4 / 296.6 / 319.9
+     - 65.7 / 52.6
    * - COMPAT
      - cclk
      - 6,971
-     - 340.9 / 358.8 / 383.0
-     - 210.5 / 238.5 / 257.7
+     - 295.4 / 325.3 / 348.9
+     - 209.7 / 237.5 / 258.8
+     - 53.5 / 49.1
    * - COMPAT
      - lclk_b
      - 28,115
-     - 456.7 / 527.9 / 573.5
-     - 294.2 / 351.9 / 401.1
+     - 373.0 / 412.3 / 438.7
+     - 267.6 / 296.9 / 320.2
+     - 65.7 / 52.6
 
-These figures miss the specification's insertion limits (350 ps for cclk and 420 ps for lclk at
-SS) and its 80 ps lclk skew, and the closing run will change them. The timing models carry a
-minimum and maximum clock tree path for each clock, without the derate (run r21 at SS: cclk 300.6
-and 359.5 ps, lclk_a 535.8 ps at most in FULL). Two lclk_a and two lclk_b flops, the link clock
-multiplexer's own synchronizers, sit ahead of the multiplexer. The minimum path of lclk_a and
-lclk_b (about 22 ps at SS) is theirs, and so is the whole path of the clock that the mode does not
-select.
+On run r36 the cclk tree meets the specification's 350 ps insertion limit and both trees meet its
+80 ps skew limit in each mode. The lclk tree misses the 420 ps insertion limit at SS by 17.9 ps
+from lclk_a and 18.7 ps from lclk_b, and a later layout may change these figures. The timing models
+carry a minimum and maximum clock tree path for each clock, without the derate (run r36 at SS in
+FULL, rising edge: cclk 265.6 and 328.0 ps, lclk_a 406.9 ps at most). Two lclk_a and two lclk_b
+flops, the link clock multiplexer's own synchronizers, sit ahead of the multiplexer. The minimum
+path of lclk_a and lclk_b (about 22 ps at SS) is theirs, and so is the whole path of the clock that
+the mode does not select.
 
 Port budgets and loads
 ----------------------
@@ -310,8 +377,10 @@ timing models leave that driver out, so your own drivers count once.
 The PHYs abut the east edge with no routing between, so each side owns 40% of the lclk period.
 Across the slice the manager gets 50% of cclk on each side of wr_*, rd_* and eg_*. Every path
 between cclk and either link clock, and every path from a reset input, is bounded by a 1.0 ns max
-delay that ignores clock latency, with a hold false path. These are the only exceptions on crossings, and each
-has its reason written in the committed constraints.
+delay that ignores clock latency, with a hold false path. These are the only exceptions on
+crossings. In SHIFT, hold is also left unchecked between registers at the flops' functional data
+inputs, because scan_en selects the scan input there, while paths from the ports keep their hold
+checks. Each exception has its reason written in the committed constraints.
 
 .. list-table::
    :header-rows: 1
@@ -390,9 +459,9 @@ running through the switch.
      - rate_active (bit 2) equals the new rate and switching (bit 3) is 0
 
 The switch must end within 20 lclk_b cycles of the write's acknowledge, with no lclk phase under
-500 ps. The rate-switch simulation of run r26 on run r21's routed netlist (Icarus, four-state, zero
-delay, five switches each way) took 5.0 lclk_b cycles for every switch, with 500 ps as the shortest
-lclk phase.
+500 ps. The rate-switch simulation on run r36's routed netlist (``make rate-switch-netlist``,
+Icarus, four-state, zero delay, five switches each way) took 5.0 lclk_b cycles for every switch,
+and the shortest of its 901 lclk phases was 500 ps.
 
 Power and IR drop
 -----------------
@@ -401,22 +470,26 @@ The block's supplies are VDD and VSS on its M7 straps. The sign-off run of run r
 132.2 mW on the sustained workload (the bench's workload run, FULL at 1.0 GHz, random addresses),
 with its final netlist and parasitics. This is an estimate, since it counts each of the eight
 SRAMs at an assumed 3 mW (24 mW in all) because the kit gives no SRAM power view. The four copies
-therefore draw about 529 mW together.
+therefore draw about 529 mW together. The power group of run r36's whole sign-off run passed (6 of
+6 items), and its summary line gives no total, so run r17's figure stands here.
 
 The specification limits the static drop to 3% on each rail, and the drops of the block and of
-the chip grid add, so the chip's share is what the block leaves. On run r33 (``signoff run --only ir`` on its
-final database, the grid of runs r30 to r34) the worst rail dropped 1.85% (12.9 mV on VSS), 62% of
-the limit, which leaves the chip grid 1.15%. VDD dropped 1.11%. On run r17, before the grid's vias beside the
-SRAMs were added, VSS had dropped 4.45% under reassembly bank 0.
+the chip grid add, so the chip's share is what the block leaves. On run r36 (sign-off's ir
+group on its final database, the grid that runs r30 to r36 share) the worst rail dropped 1.84%
+(12.9 mV on VSS), 61% of the limit, which leaves the chip grid 1.16%. VDD dropped 1.10%. Run r33
+gave 1.85% and 1.11% on the same grid. On run r17, before
+the grid's vias beside the SRAMs were added, VSS had dropped 4.45% under reassembly bank 0.
 
 Scan
 ----
 
 scan_in[15:0] and scan_out[15:0] are on the south edge. Chain i runs from scan_in[i] to scan_out[i]
 and shifts on scan_clk with scan_mode and scan_en high. Chains 0 to 2 hold cclk flops (2,307 or
-2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), as the scan shift of run r26
-found them on run r21's final netlist. Every chain inverts, since the scan flops have only an
-inverting output. Outside SHIFT keep scan_mode and scan_en low.
+2,308 each) and chains 3 to 15 link clock flops (2,159 or 2,160 each), 34,991 flops in all, as the
+scan chain check (``make check-scan-chains``) found them on run r36's final database. The scan
+shift simulation of run r36's routed netlist in Icarus passed every chain, with 74,880 bits checked
+and no unknown value on scan_out. Every chain inverts, since the scan flops have only an inverting
+output. Outside SHIFT keep scan_mode and scan_en low.
 
 What the views leave out
 ------------------------

@@ -21,7 +21,10 @@ is not merged, gives the global-route repair's estimates of every mode on run r2
 Run r33 gives sign-off's slack on the final database of the new fix stage, run by make on run r31's
 ECO database. Run r34 gives sign-off's slack on the final database of the fix stage's two rounds, run
 by make on the same ECO database. Run r35 gives sign-off's slack on a third fix round run outside make on run r34's
-database.
+database. Run r36 gives sign-off's slack on the final database of the fix stage that ends after the
+first round meeting every mode, run by make on the same ECO database. Run r37 is a testbench run
+like r25, on RTL of branch f9-throughput (not merged) that changes the release and the pool size,
+with one synthesis of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +389,26 @@ database.
      - 223.6 x 289.4
      - not reported (global route of the changed nets printed none)
      - not run
+   * - r36
+     - 606a994 (fix stage, up to three rounds) on run r31's databases up to the ECO stage
+     - fix stage (one round, by make), final database and GDS; make signoff in that checkout (its
+       sign-off command cut off by a full disk after the slack group), the remaining groups again,
+       hand-off views, DRC of further seeds
+     - 139,936
+     - +3.7 (sign-off; every mode and corner met, hold FF +4.2)
+     - 0
+     - +11.3 (sign-off)
+     - 223.6 x 289.4
+     - 0 at run r31's global route; the fix stage's global route of 936 nets printed none
+     - 0 in 502 of 667 windows (sign-off, default draw and seeds 5 to 24)
+   * - r37
+     - a838208 RTL on branch f9-throughput, not merged (release favours banks short of slots,
+       REQ_QUEUE_ENTRIES 7); trials in bench copies
+     - workload over 32 seeds of 100,000 cells; synthesis
+     - 145,139
+     -
+     -
+     -
+     -
+     -
+     -

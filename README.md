@@ -8,9 +8,9 @@ each of 32 egress queues. It is one flat block in ASAP7 with eight fakeram7_64x2
 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with three clocks behind a glitch-free link-clock
 multiplexer and the modes FULL, COMPAT and SHIFT.
 
-![Placed cells and SRAMs of run r34](runs/layout.png)
+![Placed cells and SRAMs of run r36](runs/layout.png)
 
-The picture shows the logic cells (blue) and SRAMs (orange) of run r34's final database
+The picture shows the logic cells (blue) and SRAMs (orange) of run r36's final database
 (`make picture PICTURE_ODB=build/flow/final.odb`, fill left out): the write-buffer and reassembly columns face east, the links run along the east
 edge, the manager's pins spread along the west edge in bit order, and the hatched corner is the
 keep-out for the link PLL pair.
@@ -25,18 +25,18 @@ each. No layout has passed sign-off.
 | Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | 2.0010 to 2.0039 over 32 seeds of 100,000 cells (miss) | r25 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
-| Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r34's routed netlist | r34 |
+| Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r36's routed netlist | r36 |
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
-| Setup and hold, three modes, SS and FF | met | FULL -6.7 ps setup at SS on 2 endpoints (first_valid_q to fetch_slot_q[2]); COMPAT and SHIFT met; every hold met, +5.8 ps at FF (sign-off, slack) | r34 |
-| Slew and capacitance | Liberty limits | met on every pin (sign-off, electrical) | r34 |
-| Clock pin slew at TT, port registers near the mean | 60 ps; 50 ps (80 ps lclk_b in COMPAT) | 48.7 ps; within 25.5 ps (sign-off, clocks) | r31 |
-| Skew, cclk and lclk | 80 ps | cclk 53.2, lclk 67.1 (routed, extracted, own check) | r34 |
-| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 348.7, lclk 438.2 from lclk_a and 439.0 from lclk_b (routed, extracted, own check; lclk misses) | r34 |
-| DRC and LVS | clean | no judged marker in the 134 of 667 windows that each run drew (seed 4 on r34, seed 3 on r33, seed 2 on r31, the default on r30); LVS passes (r17) | r34, r33, r31, r30, r17 |
-| Static IR drop | 3% per rail | VSS 1.85% (12.9 mV), VDD 1.11% (sign-off, ir) | r33 |
-| SRAM power | 3 mW per SRAM | met (sign-off, power; not judged on a later layout) | r17 |
-| SLVT share | 28% of cells | 2.8% | r21 |
-| Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output on run r34's routed netlist | r34 |
+| Setup and hold, three modes, SS and FF | met | met in every mode at SS, TT and FF: setup at SS FULL +3.7 ps, COMPAT +11.3 ps, SHIFT +251.3 ps; hold +4.2 ps at FF (sign-off, slack) | r36 |
+| Slew and capacitance | Liberty limits | met on every pin (sign-off, electrical) | r36 |
+| Clock pin slew at TT, port registers near the mean | 60 ps; 50 ps (80 ps lclk_b in COMPAT) | every item met (sign-off, clocks; its figures were not read out on run r36); run r31: 48.7 ps, within 25.5 ps | r36, r31 |
+| Skew, cclk and lclk | 80 ps | cclk 53.5, lclk 65.7 (routed, extracted, own check) | r36 |
+| Insertion delay | cclk 350 ps, lclk 420 ps | cclk 348.9, lclk 437.9 from lclk_a and 438.7 from lclk_b (routed, extracted, own check; lclk misses) | r36 |
+| DRC and LVS | clean | no judged marker in the 502 of 667 windows that 21 draws reached (default and seeds 5 to 24); LVS passes (sign-off, lvs) | r36 |
+| Static IR drop | 3% per rail | VSS 1.84% (12.9 mV), VDD 1.10% (sign-off, ir) | r36 |
+| SRAM power | 3 mW per SRAM | met (sign-off, power) | r36 |
+| SLVT share | 28% of cells | 4.8% | r36 |
+| Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output on run r36's routed netlist | r36 |
 | Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out) | r27 floorplan |
 
 ## Status
@@ -44,25 +44,25 @@ each. No layout has passed sign-off.
 The design is not signed off. The RTL is frozen at commit 10a51c6 (139,936 cells after synthesis).
 The figures above come from the runs named, and runs/runs.rst gives each run's commit.
 
-Run r34 (`make gds` of f12299b) is the newest layout: run r31's databases up to the ECO stage,
-then the fix stage's two rounds, each a repair of every mode on the whole extraction of the round
-before it (useful skew first, then setup, slew and hold repair) and a route of every net. Sign-off
-of its slack, electrical and drc groups passed COMPAT and SHIFT, every hold, every slew and
-capacitance limit and DRC in the windows it drew (seed 4), and missed FULL setup by 6.7 ps on two
-endpoints of the first_valid_q to fetch_slot_q loop (run r33: 33.2 ps in FULL and COMPAT). Its cclk
-tree meets 350 ps again (348.7 ps), and its lclk tree misses 420 ps by 18.2 ps
-(runs/r34-fix-rounds.rst). A third fix round, run outside make on run r34's fix database with the
-tree bounds of commit 56f7e50, met setup and hold in every mode on its own extraction (FULL +4.9
-ps), and sign-off's slack group passed every setup and hold item on it (run r35: setup +4.9 ps,
-hold +5.1 ps); it is not a make result, and its other groups have not run. Run r34's clocks group and the other groups have not run; run r31's clocks
-group, on the same trees before the fix stage, passed, and run r33's ir group passed on the same
-grid.
+Run r36 (`make gds` of 606a994) is the newest layout: run r31's databases up to the ECO stage,
+then the fix stage, which repairs every mode on the whole extraction (useful skew first, then
+setup, slew and hold repair) and routes every net again. Its first round met every mode on its
+own extraction, so it ended there (runs/r36-one-fix-round.rst). `make signoff` then ran in the
+same checkout with the flow up to date, which is not a clean checkout. Sign-off's slack group
+passed every setup and hold item in every mode and corner, and the electrical, lvs, drc (134
+windows), power, crossings, corners and the RTL and netlist groups passed. The disk filled up
+during the command, so its constraint audit stopped and its sdc, exceptions, clocks and
+constrained groups ended in ERROR with no verdict written. Run again with `--only`, the sdc,
+exceptions, clocks and constrained groups passed; the ir group passed as well (VSS 1.84%, VDD 1.10%), and its routing, levels, goals, faults
+and record groups were still running when this was committed. Of the own checks, only
+the clock tree check fails (lclk insertion 437.9 ps against 420), and the hand-off views were
+written and checked from this database.
 
 The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL.
 
-Open, each in signoff/pending with its figure: FULL setup at the fetch_slot_q loop, the lclk
-insertion delay and the steady cell interval; and a whole sign-off run of one layout, whose DRC
-must also draw the windows that one run leaves out.
+Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
+interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
+session, and DRC on every window of one layout (502 of 667 drawn on run r36's).
 
 ## Building and testing
 
@@ -108,26 +108,28 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 
 ## Known weaknesses
 
-- The lclk tree reaches 438.2 to 439.0 ps on run r34's layout (436.6 on run r31's) against 420 ps:
+- The lclk tree reaches 437.9 to 438.7 ps on run r36's layout (436.6 on run r31's) against 420 ps:
   its root must stay beside the link clock pins at the north-east corner, and its farthest
   registers lie about 440 um of wire away (specification, section Clock trees). The cclk tree
-  reaches 348.7 ps against 350, with 1.3 ps to spare (350.4 ps on run r33).
+  reaches 348.9 ps against 350, with 1.1 ps to spare (350.4 ps on run r33).
 - The steady cell interval exceeds 2.0 by 0.05% to 0.2% on every seed (run r25). The cause is the
-  shared request pool and the reassembly slots of a backlogged pair of links; a fix is an
-  architecture change that has not been made.
+  shared request pool and the reassembly slots of a backlogged pair of links. Branch
+  f9-throughput (run r37, not merged) lets the release favour banks short of slots and sets
+  REQ_QUEUE_ENTRIES to 7, which cuts the loss to 0.026% (3 of 32 seeds at 2.0) for 5,203 more
+  cells; the rest needs slots lent between banks, which the plan's review has not seen.
 - Two mutants survive: the tag table's allocation link bit and the reassembly unit's reset copy,
   which the ports cannot show (specification, section Verification).
 - The ECO and fix stages route every net again along the kept guides, and a repair estimates the
   nets that it changes from placement: the register port's read multiplexer, whose changed nets
   route 77 to 84 um on M2, read 131 ps slower routed than estimated on run r33. The fix stage
-  therefore runs two rounds, the second on the first one's extraction (run r34: FULL -12.4 ps after
-  the first round, -6.7 ps after the second), which costs 7,650 s against run r33's 5,445 s.
-  Routing only the changed nets, with every other wire kept, crashed the detailed router (run r33,
-  first trial; run r32 on a branch).
-- The fix stage's useful skew adds a BUFx2 ahead of a register's clock pin (413 on run r34), each
-  bounded by its tree's latest register; on run r34 that bound came from every 64th register
-  (lclk 432.2 ps against 438.2 ps for the whole tree), which held fetch_slot_q[2] back by one
-  buffer. flow/fix.tcl now reads every register; that change has not been run by make.
+  therefore runs up to three rounds, each on the extraction of the one before it, and ends after
+  the first round that meets every mode (run r34: two rounds, FULL -6.7 ps; run r36: one round,
+  FULL +3.7 ps from +8.5 ps estimated, 4,561 s). A round's routed result is known only after its
+  34-minute route. Routing only the changed nets, with every other wire kept, crashed the detailed
+  router (run r33, first trial; run r32 on a branch).
+- The fix stage's useful skew adds a BUFx2 ahead of a register's clock pin (413 on run r36), each
+  bounded by its tree's latest register, so the margins that it leaves are small: run r36 meets
+  FULL setup by 3.7 ps and FF hold by 4.2 ps on the fix stage's extraction.
 - The fix stage repeats the ECO stage's repair bookkeeping (note the cells, legalize the new ones,
   remove the wires of the nets they touch); sharing it changes flow/eco.tcl and would run the
   ECO stage again (about two hours), so it waits for the ECO stage's next change.
@@ -136,11 +138,13 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   cells.
 - The V1.S.2 markers of runs r17 and r21 sat where the router's via came within about 21 nm corner
   to corner of an ICGx8DC clock gate's own V1 cut, under a corner rule that the technology abstract
-  lacks. The new trees use ICGx5 gates, and the drc groups of runs r30, r31, r33 and r34 found no
-  marker, but each drew 134 of the die's 667 windows, each on another layout.
+  lacks. The new trees use ICGx5 gates, and the drc groups of runs r30, r31, r33, r34 and r36
+  found no marker. Each run draws 134 of the die's 667 windows; 21 draws on run r36's layout
+  reached 502 windows, adding 2 to 5 a run at the end, and none lay wholly under an SRAM or the
+  keep-out. The rest of the die has not been checked.
 - A whole sign-off run takes about four hours here, and the flow from a clean checkout about five
   more (run r31: placement 16 minutes, tree stage 31, global route 21, detailed route 47, ECO
-  stage 119; run r34: fix stage 128), so `make signoff` from a clean checkout does not fit in one
+  stage 119; run r36: fix stage 76), so `make signoff` from a clean checkout does not fit in one
   session.
 - A CONTROL write whose access cycle meets the fall of crst_n updates CONTROL.rate (which a cclk
   reset keeps) without reg_ack, and the write is carried out again after the reset if the request

@@ -1789,6 +1789,240 @@ module caprera_mls_tb;
     note($sformatf("stale: link %0d dropped its timed-out reads, link %0d reused the bank", link, partner));
   endtask
 
+  // A CONTROL write meets the fall of crst_n. The request rises at a falling cclk edge, so its
+  // access cycle ends at the second rising edge after it. crst_n falls just after a rising edge,
+  // so the access cycle ends one cycle after the first edge of the reset (offset 1), at it (0) or
+  // one cycle before it (-1). A dropped request is lowered at the first falling edge of the reset.
+  task automatic control_write_case(input int offset, input bit keep_request, input int early_expected,
+                                    input int late_expected, input bit rate_written, input bit fields_written);
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [31:0] value;
+    string       what;
+    int          early_acks;
+    int          late_acks;
+    int          quiet;
+    bit          lower_next;
+    what = $sformatf("CONTROL write %0s the reset edge, request %0s",
+                     offset > 0 ? "one cycle after" : offset == 0 ? "at" : "one cycle before",
+                     keep_request ? "held" : "dropped");
+    drain(what);
+    written = {15'h0, !rate, 8'hA5, 7'h0, 1'b1};
+    expected = {15'h0, rate_written ? !rate : rate, fields_written ? 16'hA501 : 16'hFF01};
+
+    // raise the request and let crst_n fall
+    @(negedge cclk);
+    if (offset > 0) begin
+      fork
+        pulse_reset(1'b1, 1'b0);
+      join_none
+      @(negedge cclk);
+    end
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_CONTROL;
+    reg_wdata = written;
+    if (offset == 0) begin
+      fork
+        pulse_reset(1'b1, 1'b0);
+      join_none
+    end else if (offset < 0) begin
+      @(posedge cclk);
+      fork
+        pulse_reset(1'b1, 1'b0);
+      join_none
+    end
+
+    // count acknowledges until the block runs again
+    early_acks = 0;
+    late_acks = 0;
+    lower_next = 1'b0;
+    quiet = 0;
+    for (int cycle = 0; cycle < 600 && quiet < 20; cycle++) begin
+      @(negedge cclk);
+      if (!resetting && !reg_req) quiet++;
+      if (lower_next || (!keep_request && !crst_n)) begin
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        lower_next = 1'b0;
+      end
+      if (reg_ack) begin
+        if (!crst_n && $realtime < reset_fall_time + 1.0) early_acks++;
+        else if (!crst_n) fail($sformatf("%s: reg_ack during the cclk reset", what));
+        else late_acks++;
+        lower_next = 1'b1;
+      end
+    end
+    if (reg_req) fail($sformatf("%s: the request was never acknowledged", what));
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    note($sformatf("%s: %0d reg_ack in the cycle of the fall, %0d after the reset", what, early_acks, late_acks));
+    if (early_acks != early_expected || late_acks != late_expected)
+      fail($sformatf("%s: %0d reg_ack in the cycle of the fall and %0d after the reset, expected %0d and %0d", what,
+                     early_acks, late_acks, early_expected, late_expected));
+
+    // the devices follow the rate that the block should now use
+    rate = expected[16];
+    reg_read(REG_CONTROL, value);
+    note($sformatf("%s: CONTROL reads 0x%08x", what, value));
+    if (value != expected) fail($sformatf("%s: CONTROL reads 0x%08x, expected 0x%08x", what, value, expected));
+    wait_status(STATUS_SWITCHING, 1'b0, 50, "rate switch done");
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_RATE_ACTIVE] != rate) fail($sformatf("%s: STATUS.rate_active is %0d", what, value[STATUS_RATE_ACTIVE]));
+
+    // restore the configuration and the rate
+    for (int n = 0; n < 8; n++) sync_mark[n] = syncs_received[n];
+    set_config(REG_CONTROL, {15'h0, rate, 8'hFF, 7'h0, 1'b1});
+    wait_links_up(what);
+    if (rate) switch_rate(1'b0);
+  endtask
+
+  // Links n and n + 4 return every one of the pair's 32 reads, the second link starting offset
+  // link clock cycles after the first (before it if negative).
+  task automatic pair_case(input int bank, input int offset);
+    read_item_t item;
+    string      what;
+    int         first;
+    int         second;
+    int         first_start;
+    int         second_start;
+    int         waited;
+    what = $sformatf("pair %0d and %0d, offset %0d", bank, bank + 4, offset);
+    first = offset < 0 ? bank + 4 : bank;
+    second = offset < 0 ? bank : bank + 4;
+    hold[bank] = 1'b1;
+    hold[bank + 4] = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      item.addr = address_on_link(i % 2 == 0 ? bank : bank + 4);
+      item.queue = 5'(4 * bank + i % 3);
+      read_directed.push_back(item);
+    end
+    waited = 0;
+    while ((held_ready[bank] < 16 || held_ready[bank + 4] < 16) && waited < 2000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("%s: the devices hold %0d and %0d answers, expected 16 each", what, held_ready[bank],
+                     held_ready[bank + 4]));
+
+    // release both devices, one after the other, and see their first words arrive
+    first_start = -1;
+    second_start = -1;
+    fork
+      begin
+        @(posedge link_clk);
+        hold[first] = 1'b0;
+        repeat (offset < 0 ? -offset : offset) @(posedge link_clk);
+        hold[second] = 1'b0;
+      end
+      for (int cycle = 0; cycle < 40 && (first_start < 0 || second_start < 0); cycle++) begin
+        @(posedge link_clk);
+        if (first_start < 0 && rx_ctl[first]) first_start = cycle;
+        if (second_start < 0 && rx_ctl[second]) second_start = cycle;
+      end
+    join
+    if (first_start < 0 || second_start - first_start != (offset < 0 ? -offset : offset))
+      fail($sformatf("%s: responses started in cycles %0d and %0d", what, first_start, second_start));
+    drain(what);
+    note($sformatf("%s: 32 cells delivered, %0d error cells so far", what, error_cells));
+  endtask
+
+  // Count the commands taken while no link sends. The manager offers the writes, then the reads,
+  // and each kind until its ready has stayed low for 200 cycles.
+  task automatic pool_case(input int writes, input int reads, input logic [7:0] links, input int writes_expected,
+                           input int expected, input string what);
+    write_item_t item;
+    read_item_t  request;
+    int          link_list [$];
+    int          taken_before;
+    int          writes_before;
+    int          reads_before;
+    int          stalled;
+    int          waited;
+    int          taken;
+    for (int n = 0; n < 8; n++) if (links[n]) link_list.push_back(n);
+    taken_before = cells_written + reads_accepted;
+    writes_before = cells_written;
+    reads_before = reads_accepted;
+    set_config(REG_CONTROL, {15'h0, rate, 8'h00, 7'h0, 1'b1});
+
+    // writes first
+    for (int i = 0; i < writes; i++) begin
+      item = random_write();
+      item.addr = address_on_link(link_list[i % link_list.size()]);
+      write_directed.push_back(item);
+    end
+    stalled = 0;
+    waited = 0;
+    while (writes > 0 && stalled < 200 && waited < 4000) begin
+      @(negedge cclk);
+      waited++;
+      if (write_state != W_IDLE && !wr_ready) stalled++;
+      else stalled = 0;
+    end
+    if (writes > 0 && stalled < 200) fail($sformatf("%s: wr_ready never stayed low", what));
+
+    // then reads
+    for (int i = 0; i < reads; i++) begin
+      request.addr = address_on_link(link_list[i % link_list.size()]);
+      request.queue = 5'(i);
+      read_directed.push_back(request);
+    end
+    stalled = 0;
+    waited = 0;
+    while (reads > 0 && stalled < 200 && waited < 4000) begin
+      @(negedge cclk);
+      waited++;
+      if (read_have && !rd_ready) stalled++;
+      else stalled = 0;
+    end
+    if (reads > 0 && stalled < 200) fail($sformatf("%s: rd_ready never stayed low", what));
+    taken = cells_written + reads_accepted - taken_before;
+    note($sformatf("%s: %0d writes and %0d reads taken, wr_ready %0d, rd_ready %0d", what,
+                   cells_written - writes_before, reads_accepted - reads_before, wr_ready, rd_ready));
+    if (cells_written - writes_before != writes_expected)
+      fail($sformatf("%s: %0d writes taken, expected %0d", what, cells_written - writes_before, writes_expected));
+    if (taken != expected) fail($sformatf("%s: %0d commands taken, expected %0d", what, taken, expected));
+    if (wr_ready || rd_ready) fail($sformatf("%s: wr_ready %0d and rd_ready %0d at the end", what, wr_ready, rd_ready));
+
+    // let every request leave
+    set_config(REG_CONTROL, {15'h0, rate, 8'hFF, 7'h0, 1'b1});
+    drain(what);
+  endtask
+
+  task automatic test_interface();
+    wait_links_up("interface");
+
+    // CONTROL write at a cclk reset
+    control_write_case(1, 1'b0, 0, 0, 1'b0, 1'b0);
+    control_write_case(1, 1'b1, 0, 1, 1'b1, 1'b1);
+    control_write_case(0, 1'b0, 0, 0, 1'b1, 1'b0);
+    control_write_case(0, 1'b1, 0, 1, 1'b1, 1'b1);
+    control_write_case(-1, 1'b1, 1, 0, 1'b1, 1'b0);
+
+    // responses of both links of a pair together
+    for (int n = 0; n < 8; n++) begin
+      resp_delay_min[n] = 4;
+      resp_delay_max[n] = 30;
+      set_config(REG_TOKEN_LIMIT0 + 12'(n), 32'd16);
+    end
+    pulse_reset(1'b0, 1'b1);
+    wait_restart("interface, pairs");
+    device_counts_clear();
+    wait_links_up("interface, pairs");
+    for (int offset = -5; offset <= 5; offset++) pair_case((offset + 5) % 4, offset);
+    check_counters("interface, pairs");
+    if (error_cells != 0) fail($sformatf("interface, pairs: %0d error cells", error_cells));
+
+    // request pool used up
+    set_config(REG_TIMEOUT, 32'd0);
+    pool_case(0, 80, 8'hFF, 0, COMMANDS_HELD, "reads on every link");
+    pool_case(0, 80, 8'h03, 0, COMMANDS_HELD_TWO_LINKS, "reads on links 0 and 1");
+    pool_case(70, 40, 8'hFF, WRITES_HELD_POOL, COMMANDS_HELD, "writes then reads on every link");
+    set_config(REG_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
   // Main sequence
 
   task automatic finish_run();
@@ -1890,6 +2124,7 @@ module caprera_mls_tb;
       "backpressure": test_backpressure();
       "registers":    test_registers();
       "stale":        test_stale();
+      "interface":    test_interface();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     drain("end of run");

@@ -35,6 +35,14 @@ package mls_tb_pkg;
   // writes that a pair of links takes while neither sends
   localparam int WRITES_HELD = 43;
 
+  // commands taken while no link sends: 32 shared pool entries, a head register and a framer for
+  // each link reached, one command in the striper and 17 in the command FIFO
+  localparam int COMMANDS_HELD = 66;
+  localparam int COMMANDS_HELD_TWO_LINKS = 54;
+
+  // writes among them, which the 8 cells of the write data FIFO behind the striper limit
+  localparam int WRITES_HELD_POOL = 57;
+
   // STATUS fields
   localparam int STATUS_RUNNING        = 0;
   localparam int STATUS_IDLE           = 1;

@@ -47,7 +47,7 @@ if [ "${1:-}" = --build-only ]; then
   exit 0
 fi
 
-runs=(workload compat reset_link reset_cclk reset_both stride errors tokens release backpressure registers stale)
+runs=(workload compat reset_link reset_cclk reset_both stride errors tokens release backpressure registers stale interface)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -28,6 +28,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
+# The bench's thirteenth run. design.json lists the other twelve, the most that one bench may
+# have, so this run counts for coverage and mutants but not for the bench group.
+[[extra_bench]]
+top = "caprera_mls_tb"
+files = ["tb/mls_tb_pkg.sv", "tb/mls_device.sv", "tb/caprera_mls_tb.sv"]
+plusargs = ["+test=interface"]
+
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

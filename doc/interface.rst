@@ -202,7 +202,8 @@ domain alone stops all traffic in both domains.
 * A write whose first beat was accepted before the reset is dropped. If the manager still holds its
   second beat (wr_last high), that beat is accepted and discarded once wr_ready rises (see
   `Write cells`_).
-* reg_ack is low during the cclk reset. During a link reset alone the register port works.
+* reg_ack is low from the first cclk edge after crst_n falls (see `Register access at a cclk
+  reset`_). During a link reset alone the register port works.
 
 After the link domain leaves a reset, each link waits QUIET_TIME cycles, during which it sends
 nothing and drops every received packet, and then exchanges a sync packet with its device (see
@@ -411,6 +412,38 @@ should be changed only while STATUS.idle is high. A change has these effects.
   waits for a SYNC answer or while it starves, that link's next SYNC is delayed by up to 65,536
   cycles, until its 16-bit counter wraps.
 
+Register access at a cclk reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access is carried out at its access edge, the rising cclk edge at which reg_ack rises. On an idle
+port this is the second rising edge at which reg_req is high. The cclk reset acts at the reset
+edge, the first rising cclk edge after crst_n falls, where every register but CONTROL.rate returns
+to its reset value. The outcome of an access depends on where its access edge falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access edge
+     - reg_ack
+     - Registers after the reset, request dropped at the reset
+     - Request held until reg_ack
+   * - Before the reset edge
+     - As usual, so it can be high in the cycle in which crst_n falls
+     - Reset values, with CONTROL.rate as written
+     - Acknowledged before the reset
+   * - At the reset edge
+     - None
+     - Reset values, but a CONTROL write sets CONTROL.rate from reg_wdata[16]
+     - Carried out again after the reset and acknowledged then, so every field is as written
+   * - After the reset edge
+     - None during the reset
+     - Reset values
+     - Carried out after the reset and acknowledged then
+
+A CONTROL write whose access edge is the reset edge can therefore change the rate without an
+acknowledge. To avoid a rate that software did not see written, hold every request until its
+reg_ack across a cclk reset, or read CONTROL after the reset.
+
 Hash
 ----
 
@@ -485,6 +518,12 @@ A good RESPONSE completes the read whose tag it carries if that read was sent on
 waiting and has the same generation. Otherwise the response is dropped and counted in RX_UNMATCHED.
 A second copy of a response is therefore dropped.
 
+Links n and n + 4 share the 32 read slots of their pair. A good RESPONSE of a waiting read completes
+it whether or not the other link of the pair receives a response in the same cycle or in the cycles
+around it, back to back on both links included. No response is dropped or counted in RX_UNMATCHED
+or RX_ERRORS because of the other link's traffic, and the cells of one queue still leave in request
+order.
+
 Tokens
 ~~~~~~
 
@@ -553,6 +592,10 @@ order.
      - A cell leaves only after its whole response has been checked and stored
    * - A register write and a read of the same register
      - Carried out in request order (see `Register port`_)
+   * - A register access and the fall of crst_n
+     - See `Register access at a cclk reset`_
+   * - Responses on links n and n + 4 in the same cycle
+     - Both complete their reads (see `Receiving`_)
    * - A configuration write and traffic
      - See `Register port`_
    * - A rate switch and traffic
@@ -572,10 +615,10 @@ once the command FIFO or the write data FIFO has no room.
      - Size
      - When it is used up
    * - Command FIFO
-     - 16 commands
+     - 16 commands, and one in its output register
      - wr_ready and rd_ready fall
    * - Write data FIFO
-     - 8 cells
+     - 8 cells, and one in its output register
      - wr_ready falls
    * - Request pool
      - 32 shared entries, and for each link one head register and the request in its framer
@@ -593,6 +636,35 @@ once the command FIFO or the write data FIFO has no room.
      - 16 beats
      - The release picks no cell until there is room. Responses are still checked and stored, and
        their slots stay held until their cells leave
+
+While no request can leave, for example with every bit of CONTROL.link_enable cleared, the block
+takes a fixed number of commands before wr_ready and rd_ready stay low. Each link first holds up to
+two requests of its own, one in its framer and one in its head register, and then takes shared pool
+entries. Once the 32 shared entries are in use, the first command for a link that already holds two
+waits in the striper, and the 17 places of the command FIFO fill behind it. The block therefore
+takes 32 + h + 18 commands: h (at most 16) in framers and head registers, one in the striper and 17
+in the command FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commands offered, no request leaving
+     - Taken before wr_ready and rd_ready stay low
+   * - Every link has two before the shared entries are used up
+     - 66
+   * - Commands for two links only
+     - 54
+   * - Writes for every link, then reads
+     - 66, of which 57 are writes
+
+At most 57 of the commands can be writes, because the write data FIFO holds the cells of only nine
+writes beyond those placed in the pool, the one waiting in the striper included. When only writes
+for every link are offered, wr_ready stays low after the 57th, and rd_ready stays high until nine
+reads more have filled the command FIFO. The counts hold only while slots are free, since a pair of
+links places at most 32 reads (see `Read requests`_) and takes at most 43 writes (see `Write
+cells`_). Each request that a link sends makes room for one more command. wr_ready and rd_ready can
+fall and rise again a few times before they stay low, while the last commands cross into the link
+domain.
 
 Throughput and latency
 ----------------------

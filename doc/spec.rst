@@ -821,7 +821,10 @@ Verification
 
 The self-checking testbench is written from the interface page. It has a device model on each
 link that stores writes, returns read responses in random order after a delay and returns tokens
-in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENCH FAIL.
+in tails and TOKEN packets. Each of its thirteen runs ends with BENCH PASS or BENCH FAIL. The
+sign-off command's bench group runs the twelve that design.json lists, which is its limit for one
+bench. The run interface is an extra bench in signoff/caprera_mls.toml, so the coverage and mutant
+groups run it, while the bench group and a release leave it out. ``make bench`` runs all thirteen.
 
 .. list-table::
    :header-rows: 1
@@ -875,6 +878,14 @@ in tails and TOKEN packets. Each of its twelve runs ends with BENCH PASS or BENC
        lost for every slot
      - Timed-out reads never sent, no slot reused while its descriptor waits, later reads correct,
        all 128 slots usable again after their second time-out
+   * - interface
+     - A CONTROL write whose access edge is one cycle before, at or one cycle after the reset edge
+       of a crst_n pulse, with the request held or dropped; all 32 reads of each pair answered
+       back to back on both links at offsets of -5 to 5 cycles, which covers every phase of the
+       11-cycle response period; commands offered with every link disabled
+     - reg_ack, CONTROL and STATUS.rate_active as the interface page gives them; every cell in
+       request order, no error cell and no counter beyond the devices' own; exactly 66, 54 and 66
+       commands taken, 57 of them writes in the last case
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~

@@ -77,7 +77,7 @@ floorplan check and the SLVT share.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
-| `make bench` | the twelve testbench runs under Verilator |
+| `make bench` | the thirteen testbench runs under Verilator |
 | `make workload-seeds` | the workload over 32 seeds of 100,000 cells (outside CI, about 10 minutes) |
 | `make synth` ... `make gds` | the flow stages (synth, floorplan, pdn, place, cts, grt, route, eco, fix, final, gds), each saving a database under build/flow and run again only when the content of an input changes |
 | `make signoff` | the flow to GDS, `signoff run` on the whole configuration, then every own check |
@@ -146,11 +146,11 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   more (run r31: placement 16 minutes, tree stage 31, global route 21, detailed route 47, ECO
   stage 119; run r36: fix stage 76), so `make signoff` from a clean checkout does not fit in one
   session.
-- A CONTROL write whose access cycle meets the fall of crst_n updates CONTROL.rate (which a cclk
-  reset keeps) without reg_ack, and the write is carried out again after the reset if the request
-  is held. This was read from the RTL, not simulated, and the interface does not describe it.
-- The interface leaves out two ordering cases that were not confirmed from the RTL: whether the
-  receiver can drop a response as unmatched when links n and n + 4 answer together, and how many
-  commands are taken before wr_ready and rd_ready fall once the request pool runs out.
+- A CONTROL write whose access edge is the first cclk edge of a crst_n pulse sets CONTROL.rate
+  (which a cclk reset keeps) without reg_ack, while its other fields take their reset values. A
+  request held through the reset is carried out again and acknowledged after it, but a manager
+  that drops its request at the reset has changed the rate without an acknowledge (bench run
+  interface; interface, section Register access at a cclk reset). The rate then switches while
+  the block restarts, which no run checks with traffic in flight.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.
 - The two Icarus benches (tests/) repeat their clock and register-port code.

@@ -962,9 +962,10 @@ Mutants
 The sign-off command's mutant group draws 30 mutants over all modules and 20 more in control logic
 from the RTL text. This bench catches 30 of the 30 and 18 of the 20 (``signoff run
 signoff/caprera_mls.toml --only design,bench,coverage,mutants`` on commit 364af06, which also
-passed design, bench and coverage). The two survivors change nothing
-that the ports can show. The command's equivalence proof for each ran out of time on the 128-slot
-tag table and on the core, so it reports them as survivors.
+passed design, bench and coverage). With the run interface added, the group gave the same result
+with the same two survivors on commit 6ad3fc9. The two survivors change nothing that the ports can
+show. The command's equivalence proof for each ran out of time on the 128-slot tag table and on the
+core, so it reports them as survivors.
 
 .. list-table::
    :header-rows: 1

@@ -1790,9 +1790,9 @@ module caprera_mls_tb;
   endtask
 
   // A CONTROL write meets the fall of crst_n. The request rises at a falling cclk edge, so its
-  // access cycle ends at the second rising edge after it. crst_n falls just after a rising edge,
-  // so the access cycle ends one cycle after the first edge of the reset (offset 1), at it (0) or
-  // one cycle before it (-1). A dropped request is lowered at the first falling edge of the reset.
+  // access edge is the second rising edge after it. crst_n falls just after a rising edge, so the
+  // access edge comes one cycle after the reset edge (offset 1), at it (0) or one cycle before it
+  // (-1). A dropped request is lowered at the first falling edge of the reset.
   task automatic control_write_case(input int offset, input bit keep_request, input int early_expected,
                                     input int late_expected, input bit rate_written, input bit fields_written);
     logic [31:0] written;

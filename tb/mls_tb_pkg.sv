@@ -35,12 +35,12 @@ package mls_tb_pkg;
   // writes that a pair of links takes while neither sends
   localparam int WRITES_HELD = 43;
 
-  // commands taken while no link sends: 32 shared pool entries, a head register and a framer for
+  // commands taken while no link sends: 32 shared pool entries, the head register and framer of
   // each link reached, one command in the striper and 17 in the command FIFO
   localparam int COMMANDS_HELD = 66;
   localparam int COMMANDS_HELD_TWO_LINKS = 54;
 
-  // writes among them, which the 8 cells of the write data FIFO behind the striper limit
+  // writes among them, limited by the cells that the write data FIFO holds behind the striper
   localparam int WRITES_HELD_POOL = 57;
 
   // STATUS fields

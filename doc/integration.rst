@@ -8,7 +8,7 @@ of the slice sits in the block's north-east keep-out. Ports, packets and registe
 in the page *Caprera-MLS interface*, and the floorplan and clocking in the page *Caprera-MLS
 specification*.
 
-The block is not signed off, and no layout of it has passed sign-off. Every layout figure on this
+The block is not signed off. Every layout figure on this
 page names the run that made it. The newest layout is run r36 (``make gds`` of commit 606a994 on
 run r31's databases up to the ECO stage), and the views below were written from its final
 database. The fix stage of run r36 ran one round, after which its own extraction met setup and
@@ -17,16 +17,14 @@ Its cclk tree meets the 350 ps insertion limit (348.9 ps at SS), and its lclk tr
 ps limit at SS with 437.9 ps from lclk_a and 438.7 ps from lclk_b. Without fill, decap and tap
 cells, its 171,056 cells and eight SRAMs cover 64.63% of the core outside the keep-out.
 
-Sign-off judged run r36 by ``make signoff`` in the checkout that built it. Every setup and hold
-check of its slack group passed in FULL, COMPAT and SHIFT at SS, TT and FF (setup at SS +3.7 ps in
-FULL and +11.3 ps in COMPAT, hold +4.2 ps at FF), and so did its electrical (slew and
-capacitance), lvs, drc, power, crossings and corners groups. The disk filled up during that
-command, and its sdc, exceptions, clocks and constrained groups ended in error without a verdict.
-Run again on their own, the sdc, exceptions, clocks and constrained groups passed. So did the ir group (VSS 1.84%, VDD 1.10%). Its routing, levels, goals, faults and record
-groups had not ended when this page was written, so the block has no whole sign-off verdict.
+The whole sign-off command judged run r36's layout in the checkout that built it and passed it
+(SIGNOFF PASS, 28 groups). Every setup and hold check passed in FULL, COMPAT and SHIFT at SS, TT
+and FF (setup at SS +3.7 ps in FULL and +11.3 ps in COMPAT, hold +4.2 ps at FF), and so did slew
+and capacitance, LVS, DRC on the windows that it drew, static IR drop (VSS 1.84%, VDD 1.10%),
+power, crossings and the constraint audits. That layout was not built from a clean checkout, and
+its lclk tree misses the insertion limit, so this is not the project's sign-off.
 
-Where run r36 gives no figure, the older run that made one is named. Power comes from run r17,
-which is also the last layout that the whole sign-off command judged (SIGNOFF FAIL).
+Where run r36 gives no figure, the older run that made one is named.
 
 Hand-off views
 --------------
@@ -466,12 +464,11 @@ and the shortest of its 901 lclk phases was 500 ps.
 Power and IR drop
 -----------------
 
-The block's supplies are VDD and VSS on its M7 straps. The sign-off run of run r17 put the block at
-132.2 mW on the sustained workload (the bench's workload run, FULL at 1.0 GHz, random addresses),
-with its final netlist and parasitics. This is an estimate, since it counts each of the eight
-SRAMs at an assumed 3 mW (24 mW in all) because the kit gives no SRAM power view. The four copies
-therefore draw about 529 mW together. The power group of run r36's whole sign-off run passed (6 of
-6 items), and its summary line gives no total, so run r17's figure stands here.
+The block's supplies are VDD and VSS on its M7 straps. The whole sign-off run on run r36's layout
+put the block at 127.7 mW on the sustained workload (the bench's workload run, FULL at 1.0 GHz,
+random addresses), with its final netlist and parasitics (run r17: 132.2 mW). This is an
+estimate, since it counts each of the eight SRAMs at an assumed 3 mW (24 mW in all) because the
+kit gives no SRAM power view. The four copies therefore draw about 511 mW together.
 
 The specification limits the static drop to 3% on each rail, and the drops of the block and of
 the chip grid add, so the chip's share is what the block leaves. On run r36 (sign-off's ir

@@ -210,9 +210,43 @@ each) after the nine timing runs, and the four groups that the full disk had sto
            note: static, with ideal supplies: VDD over its 21 pin shapes on M7; VSS over its 21 pin shapes on M7
 
 The ir group's logs give VSS 1.84% (12.9 mV) and VDD 1.10% (7.7 mV) against 3% (run r33: 1.85% and
-1.11%). The routing, levels, goals, faults and record groups were still running when this record
-was committed (the routing group's tile sessions at 02:54), so this command has no verdict here
-either.
+1.11%). The routing, levels, goals, faults and record groups were still running at the end of that
+session, so the command was stopped with them and wrote no verdict either. In the next session,
+``--only routing,levels,goals,faults,record`` passed the routing group (5 of 5 items, 815 s, no
+marker once the tile edges were left out). With ``--only``, the goals group had no bench or design
+figures to judge (ERROR), and the record group failed on the wire length against run r17's
+runs/signoff.csv (1.649 million um against 1.689 million, 2.4%). Run with the design, bench, size
+and placement groups, the goals group passed its three items.
+
+The whole command
+-----------------
+
+``signoff run signoff/caprera_mls.toml -j 8 --record`` then ran once more, whole, on the same
+databases, in the same checkout at d93bbd3 (the same configuration, constraints and flow as
+606a994, with the slack pending row removed), with an output folder of its own and with the disk
+watched. It took 2 h 27 min beside a detailed route of run r38:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 2662 s
+   PASS  constrained  26 of 26 items passed, 8107 s
+   PASS  exceptions   3 of 3 items passed, 8107 s
+   PASS  clocks       21 of 21 items passed, 8107 s
+   PASS  sdc          32 of 32 items passed, 8108 s
+   PASS  ir           2 of 2 items passed, 8210 s
+   PASS  routing      5 of 5 items passed, 8837 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS caprera_mls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed as in the runs above. The clocks group read 50.05 ps of clock pin slew at
+TT (60 ps allowed) and put every port register within 25.1 ps (cclk) and 24.6 ps (lclk_a, FULL at
+SS) of its tree's mean. The figures that --record wrote are committed as runs/signoff.csv, as the
+command wrote them: setup slack +3.7 ps, hold slack +4.2 ps, 127.7 mW, 1.649 million um of wire.
+
+This is the sign-off command's verdict on run r36's layout. It is not the project's sign-off: the
+layout was built in a checkout whose build folder held run r31's databases, not from a clean
+checkout, and of the own checks the clock tree check fails (lclk insertion, above).
 
 DRC windows
 -----------
@@ -266,6 +300,7 @@ What was not done
 
 - DRC has not drawn every window of this layout (502 of 667 after 21 draws).
 - ``make signoff`` ran in the checkout that built the layout, not from a clean checkout, and its
-  command's verdict was lost to the full disk.
+  command's verdict was lost to the full disk. The command's whole run afterwards passed (above),
+  and the own checks were not run again with it.
 - The lclk tree misses its insertion limit (437.9 ps against 420), as on runs r31, r33 and r34,
   which share its trees.

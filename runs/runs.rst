@@ -393,7 +393,8 @@ with one synthesis of that RTL.
      - 606a994 (fix stage, up to three rounds) on run r31's databases up to the ECO stage
      - fix stage (one round, by make), final database and GDS; make signoff in that checkout (its
        sign-off command cut off by a full disk after the slack group), the remaining groups again,
-       hand-off views, DRC of further seeds
+       hand-off views, DRC of further seeds; a whole sign-off command in the next session (SIGNOFF
+       PASS, 28 groups, --record)
      - 139,936
      - +3.7 (sign-off; every mode and corner met, hold FF +4.2)
      - 0

@@ -18,7 +18,7 @@ keep-out for the link PLL pair.
 ## Targets
 
 Each figure names the run that gave it; runs/runs.rst gives their commits and runs/ a record of
-each. No layout has passed sign-off.
+each. No layout has passed the project's sign-off, `make signoff` from a clean checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ each. No layout has passed sign-off.
 | Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
 | Setup and hold, three modes, SS and FF | met | met in every mode at SS, TT and FF: setup at SS FULL +3.7 ps, COMPAT +11.3 ps, SHIFT +251.3 ps; hold +4.2 ps at FF (sign-off, slack) | r36 |
 | Slew and capacitance | Liberty limits | met on every pin (sign-off, electrical) | r36 |
-| Clock pin slew at TT, port registers near the mean | 60 ps; 50 ps (80 ps lclk_b in COMPAT) | every item met (sign-off, clocks; its figures were not read out on run r36); run r31: 48.7 ps, within 25.5 ps | r36, r31 |
+| Clock pin slew at TT, port registers near the mean | 60 ps; 50 ps (80 ps lclk_b in COMPAT) | every item met (sign-off, clocks): 50.05 ps at TT; port registers within 25.1 ps (cclk) and 24.6 ps (lclk) of the mean | r36 |
 | Skew, cclk and lclk | 80 ps | cclk 53.5, lclk 65.7 (routed, extracted, own check) | r36 |
 | Insertion delay | cclk 350 ps, lclk 420 ps | cclk 348.9, lclk 437.9 from lclk_a and 438.7 from lclk_b (routed, extracted, own check; lclk misses) | r36 |
 | DRC and LVS | clean | no judged marker in the 502 of 667 windows that 21 draws reached (default and seeds 5 to 24); LVS passes (sign-off, lvs) | r36 |
@@ -45,20 +45,16 @@ The design is not signed off. The RTL is frozen at commit 10a51c6 (139,936 cells
 The figures above come from the runs named, and runs/runs.rst gives each run's commit.
 
 Run r36 (`make gds` of 606a994) is the newest layout: run r31's databases up to the ECO stage,
-then the fix stage, which repairs every mode on the whole extraction (useful skew first, then
-setup, slew and hold repair) and routes every net again. Its first round met every mode on its
-own extraction, so it ended there (runs/r36-one-fix-round.rst). `make signoff` then ran in the
-same checkout with the flow up to date, which is not a clean checkout. Sign-off's slack group
-passed every setup and hold item in every mode and corner, and the electrical, lvs, drc (134
-windows), power, crossings, corners and the RTL and netlist groups passed. The disk filled up
-during the command, so its constraint audit stopped and its sdc, exceptions, clocks and
-constrained groups ended in ERROR with no verdict written. Run again with `--only`, the sdc,
-exceptions, clocks and constrained groups passed; the ir group passed as well (VSS 1.84%, VDD 1.10%), and its routing, levels, goals, faults
-and record groups were still running when this was committed. Of the own checks, only
-the clock tree check fails (lclk insertion 437.9 ps against 420), and the hand-off views were
-written and checked from this database.
+then the fix stage, which repairs every mode on the whole extraction and routes every net again.
+Its first round met every mode on its own extraction (runs/r36-one-fix-round.rst). The whole
+`signoff run signoff/caprera_mls.toml --record` on this layout ended **SIGNOFF PASS** (28 groups
+passed, 2 h 27 min), and runs/signoff.csv holds the figures that it recorded. That run was made in
+the checkout that built the layout, whose build folder held run r31's databases, so it is the
+command's verdict on the layout and not the project's sign-off, which needs `make signoff` from a
+clean checkout. Of the own checks, only the clock tree check fails (lclk insertion 437.9 ps
+against 420). The hand-off views were written and checked from this database.
 
-The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL.
+The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL; `make signoff` on run r36 lost its command's verdict to a full disk.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one

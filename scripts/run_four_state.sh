@@ -29,7 +29,7 @@ scripts/build_sim_model.sh "$build/model" "${model_args[@]}"
 # compile the bench
 echo "four-state: compiling"
 start=$(date +%s)
-iverilog -g2012 -o "$build/four_state.vvp" -s four_state_tb \
+iverilog -g2012 -I tests -o "$build/four_state.vvp" -s four_state_tb \
   -c "$build/model/sources.f" tests/four_state_tb.sv > "$build/compile.log" 2>&1 || {
   grep -m 10 -i error "$build/compile.log" || tail -20 "$build/compile.log"
   echo "four-state: compile FAILED"

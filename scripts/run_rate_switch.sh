@@ -42,7 +42,7 @@ scripts/build_sim_model.sh "$build/model" "${model_args[@]}"
 # compile the bench
 echo "rate-switch: compiling"
 start=$(date +%s)
-iverilog -g2012 -o "$build/rate_switch.vvp" -s rate_switch_tb "-DLCLK_ROOT=$lclk_root" \
+iverilog -g2012 -I tests -o "$build/rate_switch.vvp" -s rate_switch_tb "-DLCLK_ROOT=$lclk_root" \
   -c "$build/model/sources.f" tests/rate_switch_tb.sv > "$build/compile.log" 2>&1 || {
   grep -m 10 -i error "$build/compile.log" || tail -20 "$build/compile.log"
   echo "rate-switch: compile FAILED"

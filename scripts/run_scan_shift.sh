@@ -123,7 +123,7 @@ echo "scan-shift: $scan_flops scan flops, chains of up to $max_length flops acce
 
 # compile, unless the sources are unchanged since the last build
 sources=(tests/scan_shift_tb.sv "$build/netlist.v" "$build/flop_models.v" "$build/physical_cells.v" "${cell_models[@]}" "$sram_model")
-sha256sum "${sources[@]}" > "$build/sources.sha256.new"
+sha256sum "${sources[@]}" tests/mls_bench_ports.svh > "$build/sources.sha256.new"
 start=$(date +%s)
 if [ "$simulator" = verilator ]; then
   binary=$build/obj/Vscan_shift_tb
@@ -133,7 +133,7 @@ if [ "$simulator" = verilator ]; then
     echo "scan-shift: compiling with Verilator"
     rm -f "$build/sources.sha256"
     # Compile the C++ without optimization, since it would add minutes to a run of seconds
-    timeout "$time_limit" verilator --binary --timing -j 4 --top-module scan_shift_tb -Mdir "$build/obj" \
+    timeout "$time_limit" verilator --binary --timing -j 4 -Itests --top-module scan_shift_tb -Mdir "$build/obj" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
       --no-sched-zero-delay --x-assign unique --x-initial unique \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
@@ -146,7 +146,7 @@ if [ "$simulator" = verilator ]; then
 elif [ "$simulator" = icarus ]; then
   echo "scan-shift: compiling with Icarus"
   rm -f "$build/sources.sha256"
-  timeout "$time_limit" iverilog -g2012 -o "$build/scan_shift.vvp" -s scan_shift_tb "${sources[@]}" > "$build/compile.log" 2>&1 || {
+  timeout "$time_limit" iverilog -g2012 -I tests -o "$build/scan_shift.vvp" -s scan_shift_tb "${sources[@]}" > "$build/compile.log" 2>&1 || {
     grep -m 10 -i error "$build/compile.log" || tail -20 "$build/compile.log"
     fail "Icarus could not build the simulation, log in $build/compile.log"
   }

@@ -5,135 +5,24 @@ module four_state_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CCLK_PERIOD = 1.0;
-  localparam realtime LCLK_A_PERIOD = 1.0;
-  localparam realtime LCLK_B_PERIOD = 1.6;
-  localparam realtime CCLK_OFFSET = 0.211;
-  localparam realtime LCLK_B_OFFSET = 0.373;
-  localparam realtime INPUT_DELAY = 0.1;
+  localparam string BENCH_NAME = "four-state";
   localparam realtime SAMPLE_STEP = 0.05;
   localparam realtime SAMPLE_OFFSET = 0.037;
   localparam int RESTART_LIMIT = 200;
 
   localparam logic [11:0] TIMEOUT = 12'h005;
 
-  // ports
-  logic         cclk;
-  logic         lclk_a;
-  logic         lclk_b;
-  logic         scan_clk;
-  logic         crst_n;
-  logic         lrst_n;
-  logic         wr_valid;
-  wire          wr_ready;
-  logic [255:0] wr_data;
-  logic [29:0]  wr_addr;
-  logic         wr_last;
-  logic         rd_valid;
-  wire          rd_ready;
-  logic [29:0]  rd_addr;
-  logic [4:0]   rd_queue;
-  wire          eg_valid;
-  logic         eg_ready;
-  wire  [255:0] eg_data;
-  wire  [4:0]   eg_queue;
-  wire          eg_last;
-  wire          eg_error;
-  logic         reg_req;
-  wire          reg_ack;
-  logic         reg_write;
-  logic [11:0]  reg_addr;
-  logic [31:0]  reg_wdata;
-  wire  [31:0]  reg_rdata;
-  wire  [511:0] tx_data;
-  wire  [7:0]   tx_ctl;
-  logic [511:0] rx_data;
-  logic [7:0]   rx_ctl;
-  logic         scan_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  wire  [15:0]  scan_out;
-
-  caprera_mls dut (
-    .cclk      (cclk),
-    .lclk_a    (lclk_a),
-    .lclk_b    (lclk_b),
-    .scan_clk  (scan_clk),
-    .crst_n    (crst_n),
-    .lrst_n    (lrst_n),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_data   (wr_data),
-    .wr_addr   (wr_addr),
-    .wr_last   (wr_last),
-    .rd_valid  (rd_valid),
-    .rd_ready  (rd_ready),
-    .rd_addr   (rd_addr),
-    .rd_queue  (rd_queue),
-    .eg_valid  (eg_valid),
-    .eg_ready  (eg_ready),
-    .eg_data   (eg_data),
-    .eg_queue  (eg_queue),
-    .eg_last   (eg_last),
-    .eg_error  (eg_error),
-    .reg_req   (reg_req),
-    .reg_ack   (reg_ack),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata),
-    .tx_data   (tx_data),
-    .tx_ctl    (tx_ctl),
-    .rx_data   (rx_data),
-    .rx_ctl    (rx_ctl),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
-
-  // generate the clocks
-  initial begin
-    lclk_a = 1'b0;
-    forever #(LCLK_A_PERIOD / 2) lclk_a = ~lclk_a;
-  end
-
-  initial begin
-    cclk = 1'b0;
-    #(CCLK_OFFSET);
-    forever #(CCLK_PERIOD / 2) cclk = ~cclk;
-  end
-
-  initial begin
-    lclk_b = 1'b0;
-    #(LCLK_B_OFFSET);
-    forever #(LCLK_B_PERIOD / 2) lclk_b = ~lclk_b;
-  end
-
-  initial scan_clk = 1'b0;
+`include "mls_bench_ports.svh"
+`include "mls_bench_common.svh"
 
   // Drive every control input from time zero and leave each data input unknown
   // while its valid is low.
   initial begin
     crst_n = 1'b0;
     lrst_n = 1'b0;
-    wr_valid = 1'b0;
-    wr_data = 'x;
-    wr_addr = 'x;
-    wr_last = 1'bx;
-    rd_valid = 1'b0;
-    rd_addr = 'x;
-    rd_queue = 'x;
-    eg_ready = 1'b1;
-    reg_req = 1'b0;
-    reg_write = 1'bx;
-    reg_addr = 'x;
-    reg_wdata = 'x;
-    rx_data = 'x;
-    rx_ctl = '0;
+    hold_inputs(1'bx, 1'b1);
     scan_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = 'x;
   end
 
   // check the control outputs between clock edges
@@ -204,23 +93,11 @@ module four_state_tb;
     eg_ready = ($urandom % 4) != 0;
   end
 
-  // register write
+  // write a register and leave the request fields unknown
   task automatic register_write(input logic [11:0] address, input logic [31:0] wdata);
-    int cycles;
-    @(posedge cclk);
-    #(INPUT_DELAY);
-    reg_req = 1'b1;
-    reg_write = 1'b1;
-    reg_addr = address;
-    reg_wdata = wdata;
-    cycles = 0;
-    do begin
-      @(posedge cclk);
-      cycles++;
-      if (cycles > 64) $fatal(1, "four-state FAIL: no reg_ack for address 0x%03h", address);
-    end while (reg_ack !== 1'b1);
-    #(INPUT_DELAY);
-    reg_req = 1'b0;
+    logic [31:0] rdata;
+    realtime ack_time;
+    register_access(1'b1, address, wdata, rdata, ack_time);
     reg_write = 1'bx;
     reg_addr = 'x;
     reg_wdata = 'x;
@@ -276,19 +153,6 @@ module four_state_tb;
   endtask
 
   // resets at their minimum lengths
-  task automatic block_reset();
-    crst_n = 1'b0;
-    lrst_n = 1'b0;
-    @(posedge lclk_a);
-    fork
-      repeat (3) @(posedge lclk_a);
-      repeat (3) @(posedge cclk);
-    join
-    #0.05;
-    crst_n = 1'b1;
-    lrst_n = 1'b1;
-  endtask
-
   task automatic link_reset();
     #0.37;
     lrst_n = 1'b0;

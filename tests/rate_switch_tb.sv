@@ -9,12 +9,7 @@ module rate_switch_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CCLK_PERIOD = 1.0;
-  localparam realtime LCLK_A_PERIOD = 1.0;
-  localparam realtime LCLK_B_PERIOD = 1.6;
-  localparam realtime CCLK_OFFSET = 0.211;
-  localparam realtime LCLK_B_OFFSET = 0.373;
-  localparam realtime INPUT_DELAY = 0.1;
+  localparam string BENCH_NAME = "rate-switch";
   localparam realtime MIN_PHASE = 0.5;
   localparam real MAX_SWITCH_CYCLES = 20.0;
   localparam int SWITCHES_EACH_WAY = 5;
@@ -24,120 +19,14 @@ module rate_switch_tb;
   localparam logic [31:0] CONTROL_FULL = 32'h0000_FF01;
   localparam logic [31:0] CONTROL_COMPAT = 32'h0001_FF01;
 
-  // ports
-  logic         cclk;
-  logic         lclk_a;
-  logic         lclk_b;
-  logic         scan_clk;
-  logic         crst_n;
-  logic         lrst_n;
-  logic         wr_valid;
-  logic         wr_ready;
-  logic [255:0] wr_data;
-  logic [29:0]  wr_addr;
-  logic         wr_last;
-  logic         rd_valid;
-  logic         rd_ready;
-  logic [29:0]  rd_addr;
-  logic [4:0]   rd_queue;
-  logic         eg_valid;
-  logic         eg_ready;
-  logic [255:0] eg_data;
-  logic [4:0]   eg_queue;
-  logic         eg_last;
-  logic         eg_error;
-  logic         reg_req;
-  logic         reg_ack;
-  logic         reg_write;
-  logic [11:0]  reg_addr;
-  logic [31:0]  reg_wdata;
-  logic [31:0]  reg_rdata;
-  logic [511:0] tx_data;
-  logic [7:0]   tx_ctl;
-  logic [511:0] rx_data;
-  logic [7:0]   rx_ctl;
-  logic         scan_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-
-  caprera_mls dut (
-    .cclk      (cclk),
-    .lclk_a    (lclk_a),
-    .lclk_b    (lclk_b),
-    .scan_clk  (scan_clk),
-    .crst_n    (crst_n),
-    .lrst_n    (lrst_n),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_data   (wr_data),
-    .wr_addr   (wr_addr),
-    .wr_last   (wr_last),
-    .rd_valid  (rd_valid),
-    .rd_ready  (rd_ready),
-    .rd_addr   (rd_addr),
-    .rd_queue  (rd_queue),
-    .eg_valid  (eg_valid),
-    .eg_ready  (eg_ready),
-    .eg_data   (eg_data),
-    .eg_queue  (eg_queue),
-    .eg_last   (eg_last),
-    .eg_error  (eg_error),
-    .reg_req   (reg_req),
-    .reg_ack   (reg_ack),
-    .reg_write (reg_write),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata),
-    .tx_data   (tx_data),
-    .tx_ctl    (tx_ctl),
-    .rx_data   (rx_data),
-    .rx_ctl    (rx_ctl),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
-
-  // generate the clocks
-  initial begin
-    lclk_a = 1'b0;
-    forever #(LCLK_A_PERIOD / 2) lclk_a = ~lclk_a;
-  end
-
-  initial begin
-    cclk = 1'b0;
-    #(CCLK_OFFSET);
-    forever #(CCLK_PERIOD / 2) cclk = ~cclk;
-  end
-
-  initial begin
-    lclk_b = 1'b0;
-    #(LCLK_B_OFFSET);
-    forever #(LCLK_B_PERIOD / 2) lclk_b = ~lclk_b;
-  end
-
-  initial scan_clk = 1'b0;
+`include "mls_bench_ports.svh"
+`include "mls_bench_common.svh"
 
   // hold the data inputs idle
   initial begin
-    wr_valid = 1'b0;
-    wr_data = '0;
-    wr_addr = '0;
-    wr_last = 1'b0;
-    rd_valid = 1'b0;
-    rd_addr = '0;
-    rd_queue = '0;
-    eg_ready = 1'b1;
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    rx_data = '0;
-    rx_ctl = '0;
+    hold_inputs(1'b0, 1'b1);
     scan_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
   end
 
   // measure every lclk phase
@@ -194,28 +83,6 @@ module rate_switch_tb;
       end
     end
   end
-
-  // register port access
-  task automatic register_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                                 output logic [31:0] rdata, output realtime ack_time);
-    int cycles;
-    @(posedge cclk);
-    #(INPUT_DELAY);
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    cycles = 0;
-    do begin
-      @(posedge cclk);
-      cycles++;
-      if (cycles > 64) $fatal(1, "rate-switch FAIL: no reg_ack for address 0x%03h", address);
-    end while (reg_ack !== 1'b1);
-    rdata = reg_rdata;
-    ack_time = $realtime;
-    #(INPUT_DELAY);
-    reg_req = 1'b0;
-  endtask
 
   task automatic read_status(output logic [31:0] status, output realtime ack_time);
     register_access(1'b0, STATUS, 32'h0, status, ack_time);
@@ -289,20 +156,6 @@ module rate_switch_tb;
       failures++;
     end
     check_period(rate);
-  endtask
-
-  // apply the block reset at its minimum length
-  task automatic block_reset();
-    crst_n = 1'b0;
-    lrst_n = 1'b0;
-    @(posedge lclk_a);
-    fork
-      repeat (3) @(posedge lclk_a);
-      repeat (3) @(posedge cclk);
-    join
-    #0.05;
-    crst_n = 1'b1;
-    lrst_n = 1'b1;
   endtask
 
   // run the switches

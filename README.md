@@ -149,4 +149,8 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   interface; interface, section Register access at a cclk reset). The rate then switches while
   the block restarts, which no run checks with traffic in flight.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.
-- The two Icarus benches (tests/) repeat their clock and register-port code.
+- The testbench (tb/) repeats the port list and the block's instance that the Icarus benches
+  share in tests/mls_bench_ports.svh. Including that file there would add an include folder to the
+  bench's file lists in design.json and the sign-off configuration. The testbench's clocks, resets
+  and register task differ from those in tests/mls_bench_common.svh (other clock phases, reg_ack
+  checked on the falling cclk edge), so sharing them would change what one of the benches checks.

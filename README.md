@@ -138,10 +138,17 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   found no marker. Each run draws 134 of the die's 667 windows; 21 draws on run r36's layout
   reached 502 windows, adding 2 to 5 a run at the end, and none lay wholly under an SRAM or the
   keep-out. The rest of the die has not been checked.
-- A whole sign-off run takes about four hours here, and the flow from a clean checkout about five
-  more (run r31: placement 16 minutes, tree stage 31, global route 21, detailed route 47, ECO
-  stage 119; run r36: fix stage 76), so `make signoff` from a clean checkout does not fit in one
-  session.
+- A whole sign-off run takes about two and a half hours here (run r36), and the flow from a clean
+  checkout about five more (run r31: placement 16 minutes, tree stage 31, global route 21,
+  detailed route 47, ECO stage 119; run r36: fix stage 76), so `make signoff` from a clean
+  checkout does not fit in one session. The fix stage alone on the route database, with setup
+  repair ahead of useful skew, took about an hour less and 16,500 fewer cells over two rounds,
+  but still missed FULL setup by 17.0 ps at the register port's read multiplexer (run r38,
+  branch fix-from-route, not merged).
+- On run r36's routed netlist the four-state simulation finds scan_out unknown after reset in
+  FULL mode: each chain ends on a flop without reset, whose value scan_out shows outside scan
+  mode (`make four-state NETLIST=` run r36's final.v). The check passes on the RTL and the synthesized netlist, where scan_out is tied low,
+  and `make signoff` runs it on the RTL.
 - A CONTROL write whose access edge is the first cclk edge of a crst_n pulse sets CONTROL.rate
   (which a cclk reset keeps) without reg_ack, while its other fields take their reset values. A
   request held through the reset is carried out again and acknowledged after it, but a manager

@@ -10,7 +10,8 @@ design in less time.
 Every step ran outside make in a checkout of its own, on a copy of run r31's route database (the
 input of run r36's ECO stage), with fourteen threads as the fix stage uses, beside the whole
 sign-off run of run r36. The fix stage's script is that of 606a994, first as it is and then with
-the setup repair moved ahead of useful skew (branch fix-from-route, not merged). Each round's
+the setup repair moved ahead of useful skew (branch fix-from-route, not merged, which also takes
+the ECO stage out of make). Each round's
 steps were started by hand in the order that the stage runs them.
 
 The route database
@@ -71,39 +72,59 @@ nets from placement. Round 2 then repaired on those wires:
 
 The three misses are again the read multiplexer (reg_rdata[9] the worst). The first start of round
 2's route was ended by the kernel for want of memory when sign-off's routing tiles started beside
-it, and the route was started again once they had ended.
+it, and the route was started again once they had ended. Round 3, run by the stage's own loop
+(FIX_ROUNDS 1 from round 2's database), came closer but still missed:
+
+.. code-block:: text
+
+   eco: fix after repair, FULL, SS setup 8.5 ps (0 failing), SS hold 24.9 ps (0 failing), FF setup 194.4 ps (0 failing), FF hold 4.8 ps (0 failing)
+   fix: repaired after 1048 s
+   fix: detailed route done after 2001 s, 0 violations
+   eco: fix_round3, FULL, SS setup -9.6 ps (1 failing), SS hold 24.9 ps (0 failing), FF setup 193.5 ps (0 failing), FF hold 3.0 ps (0 failing)
+   eco: fix_round3, COMPAT, SS setup -9.6 ps (1 failing), SS hold 24.9 ps (0 failing), FF setup 214.0 ps (0 failing), FF hold 3.0 ps (0 failing)
+   eco: fix_round3, SHIFT, SS setup 249.8 ps (0 failing), SS hold 17.2 ps (0 failing), FF setup 521.1 ps (0 failing), FF hold 3.0 ps (0 failing)
+   fix: wrote build/flow/fix_round3.odb after 3432 s
+
+The one miss is reg_rdata[5], on the read multiplexer again.
 
 .. list-table::
    :header-rows: 1
 
    * - After the route stage
      - Run r36 (ECO stage, one fix round)
-     - Run r38 (two fix rounds)
+     - Run r38, two fix rounds
+     - Run r38, three fix rounds
    * - Time (s)
      - 11,701
      - 6,528 for two repairs and two routes (about 7,700 with the stage's constraint writing and
        reports)
+     - about 11,100
    * - Cells but fill
      - 179,264
      - 162,730
+     - 162,781
    * - Hold buffers
      - 19,182
      - 3,825
+     - 3,843
    * - FULL setup at SS, own extraction (ps)
      - +3.7
      - -17.0
+     - -9.6
    * - Hold at FF, own extraction (ps)
      - +4.2
      - +4.1
+     - +3.0
 
-Two rounds save about an hour and 16,500 cells against the ECO stage and one fix round, but they
-do not meet FULL and COMPAT setup, so the flow keeps the ECO stage. Each round moves the read
-multiplexer's nets, and their routed wires came out 23 ps (round 2) and 86 ps (round 1) slower
-than the repair's estimates from placement, so a round's result is known only after its route.
+Two rounds save about an hour and 16,500 cells against the ECO stage and one fix round, three
+rounds save no time, and no round meets FULL and COMPAT setup, so the flow keeps the ECO
+stage. Each round moves the read multiplexer's nets, and their routed wires came out 86 ps (round
+1), 23 ps (round 2) and 18 ps (round 3) slower than the repair's estimates from placement, so a
+round's result is known only after its route.
 
 What was not done
 -----------------
 
-- No finish, GDS or sign-off run on these databases, since neither round met setup.
+- No finish, GDS or sign-off run on these databases, since no round met setup.
 - The estimate of changed nets on a more resistive layer, and a layer range or priority for the
   read multiplexer's nets, were not tried.

@@ -24,8 +24,8 @@ by make on the same ECO database. Run r35 gives sign-off's slack on a third fix 
 database. Run r36 gives sign-off's slack on the final database of the fix stage that ends after the
 first round meeting every mode, run by make on the same ECO database. Run r37 is a testbench run
 like r25, on RTL of branch f9-throughput (not merged) that changes the release and the pool size,
-with one synthesis of that RTL. Run r38 gives the fix stage's own extraction of its second round,
-run by hand on run r31's route database without the ECO stage.
+with one synthesis of that RTL. Run r38 gives the fix stage's own extraction of its third round,
+run outside make on run r31's route database without the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -417,12 +417,11 @@ run by hand on run r31's route database without the ECO stage.
    * - r38
      - 606a994 fix stage, then with setup repair ahead of useful skew (branch fix-from-route, not
        merged), on run r31's route database
-     - fix stage without the ECO stage, two rounds by hand (the first trial stopped in its skew
-       step)
+     - fix stage without the ECO stage, three rounds (the first trial stopped in its skew step)
      - 139,936
-     - -17.0 (fix stage's own extraction, round 2; hold FF +4.1)
+     - -9.6 (fix stage's own extraction, round 3; hold FF +3.0)
      -
-     - -17.0 (own extraction)
+     - -9.6 (own extraction)
      - 223.6 x 289.4
      -
      -

@@ -143,8 +143,9 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   detailed route 47, ECO stage 119; run r36: fix stage 76), so `make signoff` from a clean
   checkout does not fit in one session. The fix stage alone on the route database, with setup
   repair ahead of useful skew, took about an hour less and 16,500 fewer cells over two rounds,
-  but still missed FULL setup by 17.0 ps at the register port's read multiplexer (run r38,
-  branch fix-from-route, not merged).
+  but missed FULL setup at the register port's read multiplexer by 17.0 ps after two rounds and
+  9.6 ps after three, which take as long as the ECO stage and one round (run r38, branch
+  fix-from-route, not merged).
 - On run r36's routed netlist the four-state simulation finds scan_out unknown after reset in
   FULL mode: each chain ends on a flop without reset, whose value scan_out shows outside scan
   mode (`make four-state NETLIST=` run r36's final.v). The check passes on the RTL and the synthesized netlist, where scan_out is tied low,

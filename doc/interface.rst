@@ -686,8 +686,9 @@ Scan
 
 scan_mode and scan_en are 0 in operation. In SHIFT mode both are 1, scan_clk clocks every flop but
 the reset and clock-multiplexer synchronizers, and chain i shifts from scan_in[i] to scan_out[i].
-The chains invert, since the scan flops have only an inverting output. Outside SHIFT mode scan_out
-is zero until scan insertion connects it.
+The chains invert, since the scan flops have only an inverting output. scan_out is zero while
+scan_mode is low, since each chain's last flop reaches its scan_out through an AND gate with
+scan_mode.
 
 While scan_mode is high, scan_clk takes the place of cclk and of the link clock, for the reset
 synchronizers as well. With scan_en low the block then works as in operation at the rate of

@@ -605,7 +605,10 @@ There are 16 chains. None mixes cclk and lclk flops, and the reset and multiplex
 stay out of them. The split is set from the synthesized flop counts so that chain lengths agree
 within 10%. The synthesized netlist has 6,922 cclk and 28,069 lclk scan flops, so 3 cclk and 13
 lclk chains hold 2,307 and 2,159 flops a chain, 6.4% apart. The scan flops are SDFH cells, which have only an
-inverting output, so every chain inverts. SHIFT runs at 10 ns.
+inverting output, so every chain inverts. SHIFT runs at 10 ns. Each chain's last flop drives its
+scan_out through an AND gate with scan_mode, placed beside the pin, so that scan_out stays low in
+operation as in the RTL. The last flop of a chain may have no reset, and without the gate the
+four-state simulation of run r36's routed netlist found scan_out unknown after reset.
 
 Placement stitches each chain along its strip. Once the trees are built, the tree stage orders each
 chain's flops again by clock leaf: from the latest leaf to the earliest, in bands of 10 ps of mean

@@ -320,6 +320,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set tail_pin [[$iterm getInst] findITerm A]
     }
   }
+  # Where placement gated the scan output, move the gate's chain input instead
+  set gate [$block findInst "scan_out_gate_$chain"]
+  if {$gate ne "NULL"} {
+    set tail_pin [$gate findITerm A]
+  }
   foreach flop $flops {
     [$flop findITerm SI] disconnect
   }

@@ -231,6 +231,17 @@ proc location_order {insts key} {
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
 
+# Place a scan output gate inside the core beside its pin
+set scan_out_gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+proc scan_out_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin] + 1000), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
+
 set chain 0
 foreach domain {cclk lclk} {
   set flops [location_order [dict get $domain_flops $domain] x]
@@ -255,10 +266,22 @@ foreach domain {cclk lclk} {
       set net [[$inst findITerm QN] getNet]
     }
 
-    # Move the scan output from its tie cell to the last flop
+    # Drive the scan output from the last flop, gated by scan_mode
+    #
+    # The last flop of a chain may have no reset, and in run r36's routed netlist scan_out showed
+    # its unknown value after reset in FULL. The gate holds scan_out low outside test, as the RTL
+    # ties it.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
+    set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set net [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
+    [$gate findITerm Y] connect $net
+    lassign [scan_out_location $scan_out] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     $scan_out connect $net
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
       set drivers [$tie_net getITerms]

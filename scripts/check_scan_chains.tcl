@@ -76,6 +76,14 @@ proc trace_back {net} {
     }
     set kind [pass_cell $master_name]
     set input [$inst findITerm A]
+
+    # Pass a scan output gate whose other input comes from scan_mode
+    if {[string match AND2* $master_name]} {
+      lassign [trace_back [[$inst findITerm B] getNet]] gate_kind gate_source
+      if {$gate_kind eq "port" && $gate_source eq "scan_mode"} {
+        set kind buffer
+      }
+    }
     if {$kind eq "" || $input eq "NULL"} {
       return [list stop "[plain_name $inst] ($master_name)" $inversions $cells]
     }
@@ -274,6 +282,15 @@ if {$fault} {
   }
   puts "check-scan-chains: FAULT=1, [plain_name $cclk_flop] (chain 1) and [plain_name $lclk_flop] (chain 8)\
     swapped in memory"
+
+  # Gate chain 0's scan output with scan_en in place of scan_mode
+  set gate [$block findInst scan_out_gate_0]
+  if {$gate ne "NULL"} {
+    set gate_pin [$gate findITerm B]
+    $gate_pin disconnect
+    $gate_pin connect [[$block findBTerm scan_en] getNet]
+    puts "check-scan-chains: FAULT=1, scan_out_gate_0 gated by scan_en in memory"
+  }
 }
 
 # Walk every chain and record its flops and clocks

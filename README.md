@@ -26,7 +26,7 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r36's routed netlist | r36 |
-| Control outputs after reset | never unknown | none unknown on the RTL and the synthesized netlist | r17 (make signoff of 4a20ad5) |
+| Control outputs after reset | never unknown | none unknown on the RTL, the synthesized netlist (r17, make signoff of 4a20ad5) and run r40's placed netlist with the scan output gates | r17, r40 |
 | Setup and hold, three modes, SS and FF | met | met in every mode at SS, TT and FF: setup at SS FULL +3.7 ps, COMPAT +11.3 ps, SHIFT +251.3 ps; hold +4.2 ps at FF (sign-off, slack) | r36 |
 | Slew and capacitance | Liberty limits | met on every pin (sign-off, electrical) | r36 |
 | Clock pin slew at TT, port registers near the mean | 60 ps; 50 ps (80 ps lclk_b in COMPAT) | every item met (sign-off, clocks): 50.05 ps at TT; port registers within 25.1 ps (cclk) and 24.6 ps (lclk) of the mean | r36 |
@@ -55,6 +55,14 @@ clean checkout. Of the own checks, only the clock tree check fails (lclk inserti
 against 420). The hand-off views were written and checked from this database.
 
 The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL; `make signoff` on run r36 lost its command's verdict to a full disk.
+
+Run r40 rebuilt the design from synthesis in an empty build folder (the earlier databases were lost
+with their machine), with each chain's scan output now gated by scan_mode (b8c0244). It tried a
+faster end of the flow on a branch that is not merged: resistance-aware global routing of the worst
+10% of nets, and the fix stage started on the route database without the ECO stage. One fix round
+left FULL at -6.9 ps on three descriptor registers and met COMPAT, SHIFT and hold, where run r38's
+first round had left -70.4 ps at the register port's read multiplexer (runs/r40-rebuild-critical-nets.rst).
+No finish, GDS or sign-off run was made on it, so run r36 stays the layout of record.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
@@ -145,11 +153,16 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   repair ahead of useful skew, took about an hour less and 16,500 fewer cells over two rounds,
   but missed FULL setup at the register port's read multiplexer by 17.0 ps after two rounds and
   9.6 ps after three, which take as long as the ECO stage and one round (run r38, branch
-  fix-from-route, not merged).
+  fix-from-route, not merged). Run r40 (branch grt-critical, not merged) added resistance-aware
+  global routing of the worst nets and estimates of changed nets on M2: one round then left FULL
+  at -6.9 ps, but its route database read FULL -91.2 ps, 87 ps worse than its global-route
+  estimate at the read multiplexer, for a cause not yet found. A branch is not kept from one
+  session to the next, so that flow lives only in its record.
 - On run r36's routed netlist the four-state simulation finds scan_out unknown after reset in
-  FULL mode: each chain ends on a flop without reset, whose value scan_out shows outside scan
-  mode (`make four-state NETLIST=` run r36's final.v). The check passes on the RTL and the synthesized netlist, where scan_out is tied low,
-  and `make signoff` runs it on the RTL.
+  FULL mode: each chain ends on a flop without reset, whose value scan_out showed outside scan
+  mode (`make four-state NETLIST=` run r36's final.v). Since b8c0244 placement gates each scan_out
+  with scan_mode, and the simulation of run r40's placed netlist passes; no routed netlist with the
+  gates has been simulated yet, and `make signoff` runs the check on the RTL.
 - A CONTROL write whose access edge is the first cclk edge of a crst_n pulse sets CONTROL.rate
   (which a cclk reset keeps) without reg_ack, while its other fields take their reset values. A
   request held through the reset is carried out again and acknowledged after it, but a manager

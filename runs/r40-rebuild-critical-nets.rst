@@ -95,11 +95,35 @@ M6:
        1   20.6  320.1  156.7  842.2 ^ _179720_/Y (AO21x1_ASAP7_75t_R)
        1   14.7  237.7  196.7 1055.7 ^ _179727_/Y (AND5x1_ASAP7_75t_R)
 
+The same path on the global routes of grt.odb (``estimate_parasitics -global_routing``, the
+written FULL constraints of the fix stage's second round) had 21.6 ps of slack, and its data path
+took 912.5 ps from the launching clock pin against 1,019.8 ps on the extraction. The long nets of
+the path carry 15% to 35% more wire capacitance extracted than estimated, and the weak cells that
+drive them pass it on as slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Wire capacitance, global-route estimate (fF)
+     - Extracted (fF)
+   * - _046513_ (AO21x1)
+     - 14.88
+     - 20.16
+   * - _046294_ (BUFx2)
+     - 21.55
+     - 26.37
+   * - _046117_
+     - 19.48
+     - 22.43
+   * - _046520_ (AND5x1)
+     - 11.96
+     - 14.19
+
 Over a sample of 1,386 routed nets longer than 10 um, a fit of extracted wire capacitance against
 length by layer gave 0.87 (M2) to 1.30 (M7) times the platform's values, and 1.04 times in all, so
-the platform's estimate is not far off on average. The per-stage comparison of the path between the
-global-route estimate and the extraction was started and stopped unfinished, so where the other
-87 ps come from is not known.
+the estimate is close on average and low on these nets. Why these nets carry more capacitance
+(their neighbours on M6 along the south edge, for example) was not looked into.
 
 Fix stage on the route database
 -------------------------------

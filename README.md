@@ -155,8 +155,8 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   9.6 ps after three, which take as long as the ECO stage and one round (run r38, branch
   fix-from-route, not merged). Run r40 (branch grt-critical, not merged) added resistance-aware
   global routing of the worst nets and estimates of changed nets on M2: one round then left FULL
-  at -6.9 ps, but its route database read FULL -91.2 ps, 87 ps worse than its global-route
-  estimate at the read multiplexer, for a cause not yet found. A branch is not kept from one
+  at -6.9 ps, but its route database read FULL -91.2 ps against +21.6 ps estimated at the read
+  multiplexer, whose long nets extracted 15% to 35% more wire capacitance than estimated. A branch is not kept from one
   session to the next, so that flow lives only in its record.
 - On run r36's routed netlist the four-state simulation finds scan_out unknown after reset in
   FULL mode: each chain ends on a flop without reset, whose value scan_out showed outside scan

@@ -296,7 +296,24 @@ proc clock_domain {iterm} {
   return none
 }
 
-# Find the scan input and the ports reached from a net, through buffers
+# Whether a net comes from the scan_mode port, through buffers
+proc from_scan_mode {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_mode"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Find the scan input and the ports reached from a net, through buffers and the scan output gate
 proc scan_loads {net} {
   set found {}
   set ports {}
@@ -314,7 +331,8 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found $inst
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[string match BUF* [[$inst getMaster] getName]] ||
+                ($pin eq "A" && [string match AND2* [[$inst getMaster] getName]] && [from_scan_mode [[$inst findITerm B] getNet]])} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} {
           lappend waiting $next

@@ -128,7 +128,7 @@ the estimate is close on average and low on these nets. Why these nets carry mor
 Fix stage on the route database
 -------------------------------
 
-One round of the stage (FIX_ROUNDS 2, so that a round that misses is followed by another):
+The stage's loop with FIX_ROUNDS 2, so that a round that misses is followed by another. Round 1:
 
 .. code-block:: text
 
@@ -170,13 +170,32 @@ The repair and the route ran beside probes of this run, so their times are longe
      - +2.6
 
 The read multiplexer met setup after one round for the first time on a route database. The three
-FULL misses are descriptor registers of the striper. A second round was started on the first
-round's database.
+FULL misses are descriptor registers of the striper. The stage's second round, on the first
+round's database, missed at the read multiplexer again:
+
+.. code-block:: text
+
+   fix: skew: 13 clock buffers ahead of 19 registers that missed the setup margin
+   fix: repair added 155 cells, removed 0 and changed 112
+   eco: fix after repair, FULL, SS setup 22.3 ps (0 failing), SS hold 24.5 ps (0 failing), FF setup 197.1 ps (0 failing), FF hold 5.1 ps (0 failing)
+   fix: repaired after 1607 s
+   fix: detailed route done after 2466 s, 0 violations
+   eco: fix, FULL, SS setup -7.1 ps (1 failing), SS hold 24.5 ps (0 failing), FF setup 200.5 ps (0 failing), FF hold 3.7 ps (0 failing)
+   eco:   worst SS setup reg_rdata[5]$_DFFE_PP_/D
+   eco: fix, COMPAT, SS setup -7.1 ps (1 failing), SS hold 24.5 ps (0 failing), FF setup 200.5 ps (0 failing), FF hold 3.7 ps (0 failing)
+   eco: fix, SHIFT, SS setup 273.2 ps (0 failing), SS hold 24.5 ps (0 failing), FF setup 540.1 ps (0 failing), FF hold 3.7 ps (0 failing)
+   fix: wrote build/flow/fix.odb after 10597 s
+
+The two rounds took 10,597 s beside the probes of this run and a CI run, against 11,701 s for the
+ECO stage and one round on run r36, so no time is shown saved, and the flow of main keeps the ECO
+stage. Each round's repair still sees the read multiplexer's changed nets faster than they route
+(+22.3 ps estimated, -7.1 ps routed in round 2).
 
 What was not done
 -----------------
 
-- No finish, GDS, sign-off run or own clock tree check on these databases.
+- No finish, GDS, sign-off run or own clock tree check on these databases, since neither round
+  met setup.
 - The two changes were not tried apart: the fix round's gain cannot be shared out between the
   estimate on M2, the timed global route of the changed nets and the order of the repairs.
 - The resistance-aware global route made the route database worse (FULL -91.2 ps against -72.7

@@ -26,7 +26,7 @@ first round meeting every mode, run by make on the same ECO database. Run r37 is
 like r25, on RTL of branch f9-throughput (not merged) that changes the release and the pool size,
 with one synthesis of that RTL. Run r38 gives the fix stage's own extraction of its third round,
 run outside make on run r31's route database without the ECO stage. Run r40 gives the fix
-stage's own extraction of its first round, on a route database rebuilt from synthesis with the
+stage's own extraction of its second round, on a route database rebuilt from synthesis with the
 global route of branch grt-critical (not merged), and that branch's global-route estimates.
 
 .. list-table::
@@ -430,11 +430,11 @@ global route of branch grt-critical (not merged), and that branch's global-route
    * - r40
      - b8c0244 to the tree stage (make route in an empty build folder), then branch grt-critical
        (09ece57, not merged): resistance-aware global route, fix stage on the route database
-     - fix stage, first round (global route after repair: FULL -4.3, TNS -34.9)
+     - fix stage, two rounds (global route after repair: FULL -4.3, TNS -34.9)
      - 139,936
-     - -6.9 (fix stage's own extraction, round 1; route database -91.2; hold FF +2.6)
+     - -7.1 (fix stage's own extraction, round 2; round 1 -6.9; route database -91.2; hold FF +3.7)
      -
-     - +1.3 (own extraction)
+     - -7.1 (own extraction; round 1 +1.3)
      - 223.6 x 289.4
      - 0 at global route
      - 0 routing violations

@@ -61,8 +61,10 @@ with their machine), with each chain's scan output now gated by scan_mode (b8c02
 faster end of the flow on a branch that is not merged: resistance-aware global routing of the worst
 10% of nets, and the fix stage started on the route database without the ECO stage. One fix round
 left FULL at -6.9 ps on three descriptor registers and met COMPAT, SHIFT and hold, where run r38's
-first round had left -70.4 ps at the register port's read multiplexer (runs/r40-rebuild-critical-nets.rst).
-No finish, GDS or sign-off run was made on it, so run r36 stays the layout of record.
+first round had left -70.4 ps at the register port's read multiplexer. The second round missed at
+the read multiplexer again (FULL -7.1 ps, one endpoint), and the two rounds took as long as the ECO
+stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign-off run was made
+on it, so run r36 stays the layout of record.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
@@ -155,7 +157,7 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   9.6 ps after three, which take as long as the ECO stage and one round (run r38, branch
   fix-from-route, not merged). Run r40 (branch grt-critical, not merged) added resistance-aware
   global routing of the worst nets and estimates of changed nets on M2: one round then left FULL
-  at -6.9 ps, but its route database read FULL -91.2 ps against +21.6 ps estimated at the read
+  at -6.9 ps and two at -7.1 ps (reg_rdata[5]), but its route database read FULL -91.2 ps against +21.6 ps estimated at the read
   multiplexer, whose long nets extracted 15% to 35% more wire capacitance than estimated. A branch is not kept from one
   session to the next, so that flow lives only in its record.
 - On run r36's routed netlist the four-state simulation finds scan_out unknown after reset in

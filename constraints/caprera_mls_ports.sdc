@@ -85,7 +85,10 @@ if {$shift_mode} {
 # Resets
 #
 # crst_n and lrst_n are asserted asynchronously and only reach reset synchronizers and the block
-# reset of the link clock mux, whose flops clear asynchronously.
+# reset of the link clock mux, whose flops clear asynchronously. The synchronizers inside ingress
+# and egress close wr_ready, rd_ready and eg_valid at the fall through their asynchronous set and
+# an AND gate. Static timing does not trace a set-to-output arc, so that path is timed only up to
+# the set pin, by the bound below.
 
 # Bound the reset inputs to one cclk period, so that every synchronizer sees the assertion in the same cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {crst_n lrst_n}]

@@ -44,17 +44,16 @@ if {[llength $srams] != 8} {
   error "floorplan: expected 8 SRAMs, found [llength $srams]"
 }
 
-# Size the core for the utilization target outside the keep-out
+# Take the outline fixed at RTL freeze
 #
-# The row height is 0.27 um and the M4 pitch 0.048 um, so heights on a 2.16 um grid keep the SRAM
-# pins on track and the SRAM edges on row boundaries.
+# It was sized for the utilization target outside the keep-out on the frozen netlist, with the
+# core on a 0.216 um by 2.16 um grid, since the row height is 0.27 um and the M4 pitch 0.048 um and
+# heights on a 2.16 um grid keep the SRAM pins on track and the SRAM edges on row boundaries.
 lassign $keepout_size keepout_width keepout_height
 set keepout_in_core [expr {($keepout_width - $core_margin) * ($keepout_height - $core_margin)}]
-set core_target [expr {($cell_area + $sram_area) / $core_utilization + $keepout_in_core}]
-set core_width [snap_up [expr {sqrt($core_target / $core_aspect)}] 0.216]
-set core_height [snap_up [expr {$core_target / $core_width}] 2.16]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height - $keepout_in_core)}]
 puts [format "floorplan: die %.3f x %.3f um, utilization %.1f%% outside the keep-out" \
   $die_width $die_height [expr {100 * $utilization}]]

@@ -26,9 +26,9 @@ proc check_constrained {what} {
 # In SHIFT the flow holds the scan enable at the scan flops alone. OpenSTA passes no rising edge
 # through a clock gate whose test enable is held at 1, which would leave every gated register
 # untimed and its shift paths unrepaired. The gates' test enables are then left out of timing, as
-# the scan enable holds them in the mode's own constraints. Sign-off times hold on the functional
-# inputs too, between the two trees as well, which the tree stage's scan clock balance makes
-# repairable.
+# the scan enable holds them in the mode's own constraints. Hold in SHIFT is timed on the scan
+# inputs and from the ports alone, since the mode's constraints drop hold from every register to
+# every functional D pin.
 proc read_built_mode {mode} {
   set ::clock_tree_built 1
   read_mode_sdc constraints/[string tolower $mode].sdc

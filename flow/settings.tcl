@@ -5,13 +5,15 @@ set clock_gate_min_bits 32
 
 # Floorplan
 set core_utilization 0.54
-set core_aspect 1.3
 set core_margin 2.16
 set keepout_size {30 40}
 set sram_master fakeram7_64x256
 set sram_gap 4.32
 set macro_halo 2.16
 set tap_distance 25
+
+# Keep the outline of RTL freeze through later RTL changes
+set die_size {223.56 289.44}
 
 # Pins
 set pin_layers_east_west {M4 M6}

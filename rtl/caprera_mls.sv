@@ -63,6 +63,7 @@ module caprera_mls (
   logic          c_rst;
   logic          l_rst;
   logic          c_link_rst;
+  logic          ingress_rst_n;
 
   // traffic control
   logic          c_stop;
@@ -305,40 +306,46 @@ module caprera_mls (
     .l_clear (l_clear_pulse),
     .l_data  (link_counters),
     .c_clk   (cclk_root),
+    .c_rst   (c_traffic_rst),
     .c_clear (c_clear_pulse),
+    .c_run   (c_running),
     .c_data  (counter_snapshot)
   );
 
   // cclk units
+  assign ingress_rst_n = crst_n & lrst_n;
+
   mls_ingress u_ingress (
-    .clk       (cclk_root),
-    .rst       (c_rst),
-    .open      (traffic_open),
-    .hold      (c_halt),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_data   (wr_data),
-    .wr_addr   (wr_addr),
-    .wr_last   (wr_last),
-    .rd_valid  (rd_valid),
-    .rd_ready  (rd_ready),
-    .rd_addr   (rd_addr),
-    .rd_queue  (rd_queue),
-    .cmd_push  (cmd_push),
-    .cmd_data  (cmd_data),
-    .cmd_free  (cmd_free),
-    .wd_first  (wd_first),
-    .wd_second (wd_second),
-    .wd_data   (wd_data),
-    .wd_free   (wd_free),
-    .error     (ingress_error),
-    .idle      (ingress_idle)
+    .clk        (cclk_root),
+    .rst        (c_rst),
+    .open       (traffic_open),
+    .hold       (c_halt),
+    .port_rst_n (ingress_rst_n),
+    .wr_valid   (wr_valid),
+    .wr_ready   (wr_ready),
+    .wr_data    (wr_data),
+    .wr_addr    (wr_addr),
+    .wr_last    (wr_last),
+    .rd_valid   (rd_valid),
+    .rd_ready   (rd_ready),
+    .rd_addr    (rd_addr),
+    .rd_queue   (rd_queue),
+    .cmd_push   (cmd_push),
+    .cmd_data   (cmd_data),
+    .cmd_free   (cmd_free),
+    .wd_first   (wd_first),
+    .wd_second  (wd_second),
+    .wd_data    (wd_data),
+    .wd_free    (wd_free),
+    .error      (ingress_error),
+    .idle       (ingress_idle)
   );
 
   mls_egress u_egress (
     .clk        (cclk_root),
     .rst        (c_rst),
     .hold       (c_halt),
+    .port_rst_n (crst_n),
     .fifo_valid (eg_fifo_valid),
     .fifo_beat  (eg_fifo_beat),
     .fifo_pop   (eg_fifo_pop),

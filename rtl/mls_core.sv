@@ -72,8 +72,10 @@ module mls_core (
   logic [NUM_LINKS-1:0]                  send_req;
   logic [NUM_LINKS-1:0][7:0]             send_tag;
   logic [NUM_LINKS-1:0]                  send_ok;
+  logic [NUM_LINKS-1:0]                  send_wait;
   logic [NUM_LINKS-1:0][7:0]             desc_tag;
   logic [NUM_LINKS-1:0]                  desc_ok;
+  logic [NUM_LINKS-1:0]                  desc_wait;
   logic [NUM_LINKS-1:0][7:0]             rx_tag;
   logic [NUM_LINKS-1:0]                  rx_match;
   logic [NUM_LINKS-1:0]                  rx_done;
@@ -233,7 +235,9 @@ module mls_core (
       .send_req         (send_req[l]),
       .send_tag         (send_tag[l]),
       .send_ok          (send_ok[l]),
+      .send_wait        (send_wait[l]),
       .desc_ok          (desc_ok[l]),
+      .desc_wait        (desc_wait[l]),
       .rx_tag           (rx_tag[l]),
       .rx_match         (rx_match[l]),
       .rx_done          (rx_done[l]),
@@ -261,6 +265,7 @@ module mls_core (
     .clk                  (clk),
     .rst                  (tag_rst),
     .cfg_timeout_interval (cfg.timeout_interval),
+    .cfg_quiet_time       (cfg.quiet_time),
     .tag_avail            (tag_avail),
     .tag_next             (tag_next),
     .tag_alloc            (tag_alloc),
@@ -269,8 +274,10 @@ module mls_core (
     .send_req             (send_req),
     .send_tag             (send_tag),
     .send_ok              (send_ok),
+    .send_wait            (send_wait),
     .desc_tag             (desc_tag),
     .desc_ok              (desc_ok),
+    .desc_wait            (desc_wait),
     .rx_tag               (rx_tag),
     .rx_match             (rx_match),
     .rx_done              (rx_done),

@@ -10,7 +10,9 @@ module mls_counter_sync #(
 
   // cclk side
   input  logic             c_clk,
+  input  logic             c_rst,
   input  logic             c_clear,
+  input  logic             c_run,
   output logic [WIDTH-1:0] c_data
 );
 
@@ -52,10 +54,13 @@ module mls_counter_sync #(
   );
 
   // copy the snapshot on every request toggle
-  assign take = request_seen != acknowledge;
+  // Clear the copy at either reset and take nothing until traffic runs again. The link side's
+  // handshake and counters are cleared only by the traffic control, so until then a toggle can
+  // carry a snapshot from before the reset or from power-up.
+  assign take = c_run && request_seen != acknowledge;
 
   always_ff @(posedge c_clk) begin
-    if (c_clear) begin
+    if (c_rst || c_clear) begin
       acknowledge <= 1'b0;
     end else if (take) begin
       acknowledge <= request_seen;
@@ -63,7 +68,7 @@ module mls_counter_sync #(
   end
 
   always_ff @(posedge c_clk) begin
-    if (c_clear) begin
+    if (c_rst || c_clear) begin
       c_data <= '0;
     end else if (take) begin
       c_data <= snapshot;

@@ -4,6 +4,7 @@ module mls_egress (
   input  logic           clk,
   input  logic           rst,
   input  logic           hold,
+  input  logic           port_rst_n,
 
   // egress FIFO, read side
   input  logic           fifo_valid,
@@ -27,6 +28,7 @@ module mls_egress (
     MODE_SILENT = 2'd2
   } mode_t;
 
+  logic              port_rst;
   mode_t             mode_q;
   logic              mid_cell_q;
   logic [4:0]        cell_queue_q;
@@ -45,9 +47,17 @@ module mls_egress (
   logic [4:0]        cut_cell_queue;
   logic              read_next;
 
+  // Close the port as soon as crst_n falls, since the registered valid bits would still offer a
+  // beat at the first edge of the reset.
+  mls_reset_sync u_port_rst_sync (
+    .clk      (clk),
+    .rst_n_in (port_rst_n),
+    .rst      (port_rst)
+  );
+
   // Offer the beats from a two-entry buffer. eg_ready then moves only the read pointer and the
   // valid bits, and the 256-bit registers load from the FIFO whatever the manager does.
-  assign eg_valid = valid_q[read_q];
+  assign eg_valid = valid_q[read_q] & ~port_rst;
   assign eg_data = data_q[read_q];
   assign eg_queue = queue_q[read_q];
   assign eg_last = last_q[read_q];

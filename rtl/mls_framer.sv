@@ -29,7 +29,9 @@ module mls_framer (
   output logic                 send_req,
   output logic [7:0]           send_tag,
   input  logic                 send_ok,
+  input  logic                 send_wait,
   input  logic                 desc_ok,
+  input  logic                 desc_wait,
 
   // link words
   output logic [63:0]          tx_data,
@@ -57,6 +59,7 @@ module mls_framer (
   logic [3:0]        count;
   logic [31:0]       crc;
   logic              held_ok;
+  logic              held_wait;
   logic [63:0]       word_q;
 
   logic              held_write;
@@ -141,7 +144,7 @@ module mls_framer (
   // Word 0 then bypasses stage 0, and half 1 lands by the second data word, ahead of word 4.
   assign first_half_ready = staged | first_landing | first_due[1];
   assign write_start = request_ready & ~held.is_read & first_half_ready & fetched[1];
-  assign read_try = request_ready & held.is_read;
+  assign read_try = request_ready & held.is_read & ~held_wait;
   assign read_start = read_try & held_ok;
   assign start = sync_start | write_start | read_start;
 
@@ -169,6 +172,12 @@ module mls_framer (
   always_ff @(posedge clk) begin
     if (rst) held_ok <= 1'b0;
     else held_ok <= desc_pop ? desc_ok : send_ok;
+  end
+
+  // hold a read whose tag was sent too recently
+  always_ff @(posedge clk) begin
+    if (rst) held_wait <= 1'b0;
+    else held_wait <= desc_pop ? desc_wait : send_wait;
   end
 
   assign request_waiting = held_valid;

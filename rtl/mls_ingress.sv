@@ -7,6 +7,7 @@ module mls_ingress
   input  logic           rst,
   input  logic           open,
   input  logic           hold,
+  input  logic           port_rst_n,
 
   // write cells
   input  logic           wr_valid,
@@ -36,6 +37,9 @@ module mls_ingress
   output logic           idle
 );
 
+  logic                  port_rst;
+  logic                  wr_ready_q;
+  logic                  rd_ready_q;
   logic                  beat_valid_q;
   logic                  beat_last_q;
   logic [255:0]          beat_data_q;
@@ -138,10 +142,11 @@ module mls_ingress
     if (read_valid_q) wait_cmd_q <= read_cmd_q;
   end
 
-  // flag wr_last errors
+  // Flag wr_last errors of every transferred beat, also when a link reset falls behind it and
+  // holds the ingress before the beat is classified.
   always_ff @(posedge clk) begin
     if (rst) error <= 1'b0;
-    else error <= ~hold & (beat_stray | beat_replace);
+    else error <= beat_stray | beat_replace;
   end
 
   // look two cycles ahead for the wait register
@@ -179,13 +184,24 @@ module mls_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ready <= 1'b0;
-      rd_ready <= 1'b0;
+      wr_ready_q <= 1'b0;
+      rd_ready_q <= 1'b0;
     end else begin
-      wr_ready <= open & ~hold & cmd_room & cell_room;
-      rd_ready <= open & ~hold & cmd_room & read_open;
+      wr_ready_q <= open & ~hold & cmd_room & cell_room;
+      rd_ready_q <= open & ~hold & cmd_room & read_open;
     end
   end
+
+  // Close both ports as soon as either reset falls, since the registered flags would still allow
+  // a transfer at the first edge of the reset.
+  mls_reset_sync u_port_rst_sync (
+    .clk      (clk),
+    .rst_n_in (port_rst_n),
+    .rst      (port_rst)
+  );
+
+  assign wr_ready = wr_ready_q & ~port_rst;
+  assign rd_ready = rd_ready_q & ~port_rst;
 
   assign idle = ~beat_valid_q & ~read_valid_q & ~pend_q & ~wait_valid_q;
 

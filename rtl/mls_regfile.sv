@@ -120,11 +120,12 @@ module mls_regfile
 
   // keep the rate through a cclk reset
   // Only the block reset clears this flop, so it has an asynchronous reset and stays out of
-  // the scan chains. It cannot be written while block_rst_n is released, because the cclk reset
-  // is still asserted then.
+  // the scan chains. A write at a cclk reset edge is dropped like every other register's, and
+  // the flop cannot be written while block_rst_n is released, because the cclk reset is still
+  // asserted then.
   always_ff @(posedge clk or negedge block_rst_n) begin
     if (!block_rst_n) rate_q <= 1'b0;
-    else if (write_access && addr_q == ADDR_CONTROL) rate_q <= wdata_q[16];
+    else if (!rst && write_access && addr_q == ADDR_CONTROL) rate_q <= wdata_q[16];
   end
 
   // flag configuration writes

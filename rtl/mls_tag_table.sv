@@ -6,6 +6,7 @@ module mls_tag_table
   input  logic                           clk,
   input  logic                           rst,
   input  logic [15:0]                    cfg_timeout_interval,
+  input  logic [15:0]                    cfg_quiet_time,
 
   // tag allocation
   output logic [NUM_BANKS-1:0]           tag_avail,
@@ -18,8 +19,10 @@ module mls_tag_table
   input  logic [NUM_LINKS-1:0]           send_req,
   input  logic [NUM_LINKS-1:0][7:0]      send_tag,
   output logic [NUM_LINKS-1:0]           send_ok,
+  output logic [NUM_LINKS-1:0]           send_wait,
   input  logic [NUM_LINKS-1:0][7:0]      desc_tag,
   output logic [NUM_LINKS-1:0]           desc_ok,
+  output logic [NUM_LINKS-1:0]           desc_wait,
   input  logic [NUM_LINKS-1:0][7:0]      rx_tag,
   output logic [NUM_LINKS-1:0]           rx_match,
   input  logic [NUM_LINKS-1:0]           rx_done,
@@ -62,6 +65,7 @@ module mls_tag_table
   logic [NUM_SLOTS-1:0]        settled_q;
   logic [NUM_SLOTS-1:0]        sent_q;
   logic [NUM_SLOTS-1:0][1:0]   age_q;
+  logic [NUM_SLOTS-1:0][3:0]   rest_q;
 
   slot_state_t [NUM_SLOTS-1:0] state_d;
   logic [NUM_SLOTS-1:0]        gen_d;
@@ -70,10 +74,15 @@ module mls_tag_table
   logic [NUM_SLOTS-1:0]        settled_d;
   logic [NUM_SLOTS-1:0]        sent_d;
   logic [NUM_SLOTS-1:0][1:0]   age_d;
+  logic [NUM_SLOTS-1:0][3:0]   rest_d;
 
   logic [15:0]          tick_count_q;
   logic                 tick_due;
   logic [NUM_BANKS-1:0] tick_q;
+  logic [15:0]          reuse_period_q;
+  logic [15:0]          reuse_count_q;
+  logic                 reuse_due;
+  logic [NUM_BANKS-1:0] reuse_tick_q;
 
   logic [NUM_BANKS-1:0]                 write_done_q;
   logic [NUM_BANKS-1:0][ROW_WIDTH-1:0]  write_row_q;
@@ -86,6 +95,7 @@ module mls_tag_table
   logic [NUM_BANKS-1:0]                     offer_gen_q;
 
   logic [NUM_SLOTS-1:0] free_slots;
+  logic [NUM_SLOTS-1:0] cooling;
   logic [NUM_SLOTS-1:0] expiring;
   logic [NUM_SLOTS-1:0] sendable;
   logic [NUM_SLOTS-1:0] receivable;
@@ -134,6 +144,32 @@ module mls_tag_table
     end
   end
 
+  // time slot reuse in ticks of a sixteenth of QUIET_TIME and a cycle
+  // A device sends every copy of a response within its longest response time, which is shorter
+  // than QUIET_TIME. The framer therefore holds a READ until nine reuse ticks have passed since
+  // the last READ of its slot, more than half a QUIET_TIME and eight cycles. Two such waits lie
+  // between two READs with the same tag, as the generation alternates, so no copy of the old
+  // response can complete the new read.
+  always_ff @(posedge clk) begin
+    reuse_period_q <= 16'(({1'b0, cfg_quiet_time} + 17'd15) >> 4) + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) reuse_count_q <= '0;
+    else if (reuse_due) reuse_count_q <= 16'd1;
+    else reuse_count_q <= reuse_count_q + 16'd1;
+  end
+
+  assign reuse_due = reuse_count_q >= reuse_period_q;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_reuse_tick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) reuse_tick_q[b] <= 1'b0;
+      else reuse_tick_q[b] <= reuse_due;
+    end
+  end
+
   // Register the granted reassembly writes before they update the half bits, because the
   // grant comes late from the receivers and the release. A write to a slot allocated in its
   // grant cycle is dropped, as the allocation clears the half bits.
@@ -151,6 +187,7 @@ module mls_tag_table
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       free_slots[s] = state_q[s] == FREE;
+      cooling[s] = rest_q[s] != 4'd9;
       expiring[s] = tick_q[s % NUM_BANKS] && age_q[s] == 2'd2;
       sendable[s] = state_q[s] == QUEUED && !expiring[s];
       receivable[s] = state_q[s] == SENT && !settled_q[s];
@@ -187,6 +224,8 @@ module mls_tag_table
       rx_slot = {rx_tag[l][6:2], 2'(l % NUM_BANKS)};
       send_ok[l] = sendable[send_slot] && gen_q[send_slot] == send_tag[l][7];
       desc_ok[l] = sendable[desc_slot] && gen_q[desc_slot] == desc_tag[l][7];
+      send_wait[l] = cooling[send_slot];
+      desc_wait[l] = cooling[desc_slot];
       rx_match[l] = rx_tag[l][1:0] == 2'(l % NUM_BANKS) && receivable[rx_slot]
                     && gen_q[rx_slot] == rx_tag[l][7] && link_hi_q[rx_slot] == (l >= NUM_BANKS);
     end
@@ -227,6 +266,9 @@ module mls_tag_table
       settled_d[s] = settled_q[s];
       age_d[s] = age_q[s];
       sent_d[s] = sent_q[s];
+
+      // count the reuse ticks since the slot's last READ
+      rest_d[s] = send_hit ? 4'd0 : rest_q[s] + 4'(reuse_tick_q[bank] && cooling[s]);
 
       // A half-0 write starts a new copy of the response, so it clears the half-1 bit left by
       // an earlier copy that failed its CRC.
@@ -312,9 +354,11 @@ module mls_tag_table
     if (rst) begin
       state_q <= {NUM_SLOTS{FREE}};
       gen_q <= '0;
+      rest_q <= {NUM_SLOTS{4'd9}};
     end else begin
       state_q <= state_d;
       gen_q <= gen_d;
+      rest_q <= rest_d;
     end
   end
 
@@ -330,7 +374,10 @@ module mls_tag_table
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
     logic [SLOTS_PER_BANK-1:0] free_rows;
     logic [SLOTS_PER_BANK-1:0] gen_rows;
+    logic [SLOTS_PER_BANK-1:0] rested_rows;
     logic [SLOTS_PER_BANK-1:0] candidates;
+    logic [SLOTS_PER_BANK-1:0] preferred;
+    logic [SLOTS_PER_BANK-1:0] searched;
     logic [SLOTS_PER_BANK-1:0] later;
     logic [SLOTS_PER_BANK-1:0] below_later;
     logic [SLOTS_PER_BANK-1:0] below_all;
@@ -343,16 +390,20 @@ module mls_tag_table
       for (int r = 0; r < SLOTS_PER_BANK; r++) begin
         free_rows[r] = free_slots[r * NUM_BANKS + b];
         gen_rows[r] = gen_q[r * NUM_BANKS + b];
+        rested_rows[r] = !cooling[r * NUM_BANKS + b];
       end
     end
 
     // The current offer stays free until it is taken, so it is left out of the search.
+    // Prefer a slot that has rested, so that its READ need not wait at the framer.
     assign candidates = free_rows & ~offer_onehot_q[b];
-    assign later = candidates & offer_above_q[b];
+    assign preferred = candidates & rested_rows;
+    assign searched = (|preferred) ? preferred : candidates;
+    assign later = searched & offer_above_q[b];
     assign below_later = {prefix_or(later[SLOTS_PER_BANK-2:0]), 1'b0};
-    assign below_all = {prefix_or(candidates[SLOTS_PER_BANK-2:0]), 1'b0};
+    assign below_all = {prefix_or(searched[SLOTS_PER_BANK-2:0]), 1'b0};
     assign any_later = |later;
-    assign choice = any_later ? (later & ~below_later) : (candidates & ~below_all);
+    assign choice = any_later ? (later & ~below_later) : (searched & ~below_all);
     assign choice_below = any_later ? below_later : below_all;
     assign update = !offer_valid_q[b] || (tag_alloc && tag_alloc_bank == 2'(b));
 

@@ -35,6 +35,7 @@ module mls_token_counter (
   state_t      state;
   logic [15:0] timer;
   logic        timer_done;
+  logic [1:0]  wait_over;
   logic        timer_restart;
   logic        starved;
   logic [7:0]  last_total;
@@ -68,6 +69,14 @@ module mls_token_counter (
     else timer <= timer + 16'd1;
   end
 
+  // Give up on a sync answer two cycles after the quiet time, because the receiver reports a good
+  // tail two cycles after it is on rx_data. An answer whose tail comes within QUIET_TIME cycles of
+  // the SYNC's header is then taken, and no second SYNC is sent for it.
+  always_ff @(posedge clk) begin
+    if (rst) wait_over <= '0;
+    else wait_over <= {wait_over[0] & (state == WAIT), timer_done & (state == WAIT)};
+  end
+
   // A link that has waited a quiet time for a token with a request queued asks for the total
   // again, because a lost tail or a request that the device dropped never returns its token.
   always_ff @(posedge clk) begin
@@ -77,7 +86,7 @@ module mls_token_counter (
       case (state)
         QUIET: if (timer_done) state <= SEND;
         SEND: if (sync_sent) state <= WAIT;
-        WAIT: if (timer_done) state <= SEND;
+        WAIT: if (wait_over[1]) state <= SEND;
         RUN: if (starved & timer_done) state <= SEND;
         default: state <= QUIET;
       endcase

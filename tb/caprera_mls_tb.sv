@@ -244,6 +244,7 @@ module caprera_mls_tb;
   realtime     read_times [$];
   realtime     cell_times [$];
   event        write_beat_event;
+  event        lone_beat_event;
 
   // workload window, in cells
   int          workload_warm;
@@ -403,6 +404,7 @@ module caprera_mls_tb;
       W_LONE: begin
         ingress_errors_expected++;
         write_state = W_IDLE;
+        -> lone_beat_event;
       end
       default: ;
     endcase
@@ -533,15 +535,24 @@ module caprera_mls_tb;
     end
   endfunction
 
-  // rules that hold while a reset is in effect
+  // Rules that hold while a reset is in effect, from the fall itself. A port open during a reset is
+  // reported once a run, so that the run goes on to its own checks.
+  bit reset_rule_failed = 1'b0;
+
+  function automatic void reset_rule(input bit broken, input string message);
+    if (!broken || reset_rule_failed) return;
+    reset_rule_failed = 1'b1;
+    fail($sformatf("%s, %0.2f ns after the fall (reported once a run)", message, $realtime - reset_fall_time));
+  endfunction
+
   function automatic void check_reset_rules();
-    if (!resetting || $realtime < reset_fall_time + 1.0) return;
+    if (!resetting) return;
     if (!crst_n || !lrst_n) begin
-      if (wr_ready) fail("wr_ready high during a reset");
-      if (rd_ready) fail("rd_ready high during a reset");
+      reset_rule(wr_ready, "wr_ready high during a reset");
+      reset_rule(rd_ready, "rd_ready high during a reset");
     end
     if (reset_cclk_kind) begin
-      if (eg_valid) fail("eg_valid high after a cclk reset");
+      reset_rule(eg_valid, "eg_valid high after a cclk reset");
     end else if (eg_valid && !cell_open && $realtime > reset_fall_time + 4.5) begin
       fail("eg_valid high after lrst_n with no cell to terminate");
     end
@@ -709,12 +720,12 @@ module caprera_mls_tb;
     end
   endtask
 
-  // reset at the minimum length, starting just after a cclk edge
-  task automatic pulse_reset(input bit cclk_side, input bit link_side);
+  // reset at the minimum length, falling fall_delay after a cclk edge
+  task automatic pulse_reset(input bit cclk_side, input bit link_side, input realtime fall_delay = 0.05);
     bit moved;
     @(posedge cclk);
     moved = cclk_side && link_side && rate;
-    #0.05;
+    #fall_delay;
     reset_fall_time = $realtime;
     reset_cclk_kind = cclk_side;
     resetting = 1'b1;
@@ -746,7 +757,9 @@ module caprera_mls_tb;
         repeat (3) @(posedge cclk);
       join
     end else if (cclk_side) begin
+      // keep 3 cclk cycles also when the fall is late in its cycle
       repeat (3) @(posedge cclk);
+      while ($realtime + 0.05 - reset_fall_time < 2.999) @(posedge cclk);
     end else begin
       repeat (4) @(posedge link_clk);
     end
@@ -1001,6 +1014,149 @@ module caprera_mls_tb;
     note($sformatf("%s: traffic resumed after a second pulse at each of %0d offsets", what, span));
   endtask
 
+  // A lone beat with wr_last high is transferred where a first beat is expected, and lrst_n falls
+  // a fraction of a cclk cycle later. INGRESS_ERRORS must still count the beat.
+  task automatic lone_beat_at_link_reset(input string what);
+    realtime     delays [3] = '{0.05, 0.35, 0.7};
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    write_item_t item;
+    string       missed;
+    missed = "";
+    drain(what);
+    foreach (delays[i]) begin
+      reg_read(REG_INGRESS_ERRORS, count_before);
+      item = random_write();
+      item.lone = 1'b1;
+      write_directed.push_back(item);
+      @(lone_beat_event);
+      pulse_reset(1'b0, 1'b1, delays[i]);
+      wait_restart(what);
+      reg_read(REG_INGRESS_ERRORS, count_after);
+      note($sformatf("%s: lrst_n %0.2f ns after the beat, INGRESS_ERRORS %0d before and %0d after", what, delays[i],
+                     count_before[15:0], count_after[15:0]));
+      if (count_after[15:0] != count_before[15:0] + 16'd1) missed = {missed, $sformatf(" %0.2f", delays[i])};
+    end
+    if (missed != "")
+      fail($sformatf("%s: INGRESS_ERRORS missed the beat with lrst_n falling%s ns after it, expected one more each time",
+                     what, missed));
+    wait_links_up(what);
+  endtask
+
+  // Offer writes in every cycle, or reads in every cycle, and let a reset fall 0.3 or 0.6 ns after a
+  // cclk edge. No beat or read may be transferred at the next edge, nor after crst_n an egress beat.
+  // Writes and reads take turns, because a write in progress lets only one read through.
+  task automatic ports_at_reset_fall(input bit cclk_side, input string what);
+    realtime    delays [2] = '{0.3, 0.6};
+    logic [5:0] ports_before;
+    logic [5:0] ports_at_edge;
+    bit         tested_write;
+    bit         tested_read;
+    bit         tested_egress;
+    string      reset_name;
+    string      offered;
+    string      found;
+    int         saved [5];
+    int         rounds;
+    int         waited;
+    reset_name = cclk_side ? "crst_n" : "lrst_n";
+    offered = cclk_side ? "a write, a read and an egress beat" : "a write and a read";
+    saved = '{write_pct, read_pct, beat_gap_max, read_gap_min, read_gap_max};
+    beat_gap_max = 0;
+    read_gap_min = 0;
+    read_gap_max = 0;
+    found = "";
+    foreach (delays[d]) begin
+      tested_write = 1'b0;
+      tested_read = 1'b0;
+      tested_egress = !cclk_side;
+      rounds = 0;
+      while (rounds < 8 && !(tested_write && tested_read && tested_egress)) begin
+        // wait for traffic on the ports
+        write_pct = rounds % 2 == 0 ? 100 : 0;
+        read_pct = rounds % 2 == 0 ? 0 : 100;
+        traffic_on = 1'b1;
+        cycles(draw(20, 60));
+        waited = 0;
+        while (!(rounds % 2 == 0 ? wr_ready : (rd_ready && (eg_valid || !cclk_side))) && waited < 3000) begin
+          @(negedge cclk);
+          waited++;
+        end
+
+        // sample the ports just before the fall and just before the next cclk edge
+        fork
+          pulse_reset(cclk_side, !cclk_side, delays[d]);
+          begin
+            @(posedge cclk);
+            #(delays[d] - 0.01);
+            ports_before = {wr_valid, wr_ready, rd_valid, rd_ready, eg_valid, eg_ready};
+            #(0.96 - delays[d]);
+            ports_at_edge = {wr_valid, wr_ready, rd_valid, rd_ready, eg_valid, eg_ready};
+          end
+        join
+        rounds++;
+        if (ports_before[4] && ports_at_edge[5]) tested_write = 1'b1;
+        if (ports_before[2] && ports_at_edge[3]) tested_read = 1'b1;
+        if (ports_before[1]) tested_egress = 1'b1;
+        if (found == "") begin
+          if (ports_at_edge[5] && ports_at_edge[4]) found = "wr_ready";
+          else if (ports_at_edge[3] && ports_at_edge[2]) found = "rd_ready";
+          else if (cclk_side && ports_at_edge[1]) found = "eg_valid";
+          if (found != "")
+            fail($sformatf("%s: %s still high at the first cclk edge after %s fell, %0.2f ns later, expected low from the fall",
+                           what, found, reset_name, 1.0 - delays[d]));
+        end
+        wait_restart(what);
+      end
+      if (!(tested_write && tested_read && tested_egress))
+        fail($sformatf("%s: in %0d resets no fall met %s offered", what, rounds, offered));
+      if (found == "") note($sformatf("%s: %s %0.2f ns after a cclk edge in %0d resets, no transfer at the next edge", what,
+                                      reset_name, delays[d], rounds));
+    end
+    write_pct = saved[0];
+    read_pct = saved[1];
+    beat_gap_max = saved[2];
+    read_gap_min = saved[3];
+    read_gap_max = saved[4];
+    drain(what);
+  endtask
+
+  // Read a link counter in mid-traffic, raised just after a reset falls and held until reg_ack, or
+  // raised in the first cycle after the reset ends. The counters clear on either reset and count
+  // again only once traffic restarts, so the read must return 0.
+  task automatic counter_read_at_reset(input bit cclk_side, input bit link_side, input bit during, input string what);
+    logic [31:0] value_before;
+    logic [31:0] value;
+    logic [11:0] addr;
+    string       when;
+    int          link;
+    link = draw(0, 7);
+    addr = REG_TX_PACKETS0 + 12'(4 * link);
+    when = during ? "raised during the reset" : "raised in the first cycle after the reset";
+    traffic_on = 1'b1;
+    cycles(draw(80, 200));
+    for (int tries = 0; tries < 40; tries++) begin
+      reg_read(addr, value_before);
+      if (value_before != 32'h0) break;
+      cycles(50);
+    end
+    if (value_before == 32'h0) fail($sformatf("%s: TX_PACKETS %0d stayed 0 in traffic", what, link));
+    fork
+      pulse_reset(cclk_side, link_side);
+      begin
+        wait (!crst_n || !lrst_n);
+        if (!during) wait (crst_n && lrst_n);
+        reg_read(addr, value);
+      end
+    join
+    note($sformatf("%s: TX_PACKETS %0d read 0x%08x %s, 0x%08x before it", what, link, value, when, value_before));
+    if (value != 32'h0)
+      fail($sformatf("%s: TX_PACKETS %0d reads 0x%08x %s, expected 0 (0x%08x before the reset)", what, link, value, when,
+                     value_before));
+    wait_restart(what);
+    drain(what);
+  endtask
+
   task automatic test_reset_link();
     for (int n = 0; n < 8; n++) resp_delay_max[n] = 60;
     set_config(REG_QUIET_TIME, 32'd96);
@@ -1009,6 +1165,10 @@ module caprera_mls_tb;
     write_pct = 50;
     read_pct = 60;
     beat_gap_max = 2;
+    lone_beat_at_link_reset("FULL, lone beat before lrst_n");
+    ports_at_reset_fall(1'b0, "FULL, ports at the fall of lrst_n");
+    counter_read_at_reset(1'b0, 1'b1, 1'b1, "FULL, counter read during lrst_n");
+    counter_read_at_reset(1'b0, 1'b1, 1'b0, "FULL, counter read after lrst_n");
     link_reset_case(1'b1, 1'b0, "FULL, write cut");
     link_reset_case(1'b0, 1'b1, "FULL, cell cut");
     link_reset_case(1'b0, 1'b0, "FULL");
@@ -1069,6 +1229,9 @@ module caprera_mls_tb;
     wait_links_up("reset_cclk");
     write_pct = 50;
     read_pct = 60;
+    ports_at_reset_fall(1'b1, "FULL, ports at the fall of crst_n");
+    counter_read_at_reset(1'b1, 1'b0, 1'b1, "FULL, counter read held through crst_n");
+    counter_read_at_reset(1'b1, 1'b0, 1'b0, "FULL, counter read after crst_n");
     cclk_reset_case("FULL");
     drain("reset_cclk");
     switch_rate(1'b1);
@@ -1156,6 +1319,8 @@ module caprera_mls_tb;
     wait_links_up("reset_both");
     write_pct = 60;
     read_pct = 60;
+    counter_read_at_reset(1'b1, 1'b1, 1'b1, "block reset, counter read held through it");
+    counter_read_at_reset(1'b1, 1'b1, 1'b0, "block reset, counter read after it");
     for (int offset = 0; offset <= 16; offset++) block_reset_case(offset, $sformatf("offset %0d", offset));
     for (int round = 0; round < 2; round++) block_reset_case(-1, "random point");
     for (int round = 0; round < 3; round++) begin
@@ -1232,6 +1397,127 @@ module caprera_mls_tb;
     end
   endtask
 
+  // Read A's response has a copy within the device's response time. A's slot then serves read B and
+  // is taken again by read C, the only free slot of the pair each time, so C carries A's tag unless
+  // the block holds the slot back. The copy must be dropped and C completed by its own response.
+  task automatic copy_after_two_reuses();
+    read_item_t  item;
+    string       what;
+    int          copy_link;
+    int          held_link;
+    int          sent_before;
+    int          waited;
+    int          errors_before;
+    bit          own_data;
+    logic [7:0]  tag_b;
+    realtime     first_read_time;
+    what = "errors, copy after two reuses";
+    copy_link = 6;
+    held_link = 2;
+    drain(what);
+    set_config(REG_TIMEOUT, 32'h1000);
+    set_config(REG_QUIET_TIME, 32'd2000);
+    set_config(REG_TOKEN_LIMIT0 + 12'(held_link), 32'd32);
+    pulse_reset(1'b0, 1'b1);
+    wait_restart(what);
+    device_counts_clear();
+    wait_links_up(what);
+
+    // reads A take every slot of the pair, each answered at once with a copy 1000 cycles later
+    resp_delay_min[copy_link] = 2;
+    resp_delay_max[copy_link] = 2;
+    copy_delay[copy_link] = 1000;
+    hold[copy_link] = 1'b1;
+    sent_before = requests_received[copy_link];
+    for (int i = 0; i < 32; i++) begin
+      item.addr = address_on_link(copy_link);
+      item.queue = 5'(i);
+      read_directed.push_back(item);
+    end
+    while (!manager_idle() || requests_received[copy_link] < sent_before + token_limit[copy_link]) @(negedge cclk);
+    cycles(50);
+    first_read_time = $realtime;
+    hold[copy_link] = 1'b0;
+    waited = 0;
+    while ((sb_pending() != 0 || cell_open) && waited < 4000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    note($sformatf("%s: 32 reads on link %0d left within %0d cycles, each response copied 1000 cycles later", what,
+                   copy_link, waited));
+
+    // reads held at the other link take 31 slots
+    hold[held_link] = 1'b1;
+    sent_before = requests_received[held_link];
+    for (int i = 0; i < 31; i++) begin
+      item.addr = address_on_link(held_link);
+      item.queue = 5'(i);
+      read_directed.push_back(item);
+    end
+    waited = 0;
+    while (requests_received[held_link] < sent_before + 31 && waited < 2000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    if (requests_received[held_link] < sent_before + 31)
+      fail($sformatf("%s: link %0d sent %0d of 31 reads", what, held_link, requests_received[held_link] - sent_before));
+
+    // read B takes the last slot and is answered at once
+    sent_before = requests_received[copy_link];
+    item.addr = address_on_link(copy_link);
+    item.queue = 5'd31;
+    read_directed.push_back(item);
+    waited = 0;
+    while (requests_received[copy_link] == sent_before && waited < 6000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    tag_b = last_read_tag[copy_link];
+
+    // read C takes the slot again and is answered after the copies
+    resp_delay_min[copy_link] = 1500;
+    resp_delay_max[copy_link] = 1500;
+    item.addr = address_on_link(copy_link);
+    item.queue = 5'd31;
+    read_directed.push_back(item);
+    waited = 0;
+    while (requests_received[copy_link] < sent_before + 2 && waited < 6000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    note($sformatf("%s: read B sent with tag 0x%02x, read C with tag 0x%02x %0.0f ns after the reads A were answered",
+                   what, tag_b, last_read_tag[copy_link], $realtime - first_read_time));
+    errors_before = error_count;
+    waited = 0;
+    while ((expected[31].size() != 0 || cell_open) && waited < 4000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    own_data = error_count == errors_before;
+    if (expected[31].size() != 0) fail($sformatf("%s: read C never left", what));
+    else if (!own_data)
+      fail($sformatf("%s: read C (tag 0x%02x) left with data not its own, expected the copy of a read A's response dropped and C completed by its own response",
+                     what, last_read_tag[copy_link]));
+
+    // let the held reads go and count the copies
+    hold[held_link] = 1'b0;
+    drain(what);
+    copy_delay[copy_link] = 0;
+    resp_delay_min[copy_link] = 4;
+    resp_delay_max[copy_link] = 50;
+    for (int i = 0; i < 2; i++) begin
+      int n;
+      n = i == 0 ? copy_link : held_link;
+      expect_register(REG_TX_PACKETS0 + 12'(4 * n), 32'(packets_received[n]), 32'hFFFF, $sformatf("TX_PACKETS %0d", n));
+      expect_register(REG_TX_PACKETS0 + 12'(4 * n + 1), 32'(good_sent[n]), 32'hFFFF, $sformatf("RX_PACKETS %0d", n));
+      expect_register(REG_TX_PACKETS0 + 12'(4 * n + 3), 32'(unmatched_sent[n]), 32'hFFFF, $sformatf("RX_UNMATCHED %0d", n));
+    end
+    expect_register(REG_TIMEOUTS, 32'h0, 32'hFFFF, "TIMEOUTS");
+    if (own_data)
+      note($sformatf("%s: %0d copies counted in RX_UNMATCHED %0d, read C left with its own data", what,
+                     copies_sent[copy_link], copy_link));
+  endtask
+
   task automatic test_errors();
     logic [7:0] disabled;
     read_item_t item;
@@ -1285,6 +1571,7 @@ module caprera_mls_tb;
     note($sformatf("errors: %0d responses repeated after their slot was reused", repeats));
     if (repeats == 0) fail("errors: no slot was reused within the device's response time");
     check_counters("errors");
+    copy_after_two_reuses();
   endtask
 
   // A link whose device keeps its write tokens, or whose last tails are lost, and then stays silent,
@@ -1356,8 +1643,119 @@ module caprera_mls_tb;
     for (int n = 0; n < 8; n++) repeat_window[n] = 0;
   endtask
 
+  // Each device answers the SYNC after a link reset with the tail of its TOKEN packet on rx_data
+  // QUIET_TIME - 1 cycles after the SYNC's header, or with spread, one cycle earlier for each link
+  // number. Each answer is inside the quiet time, so every link must send one SYNC and then its
+  // requests.
+  task automatic late_sync_answer_at_reset(input bit spread);
+    write_item_t write;
+    read_item_t  item;
+    string       what;
+    int          syncs_before [8];
+    int          sent_before [8];
+    int          found;
+    int          failed;
+    int          waited;
+    bit          done;
+    what = spread ? $sformatf("tokens, SYNC answers %0d to %0d cycles after the header", quiet_time - 8, quiet_time - 1)
+                  : $sformatf("tokens, SYNC answers %0d cycles after the header", quiet_time - 1);
+    for (int n = 0; n < 8; n++) begin
+      sync_answer_delay[n] = spread ? quiet_time - 1 - n : quiet_time - 1;
+      syncs_before[n] = syncs_received[n];
+      sent_before[n] = requests_received[n];
+    end
+    pulse_reset(1'b0, 1'b1);
+    wait_restart(what);
+
+    // a write and a read for every link
+    for (int n = 0; n < 8; n++) begin
+      write = random_write();
+      write.addr = address_on_link(n);
+      write_directed.push_back(write);
+      item.addr = address_on_link(n);
+      item.queue = 5'(n);
+      read_directed.push_back(item);
+    end
+    waited = 0;
+    do begin
+      @(negedge cclk);
+      waited++;
+      done = 1'b1;
+      for (int n = 0; n < 8; n++) if (requests_received[n] < sent_before[n] + 2) done = 1'b0;
+    end while (!done && waited < 3000);
+
+    // leave room for a SYNC that should not come
+    cycles(2 * quiet_time + 20);
+    found = -1;
+    failed = 0;
+    for (int n = 0; n < 8; n++) begin
+      if (syncs_received[n] != syncs_before[n] + 1 || requests_received[n] < sent_before[n] + 2) begin
+        if (found < 0) found = n;
+        failed++;
+      end
+    end
+    if (found >= 0)
+      fail($sformatf("%s: %0d links failed, link %0d sent %0d SYNCs and %0d of its 2 requests with the answer %0d cycles after the header, expected one SYNC and both requests (QUIET_TIME %0d)",
+                     what, failed, found, syncs_received[found] - syncs_before[found],
+                     requests_received[found] - sent_before[found], sync_answer_delay[found], quiet_time));
+    else note($sformatf("%s: one SYNC on every link, requests sent after %0d cycles", what, waited));
+    for (int n = 0; n < 8; n++) sync_answer_delay[n] = 0;
+    drain(what);
+  endtask
+
+  // A starved link's SYNC is answered QUIET_TIME - 1 cycles after its header. The answer must
+  // restore the tokens with no second SYNC.
+  task automatic late_sync_answer_starved(input int link);
+    write_item_t write;
+    string       what;
+    int          syncs_before;
+    int          sent_before;
+    int          count;
+    int          waited;
+    what = $sformatf("tokens, starved link %0d, SYNC answer %0d cycles after the header", link, quiet_time - 1);
+    syncs_before = syncs_received[link];
+    sent_before = requests_received[link];
+    sync_answer_delay[link] = quiet_time - 1;
+    keep_tokens[link] = 1'b1;
+    count = token_limit[link] + 2;
+    for (int i = 0; i < count; i++) begin
+      write = random_write();
+      write.addr = address_on_link(link);
+      write_directed.push_back(write);
+    end
+    waited = 0;
+    while (syncs_received[link] == syncs_before && waited < 4 * quiet_time + 1000) begin
+      @(negedge cclk);
+      waited++;
+    end
+    keep_tokens[link] = 1'b0;
+    waited = 0;
+    while (requests_received[link] < sent_before + count && waited < 4 * quiet_time) begin
+      @(negedge cclk);
+      waited++;
+    end
+
+    // leave room for a SYNC that should not come
+    cycles(2 * quiet_time + 20);
+    if (syncs_received[link] != syncs_before + 1 || requests_received[link] < sent_before + count)
+      fail($sformatf("%s: %0d SYNCs and %0d of %0d writes sent, expected one SYNC and every write (QUIET_TIME %0d)", what,
+                     syncs_received[link] - syncs_before, requests_received[link] - sent_before, count, quiet_time));
+    else note($sformatf("%s: one SYNC, the answer restored the tokens", what));
+    sync_answer_delay[link] = 0;
+    drain(what);
+  endtask
+
   task automatic test_tokens();
     int starved_link;
+
+    // SYNC answers late in the quiet time
+    set_config(REG_QUIET_TIME, 32'd40);
+    set_config(REG_TIMEOUT, 32'd0);
+    wait_links_up("tokens");
+    late_sync_answer_at_reset(1'b0);
+    late_sync_answer_at_reset(1'b1);
+    set_config(REG_QUIET_TIME, QUIET_TIME_RESET);
+
     set_config(REG_TIMEOUT, 32'h1000);
     starved_link = draw(0, 7);
     for (int n = 0; n < 8; n++)
@@ -1395,6 +1793,7 @@ module caprera_mls_tb;
     end
     starve_link(starved_link, 1'b0);
     starve_link(starved_link ^ 4, 1'b1);
+    late_sync_answer_starved(starved_link);
     check_counters("tokens");
   endtask
 
@@ -1997,7 +2396,7 @@ module caprera_mls_tb;
     // CONTROL write at a cclk reset
     control_write_case(1, 1'b0, 0, 0, 1'b0, 1'b0);
     control_write_case(1, 1'b1, 0, 1, 1'b1, 1'b1);
-    control_write_case(0, 1'b0, 0, 0, 1'b1, 1'b0);
+    control_write_case(0, 1'b0, 0, 0, 1'b0, 1'b0);
     control_write_case(0, 1'b1, 0, 1, 1'b1, 1'b1);
     control_write_case(-1, 1'b1, 1, 0, 1'b1, 1'b0);
 
@@ -2021,6 +2420,29 @@ module caprera_mls_tb;
     pool_case(0, 80, 8'h03, 0, COMMANDS_HELD_TWO_LINKS, "reads on links 0 and 1");
     pool_case(70, 40, 8'hFF, WRITES_HELD_POOL, COMMANDS_HELD, "writes then reads on every link");
     set_config(REG_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // Power up into a block reset at the minimum length, with a read of TX_PACKETS 1 raised during
+  // it and held. The counters clear on the reset, so the read must return 0 from any start state.
+  task automatic power_up_reset();
+    logic [31:0] value;
+    fork
+      begin
+        @(posedge lclk_a);
+        fork
+          repeat (3) @(posedge lclk_a);
+          repeat (3) @(posedge cclk);
+        join
+        bench_live = 1'b1;
+        #0.05;
+        crst_n = 1'b1;
+        lrst_n = 1'b1;
+      end
+      reg_read(REG_TX_PACKETS0 + 12'd4, value);
+    join
+    note($sformatf("power-up: TX_PACKETS 1 read 0x%08x, raised during a minimum-length block reset", value));
+    if (value != 32'h0)
+      fail($sformatf("power-up: TX_PACKETS 1 reads 0x%08x after a minimum-length block reset, expected 0", value));
   endtask
 
   // Main sequence
@@ -2101,12 +2523,16 @@ module caprera_mls_tb;
     ingress_errors_slack = 0;
     for (int i = 0; i < 1024; i++) address_pool.push_back(30'($urandom));
 
-    // block reset
-    repeat (8) @(posedge cclk);
-    bench_live = 1'b1;
-    #0.05;
-    crst_n = 1'b1;
-    lrst_n = 1'b1;
+    // block reset, at the minimum length in the run reset_both
+    if (test == "reset_both") begin
+      power_up_reset();
+    end else begin
+      repeat (8) @(posedge cclk);
+      bench_live = 1'b1;
+      #0.05;
+      crst_n = 1'b1;
+      lrst_n = 1'b1;
+    end
     note($sformatf("run %s, lclk_a period %0.3f ns", test, lclk_a_period));
     wait_restart("start");
     first_cycle_accesses = 0;

@@ -64,6 +64,8 @@ module mls_device (
   int          write_done [$];
   response_t   responses [$];
   int          sync_pending;
+  int          sync_start [$];
+  response_t   copies [$];
   out_word_t   out_words [$];
 
   // the block's tokens as the rules give them
@@ -266,6 +268,7 @@ module mls_device (
         fail($sformatf("%s: SYNC %0d cycles after reset, QUIET_TIME is %0d", who(), cycle - released_cycle, quiet_time));
       expect_sync = 1'b0;
       sync_pending++;
+      sync_start.push_back(request_start);
       return;
     end
     if (expect_sync && !before_reset) begin
@@ -294,6 +297,7 @@ module mls_device (
       response.addr = addr;
       response.tag = header[55:48];
       response.received = 32'(cycle);
+      last_read_tag[link] = header[55:48];
       repeat_on_reuse(header[55:48]);
       fault = FAULT_NONE;
       if (int'($urandom_range(99)) < pct_lost[link]) fault = FAULT_LOST;
@@ -451,6 +455,27 @@ module mls_device (
       unmatched_sent[link]++;
     end
     if (fault == FAULT_LATE) unmatched_sent[link]++;
+
+    // schedule a copy within the response time
+    if (copy_delay[link] > 0) begin
+      response.ready = 32'(cycle + copy_delay[link]);
+      copies.push_back(response);
+    end
+  endfunction
+
+  // A copy finishes no request, so it leaves the total as it is. The block must count it as
+  // unmatched.
+  function automatic void push_copy(response_t response);
+    logic [63:0] words [$];
+    words.push_back({TYPE_RESPONSE, 4'($urandom), response.tag, 16'($urandom), 32'($urandom)});
+    for (int k = 0; k < 8; k++) words.push_back(response.data[64*k +: 64]);
+    words.push_back(64'h0);
+    if (trace_link == int'(link))
+      note($sformatf("link %0d cycle %0d: copy of the response with tag 0x%02x", link, cycle, response.tag));
+    push_packet(words, 1'b1, 1'b1, 1'b0, 8'h00);
+    push_word(1'b0, 64'h0);
+    unmatched_sent[link]++;
+    copies_sent[link]++;
   endfunction
 
   // pick the next packet to the block
@@ -464,7 +489,10 @@ module mls_device (
     // a SYNC is answered once every earlier request has finished
     if (sync_pending > 0) begin
       if (outstanding[link] == 0 && write_done.size() == 0 && responses.size() == 0) begin
+        // hold the answer until its tail falls sync_answer_delay cycles after the SYNC header
+        if (sync_answer_delay[link] > 0 && cycle < sync_start[0] + sync_answer_delay[link] - 1) return;
         sync_pending--;
+        void'(sync_start.pop_front());
         limit_in_use = token_limit[link];
         answers_sent[link]++;
         requests_since_answer[link] = 0;
@@ -476,6 +504,12 @@ module mls_device (
       return;
     end
     if (hold[link]) return;
+
+    // a copy that is due goes first
+    if (copies.size() > 0 && int'(copies[0].ready) <= cycle) begin
+      push_copy(copies.pop_front());
+      return;
+    end
 
     // a TOKEN packet for finished writes just ahead of a response
     if (token_first[link] && pick >= 0 && total != total_intact) begin
@@ -546,7 +580,8 @@ module mls_device (
     held_ready[link] = 0;
     foreach (responses[i]) if (int'(responses[i].ready) <= cycle) held_ready[link]++;
     device_idle[link] = outstanding[link] == 0 && out_words.size() == 0 && responses.size() == 0
-                        && write_done.size() == 0 && sync_pending == 0 && total == total_intact;
+                        && copies.size() == 0 && write_done.size() == 0 && sync_pending == 0
+                        && total == total_intact;
   endfunction
 
   always @(negedge clk) begin

@@ -179,6 +179,8 @@ package mls_tb_pkg;
   bit keep_tokens [8];
   bit token_first [8];
   int repeat_window [8];
+  int copy_delay [8];
+  int sync_answer_delay [8];
 
   // device counts, per link
   int packets_received [8];
@@ -195,6 +197,8 @@ package mls_tb_pkg;
   int requests_since_answer [8];
   int starved_syncs [8];
   int repeats_on_reuse [8];
+  int copies_sent [8];
+  logic [7:0] last_read_tag [8];
 
   // commands accepted for each link since traffic last restarted
   int      accepted_count [8];
@@ -229,6 +233,8 @@ package mls_tb_pkg;
       keep_tokens[n] = 1'b0;
       token_first[n] = 1'b0;
       repeat_window[n] = 0;
+      copy_delay[n] = 0;
+      sync_answer_delay[n] = 0;
     end
   endfunction
 
@@ -349,6 +355,8 @@ package mls_tb_pkg;
       requests_since_answer[n] = 0;
       starved_syncs[n] = 0;
       repeats_on_reuse[n] = 0;
+      copies_sent[n] = 0;
+      last_read_tag[n] = 8'h00;
       held_ready[n] = 0;
       outstanding[n] = 0;
       device_idle[n] = 1'b1;

@@ -159,15 +159,21 @@ covers a finding, it says so.
      - Bench run tokens: runs of TOKEN packets with a bad CRC, token limits of 1 to 3, a device that
        keeps its write tokens and a link whose tails are lost. make model (link_protocol).
    * - C3
-     - With one generation bit, after two time-outs of one slot an old response completed a newer
-       read.
+     - With one generation bit, a slot that served two reads within the device's response time gave
+       a copy of the first response the tag of the newer read, which it completed with the wrong
+       data. Two time-outs of one slot, or two reads that completed quickly while the other slots of
+       the pair were held, both lead there.
      - Serious
      - A released read whose request or response is still outstanding leaves its slot ORPHAN until
        the framer drops the request, the response arrives, or a second time-out passes after the
-       READ was sent. The framer drops a timed-out request without sending it.
-     - Bench runs errors (reads timed out on a disabled link are never sent, and responses are
-       repeated after their slot is reused) and stale (ORPHAN slots behind a disabled link, and a
-       second time-out of every slot). make model (link_protocol).
+       READ was sent. The framer drops a timed-out request without sending it. Against the second
+       case, a slot sends a READ only after its reuse time, more than QUIET_TIME / 2 + 8 cycles
+       after its previous READ, so a tag is sent again only more than QUIET_TIME + 16 cycles after
+       its last READ, longer than the device's longest response time.
+     - Bench runs errors (reads timed out on a disabled link are never sent, responses are repeated
+       after their slot is reused, and a copy of a response arrives after its slot has served two
+       more reads while the other slots of the pair are held) and stale (ORPHAN slots behind a
+       disabled link, and a second time-out of every slot). make model (link_protocol).
    * - C4
      - After a link reset alone, old responses matched new reads and the token counter overstated
        the device's free space.

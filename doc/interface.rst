@@ -190,10 +190,12 @@ domain alone stops all traffic in both domains.
 * Every command, write beat, read and response in flight inside the block is discarded. A write
   whose two beats were accepted before the reset may or may not reach the memory. A read accepted
   before the reset whose first beat has not appeared on eg_data produces no cell.
-* wr_ready and rd_ready are low from the first cclk edge after either reset falls, and stay low until
-  both domains are out of reset and the link domain has taken the whole configuration again. This
-  takes about 50 cclk cycles after the later reset ends.
-* eg_valid is low from the first cclk edge after crst_n falls. After lrst_n alone, a new cell can
+* wr_ready and rd_ready are low from the fall of crst_n or lrst_n itself. Each falls through the
+  asynchronous set of a reset synchronizer next to the ports, so no transfer happens at the first
+  cclk edge after the fall, unless the fall comes within that short path delay of the edge. They
+  stay low until both domains are out of reset and the link domain has taken the whole configuration
+  again, which is within 60 cclk cycles after the later reset ends.
+* eg_valid is likewise low from the fall of crst_n. After lrst_n alone, a new cell can
   still start within 4 cclk cycles of the fall, while the reset crosses into cclk. If the manager has
   taken the first beat of a cell, the block then offers one more beat for that cell, with eg_last and
   eg_error high, eg_data zero and the same eg_queue, and keeps eg_valid low until traffic restarts.
@@ -205,8 +207,10 @@ domain alone stops all traffic in both domains.
 * reg_ack is low from the first cclk edge after crst_n falls (see `Register access at a cclk
   reset`_). During a link reset alone the register port works.
 
-After the link domain leaves a reset, each link waits QUIET_TIME cycles, during which it sends
-nothing and drops every received packet, and then exchanges a sync packet with its device (see
+The link domain leaves reset about 40 lclk cycles after the later reset ends in FULL mode, and about
+30 in COMPAT. Each link then waits QUIET_TIME cycles, counted with the value that QUIET_TIME holds
+(its reset value after a cclk reset). During this quiet time it sends nothing, and it drops every
+received packet and counts it as usual. It then exchanges a sync packet with its device (see
 `Tokens`_). Commands accepted in the meantime wait in the block.
 
 Rate switch
@@ -218,7 +222,8 @@ Change the rate only with the block idle.
 #. Write CONTROL with the new rate bit.
 #. Wait until STATUS.rate_active equals the new rate and STATUS.switching is 0.
 
-The switch is complete within 20 lclk_b cycles of the register write's acknowledge. During it lclk
+The switch is complete within 20 lclk_b cycles of the register write's acknowledge, and
+STATUS.rate_active and STATUS.switching show it by then. During it lclk
 stops for a few cycles and has no phase under 500 ps. A crst_n alone keeps the rate.
 
 Write cells
@@ -235,14 +240,18 @@ The block checks wr_last against the beat order.
 * A beat with wr_last low where a second beat is expected replaces the pending first beat, which is
   discarded and counted.
 
+INGRESS_ERRORS counts every such beat that was transferred, also when lrst_n falls right after it.
+
 A write is accepted when its second beat is transferred. Its place in the order of commands is the
 cycle of its first beat. If CONTROL.enable is cleared between the two beats, the first beat is kept
 and the second waits until enable is set again.
 
 The write buffer keeps 32 cells for each pair of links n and n + 4 (n from 0 to 3). When neither
 link of a pair sends, for example with both cleared in CONTROL.link_enable, and only writes to that
-pair arrive, the block accepts exactly 43 of them: 32 in the write buffer and 11 on their way to it.
-wr_ready then stays low until a write of the pair has been sent.
+pair arrive, the block accepts exactly 43 of them at REQ_QUEUE_ENTRIES 5 and above: 32 in the write
+buffer and 11 on their way to it. Below 5 the request pool fills first, and the block accepts
+8 x (REQ_QUEUE_ENTRIES - 1) + 13 (21 at 2). wr_ready then stays low until a write of the pair has
+been sent.
 
 Read requests
 -------------
@@ -253,7 +262,8 @@ rd_valid in the same cycle.
 
 From the cycle of a write's first beat until its second beat, the block takes at most one read,
 which is ordered after the write. rd_ready then stays low until the second beat has been
-transferred.
+transferred. A first beat that replaces another (see `Write cells`_) starts a write of its own, and
+a read taken before it is ordered before it.
 
 Each read holds one of the 32 slots of its pair of links (n and n + 4) until its cell has left, or
 longer after a time-out (see `Read timeout`_). The slot number is part of the tag of its READ. A
@@ -261,12 +271,23 @@ read for a pair with no free slot waits in the block and holds up the commands b
 therefore has at most 32 reads at its devices, and it reaches 32 when its devices hold their
 answers and have tokens for them.
 
+No READ for a slot is sent until more than QUIET_TIME / 2 + 8 lclk cycles after its previous READ.
+This reuse time is counted in ticks of a sixteenth of QUIET_TIME, so it ends at most about 0.57 x
+QUIET_TIME + 20 cycles after that READ. The generation alternates from one read of a slot to the
+next, so a tag (slot number and generation) is never sent again until more than QUIET_TIME + 16
+cycles after its last READ. The block prefers free slots that have passed their reuse time. A read
+that takes a slot still in its reuse time holds it, and its READ waits at its link, which sends none
+of its later requests meanwhile. A pair of links can therefore send at most 32 READs in any
+QUIET_TIME / 2 + 8 cycles, so a QUIET_TIME far above the device's real response time lowers the read
+rate of a busy pair.
+
 Egress
 ------
 
 Each cell leaves as two consecutive beats of the same eg_queue, bytes 0 to 31 first, with eg_last high
-on the second. eg_error is equal on both beats. eg_data, eg_queue, eg_last and eg_error hold while
-eg_valid is high and eg_ready low. Cells of one queue leave in the order in which their read requests
+on the second. eg_error is equal on both beats. eg_valid stays high until the transfer, and eg_data,
+eg_queue, eg_last and eg_error hold while eg_valid is high and eg_ready low, except at a reset (see
+`Clocks, resets and rate`_). Cells of one queue leave in the order in which their read requests
 were accepted. The order between queues is free.
 
 Read timeout
@@ -274,8 +295,8 @@ Read timeout
 
 A read whose response has not been stored within its time-out is completed with an error cell:
 eg_error high on both beats and eg_data zero. With TIMEOUT set to I (not zero), the time-out falls
-between 2I and 3I lclk cycles after the read request left the command FIFO, which is within a few
-cycles of its acceptance when the block is not backed up. TIMEOUT zero disables it. A response
+between 2I and 3I lclk cycles after the read took its slot, which is within a few cycles of its
+acceptance when the block is not backed up. TIMEOUT zero disables it. A response
 that arrives after the time-out is dropped and counted as unmatched. A response that was matched to
 its read before the time-out, but not yet both checked and stored, is dropped without being
 counted. A read that times out before its request packet was sent is never sent, but a READ that
@@ -284,19 +305,20 @@ starts in the cycle of its time-out is still sent, and its cell is an error cell
 Set TIMEOUT so that 2I exceeds the longest time that a read can wait in the block's queues plus the
 device's response time. The reset value gives 2048 cycles.
 
-A timed-out read that was sent keeps its slot until its response arrives or until 2I to 3I cycles
-after its error cell left. One that was never sent keeps its slot until its link reaches the request
-and drops it, so a link that stays disabled holds such slots.
+A timed-out read that was sent keeps its slot until its response arrives or, while TIMEOUT is not
+zero, until 2I to 3I cycles after its error cell left. One that was never sent keeps its slot until
+its link reaches the request and drops it, so a link that stays disabled holds such slots.
 
 Register port
 -------------
 
-The manager raises reg_req with reg_write, reg_addr and reg_wdata, holds them until reg_ack, and
-may lower reg_req or present the next request in the cycle after reg_ack. reg_ack is high for one
-cycle, at least one cycle after reg_req rises, and reg_rdata is valid in that cycle. A write is
-acknowledged once it is stored in the cclk domain. The link domain takes configuration changes a
-few cycles later, and STATUS.config_pending is high until it has. Reads of unmapped registers
-return zero. Writes to read-only or unmapped registers are acknowledged and ignored.
+The manager raises reg_req with reg_write, reg_addr and reg_wdata, holds them until reg_ack, and may
+lower reg_req or present the next request in the cycle after reg_ack. reg_ack is high for one cycle,
+at least one cycle after reg_req rises, and reg_rdata is valid in that cycle. A write is
+acknowledged once it is stored in the cclk domain. The link domain takes configuration changes
+within 16 cclk cycles of the acknowledge, and STATUS.config_pending is high until it has. Reads of
+unmapped registers return zero. Writes to read-only or unmapped registers are acknowledged and
+ignored.
 
 The port carries out one access at a time in request order, so a read that follows a write of the
 same register returns the written value, with the bits outside the register's fields read as zero.
@@ -320,9 +342,10 @@ it then acts on the reset values.
      - CONTROL
      - RW
      - 0x0000FF01
-     - [0] enable: when 0, wr_ready and rd_ready stay low. [15:8] link_enable: a link whose bit is
-       0 sends nothing and its requests wait. [16] rate: 0 FULL (lclk_a), 1 COMPAT (lclk_b); reset
-       only by the block reset
+     - [0] enable: when 0, wr_ready and rd_ready stay low. A transfer can still happen at the first
+       cclk edge after the access edge of the write that clears it. [15:8] link_enable: a link whose
+       bit is 0 sends nothing and its requests wait. [16] rate: 0 FULL (lclk_a), 1 COMPAT (lclk_b);
+       reset only by the block reset
    * - 0x002
      - SEED0
      - RW
@@ -357,7 +380,9 @@ it then acts on the reset values.
      - STATUS
      - RO
      -
-     - [0] running: traffic is open. [1] idle: no command, write, read or cell is in the block.
+     - [0] running: the block has restarted after the last reset and CONTROL.enable is 1. [1] idle:
+       no command, write, read, held read slot or cell is in the block, and no link is sending a
+       packet, a SYNC included. It rises about 20 cclk cycles after the last of these ends.
        [2] rate_active: link clock in use, 0 lclk_a, 1 lclk_b. [3] switching: a rate switch is
        under way. [4] config_pending: the link domain has not yet taken the latest configuration
    * - 0x011
@@ -389,10 +414,14 @@ it then acts on the reset values.
      - RX_UNMATCHED n
      - RO
      - 0
-     - [15:0] good responses on link n that completed no read, wrapping
+     - [15:0] good responses on link n that completed no read, and every good packet but the
+       answer received between a link reset and its SYNC answer, wrapping
 
 The counters from TIMEOUTS on are kept in the link domain and copied to the cclk domain
-continuously. A read returns a value that is at most 64 lclk cycles old. They clear on either reset.
+continuously. A read returns a value that is at most 64 lclk cycles old. They read 0 from the first
+cclk edge of either reset until traffic runs again (STATUS.running, with CONTROL.enable at 1),
+because the copy in the cclk domain is cleared at either reset and takes no snapshot until then. A
+read held through a minimum-length reset, or raised in the first cycle after a reset, returns 0.
 INGRESS_ERRORS is kept in the cclk domain and clears only on a cclk reset.
 
 Configuration registers (CONTROL.link_enable, the seeds, TIMEOUT, QUIET_TIME and the token limits)
@@ -433,16 +462,12 @@ to its reset value. The outcome of an access depends on where its access edge fa
      - Acknowledged before the reset
    * - At the reset edge
      - None
-     - Reset values, but a CONTROL write sets CONTROL.rate from reg_wdata[16]
+     - Reset values, with CONTROL.rate unchanged
      - Carried out again after the reset and acknowledged then, so every field is as written
    * - After the reset edge
      - None during the reset
      - Reset values
      - Carried out after the reset and acknowledged then
-
-A CONTROL write whose access edge is the reset edge can therefore change the rate without an
-acknowledge. To avoid a rate that software did not see written, hold every request until its
-reg_ack across a cclk reset, or read CONTROL after the reset.
 
 Hash
 ----
@@ -516,7 +541,10 @@ a run past the tail of a good packet are dropped and counted the same way.
 
 A good RESPONSE completes the read whose tag it carries if that read was sent on this link, is still
 waiting and has the same generation. Otherwise the response is dropped and counted in RX_UNMATCHED.
-A second copy of a response is therefore dropped.
+A second copy of a response is therefore dropped. A copy that the device sends within its longest
+response time, which is shorter than QUIET_TIME (see `Tokens`_), finds the slot free or holding the
+other generation because of the reuse time (see `Read requests`_), so it is dropped and counted in
+RX_UNMATCHED.
 
 Links n and n + 4 share the 32 read slots of their pair. A good RESPONSE of a waiting read completes
 it whether or not the other link of the pair receives a response in the same cycle or in the cycles
@@ -533,19 +561,25 @@ finished, and puts it in the tail of every packet that it sends. It returns a RE
 tail of that read's RESPONSE, and a WRITE's in a TOKEN packet or in the tail of a later packet.
 
 The block keeps for each link the last good total it received. On each good packet it adds the
-difference between the new total and the last, modulo 256, to the link's tokens, up to
-TOKEN_LIMIT. A difference over 63 is taken as a stale total and ignored. A packet lost or dropped
-for its CRC therefore loses no token, since the next good packet carries a newer total.
+difference between the new total and the last, modulo 256, to the link's tokens, up to TOKEN_LIMIT.
+The difference is added two lclk cycles after the tail is on rx_data, so a request that starts
+before then takes its token from the count without it, and the cap applies when the difference is
+added. A difference over 63 is taken as a stale total and ignored. A packet lost or dropped for its
+CRC therefore loses no token, since the next good packet carries a newer total.
 
 After the quiet time that follows a link reset, the link sends a SYNC. The device must answer it,
 after finishing every request that it received before it, with a TOKEN packet. The total in that
-packet becomes the link's last total, and the link's tokens are set to TOKEN_LIMIT. Every packet
-received before that answer is dropped as unmatched. If no good TOKEN packet arrives within
-QUIET_TIME cycles, the link sends the SYNC again.
+packet becomes the link's last total, and the link's tokens are set to TOKEN_LIMIT. Every other
+good packet received between the link reset and that answer is dropped and counted in
+RX_UNMATCHED.
 
-A link that has no token and a request waiting, and has received no good packet for QUIET_TIME
-cycles, also sends a SYNC. It keeps using the packets that arrive meanwhile, and the answer sets its
-tokens to TOKEN_LIMIT. This recovers tokens whose last carrier was lost.
+A link that has had no token, a request waiting and no good packet for QUIET_TIME cycles also sends
+a SYNC. It keeps using the packets that arrive meanwhile, and the answer sets its tokens to
+TOKEN_LIMIT. This recovers tokens whose last carrier was lost.
+
+For either SYNC, the answer is the first good TOKEN packet whose tail is on rx_data between two
+cycles before the SYNC's header and QUIET_TIME cycles after it. Without an answer, the link sends the
+SYNC again QUIET_TIME + 4 cycles after the previous SYNC's header.
 
 The device must send every packet that answers a request, and any repeated copy of a packet, within
 its longest response time, which must be shorter than QUIET_TIME and than 2I.
@@ -553,7 +587,10 @@ its longest response time, which must be shorter than QUIET_TIME and than 2I.
 A returned token is usable within 5 lclk cycles. If a link has no token and a request waiting, and
 the tail of a good packet that returns a token is on rx_data in cycle t, the header of the waiting
 request is on tx_data no later than cycle t+5, or in the cycle after the link's current packet ends
-if that is later.
+if that is later. A request counts as waiting once 8 lclk cycles have passed since its acceptance
+(for a write, the transfer of its second beat), every older request for its link has been sent, and
+no command waits in the striper (see `Full queues`_). A READ counts only once its slot has also
+passed its reuse time (see `Read requests`_).
 
 Ordering
 --------
@@ -621,7 +658,8 @@ once the command FIFO or the write data FIFO has no room.
      - 8 cells, and one in its output register
      - wr_ready falls
    * - Request pool
-     - 32 shared entries, and for each link one head register and the request in its framer
+     - 8 x (REQ_QUEUE_ENTRIES - 1) shared entries (32 at 5), and for each link one head register and
+       the request in its framer
      - The command that needs an entry waits in the striper
    * - Write slots of links n and n + 4
      - 32
@@ -640,10 +678,11 @@ once the command FIFO or the write data FIFO has no room.
 While no request can leave, for example with every bit of CONTROL.link_enable cleared, the block
 takes a fixed number of commands before wr_ready and rd_ready stay low. Each link first holds up to
 two requests of its own, one in its framer and one in its head register, and then takes shared pool
-entries. Once the 32 shared entries are in use, the first command for a link that already holds two
-waits in the striper, and the 17 places of the command FIFO fill behind it. The block therefore
-takes 32 + h + 18 commands: h (at most 16) in framers and head registers, one in the striper and 17
-in the command FIFO.
+entries. Once the E = 8 x (REQ_QUEUE_ENTRIES - 1) shared entries are in use, the first command for a
+link that already holds two waits in the striper, and the 17 places of the command FIFO fill behind
+it. The block therefore takes E + h + 18 commands: h (at most 16) in framers and head registers,
+one in the striper and 17 in the command FIFO. The table gives the counts at REQ_QUEUE_ENTRIES 5
+(E = 32), and in terms of E.
 
 .. list-table::
    :header-rows: 1
@@ -651,18 +690,19 @@ in the command FIFO.
    * - Commands offered, no request leaving
      - Taken before wr_ready and rd_ready stay low
    * - Every link has two before the shared entries are used up
-     - 66
+     - 66 (E + 34)
    * - Commands for two links only
-     - 54
+     - 54 (E + 22)
    * - Writes for every link, then reads
-     - 66, of which 57 are writes
+     - 66 (E + 34), of which 57 (E + 25) are writes
 
-At most 57 of the commands can be writes, because the write data FIFO holds the cells of only nine
-writes beyond those placed in the pool, the one waiting in the striper included. When only writes
-for every link are offered, wr_ready stays low after the 57th, and rd_ready stays high until nine
-reads more have filled the command FIFO. The counts hold only while slots are free, since a pair of
-links places at most 32 reads (see `Read requests`_) and takes at most 43 writes (see `Write
-cells`_). Each request that a link sends makes room for one more command. wr_ready and rd_ready can
+At most E + 25 of the commands can be writes, because the write data FIFO holds the cells of only
+nine writes beyond those placed in the pool, the one waiting in the striper included. When only
+writes for every link are offered, wr_ready stays low after the last of them, and rd_ready stays
+high until nine reads more have filled the command FIFO. At REQ_QUEUE_ENTRIES 2 (E = 8) the counts
+are 42, 30 and 42, of which 33 are writes. The counts hold only while slots are free, since a pair
+of links places at most 32 reads (see `Read requests`_) and takes at most the writes given in `Write
+cells`_. Each request that a link sends makes room for one more command. wr_ready and rd_ready can
 fall and rise again a few times before they stay low, while the last commands cross into the link
 domain.
 
@@ -685,7 +725,10 @@ Scan
 ----
 
 scan_mode and scan_en are 0 in operation. In SHIFT mode both are 1, scan_clk clocks every flop but
-the reset and clock-multiplexer synchronizers, and chain i shifts from scan_in[i] to scan_out[i].
+the clock-multiplexer synchronizers, and chain i shifts from scan_in[i] to scan_out[i]. The chains
+hold every flop except the synchronizers of every crossing (FIFO pointers, configuration and
+counter handshakes, status and traffic control), the reset and multiplexer synchronizers, and
+CONTROL.rate.
 The chains invert, since the scan flops have only an inverting output. scan_out is zero while
 scan_mode is low, since each chain's last flop reaches its scan_out through an AND gate with
 scan_mode.

@@ -10,8 +10,9 @@ the cclk equivalent. Inside the core, each unit takes its own registered copy of
 enters and leaves reset one cycle later, which no command can notice because ingress opens only
 after the configuration transfer. The framers' tx_data and tx_ctl registers take ``rst`` itself, so
 tx_ctl falls at the first edge, and each link's quiet-time counter starts at one, so the quiet time
-still counts from the end of ``rst``. Only the reset synchronizers and the clock multiplexer's
-synchronizers have asynchronous resets, because no ASAP7 scan flop has one.
+still counts from the end of ``rst``. Only the reset synchronizers, the clock multiplexer's
+synchronizers and the CONTROL.rate flop have asynchronous resets, because no ASAP7 scan flop has
+one.
 
 A *cycle c request* is combinational in cycle c and takes effect at the edge that ends cycle c.
 A *same-cycle grant* answers it combinationally in that cycle.
@@ -89,6 +90,11 @@ with the second, and it pushes the command in the same cycle. A read request acc
 a first beat, or while a second beat is awaited, waits in a one-entry register and is pushed in
 the cycle after the write's command.
 
+Ingress and egress each hold a reset synchronizer of their own beside the ports. Its asynchronous
+set gates wr_ready and rd_ready low from the fall of crst_n or lrst_n (ingress) and eg_valid low
+from the fall of crst_n (egress), because the registered flags would still allow a transfer at the
+first edge of the reset.
+
 Traffic control
 ---------------
 
@@ -164,7 +170,10 @@ Each link holds one head descriptor, a token counter, a framer and a receiver.
 * The receiver registers each rx word, checks the CRC word by word, assembles 256-bit halves
   into two half registers and writes them through ``ra_wr_*`` when the header matched.
 * The token counter adds the credit of each good tail two cycles after it arrives, so the header of
-  a waiting packet leaves within five cycles.
+  a waiting packet leaves within five cycles. In WAIT it gives up on the SYNC answer two cycles
+  after its timer reaches the quiet time, because the receiver reports a good tail two cycles after
+  it is on rx_data. An answer whose tail arrives within QUIET_TIME cycles of the SYNC's header is
+  then taken, and no second SYNC is sent for it.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +184,10 @@ Each link holds one head descriptor, a token counter, a framer and a receiver.
    * - ``send_req[l]``, ``send_tag[l]``
      - link to tag table
      - The framer takes the READ for tag {gen, slot} in this cycle, sending it or dropping it
+   * - ``send_wait[l]``, ``desc_wait[l]``
+     - tag table to link
+     - Same cycle: the slot of ``send_tag`` or of ``desc_tag`` is cooling. The link registers the
+       answer for its held read and sends no READ while it is 1
    * - ``send_ok[l]``
      - tag table to link
      - Same cycle: the slot of ``send_tag`` is QUEUED with the same generation and does not time
@@ -237,6 +250,12 @@ bits and a two-bit age. A slot of bank b is used only by links b and b + 4.
 A tick every ``timeout_interval`` cycles ages every QUEUED, SENT and ORPHAN slot. At age 3 a slot times
 out, so the time-out falls between two and three intervals.
 
+Each slot also keeps a four-bit rest counter. The framer taking a READ for the slot, sent or
+dropped, clears it, and a reuse tick every ceil(``quiet_time`` / 16) + 1 cycles advances it up to 9.
+Below 9 the slot is cooling, and the framer holds a READ for it (``send_wait``, ``desc_wait``), so a
+slot's READs are more than QUIET_TIME / 2 + 8 cycles apart and two READs with the same tag more than
+QUIET_TIME + 16. The offer on ``tag_next`` prefers a FREE slot that is not cooling.
+
 .. list-table::
    :header-rows: 1
 
@@ -264,5 +283,10 @@ Configuration and counters
 
 The link side sees the configuration as ``cfg`` (config_t), registered. The events ``evt_tx_packet``,
 ``evt_rx_packet``, ``evt_rx_error``, ``evt_rx_unmatched`` (eight bits each) and ``evt_timeout`` feed the
-link-side counters, which the counter handshake copies to the cclk side. ``core_idle`` is high when no
-slot, pool entry or write slot is in use and no framer is sending.
+link-side counters, which the counter handshake copies to the cclk side. The cclk copy is cleared at
+either reset and takes no snapshot until the cclk traffic control is back in RUN, because until then
+the link side's handshake can still carry a snapshot from before the reset or from power-up.
+``core_idle`` is high when no slot, pool entry or write slot is in use and no framer is sending.
+
+CONTROL.rate sits in the register file on a flop that only the block reset clears. A write to it at
+the cclk reset edge is dropped like the write of every other register.

@@ -144,9 +144,9 @@ Resets
 ------
 
 crst_n resets the cclk domain and lrst_n the link domain. Each is asserted asynchronously and
-released through a reset synchronizer on its own clock. Only the reset synchronizers and the
-multiplexer synchronizers use asynchronous reset, because ASAP7 has no scan flop with one. Every
-other flop has a synchronous reset from its domain.
+released through a reset synchronizer on its own clock. Only the reset synchronizers, the
+multiplexer synchronizers and CONTROL.rate use asynchronous reset, because ASAP7 has no scan flop
+with one. Every other flop has a synchronous reset from its domain.
 
 The multiplexer synchronizers and CONTROL.rate are reset only by the block reset (both inputs
 low). A link reset alone therefore leaves the selected link clock running, so the synchronous
@@ -168,8 +168,9 @@ leading (the page *Caprera-MLS microarchitecture*, section Traffic control, give
 
 No side reads the other's pointers while stopped, and each waits two cycles after clearing before
 it uses them, so neither takes a command or a cell from a pointer seen cleared before its own
-reset state. Ingress opens about 30 cycles after the later reset ends. After a link reset each link
-waits QUIET_TIME cycles, then exchanges a SYNC with its device before it sends any request.
+reset state. Ingress opens within the time that the interface page gives (section Clocks, resets
+and rate). After a link reset each link waits QUIET_TIME cycles, then exchanges a SYNC with its
+device before it sends any request.
 
 Rate switch
 -----------
@@ -214,15 +215,15 @@ Floorplan
 ---------
 
 The block is a rectangle 223.56 um wide and 289.44 um tall, with a core 2.16 um inside the die
-edge (run r33's DEF). The floorplan stage sizes the core from the synthesized netlist so that cells
-and SRAMs fill 54% of the core outside the keep-out, at a height 1.3 times the width. Core heights
-are multiples of 2.16 um, which keeps the SRAM pins on M4 tracks and the SRAM edges on row
-boundaries. The plan estimated a core of 186 by 242 um.
+edge (run r33's DEF). The outline was sized at RTL freeze, from the netlist of commit 10a51c6
+(139,936 cells, 20,693 um2 of standard cells), so that cells and SRAMs fill 54% of the core
+outside the keep-out at a height 1.3 times the width. That gave 64,707 um2 at 53.9% (run r10, and
+the floorplan of run r33). Core heights are multiples of 2.16 um, which keeps the SRAM pins on M4
+tracks and the SRAM edges on row boundaries. The plan estimated a core of 186 by 242 um.
 
-The RTL is frozen at commit 10a51c6. Its synthesized netlist (139,936 cells, 20,693 um2 of
-standard cells) gives a die of 223.56 by 289.44 um (64,707 um2) at 53.9% utilization outside the
-keep-out (run r10, and the floorplan of run r33). A later RTL change needs a reason from a report,
-a review or a failing test.
+The floorplan stage keeps that outline for every later netlist. A later RTL change needs a reason
+from a report, a review or a failing test. The RTL of run r41 (144,492 cells, 21,222 um2 of
+standard cells) fills 54.8% of the same core.
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +602,10 @@ One lclk tree behind the multiplexer must meet both limits in FULL and in COMPAT
 Scan
 ----
 
-There are 16 chains. None mixes cclk and lclk flops, and the reset and multiplexer synchronizers
-stay out of them. The split is set from the synthesized flop counts so that chain lengths agree
-within 10%. The synthesized netlist has 6,922 cclk and 28,069 lclk scan flops, so 3 cclk and 13
+There are 16 chains. None mixes cclk and lclk flops. The synchronizers of every crossing (FIFO
+pointers, configuration and counter handshakes, status and traffic control), the reset and
+multiplexer synchronizers and CONTROL.rate stay out of them. The split is set from the synthesized
+flop counts so that chain lengths agree within 10%. The synthesized netlist has 6,922 cclk and 28,069 lclk scan flops, so 3 cclk and 13
 lclk chains hold 2,307 and 2,159 flops a chain, 6.4% apart. The scan flops are SDFH cells, which have only an
 inverting output, so every chain inverts. SHIFT runs at 10 ns. Each chain's last flop drives its
 scan_out through an AND gate with scan_mode, placed beside the pin, so that scan_out stays low in
@@ -726,6 +728,12 @@ The read interval equals the write interval on every seed, because one command F
 against 139,936 cells and 32,832 um2 at 5 (run r25). Setting 6 would halve the lost cycles but not
 meet the target, so the RTL stays at 5.
 
+The slot reuse time (see the interface page, section Read requests) holds a READ at its link until
+more than QUIET_TIME / 2 + 8 cycles after its slot's previous READ. At the reset QUIET_TIME of 256
+this raises the lost cycles to 0.253% (mean 2.0051, 2.0029 to 2.0087 over seeds 1 to 32, run r41).
+Two counters a slot, each timing one generation on the link of its last READ, would keep 0.128% but
+add 1,156 um2, more than the outline of RTL freeze holds within the floorplan's utilization target.
+
 The cell count is
 about 2.6 times the planned 50,000 instances, and the request pool is not the cause. Of the 34,000
 flops, the three crossing FIFOs hold about 8,900, the eight SRAM wrappers 4,200 and the eight links
@@ -784,8 +792,12 @@ case (see `Verification`_).
        received before the answer are used as usual.
    * - A copy of a response that arrives after the slot was allocated twice matches the newer read,
        because a read that times out before its READ is sent toggles the generation with no packet.
-     - A device repeats a response only within its longest response time, which is shorter than
-       the shortest time-out (2I), so no time-out falls between the copy and the original.
+     - A slot sends a READ only after its reuse time, more than QUIET_TIME / 2 + 8 cycles after its
+       previous READ, and its generation alternates, so a tag is sent again only more than
+       QUIET_TIME + 16 cycles after its last READ. A device sends every copy within its longest
+       response time, which is shorter than QUIET_TIME. A copy therefore finds its slot free or
+       holding the other generation, whether the slot came back through time-outs or through reads
+       that completed quickly, and is dropped as unmatched.
    * - An ORPHAN slot that times out while its descriptor still waits in the link list is freed and
        reused, and the old descriptor then names the newer read.
      - The second time-out frees an ORPHAN slot only when its READ was sent. A slot whose descriptor
@@ -813,6 +825,9 @@ The models leave out the following, which the testbench covers.
 * The CRC itself. A corrupted packet is dropped whole.
 * Time. The device's response time and the time-out settings appear only as guards on the rules
   that depend on them, and any waiting read may time out in any cycle.
+* The slot reuse time. The model's device repeats only the response that it sent last, and only
+  before it sends another, so in the model only a time-out can bring a slot back to its old tag
+  while a copy is on its way.
 * The stale-total rule is never exercised, because the link keeps packet order and every tail
   carries the device's current total.
 * The skip rule is not needed for receiver overrun with two slots. With 32 slots in a bank the

@@ -48,12 +48,12 @@ reason = "scan flops replace the plain flops and the chains are stitched in plac
 scheme = "other"
 from = ["crst_n", "lrst_n"]
 to = ["rate"]
-reason = "the rate select clears asynchronously on the block reset alone, with both resets low; the cclk reset holds its register-port readers and the same block reset holds the mux synchronizers that sample it until both resets are released"
+reason = "the rate select clears asynchronously on the block reset alone, with both resets low; the block reset releases when the first of the two resets rises, and the rate select is then 0 and cannot be written until the cclk reset synchronizer releases, so the mux synchronizers leave reset sampling a steady value"
 
 [[crossing]]
 scheme = "reset"
 from = ["crst_n", "lrst_n"]
-reason = "asynchronous resets, asserted at once and released through a reset synchronizer on each clock; the link clock mux synchronizers and the rate select clear only on both"
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer on each clock, the port reset synchronizers of ingress and egress included; the link clock mux synchronizers and the rate select clear only on both"
 
 [[crossing]]
 scheme = "synchroniser"

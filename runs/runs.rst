@@ -28,6 +28,9 @@ with one synthesis of that RTL. Run r38 gives the fix stage's own extraction of 
 run outside make on run r31's route database without the ECO stage. Run r40 gives the fix
 stage's own extraction of its second round, on a route database rebuilt from synthesis with the
 global route of branch grt-critical (not merged), and that branch's global-route estimates.
+Run r41 is a testbench run like r25 on the RTL that mends six faults at the ports, with synthesis
+trials of its slot reuse time, and then the flow of that RTL from synthesis; its row gives the
+stage figures that the flow had reached when the row was written.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +441,14 @@ global route of branch grt-critical (not merged), and that branch's global-route
      - 223.6 x 289.4
      - 0 at global route
      - 0 routing violations
+   * - r41
+     - RTL after 154fa79 that mends six faults at the ports (see its record); make gds in this
+       build folder
+     - tree stage (global route under way when the row was written)
+     - 144,492
+     - -6.6 (tree stage; placement +17.3)
+     - -6.6
+     - +5.1 (tree stage)
+     - 223.6 x 289.4
+     -
+     -

@@ -22,7 +22,7 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | 2.0010 to 2.0039 over 32 seeds of 100,000 cells (miss) | r25 |
+| Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | 2.0029 to 2.0087 over 32 seeds of 100,000 cells, mean 2.0051 (miss; 2.0010 to 2.0039 before the slot reuse time, run r25) | r41 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r36's routed netlist | r36 |
@@ -37,12 +37,19 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 | SRAM power | 3 mW per SRAM | met (sign-off, power) | r36 |
 | SLVT share | 28% of cells | 4.8% | r36 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output on run r36's routed netlist | r36 |
-| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out) | r27 floorplan |
+| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out at RTL freeze, 54.8% with the RTL of run r41) | r27, r41 floorplan |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 10a51c6 (139,936 cells after synthesis).
-The figures above come from the runs named, and runs/runs.rst gives each run's commit.
+The design is not signed off. The RTL was frozen at commit 10a51c6 (139,936 cells after synthesis)
+and has since mended six faults found at the ports (run r41): a copy of a response could complete a
+later read of a reused slot, a late SYNC answer was dropped and the SYNC repeated for good, an error
+beat just before lrst_n went uncounted, the ports still allowed a transfer at the first edge of a
+reset, a CONTROL write at the cclk reset edge set the rate, and a counter read through a short reset
+could return a power-up value. Its netlist has 144,492 cells and fills 54.8% of the outline of RTL
+freeze, which the floorplan now keeps. The layout figures above come from runs of the RTL of
+10a51c6 (the newest, run r36); no layout of the mended RTL has been routed yet. The figures come
+from the runs named, and runs/runs.rst gives each run's commit.
 
 Run r36 (`make gds` of 606a994) is the newest layout: run r31's databases up to the ECO stage,
 then the fix stage, which repairs every mode on the whole extraction and routes every net again.
@@ -65,6 +72,9 @@ first round had left -70.4 ps at the register port's read multiplexer. The secon
 the read multiplexer again (FULL -7.1 ps, one endpoint), and the two rounds took as long as the ECO
 stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign-off run was made
 on it, so run r36 stays the layout of record.
+
+Run r41 is `make gds` of the mended RTL, started in this session's build folder; runs/runs.rst and
+runs/r41-port-fault-mends.rst give the stage that it reached.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
@@ -118,8 +128,16 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   its root must stay beside the link clock pins at the north-east corner, and its farthest
   registers lie about 440 um of wire away (specification, section Clock trees). The cclk tree
   reaches 348.9 ps against 350, with 1.1 ps to spare (350.4 ps on run r33).
-- The steady cell interval exceeds 2.0 by 0.05% to 0.2% on every seed (run r25). The cause is the
-  shared request pool and the reassembly slots of a backlogged pair of links. Branch
+- The steady cell interval exceeds 2.0 by 0.14% to 0.43% on every seed (run r41), and by 0.05% to
+  0.2% before the slot reuse time (run r25). The cause is the shared request pool and the
+  reassembly slots of a backlogged pair of links. The reuse time adds to it: a slot sends its next
+  READ only more than QUIET_TIME / 2 + 8 cycles after its last, so that a copy of a response can
+  never meet a read with its tag, and a pair that turns its slots over faster waits at its links.
+  QUIET_TIME is the only bound on the device's response time that the block knows, so a QUIET_TIME
+  far above the device's real response time costs read rate. Two counters a slot, each timing one
+  generation from its last READ on that link, kept the loss at 0.128% (mean 2.00257), but their
+  netlist fills 55.8% of the outline against the floorplan's 54% within one point (run r41), so the
+  mends slow the cell interval that they were to keep. Branch
   f9-throughput (run r37, not merged) lets the release favour banks short of slots and sets
   REQ_QUEUE_ENTRIES to 7, which cuts the loss to 0.026% (3 of 32 seeds at 2.0) for 5,203 more
   cells; the rest needs slots lent between banks, which the plan's review has not seen.
@@ -165,12 +183,14 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   mode (`make four-state NETLIST=` run r36's final.v). Since b8c0244 placement gates each scan_out
   with scan_mode, and the simulation of run r40's placed netlist passes; no routed netlist with the
   gates has been simulated yet, and `make signoff` runs the check on the RTL.
-- A CONTROL write whose access edge is the first cclk edge of a crst_n pulse sets CONTROL.rate
-  (which a cclk reset keeps) without reg_ack, while its other fields take their reset values. A
-  request held through the reset is carried out again and acknowledged after it, but a manager
-  that drops its request at the reset has changed the rate without an acknowledge (bench run
-  interface; interface, section Register access at a cclk reset). The rate then switches while
-  the block restarts, which no run checks with traffic in flight.
+- wr_ready, rd_ready and eg_valid fall with a reset through a reset synchronizer's asynchronous
+  set and an AND gate. Static timing does not trace that path, so its delay after the fall is not
+  measured, and a fall that comes within it of a cclk edge can still see a transfer at that edge.
+- The bench starts every flop at zero: Verilator's `--x-initial unique` randomizes the power-up
+  state only with `+verilator+rand+reset+2`, which neither tb/run_bench.sh nor the sign-off
+  configuration passes. The reset runs therefore start from zeros, not from a random state. With
+  that option the counter read through the power-up reset returned a stale value on 10 of seeds 1
+  to 60 before its mend and 0 on all 60 after it.
 - The clock tree check measures insertion as the late arrival with the constraints' 5% derate.
 - The testbench (tb/) repeats the port list and the block's instance that the Icarus benches
   share in tests/mls_bench_ports.svh. Including that file there would add an include folder to the

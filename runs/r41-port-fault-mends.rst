@@ -136,3 +136,19 @@ other item as before). The CI-equivalent run (``.ci/run`` with an empty HOME in 
 the two survivors that the README lists), ``signoff run --early`` on its placed database, the
 floorplan check and the SLVT share (3.5%).
 
+On the RTL, the four-state simulation (12,163 samples, no unknown control output) and the
+rate-switch simulation (10 switches, shortest phase 500 ps, slowest switch 5.0 lclk_b cycles)
+passed. A probe outside the repository read the placed database in FULL with placement estimates
+and OpenSTA's ``sta_preset_clear_arcs_enabled``, which traces the reset synchronizers' set-to-output
+arcs that the flow leaves untimed:
+
+.. code-block:: text
+
+   crst_n -> wr_ready 440.2 ps   lrst_n -> wr_ready 486.6 ps
+   crst_n -> rd_ready 457.4 ps   lrst_n -> rd_ready 503.9 ps
+   crst_n -> eg_valid 432.4 ps
+
+The lrst_n path runs through the input buffer, the AND of the two resets (145.9 ps) and the
+synchronizer's set (143.2 ps), so a reset that falls less than about 0.5 ns before a cclk edge can
+still see a transfer at that edge.
+

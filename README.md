@@ -184,8 +184,10 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   with scan_mode, and the simulation of run r40's placed netlist passes; no routed netlist with the
   gates has been simulated yet, and `make signoff` runs the check on the RTL.
 - wr_ready, rd_ready and eg_valid fall with a reset through a reset synchronizer's asynchronous
-  set and an AND gate. Static timing does not trace that path, so its delay after the fall is not
-  measured, and a fall that comes within it of a cclk edge can still see a transfer at that edge.
+  set and an AND gate. The flow's timing does not trace that path. A probe outside the repository
+  with OpenSTA's `sta_preset_clear_arcs_enabled` on run r41's placed database (SS, FULL,
+  placement estimates) read 432 to 504 ps from the fall of crst_n or lrst_n to the ports, so a fall
+  less than about half a cclk cycle before an edge can still see a transfer at that edge.
 - The bench starts every flop at zero: Verilator's `--x-initial unique` randomizes the power-up
   state only with `+verilator+rand+reset+2`, which neither tb/run_bench.sh nor the sign-off
   configuration passes. The reset runs therefore start from zeros, not from a random state. With

@@ -129,6 +129,11 @@ Eight threads, beside the workload seeds and the CI-equivalent run of 62e2aee:
      - 1,578
      - trees built: lclk 390.6 to 464.7 ps (skew 74.1), cclk 285.8 to 328.2 ps (skew 42.4); after
        repair FULL -6.6 ps (TNS -6.6), COMPAT +5.1 ps, SHIFT hold +5.0 ps (run r40: FULL -53.3 ps)
+   * - Global route
+     - 1,284
+     - FULL before repair -69.6 ps (TNS -3,722.0), after repair -9.4 ps (TNS -64.4), hold -4.3 ps;
+       COMPAT -3.4 ps; SHIFT hold -7.2 ps; no overflow, 2,012,974 um of wire (run r40 on main's
+       flow: FULL -46.6 ps after repair)
 
 The floorplan check passed on the placed database (54.8% at the floorplan, 60.4% placed, every
 other item as before). The CI-equivalent run (``.ci/run`` with an empty HOME in a clean clone of

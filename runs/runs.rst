@@ -444,11 +444,11 @@ stage figures that the flow had reached when the row was written.
    * - r41
      - RTL after 154fa79 that mends six faults at the ports (see its record); make gds in this
        build folder
-     - tree stage (global route under way when the row was written)
+     - global route (detailed route under way when the row was written)
      - 144,492
-     - -6.6 (tree stage; placement +17.3)
-     - -6.6
-     - +5.1 (tree stage)
+     - -9.4 (global route after repair; tree stage -6.6, placement +17.3)
+     - -64.4
+     - -3.4 (global route)
      - 223.6 x 289.4
-     -
+     - 0 at global route
      -

@@ -27,7 +27,7 @@ module mls_framer (
 
   // tag table
   output logic                 send_req,
-  output logic [7:0]           send_tag,
+  output logic [mls_pkg::TAG_WIDTH-1:0]           send_tag,
   input  logic                 send_ok,
   input  logic                 send_wait,
   input  logic                 desc_ok,
@@ -188,7 +188,7 @@ module mls_framer (
     if (sync_needed) header[63:60] = PKT_SYNC;
     else if (held.is_read) begin
       header[63:60] = PKT_READ;
-      header[55:48] = {held.gen, held.slot};
+      header[56:48] = {held.gen, held.slot};
       header[29:0] = held.addr;
     end
     else begin

@@ -28,15 +28,15 @@ module mls_link #(
 
   // tag table
   output logic                 send_req,
-  output logic [7:0]           send_tag,
+  output logic [mls_pkg::TAG_WIDTH-1:0]           send_tag,
   input  logic                 send_ok,
   input  logic                 send_wait,
   input  logic                 desc_ok,
   input  logic                 desc_wait,
-  output logic [7:0]           rx_tag,
+  output logic [mls_pkg::TAG_WIDTH-1:0]           rx_tag,
   input  logic                 rx_match,
   output logic                 rx_done,
-  output logic [7:0]           rx_done_tag,
+  output logic [mls_pkg::TAG_WIDTH-1:0]           rx_done_tag,
   output logic                 rx_done_match,
 
   // reassembly buffer

@@ -15,6 +15,8 @@ package mls_pkg;
   localparam int ADDR_WIDTH  = 30;
   localparam int QUEUE_WIDTH = 5;
   localparam int SLOT_WIDTH  = 7;
+  localparam int GEN_WIDTH   = 2;
+  localparam int TAG_WIDTH   = GEN_WIDTH + SLOT_WIDTH;
   localparam int BEAT_WIDTH  = 256;
   localparam int WORD_WIDTH  = 64;
 
@@ -31,7 +33,7 @@ package mls_pkg;
   // request descriptor, as queued for a link
   typedef struct packed {
     logic                  is_read;
-    logic                  gen;
+    logic [GEN_WIDTH-1:0]  gen;
     logic [SLOT_WIDTH-1:0] slot;
     logic [ADDR_WIDTH-1:0] addr;
   } descriptor_t;

@@ -10,7 +10,7 @@ module mls_queue_lists
   input  logic                           tag_alloc,
   input  logic [1:0]                     tag_alloc_bank,
   input  logic [QUEUE_WIDTH-1:0]         tag_alloc_queue,
-  input  logic [NUM_BANKS-1:0][7:0]      tag_next,
+  input  logic [NUM_BANKS-1:0][TAG_WIDTH-1:0] tag_next,
 
   // head lookup
   input  logic [NUM_SLOTS-1:0]           slot_releasable,

@@ -17,10 +17,10 @@ module mls_receiver (
   output logic         tail_answer,
 
   // tag table
-  output logic [7:0]   rx_tag,
+  output logic [mls_pkg::TAG_WIDTH-1:0]   rx_tag,
   input  logic         rx_match,
   output logic         rx_done,
-  output logic [7:0]   rx_done_tag,
+  output logic [mls_pkg::TAG_WIDTH-1:0]   rx_done_tag,
   output logic         rx_done_match,
 
   // reassembly buffer
@@ -53,7 +53,7 @@ module mls_receiver (
   logic [3:0]        count;
   logic              tail_due;
   logic [31:0]       crc;
-  logic [7:0]        tag;
+  logic [mls_pkg::TAG_WIDTH-1:0]        tag;
   logic              match;
   logic [511:0]      half_data;
   logic [1:0]        pending;
@@ -182,7 +182,7 @@ module mls_receiver (
 
   // hold the header and look up its tag
   always_ff @(posedge clk) begin
-    if (header_seen) tag <= word[55:48];
+    if (header_seen) tag <= word[56:48];
   end
 
   assign rx_tag = tag;

@@ -32,7 +32,7 @@ module mls_striper (
 
   // read tags
   input  logic [mls_pkg::NUM_BANKS-1:0]               tag_avail,
-  input  logic [mls_pkg::NUM_BANKS-1:0][7:0]          tag_next,
+  input  logic [mls_pkg::NUM_BANKS-1:0][mls_pkg::TAG_WIDTH-1:0]          tag_next,
   output logic                                        tag_alloc,
   output logic [1:0]                                  tag_alloc_bank,
   output logic                                        tag_alloc_link_hi,
@@ -152,11 +152,11 @@ module mls_striper (
     push_desc.is_read = hashed_cmd.is_read;
     push_desc.addr = hashed_cmd.addr;
     if (hashed_cmd.is_read) begin
-      push_desc.gen = tag_next[bank][7];
+      push_desc.gen = tag_next[bank][mls_pkg::TAG_WIDTH-1:mls_pkg::SLOT_WIDTH];
       push_desc.slot = tag_next[bank][6:0];
     end
     else begin
-      push_desc.gen = 1'b0;
+      push_desc.gen = '0;
       push_desc.slot = {write_index, bank};
     end
   end

@@ -10,23 +10,23 @@ module mls_tag_table
 
   // tag allocation
   output logic [NUM_BANKS-1:0]           tag_avail,
-  output logic [NUM_BANKS-1:0][7:0]      tag_next,
+  output logic [NUM_BANKS-1:0][TAG_WIDTH-1:0]      tag_next,
   input  logic                           tag_alloc,
   input  logic [1:0]                     tag_alloc_bank,
   input  logic                           tag_alloc_link_hi,
 
   // link requests and responses
   input  logic [NUM_LINKS-1:0]           send_req,
-  input  logic [NUM_LINKS-1:0][7:0]      send_tag,
+  input  logic [NUM_LINKS-1:0][TAG_WIDTH-1:0]      send_tag,
   output logic [NUM_LINKS-1:0]           send_ok,
   output logic [NUM_LINKS-1:0]           send_wait,
-  input  logic [NUM_LINKS-1:0][7:0]      desc_tag,
+  input  logic [NUM_LINKS-1:0][TAG_WIDTH-1:0]      desc_tag,
   output logic [NUM_LINKS-1:0]           desc_ok,
   output logic [NUM_LINKS-1:0]           desc_wait,
-  input  logic [NUM_LINKS-1:0][7:0]      rx_tag,
+  input  logic [NUM_LINKS-1:0][TAG_WIDTH-1:0]      rx_tag,
   output logic [NUM_LINKS-1:0]           rx_match,
   input  logic [NUM_LINKS-1:0]           rx_done,
-  input  logic [NUM_LINKS-1:0][7:0]      rx_done_tag,
+  input  logic [NUM_LINKS-1:0][TAG_WIDTH-1:0]      rx_done_tag,
   input  logic [NUM_LINKS-1:0]           rx_done_match,
 
   // granted reassembly writes
@@ -59,22 +59,22 @@ module mls_tag_table
   } slot_state_t;
 
   slot_state_t [NUM_SLOTS-1:0] state_q;
-  logic [NUM_SLOTS-1:0]        gen_q;
+  logic [NUM_SLOTS-1:0][GEN_WIDTH-1:0] gen_q;
   logic [NUM_SLOTS-1:0]        link_hi_q;
   logic [NUM_SLOTS-1:0][1:0]   written_q;
   logic [NUM_SLOTS-1:0]        settled_q;
   logic [NUM_SLOTS-1:0]        sent_q;
   logic [NUM_SLOTS-1:0][1:0]   age_q;
-  logic [NUM_SLOTS-1:0][3:0]   rest_q;
+  logic [NUM_SLOTS-1:0][1:0]   rest_q;
 
   slot_state_t [NUM_SLOTS-1:0] state_d;
-  logic [NUM_SLOTS-1:0]        gen_d;
+  logic [NUM_SLOTS-1:0][GEN_WIDTH-1:0] gen_d;
   logic [NUM_SLOTS-1:0]        link_hi_d;
   logic [NUM_SLOTS-1:0][1:0]   written_d;
   logic [NUM_SLOTS-1:0]        settled_d;
   logic [NUM_SLOTS-1:0]        sent_d;
   logic [NUM_SLOTS-1:0][1:0]   age_d;
-  logic [NUM_SLOTS-1:0][3:0]   rest_d;
+  logic [NUM_SLOTS-1:0][1:0]   rest_d;
 
   logic [15:0]          tick_count_q;
   logic                 tick_due;
@@ -92,7 +92,7 @@ module mls_tag_table
   logic [NUM_BANKS-1:0][SLOTS_PER_BANK-1:0] offer_onehot_q;
   logic [NUM_BANKS-1:0][SLOTS_PER_BANK-1:0] offer_above_q;
   logic [NUM_BANKS-1:0][ROW_WIDTH-1:0]      offer_row_q;
-  logic [NUM_BANKS-1:0]                     offer_gen_q;
+  logic [NUM_BANKS-1:0][GEN_WIDTH-1:0]      offer_gen_q;
 
   logic [NUM_SLOTS-1:0] free_slots;
   logic [NUM_SLOTS-1:0] cooling;
@@ -144,14 +144,14 @@ module mls_tag_table
     end
   end
 
-  // time slot reuse in ticks of a sixteenth of QUIET_TIME and a cycle
+  // time slot reuse in ticks of an eighth of QUIET_TIME and four cycles
   // A device sends every copy of a response within its longest response time, which is shorter
-  // than QUIET_TIME. The framer therefore holds a READ until nine reuse ticks have passed since
-  // the last READ of its slot, more than half a QUIET_TIME and eight cycles. Two such waits lie
-  // between two READs with the same tag, as the generation alternates, so no copy of the old
-  // response can complete the new read.
+  // than QUIET_TIME. The framer therefore holds a READ until three reuse ticks have passed since
+  // the last READ of its slot, more than a quarter of QUIET_TIME and eight cycles. Four such waits
+  // lie between two READs with the same tag, as the generation counts through four values, so no
+  // copy of the old response can complete the new read.
   always_ff @(posedge clk) begin
-    reuse_period_q <= 16'(({1'b0, cfg_quiet_time} + 17'd15) >> 4) + 16'd1;
+    reuse_period_q <= 16'(({1'b0, cfg_quiet_time} + 17'd7) >> 3) + 16'd4;
   end
 
   always_ff @(posedge clk) begin
@@ -187,7 +187,7 @@ module mls_tag_table
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       free_slots[s] = state_q[s] == FREE;
-      cooling[s] = rest_q[s] != 4'd9;
+      cooling[s] = rest_q[s] != 2'd3;
       expiring[s] = tick_q[s % NUM_BANKS] && age_q[s] == 2'd2;
       sendable[s] = state_q[s] == QUEUED && !expiring[s];
       receivable[s] = state_q[s] == SENT && !settled_q[s];
@@ -213,7 +213,9 @@ module mls_tag_table
 
   // answer the framers and receivers
   // The framer registers send_ok for its held read and desc_ok for the read at its pool head,
-  // and sends in the next cycle only if the answer was 1.
+  // and sends in the next cycle only if the answer was 1. A descriptor never outlives the next
+  // allocation of its slot, because an ORPHAN waits for the framer to drop it, so requests compare
+  // only the low generation bit. Responses compare the whole generation.
   always_comb begin
     for (int l = 0; l < NUM_LINKS; l++) begin
       logic [SLOT_WIDTH-1:0] send_slot;
@@ -222,12 +224,12 @@ module mls_tag_table
       send_slot = {send_tag[l][6:2], 2'(l % NUM_BANKS)};
       desc_slot = {desc_tag[l][6:2], 2'(l % NUM_BANKS)};
       rx_slot = {rx_tag[l][6:2], 2'(l % NUM_BANKS)};
-      send_ok[l] = sendable[send_slot] && gen_q[send_slot] == send_tag[l][7];
-      desc_ok[l] = sendable[desc_slot] && gen_q[desc_slot] == desc_tag[l][7];
+      send_ok[l] = sendable[send_slot] && gen_q[send_slot][0] == send_tag[l][SLOT_WIDTH];
+      desc_ok[l] = sendable[desc_slot] && gen_q[desc_slot][0] == desc_tag[l][SLOT_WIDTH];
       send_wait[l] = cooling[send_slot];
       desc_wait[l] = cooling[desc_slot];
       rx_match[l] = rx_tag[l][1:0] == 2'(l % NUM_BANKS) && receivable[rx_slot]
-                    && gen_q[rx_slot] == rx_tag[l][7] && link_hi_q[rx_slot] == (l >= NUM_BANKS);
+                    && gen_q[rx_slot] == rx_tag[l][TAG_WIDTH-1:SLOT_WIDTH] && link_hi_q[rx_slot] == (l >= NUM_BANKS);
     end
   end
 
@@ -249,10 +251,10 @@ module mls_tag_table
       bank = s % NUM_BANKS;
       row = ROW_WIDTH'(s / NUM_BANKS);
       alloc = tag_alloc && tag_alloc_bank == 2'(bank) && offer_onehot_q[bank][row];
-      send_hit = (send_rows[bank][row] && send_tag[bank][7] == gen_q[s])
-                 || (send_rows[bank + NUM_BANKS][row] && send_tag[bank + NUM_BANKS][7] == gen_q[s]);
-      done_low = done_rows[bank][row] && rx_done_tag[bank][7] == gen_q[s] && !link_hi_q[s];
-      done_high = done_rows[bank + NUM_BANKS][row] && rx_done_tag[bank + NUM_BANKS][7] == gen_q[s]
+      send_hit = (send_rows[bank][row] && send_tag[bank][SLOT_WIDTH] == gen_q[s][0])
+                 || (send_rows[bank + NUM_BANKS][row] && send_tag[bank + NUM_BANKS][SLOT_WIDTH] == gen_q[s][0]);
+      done_low = done_rows[bank][row] && rx_done_tag[bank][TAG_WIDTH-1:SLOT_WIDTH] == gen_q[s] && !link_hi_q[s];
+      done_high = done_rows[bank + NUM_BANKS][row] && rx_done_tag[bank + NUM_BANKS][TAG_WIDTH-1:SLOT_WIDTH] == gen_q[s]
                   && link_hi_q[s];
       rx_hit = done_low || done_high;
       rx_checked = (done_low && rx_done_match[bank]) || (done_high && rx_done_match[bank + NUM_BANKS]);
@@ -268,7 +270,7 @@ module mls_tag_table
       sent_d[s] = sent_q[s];
 
       // count the reuse ticks since the slot's last READ
-      rest_d[s] = send_hit ? 4'd0 : rest_q[s] + 4'(reuse_tick_q[bank] && cooling[s]);
+      rest_d[s] = send_hit ? 2'd0 : rest_q[s] + 2'(reuse_tick_q[bank] && cooling[s]);
 
       // A half-0 write starts a new copy of the response, so it clears the half-1 bit left by
       // an earlier copy that failed its CRC.
@@ -280,7 +282,7 @@ module mls_tag_table
         FREE: begin
           if (alloc) begin
             state_d[s] = QUEUED;
-            gen_d[s] = !gen_q[s];
+            gen_d[s] = gen_q[s] + GEN_WIDTH'(1);
             link_hi_d[s] = tag_alloc_link_hi;
             written_d[s] = 2'b00;
             settled_d[s] = 1'b0;
@@ -354,7 +356,7 @@ module mls_tag_table
     if (rst) begin
       state_q <= {NUM_SLOTS{FREE}};
       gen_q <= '0;
-      rest_q <= {NUM_SLOTS{4'd9}};
+      rest_q <= {NUM_SLOTS{2'd3}};
     end else begin
       state_q <= state_d;
       gen_q <= gen_d;
@@ -373,7 +375,7 @@ module mls_tag_table
   // offer the next free tag of each bank, searching onwards from the last offer
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_offer
     logic [SLOTS_PER_BANK-1:0] free_rows;
-    logic [SLOTS_PER_BANK-1:0] gen_rows;
+    logic [GEN_WIDTH-1:0]      chosen_gen;
     logic [SLOTS_PER_BANK-1:0] rested_rows;
     logic [SLOTS_PER_BANK-1:0] candidates;
     logic [SLOTS_PER_BANK-1:0] preferred;
@@ -389,7 +391,6 @@ module mls_tag_table
     always_comb begin
       for (int r = 0; r < SLOTS_PER_BANK; r++) begin
         free_rows[r] = free_slots[r * NUM_BANKS + b];
-        gen_rows[r] = gen_q[r * NUM_BANKS + b];
         rested_rows[r] = !cooling[r * NUM_BANKS + b];
       end
     end
@@ -407,19 +408,26 @@ module mls_tag_table
     assign choice_below = any_later ? below_later : below_all;
     assign update = !offer_valid_q[b] || (tag_alloc && tag_alloc_bank == 2'(b));
 
+    always_comb begin
+      chosen_gen = '0;
+      for (int r = 0; r < SLOTS_PER_BANK; r++) begin
+        chosen_gen = chosen_gen | (choice[r] ? gen_q[r * NUM_BANKS + b] : '0);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         offer_valid_q[b] <= 1'b0;
         offer_onehot_q[b] <= '0;
         offer_above_q[b] <= '0;
         offer_row_q[b] <= '0;
-        offer_gen_q[b] <= 1'b0;
+        offer_gen_q[b] <= '0;
       end else if (update) begin
         offer_valid_q[b] <= |candidates;
         offer_onehot_q[b] <= choice;
         offer_above_q[b] <= choice_below;
         offer_row_q[b] <= encode_row(choice);
-        offer_gen_q[b] <= !(|(choice & gen_rows));
+        offer_gen_q[b] <= chosen_gen + GEN_WIDTH'(1);
       end
     end
 

@@ -838,11 +838,17 @@ module caprera_mls_tb;
   task automatic test_workload();
     int warm;
     int window;
+    int base_write;
+    int base_read;
     real write_interval;
     real read_interval;
+    real write_worst;
+    real read_worst;
     int lost;
     int limit;
     int response_max;
+    int quiet_times [$];
+    int quiet;
     if (!$value$plusargs("workload_response_max=%d", response_max)) response_max = 24;
     for (int n = 0; n < 8; n++) begin
       resp_delay_min[n] = 4;
@@ -860,36 +866,55 @@ module caprera_mls_tb;
       wait_restart("workload");
       wait_links_up("workload");
     end
-    write_pct = 100;
-    read_pct = 100;
-    read_gap_min = 1;
-    read_gap_max = 1;
-    beat_gap_max = 0;
-    use_pool = 1'b0;
-    use_recent = 1'b1;
-    warm = workload_warm;
-    window = workload_cells;
-    note("workload: a write cell every cycle pair, a read every other cycle");
-    traffic_on = 1'b1;
-    while (cells_written < warm || reads_accepted < warm) @(negedge cclk);
-    write_stalls = 0;
-    read_stalls = 0;
-    workload_measuring = 1'b1;
-    while (cells_written < warm + window + 1 || reads_accepted < warm + window + 1) @(negedge cclk);
-    workload_measuring = 1'b0;
-    traffic_on = 1'b0;
-    note($sformatf("workload: %0d cycles with a write beat waiting, %0d with a read waiting", write_stalls, read_stalls));
-    write_interval = (write_times[warm + window] - write_times[warm]) / lclk_a_period / real'(window);
-    read_interval = (read_times[warm + window] - read_times[warm]) / lclk_a_period / real'(window);
-    lost = int'((write_interval > read_interval ? write_interval : read_interval) * window) - 2 * window;
-    note($sformatf("workload: write interval %0.5f, read interval %0.5f over %0d cells after %0d", write_interval,
-                   read_interval, window, warm));
-    note($sformatf("workload: %0d of %0d lclk cycles lost to stalls", lost, 2 * window + lost));
-    drain("workload");
-    $display("FIGURE write_cell_interval %0.3f", write_interval);
-    $display("FIGURE read_cell_interval %0.3f", read_interval);
-    if (write_interval > 2.0 + 1.0e-6) fail($sformatf("write cell interval %0.3f lclk cycles", write_interval));
-    if (read_interval > 2.0 + 1.0e-6) fail($sformatf("read cell interval %0.3f lclk cycles", read_interval));
+
+    // The rate must hold at the reset QUIET_TIME and at a larger one that the devices allow, as
+    // the read slots' reuse time grows with QUIET_TIME.
+    if ($value$plusargs("workload_quiet_time=%d", quiet)) quiet_times.push_back(quiet);
+    else quiet_times = '{QUIET_TIME_RESET, 384};
+    write_worst = 0.0;
+    read_worst = 0.0;
+    foreach (quiet_times[q]) begin
+      if (quiet_times[q] != quiet_time) set_config(REG_QUIET_TIME, 32'(quiet_times[q]));
+      write_pct = 100;
+      read_pct = 100;
+      read_gap_min = 1;
+      read_gap_max = 1;
+      beat_gap_max = 0;
+      use_pool = 1'b0;
+      use_recent = 1'b1;
+      warm = workload_warm;
+      window = workload_cells;
+      base_write = cells_written;
+      base_read = reads_accepted;
+      note($sformatf("workload: QUIET_TIME %0d, a write cell every cycle pair, a read every other cycle", quiet_time));
+      traffic_on = 1'b1;
+      while (cells_written < base_write + warm || reads_accepted < base_read + warm) @(negedge cclk);
+      write_stalls = 0;
+      read_stalls = 0;
+      workload_measuring = 1'b1;
+      while (cells_written < base_write + warm + window + 1 || reads_accepted < base_read + warm + window + 1)
+        @(negedge cclk);
+      workload_measuring = 1'b0;
+      traffic_on = 1'b0;
+      note($sformatf("workload: %0d cycles with a write beat waiting, %0d with a read waiting", write_stalls, read_stalls));
+      write_interval = (write_times[base_write + warm + window] - write_times[base_write + warm]) / lclk_a_period
+                       / real'(window);
+      read_interval = (read_times[base_read + warm + window] - read_times[base_read + warm]) / lclk_a_period
+                      / real'(window);
+      lost = int'((write_interval > read_interval ? write_interval : read_interval) * window) - 2 * window;
+      note($sformatf("workload: write interval %0.5f, read interval %0.5f over %0d cells after %0d at QUIET_TIME %0d",
+                     write_interval, read_interval, window, warm, quiet_time));
+      note($sformatf("workload: %0d of %0d lclk cycles lost to stalls", lost, 2 * window + lost));
+      drain("workload");
+      if (write_interval > write_worst) write_worst = write_interval;
+      if (read_interval > read_worst) read_worst = read_interval;
+      if (write_interval > 2.0 + 1.0e-6)
+        fail($sformatf("write cell interval %0.3f lclk cycles at QUIET_TIME %0d", write_interval, quiet_time));
+      if (read_interval > 2.0 + 1.0e-6)
+        fail($sformatf("read cell interval %0.3f lclk cycles at QUIET_TIME %0d", read_interval, quiet_time));
+    end
+    $display("FIGURE write_cell_interval %0.3f", write_worst);
+    $display("FIGURE read_cell_interval %0.3f", read_worst);
     note($sformatf("workload: %0d cells written, %0d read, %0d left egress", cells_written, reads_accepted, cells_out));
   endtask
 
@@ -1397,10 +1422,11 @@ module caprera_mls_tb;
     end
   endtask
 
-  // Read A's response has a copy within the device's response time. A's slot then serves read B and
-  // is taken again by read C, the only free slot of the pair each time, so C carries A's tag unless
-  // the block holds the slot back. The copy must be dropped and C completed by its own response.
-  task automatic copy_after_two_reuses();
+  // Read A's response has a copy within the device's response time. A's slot then serves reads B,
+  // C and D and is taken again by read E, the only free slot of the pair each time, so E carries
+  // A's tag unless the block holds the slot back. The copy must be dropped and E completed by its
+  // own response.
+  task automatic copy_after_four_reuses();
     read_item_t  item;
     string       what;
     int          copy_link;
@@ -1409,9 +1435,9 @@ module caprera_mls_tb;
     int          waited;
     int          errors_before;
     bit          own_data;
-    logic [7:0]  tag_b;
+    logic [8:0]  tag_b;
     realtime     first_read_time;
-    what = "errors, copy after two reuses";
+    what = "errors, copy after four reuses";
     copy_link = 6;
     held_link = 2;
     drain(what);
@@ -1462,30 +1488,33 @@ module caprera_mls_tb;
     if (requests_received[held_link] < sent_before + 31)
       fail($sformatf("%s: link %0d sent %0d of 31 reads", what, held_link, requests_received[held_link] - sent_before));
 
-    // read B takes the last slot and is answered at once
+    // reads B, C and D take the last slot in turn and are answered at once
     sent_before = requests_received[copy_link];
-    item.addr = address_on_link(copy_link);
-    item.queue = 5'd31;
-    read_directed.push_back(item);
-    waited = 0;
-    while (requests_received[copy_link] == sent_before && waited < 6000) begin
-      @(negedge cclk);
-      waited++;
+    for (int reuse = 1; reuse <= 3; reuse++) begin
+      item.addr = address_on_link(copy_link);
+      item.queue = 5'd31;
+      read_directed.push_back(item);
+      waited = 0;
+      while ((requests_received[copy_link] < sent_before + reuse || expected[31].size() != 0 || cell_open)
+             && waited < 6000) begin
+        @(negedge cclk);
+        waited++;
+      end
     end
     tag_b = last_read_tag[copy_link];
 
-    // read C takes the slot again and is answered after the copies
+    // read E takes the slot with the tag of its read A again and is answered after the copies
     resp_delay_min[copy_link] = 1500;
     resp_delay_max[copy_link] = 1500;
     item.addr = address_on_link(copy_link);
     item.queue = 5'd31;
     read_directed.push_back(item);
     waited = 0;
-    while (requests_received[copy_link] < sent_before + 2 && waited < 6000) begin
+    while (requests_received[copy_link] < sent_before + 4 && waited < 6000) begin
       @(negedge cclk);
       waited++;
     end
-    note($sformatf("%s: read B sent with tag 0x%02x, read C with tag 0x%02x %0.0f ns after the reads A were answered",
+    note($sformatf("%s: read D sent with tag 0x%03x, read E with tag 0x%03x %0.0f ns after the reads A were answered",
                    what, tag_b, last_read_tag[copy_link], $realtime - first_read_time));
     errors_before = error_count;
     waited = 0;
@@ -1494,9 +1523,9 @@ module caprera_mls_tb;
       waited++;
     end
     own_data = error_count == errors_before;
-    if (expected[31].size() != 0) fail($sformatf("%s: read C never left", what));
+    if (expected[31].size() != 0) fail($sformatf("%s: read E never left", what));
     else if (!own_data)
-      fail($sformatf("%s: read C (tag 0x%02x) left with data not its own, expected the copy of a read A's response dropped and C completed by its own response",
+      fail($sformatf("%s: read E (tag 0x%03x) left with data not its own, expected the copy of a read A's response dropped and E completed by its own response",
                      what, last_read_tag[copy_link]));
 
     // let the held reads go and count the copies
@@ -1514,7 +1543,7 @@ module caprera_mls_tb;
     end
     expect_register(REG_TIMEOUTS, 32'h0, 32'hFFFF, "TIMEOUTS");
     if (own_data)
-      note($sformatf("%s: %0d copies counted in RX_UNMATCHED %0d, read C left with its own data", what,
+      note($sformatf("%s: %0d copies counted in RX_UNMATCHED %0d, read E left with its own data", what,
                      copies_sent[copy_link], copy_link));
   endtask
 
@@ -1571,7 +1600,7 @@ module caprera_mls_tb;
     note($sformatf("errors: %0d responses repeated after their slot was reused", repeats));
     if (repeats == 0) fail("errors: no slot was reused within the device's response time");
     check_counters("errors");
-    copy_after_two_reuses();
+    copy_after_four_reuses();
   endtask
 
   // A link whose device keeps its write tokens, or whose last tails are lost, and then stays silent,

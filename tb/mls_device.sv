@@ -19,7 +19,7 @@ module mls_device (
   typedef struct packed {
     logic [511:0] data;
     logic [29:0]  addr;
-    logic [7:0]   tag;
+    logic [8:0]   tag;
     logic [3:0]   fault;
     logic [31:0]  ready;
     logic [31:0]  received;
@@ -291,14 +291,14 @@ module mls_device (
       device_mem[key_of(link, addr)] = data;
       write_done.push_back(cycle + draw(write_delay_min[link], write_delay_max[link]));
     end else begin
-      if (header[59:56] != '0 || header[47:30] != '0) fail($sformatf("%s: READ header reserved bits not zero", who()));
-      if (header[49:48] != link[1:0]) fail($sformatf("%s: READ tag 0x%02x on the wrong link", who(), header[55:48]));
+      if (header[59:57] != '0 || header[47:30] != '0) fail($sformatf("%s: READ header reserved bits not zero", who()));
+      if (header[49:48] != link[1:0]) fail($sformatf("%s: READ tag 0x%03x on the wrong link", who(), header[56:48]));
       response.data = device_value(key_of(link, addr));
       response.addr = addr;
-      response.tag = header[55:48];
+      response.tag = header[56:48];
       response.received = 32'(cycle);
-      last_read_tag[link] = header[55:48];
-      repeat_on_reuse(header[55:48]);
+      last_read_tag[link] = header[56:48];
+      repeat_on_reuse(header[56:48]);
       fault = FAULT_NONE;
       if (int'($urandom_range(99)) < pct_lost[link]) fault = FAULT_LOST;
       else if (int'($urandom_range(99)) < pct_corrupt[link]) fault = FAULT_CORRUPT;
@@ -310,7 +310,7 @@ module mls_device (
       else response.ready = 32'(cycle + draw(resp_delay_min[link], resp_delay_max[link]));
       if (fault == FAULT_LOST || fault == FAULT_CORRUPT || fault == FAULT_LATE) fault_add(key_of(link, addr));
       if (fault != FAULT_NONE && trace_link == int'(link))
-        note($sformatf("link %0d cycle %0d: fault %0d on the read of 0x%08x, tag 0x%02x, ready at %0d", link, cycle, fault,
+        note($sformatf("link %0d cycle %0d: fault %0d on the read of 0x%08x, tag 0x%03x, ready at %0d", link, cycle, fault,
                        addr, response.tag, response.ready));
       responses.push_back(response);
     end
@@ -318,14 +318,14 @@ module mls_device (
 
   // Send again the response that last used this slot, once the slot carries a new generation.
   // The copy stays within the response time, so it must be counted as unmatched.
-  function automatic void repeat_on_reuse(logic [7:0] tag);
+  function automatic void repeat_on_reuse(logic [8:0] tag);
     response_t previous;
     logic [63:0] words [$];
     if (repeat_window[link] == 0 || !answered_valid[tag[6:0]]) return;
     previous = answered[tag[6:0]];
     answered_valid[tag[6:0]] = 1'b0;
     if (previous.tag == tag || cycle - int'(previous.received) > repeat_window[link]) return;
-    words.push_back({TYPE_RESPONSE, 4'h0, previous.tag, 48'h0});
+    words.push_back({TYPE_RESPONSE, 3'h0, previous.tag, 48'h0});
     for (int k = 0; k < 8; k++) words.push_back(previous.data[64*k +: 64]);
     words.push_back(64'h0);
     push_packet(words, 1'b1, 1'b1, 1'b0, 8'h00);
@@ -412,8 +412,8 @@ module mls_device (
     int length;
     fault = int'(response.fault);
     if (fault != FAULT_NONE && trace_link == int'(link))
-      note($sformatf("link %0d cycle %0d: response with fault %0d, tag 0x%02x", link, cycle, fault, response.tag));
-    words.push_back({TYPE_RESPONSE, 4'($urandom), response.tag, 16'($urandom), 32'($urandom)});
+      note($sformatf("link %0d cycle %0d: response with fault %0d, tag 0x%03x", link, cycle, fault, response.tag));
+    words.push_back({TYPE_RESPONSE, 3'($urandom), response.tag, 16'($urandom), 32'($urandom)});
     for (int k = 0; k < 8; k++) words.push_back(response.data[64*k +: 64]);
     words.push_back(64'h0);
     total++;
@@ -436,7 +436,7 @@ module mls_device (
         bad_sent[link]++;
       end
       FAULT_UNKNOWN: begin
-        junk.push_back({4'h5 + 4'($urandom_range(2)), 4'h0, response.tag, 48'h0});
+        junk.push_back({4'h5 + 4'($urandom_range(2)), 3'h0, response.tag, 48'h0});
         length = int'($urandom_range(8));
         for (int k = 0; k < length; k++) junk.push_back({$urandom, $urandom});
         junk.push_back(64'h0);
@@ -467,11 +467,11 @@ module mls_device (
   // unmatched.
   function automatic void push_copy(response_t response);
     logic [63:0] words [$];
-    words.push_back({TYPE_RESPONSE, 4'($urandom), response.tag, 16'($urandom), 32'($urandom)});
+    words.push_back({TYPE_RESPONSE, 3'($urandom), response.tag, 16'($urandom), 32'($urandom)});
     for (int k = 0; k < 8; k++) words.push_back(response.data[64*k +: 64]);
     words.push_back(64'h0);
     if (trace_link == int'(link))
-      note($sformatf("link %0d cycle %0d: copy of the response with tag 0x%02x", link, cycle, response.tag));
+      note($sformatf("link %0d cycle %0d: copy of the response with tag 0x%03x", link, cycle, response.tag));
     push_packet(words, 1'b1, 1'b1, 1'b0, 8'h00);
     push_word(1'b0, 64'h0);
     unmatched_sent[link]++;

@@ -198,7 +198,7 @@ package mls_tb_pkg;
   int starved_syncs [8];
   int repeats_on_reuse [8];
   int copies_sent [8];
-  logic [7:0] last_read_tag [8];
+  logic [8:0] last_read_tag [8];
 
   // commands accepted for each link since traffic last restarted
   int      accepted_count [8];
@@ -356,7 +356,7 @@ package mls_tb_pkg;
       starved_syncs[n] = 0;
       repeats_on_reuse[n] = 0;
       copies_sent[n] = 0;
-      last_read_tag[n] = 8'h00;
+      last_read_tag[n] = 9'h000;
       held_ready[n] = 0;
       outstanding[n] = 0;
       device_idle[n] = 1'b1;

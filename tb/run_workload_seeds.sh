@@ -7,6 +7,7 @@ build=${BENCH_BUILD:-$root/build/tb_seeds}
 first_seed=${FIRST_SEED:-1}
 last_seed=${LAST_SEED:-32}
 cells=${WORKLOAD_CELLS:-100000}
+quiet=${WORKLOAD_QUIET_TIME:-256}
 jobs=${JOBS:-6}
 cd "$root"
 
@@ -19,11 +20,11 @@ fi
 # TABULATE_ONLY=1 reads the logs of an earlier run again.
 if [ "${TABULATE_ONLY:-0}" != 1 ]; then
   BENCH_BUILD=$build bash tb/run_bench.sh --build-only
-  echo "workload: seeds $first_seed to $last_seed, $cells cells each, $jobs at a time"
+  echo "workload: seeds $first_seed to $last_seed, $cells cells each at QUIET_TIME $quiet, $jobs at a time"
   mkdir -p "$build/seeds"
-  export build cells
+  export build cells quiet
   seq "$first_seed" "$last_seed" | xargs -P "$jobs" -I{} bash -c '
-    "$build/obj/bench" +verilator+seed+{} +test=workload +workload_cells=$cells +period_ns=1.0 \
+    "$build/obj/bench" +verilator+seed+{} +test=workload +workload_cells=$cells +workload_quiet_time=$quiet +period_ns=1.0 \
       > "$build/seeds/seed{}.log" 2>&1 || true
     echo "seed {} done: $(grep -h "^FIGURE write_cell_interval" "$build/seeds/seed{}.log" || echo no figure)"
   '

@@ -66,7 +66,7 @@ covers a finding, it says so.
      - A response with a bad CRC was still trusted for its tag, so a flipped tag bit completed the
        wrong slot with eg_error low, and a lost response stalled its queue until every tag was held.
      - Serious
-     - A response that fails its CRC is dropped whole. Tags carry a generation bit, the tag table
+     - A response that fails its CRC is dropped whole. Tags carry a 2-bit generation, the tag table
        records the link, and a read past its time-out completes as an error cell.
      - Bench run errors: bad CRCs with a flipped tag bit, lost, duplicated, late and malformed
        responses, and error cells only for injected faults. make model (link_protocol).
@@ -167,11 +167,11 @@ covers a finding, it says so.
      - A released read whose request or response is still outstanding leaves its slot ORPHAN until
        the framer drops the request, the response arrives, or a second time-out passes after the
        READ was sent. The framer drops a timed-out request without sending it. Against the second
-       case, a slot sends a READ only after its reuse time, more than QUIET_TIME / 2 + 8 cycles
-       after its previous READ, so a tag is sent again only more than QUIET_TIME + 16 cycles after
-       its last READ, longer than the device's longest response time.
+       case, the generation has two bits and a slot sends a READ only after its reuse time, more
+       than QUIET_TIME / 4 + 8 cycles after its previous READ, so a tag is sent again only more than
+       QUIET_TIME + 32 cycles after its last READ, longer than the device's longest response time.
      - Bench runs errors (reads timed out on a disabled link are never sent, responses are repeated
-       after their slot is reused, and a copy of a response arrives after its slot has served two
+       after their slot is reused, and a copy of a response arrives after its slot has served four
        more reads while the other slots of the pair are held) and stale (ORPHAN slots behind a
        disabled link, and a second time-out of every slot). make model (link_protocol).
    * - C4

@@ -271,15 +271,16 @@ read for a pair with no free slot waits in the block and holds up the commands b
 therefore has at most 32 reads at its devices, and it reaches 32 when its devices hold their
 answers and have tokens for them.
 
-No READ for a slot is sent until more than QUIET_TIME / 2 + 8 lclk cycles after its previous READ.
-This reuse time is counted in ticks of a sixteenth of QUIET_TIME, so it ends at most about 0.57 x
-QUIET_TIME + 20 cycles after that READ. The generation alternates from one read of a slot to the
-next, so a tag (slot number and generation) is never sent again until more than QUIET_TIME + 16
-cycles after its last READ. The block prefers free slots that have passed their reuse time. A read
-that takes a slot still in its reuse time holds it, and its READ waits at its link, which sends none
-of its later requests meanwhile. A pair of links can therefore send at most 32 READs in any
-QUIET_TIME / 2 + 8 cycles, so a QUIET_TIME far above the device's real response time lowers the read
-rate of a busy pair.
+No READ for a slot is sent until more than QUIET_TIME / 4 + 8 lclk cycles after its previous READ.
+This reuse time is counted in ticks of QUIET_TIME / 8 + 4 cycles (the quotient rounded up), so it
+ends at most about 0.38 x QUIET_TIME + 15 cycles after that READ. The generation counts through four
+values from one read of a slot to the next, so a tag (slot number and generation) is never sent
+again until more than QUIET_TIME + 32 cycles after its last READ. The block prefers free slots that
+have passed their reuse time. A read that takes a slot still in its reuse time holds it, and its READ
+waits at its link, which sends none of its later requests meanwhile. A pair of links can therefore
+send at most 32 READs in any QUIET_TIME / 4 + 8 cycles, so a QUIET_TIME far above the device's real
+response time lowers the read rate of a busy pair. The specification's Throughput figure gives the
+cell interval at QUIET_TIME 256 and 384.
 
 Egress
 ------
@@ -418,10 +419,13 @@ it then acts on the reset values.
        answer received between a link reset and its SYNC answer, wrapping
 
 The counters from TIMEOUTS on are kept in the link domain and copied to the cclk domain
-continuously. A read returns a value that is at most 64 lclk cycles old. They read 0 from the first
-cclk edge of either reset until traffic runs again (STATUS.running, with CONTROL.enable at 1),
-because the copy in the cclk domain is cleared at either reset and takes no snapshot until then. A
-read held through a minimum-length reset, or raised in the first cycle after a reset, returns 0.
+continuously. A read returns a value that is at most 64 lclk cycles old. They read 0 from the
+second cclk edge after either reset falls until traffic runs again (STATUS.running, with
+CONTROL.enable at 1), because the copy in the cclk domain is cleared at either reset and takes no
+snapshot until then. A read whose access edge is the first cclk edge after lrst_n falls returns the
+value from before the reset, since the read data is registered at the edge that clears the copy.
+After a crst_n fall the read at that edge is not acknowledged. A read held through a minimum-length
+reset, or raised in the first cycle after a reset, returns 0.
 INGRESS_ERRORS is kept in the cclk domain and clears only on a cclk reset.
 
 Configuration registers (CONTROL.link_enable, the seeds, TIMEOUT, QUIET_TIME and the token limits)
@@ -502,7 +506,7 @@ A packet is a header, data words for a write or a response, and a tail.
      - transmit
      - READ
      - 2
-     - [55:48] tag, [29:0] cell address
+     - [56:48] tag, [29:0] cell address
    * - 0x3
      - transmit
      - SYNC
@@ -512,7 +516,7 @@ A packet is a header, data words for a write or a response, and a tail.
      - receive
      - RESPONSE
      - 10
-     - [55:48] tag of the read
+     - [56:48] tag of the read
    * - 0x9
      - receive
      - TOKEN
@@ -528,8 +532,8 @@ The CRC is CRC-32 with polynomial 0x04C11DB7 over every word of the packet in or
 bits [63:32] taken as zero. Each word is shifted in from bit 63 down to bit 0, with no reflection,
 from an initial value of 0xFFFFFFFF, and the result is inverted.
 
-The tag of a READ is a generation bit in [55] and a slot number in [54:48]. Bits [49:48] of the slot
-equal bits [1:0] of the link number. A device returns the tag unchanged in the RESPONSE.
+The tag of a READ is a 2-bit generation in [56:55] and a slot number in [54:48]. Bits [49:48] of
+the slot equal bits [1:0] of the link number. A device returns the tag unchanged in the RESPONSE.
 
 Receiving
 ~~~~~~~~~
@@ -542,9 +546,8 @@ a run past the tail of a good packet are dropped and counted the same way.
 A good RESPONSE completes the read whose tag it carries if that read was sent on this link, is still
 waiting and has the same generation. Otherwise the response is dropped and counted in RX_UNMATCHED.
 A second copy of a response is therefore dropped. A copy that the device sends within its longest
-response time, which is shorter than QUIET_TIME (see `Tokens`_), finds the slot free or holding the
-other generation because of the reuse time (see `Read requests`_), so it is dropped and counted in
-RX_UNMATCHED.
+response time, which is shorter than QUIET_TIME (see `Tokens`_), finds the slot free or holding a
+read of another generation (see `Read requests`_), so it is dropped and counted in RX_UNMATCHED.
 
 Links n and n + 4 share the 32 read slots of their pair. A good RESPONSE of a waiting read completes
 it whether or not the other link of the pair receives a response in the same cycle or in the cycles

@@ -190,8 +190,8 @@ Each link holds one head descriptor, a token counter, a framer and a receiver.
        answer for its held read and sends no READ while it is 1
    * - ``send_ok[l]``
      - tag table to link
-     - Same cycle: the slot of ``send_tag`` is QUEUED with the same generation and does not time
-       out in this cycle. The link registers it for its held read
+     - Same cycle: the slot of ``send_tag`` is QUEUED with the same low generation bit and does not
+       time out in this cycle. The link registers it for its held read
    * - ``desc_tag[l]``, ``desc_ok[l]``
      - pool to tag table, tag table to link
      - Tag {gen, slot} of the pool head, and the same answer for it, registered by the link when
@@ -219,8 +219,8 @@ Each link holds one head descriptor, a token counter, a framer and a receiver.
 Read side
 ---------
 
-The tag table holds, for each of the 128 slots, its state, generation, link bit 2, two half-written
-bits and a two-bit age. A slot of bank b is used only by links b and b + 4.
+The tag table holds, for each of the 128 slots, its state, a two-bit generation, link bit 2, two
+half-written bits, a two-bit age and a two-bit rest count. A slot of bank b is used only by links b and b + 4.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ bits and a two-bit age. A slot of bank b is used only by links b and b + 4.
      - Leaves on
    * - FREE
      - On the bank's free list
-     - ``tag_alloc``: QUEUED, generation toggled, age 0
+     - ``tag_alloc``: QUEUED, generation advanced by one, age 0
    * - QUEUED
      - Request waiting in a link list
      - ``send_req``: SENT. Time-out: ERROR, and a READ sent in that cycle counts as sent
@@ -250,11 +250,14 @@ bits and a two-bit age. A slot of bank b is used only by links b and b + 4.
 A tick every ``timeout_interval`` cycles ages every QUEUED, SENT and ORPHAN slot. At age 3 a slot times
 out, so the time-out falls between two and three intervals.
 
-Each slot also keeps a four-bit rest counter. The framer taking a READ for the slot, sent or
-dropped, clears it, and a reuse tick every ceil(``quiet_time`` / 16) + 1 cycles advances it up to 9.
-Below 9 the slot is cooling, and the framer holds a READ for it (``send_wait``, ``desc_wait``), so a
-slot's READs are more than QUIET_TIME / 2 + 8 cycles apart and two READs with the same tag more than
-QUIET_TIME + 16. The offer on ``tag_next`` prefers a FREE slot that is not cooling.
+Each slot also keeps a two-bit rest count. The framer taking a READ for the slot, sent or dropped,
+clears it, and a reuse tick every ceil(``quiet_time`` / 8) + 4 cycles advances it up to 3. Below 3
+the slot is cooling, and the framer holds a READ for it (``send_wait``, ``desc_wait``), so a slot's
+READs are more than QUIET_TIME / 4 + 8 cycles apart and two READs with the same tag, four reads
+apart, more than QUIET_TIME + 32. Requests (``send_tag``, ``desc_tag``) compare only the low
+generation bit, since a descriptor never outlives the next allocation of its slot (an ORPHAN waits
+for the framer to drop it). Responses compare the whole generation. The offer on ``tag_next``
+prefers a FREE slot that is not cooling.
 
 .. list-table::
    :header-rows: 1

@@ -729,10 +729,8 @@ against 139,936 cells and 32,832 um2 at 5 (run r25). Setting 6 would halve the l
 meet the target, so the RTL stays at 5.
 
 The slot reuse time (see the interface page, section Read requests) holds a READ at its link until
-more than QUIET_TIME / 2 + 8 cycles after its slot's previous READ. At the reset QUIET_TIME of 256
-this raises the lost cycles to 0.253% (mean 2.0051, 2.0029 to 2.0087 over seeds 1 to 32, run r41).
-Two counters a slot, each timing one generation on the link of its last READ, would keep 0.128% but
-add 1,156 um2, more than the outline of RTL freeze holds within the floorplan's utilization target.
+more than QUIET_TIME / 4 + 8 cycles after its slot's previous READ. Its cost in cell interval is given
+in `Throughput figure`_.
 
 The cell count is
 about 2.6 times the planned 50,000 instances, and the request pool is not the cause. Of the 34,000
@@ -792,12 +790,12 @@ case (see `Verification`_).
        received before the answer are used as usual.
    * - A copy of a response that arrives after the slot was allocated twice matches the newer read,
        because a read that times out before its READ is sent toggles the generation with no packet.
-     - A slot sends a READ only after its reuse time, more than QUIET_TIME / 2 + 8 cycles after its
-       previous READ, and its generation alternates, so a tag is sent again only more than
-       QUIET_TIME + 16 cycles after its last READ. A device sends every copy within its longest
-       response time, which is shorter than QUIET_TIME. A copy therefore finds its slot free or
-       holding the other generation, whether the slot came back through time-outs or through reads
-       that completed quickly, and is dropped as unmatched.
+     - A slot sends a READ only after its reuse time, more than QUIET_TIME / 4 + 8 cycles after its
+       previous READ, and its 2-bit generation counts through four values, so a tag is sent again
+       only more than QUIET_TIME + 32 cycles after its last READ. A device sends every copy within
+       its longest response time, which is shorter than QUIET_TIME. A copy therefore finds its slot
+       free or holding another generation, whether the slot came back through time-outs or through
+       reads that completed quickly, and is dropped as unmatched.
    * - An ORPHAN slot that times out while its descriptor still waits in the link list is freed and
        reused, and the old descriptor then names the newer read.
      - The second time-out frees an ORPHAN slot only when its READ was sent. A slot whose descriptor
@@ -825,9 +823,10 @@ The models leave out the following, which the testbench covers.
 * The CRC itself. A corrupted packet is dropped whole.
 * Time. The device's response time and the time-out settings appear only as guards on the rules
   that depend on them, and any waiting read may time out in any cycle.
-* The slot reuse time. The model's device repeats only the response that it sent last, and only
-  before it sends another, so in the model only a time-out can bring a slot back to its old tag
-  while a copy is on its way.
+* The slot reuse time and the second generation bit. The model has one generation bit, which is
+  the RTL's low bit. Its device repeats only the response that it sent last, and only before it
+  sends another, so in the model only a time-out can bring a slot back to its old tag while a copy
+  is on its way.
 * The stale-total rule is never exercised, because the link keeps packet order and every tail
   carries the device's current total.
 * The skip rule is not needed for receiver overrun with two slots. With 32 slots in a bank the
@@ -851,9 +850,11 @@ groups run it, while the bench group and a release leave it out. ``make bench`` 
      - Traffic
      - Checks
    * - workload
-     - FULL mode, random addresses, sustained writes and reads
-     - Prints FIGURE write_cell_interval and FIGURE read_cell_interval (see `Throughput figure`_),
-       each at most 2.0 lclk cycles a cell, and gives the activity for power
+     - FULL mode, random addresses, sustained writes and reads, at the reset QUIET_TIME and then at
+       QUIET_TIME 384
+     - Prints FIGURE write_cell_interval and FIGURE read_cell_interval, the worse of the two
+       windows (see `Throughput figure`_), each at most 2.0 lclk cycles a cell, and gives the
+       activity for power
    * - compat
      - COMPAT mode, random traffic, then a rate switch each way with the block idle
      - Data, order, STATUS.rate_active, no lost cell
@@ -875,7 +876,7 @@ groups run it, while the bench group and a release leave it out. ``make bench`` 
      - Every link within 25% of its share
    * - errors
      - CRC errors, a flipped tag bit under a bad CRC, lost and duplicated responses, a copy after
-       the slot is reused
+       the slot is reused, and a copy that arrives after its slot has served four more reads
      - Each cell in request order with its own data, error cells where specified, counters
    * - tokens
      - Token limit 2, tails lost, requests dropped by the device, device keeping write tokens
@@ -938,9 +939,35 @@ size, and with ``BENCH_PROBE=1`` it binds ``tb/mls_throughput_probe.sv``, which 
 striper's stalls by cause and the links' waits. The probe reads inside the design, so it is never
 part of the sign-off bench.
 
-The 2,000-cell window reads 2.000 on seeds 1 to 8 and exceeds 2.0 on about one seed in six beyond
-them. The steady rate exceeds 2.0 on every seed (2.0010 to 2.0039, run r25), so the throughput target
-is not met (see `Cells and sizing`_).
+The workload run measures a window at the reset QUIET_TIME of 256 and then one at QUIET_TIME 384,
+which the devices' response time of at most 24 cycles allows, and prints the worse of the two. The
+table gives the current RTL's figures (run r42, commit ad5cde7), with those of the RTL of 154fa79,
+before the slot reuse time, on the same bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - QUIET_TIME 256
+     - QUIET_TIME 384
+   * - 2,000-cell window, seeds 1 to 8
+     - 2.000 on every seed
+     - 2.000 on six seeds, 2.0015 (seed 5) and 2.0005 (seed 6)
+   * - 2,000-cell window, seeds 9 to 40
+     - above 2.0 on 6 seeds
+     - above 2.0 on 8 seeds
+   * - Steady rate, seeds 1 to 32
+     - 2.00043 to 2.00396, mean 2.00213 (0.106% of cycles lost)
+     - 2.00182 to 2.00606, mean 2.00408 (0.204% lost)
+   * - Steady rate of 154fa79, seeds 1 to 32
+     - 2.00103 to 2.00392, mean 2.00238 (0.119% lost)
+     - 2.00074 to 2.00402, mean 2.00220 (0.110% lost)
+
+The steady rate exceeds 2.0 on every seed, so the throughput target is not met (see `Cells and
+sizing`_). At QUIET_TIME 384 the slot reuse time adds to the loss: a pair that turns its slots over
+faster than once in QUIET_TIME / 4 + 8 cycles waits at its links. Finer reuse counts keep the loss
+near that of 154fa79 but do not fit the outline of RTL freeze (run r42). Cell intervals above
+QUIET_TIME 384 have not been measured.
 
 The model findings and the surviving mutants map onto these runs as follows.
 

@@ -134,6 +134,23 @@ Eight threads, beside the workload seeds and the CI-equivalent run of 62e2aee:
      - FULL before repair -69.6 ps (TNS -3,722.0), after repair -9.4 ps (TNS -64.4), hold -4.3 ps;
        COMPAT -3.4 ps; SHIFT hold -7.2 ps; no overflow, 2,012,974 um of wire (run r40 on main's
        flow: FULL -46.6 ps after repair)
+   * - Detailed route
+     - 2,184
+     - 0 violations, 0 antenna violations; extracted FULL -67.6 ps (217 endpoints), FF hold -7.9 ps
+       (26)
+   * - ECO stage
+     - 5,558
+     - after repair of FULL, COMPAT and all modes and a new route: FULL -27.1 ps (18 endpoints,
+       u_egress.valid_q[0]), COMPAT -27.1 ps (3), SHIFT +261.6 ps, hold met at SS and FF
+   * - Fix stage, round 1
+     - 3,078 to the repair, then cut
+     - before repair FULL -21.0 ps (17), COMPAT -15.9 ps (2); after repair, estimated: FULL
+       +13.2 ps, COMPAT +32.9 ps, SHIFT +263.4 ps, hold +5.2 ps at FF (455 cells added). The
+       session ended 13 minutes into the round's detailed route.
+
+The run took the stages above in one session and ended with it in the fix stage's first detailed
+route, so it has no final database. The RTL that it built was changed again before its layout was
+finished (run r42), so it is not taken further.
 
 The floorplan check passed on the placed database (54.8% at the floorplan, 60.4% placed, every
 other item as before). The CI-equivalent run (``.ci/run`` with an empty HOME in a clean clone of

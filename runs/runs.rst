@@ -29,8 +29,11 @@ run outside make on run r31's route database without the ECO stage. Run r40 give
 stage's own extraction of its second round, on a route database rebuilt from synthesis with the
 global route of branch grt-critical (not merged), and that branch's global-route estimates.
 Run r41 is a testbench run like r25 on the RTL that mends six faults at the ports, with synthesis
-trials of its slot reuse time, and then the flow of that RTL from synthesis; its row gives the
-stage figures that the flow had reached when the row was written.
+trials of its slot reuse time, and then the flow of that RTL from synthesis to the fix stage's first
+round, which the session's end cut. Run r42 is a testbench run like r25 at QUIET_TIME 256 and
+384 on the RTL whose read tags carry two generation bits, with synthesis trials of its reuse count,
+and then the flow of that RTL from synthesis; its row gives the stage that the flow had reached
+when the row was written.
 
 .. list-table::
    :header-rows: 1
@@ -442,13 +445,25 @@ stage figures that the flow had reached when the row was written.
      - 0 at global route
      - 0 routing violations
    * - r41
-     - RTL after 154fa79 that mends six faults at the ports (see its record); make gds in this
-       build folder
-     - global route (detailed route under way when the row was written)
+     - RTL after 154fa79 that mends six faults at the ports (see its record); make gds in the
+       build folder of run r40
+     - fix stage, round 1 cut in its detailed route at the session's end (ECO stage: FULL -27.1,
+       estimated after the fix repair +13.2)
      - 144,492
-     - -9.4 (global route after repair; tree stage -6.6, placement +17.3)
-     - -64.4
-     - -3.4 (global route)
+     - -27.1 (ECO stage, extracted; global route after repair -9.4, tree stage -6.6, placement
+       +17.3)
+     - -64.4 (global route)
+     - -27.1 (ECO stage)
      - 223.6 x 289.4
      - 0 at global route
+     - 0 routing violations (route and ECO stages)
+   * - r42
+     - ad5cde7; make gds in the build folder of run r41
+     - placement (tree stage under way when the row was written)
+     - 145,033
+     - -0.4 (placement)
+     - -0.4
+     - +20.3 (placement)
+     - 223.6 x 289.4
+     -
      -

@@ -22,7 +22,7 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | 2.0029 to 2.0087 over 32 seeds of 100,000 cells, mean 2.0051 (miss; 2.0010 to 2.0039 before the slot reuse time, run r25) | r41 |
+| Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | miss: above 2.0 on every seed of 100,000 cells (specification, section Throughput figure) | r42 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r36's routed netlist | r36 |
@@ -37,19 +37,16 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 | SRAM power | 3 mW per SRAM | met (sign-off, power) | r36 |
 | SLVT share | 28% of cells | 4.8% | r36 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output on run r36's routed netlist | r36 |
-| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out at RTL freeze, 54.8% with the RTL of run r41) | r27, r41 floorplan |
+| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out at RTL freeze, 54.9% with the current RTL) | r27, r42 floorplan |
 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit 10a51c6 (139,936 cells after synthesis)
-and has since mended six faults found at the ports (run r41): a copy of a response could complete a
-later read of a reused slot, a late SYNC answer was dropped and the SYNC repeated for good, an error
-beat just before lrst_n went uncounted, the ports still allowed a transfer at the first edge of a
-reset, a CONTROL write at the cclk reset edge set the rate, and a counter read through a short reset
-could return a power-up value. Its netlist has 144,492 cells and fills 54.8% of the outline of RTL
-freeze, which the floorplan now keeps. The layout figures above come from runs of the RTL of
-10a51c6 (the newest, run r36); no layout of the mended RTL has been routed yet. The figures come
-from the runs named, and runs/runs.rst gives each run's commit.
+and has since been changed at its ports and in the reuse of read tags (runs/r41-port-fault-mends.rst
+and runs/r42-tag-generations.rst give the changes). The current netlist (ad5cde7) has 145,033 cells
+and fills 54.9% of the outline of RTL freeze, which the floorplan keeps. The layout figures above
+come from run r36, a layout of the RTL of 10a51c6; no layout of the current RTL has been finished.
+The figures come from the runs named, and runs/runs.rst gives each run's commit.
 
 Run r36 (`make gds` of 606a994) is the newest layout: run r31's databases up to the ECO stage,
 then the fix stage, which repairs every mode on the whole extraction and routes every net again.
@@ -73,8 +70,8 @@ the read multiplexer again (FULL -7.1 ps, one endpoint), and the two rounds took
 stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign-off run was made
 on it, so run r36 stays the layout of record.
 
-Run r41 is `make gds` of the mended RTL, started in this session's build folder; runs/runs.rst and
-runs/r41-port-fault-mends.rst give the stage that it reached.
+Run r42 is `make gds` of ad5cde7; runs/runs.rst and runs/r42-tag-generations.rst give the stage
+that it reached.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
@@ -128,19 +125,23 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   its root must stay beside the link clock pins at the north-east corner, and its farthest
   registers lie about 440 um of wire away (specification, section Clock trees). The cclk tree
   reaches 348.9 ps against 350, with 1.1 ps to spare (350.4 ps on run r33).
-- The steady cell interval exceeds 2.0 by 0.14% to 0.43% on every seed (run r41), and by 0.05% to
-  0.2% before the slot reuse time (run r25). The cause is the shared request pool and the
-  reassembly slots of a backlogged pair of links. The reuse time adds to it: a slot sends its next
-  READ only more than QUIET_TIME / 2 + 8 cycles after its last, so that a copy of a response can
-  never meet a read with its tag, and a pair that turns its slots over faster waits at its links.
-  QUIET_TIME is the only bound on the device's response time that the block knows, so a QUIET_TIME
-  far above the device's real response time costs read rate. Two counters a slot, each timing one
-  generation from its last READ on that link, kept the loss at 0.128% (mean 2.00257), but their
-  netlist fills 55.8% of the outline against the floorplan's 54% within one point (run r41), so the
-  mends slow the cell interval that they were to keep. Branch
-  f9-throughput (run r37, not merged) lets the release favour banks short of slots and sets
+- The steady cell interval exceeds 2.0 on every seed (specification, section Throughput figure).
+  The cause is the shared request pool and the reassembly slots of a backlogged pair of links. At
+  QUIET_TIME 384 the slot reuse time adds to it: a slot sends its next READ only more than
+  QUIET_TIME / 4 + 8 cycles after its last, so that a copy of a response never meets a read with
+  its tag, and a pair that turns its slots over faster waits at its links. QUIET_TIME is the only
+  bound on the device's response time that the block knows, so the rate falls as QUIET_TIME grows,
+  and no bound on QUIET_TIME is stated that would keep it. Finer reuse counts or a third generation
+  bit keep the loss at QUIET_TIME 384 near that of the RTL before the reuse time, but their netlists
+  would fill about 55.1% to 55.6% of the outline (from their synthesized area), against the
+  floorplan check's 54% within one point (run r42). Branch f9-throughput (run r37, not merged) lets the release favour banks short of slots and sets
   REQ_QUEUE_ENTRIES to 7, which cuts the loss to 0.026% (3 of 32 seeds at 2.0) for 5,203 more
   cells; the rest needs slots lent between banks, which the plan's review has not seen.
+- The workload run's window at QUIET_TIME 384 reads 2.000 on seed 1, which the bench and sign-off
+  use, but above 2.0 on seeds 5 and 6 and on 8 of seeds 9 to 40 (specification, section Throughput
+  figure).
+- The Murphi model of the link protocol has one generation bit, the RTL's low bit, and was not run
+  on the current RTL; `make model` needs rumur, which is not installed here.
 - Two mutants survive: the tag table's allocation link bit and the reassembly unit's reset copy,
   which the ports cannot show (specification, section Verification).
 - The ECO and fix stages route every net again along the kept guides, and a repair estimates the

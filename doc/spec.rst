@@ -1005,12 +1005,12 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutant group draws 30 mutants over all modules and 20 more in control logic
-from the RTL text. This bench catches 30 of the 30 and 18 of the 20 (``signoff run
-signoff/caprera_mls.toml --only design,bench,coverage,mutants`` on commit 364af06, which also
-passed design, bench and coverage). With the run interface added, the group gave the same result
-with the same two survivors on commit 6ad3fc9. The two survivors change nothing that the ports can
-show. The command's equivalence proof for each ran out of time on the 128-slot tag table and on the
-core, so it reports them as survivors.
+from the RTL text, so the draw follows the RTL's lines. On the RTL of commit ad5cde7 this bench
+catches 30 of the 30 and 19 of the 20 (the CI run of commit dfd0f41, ``signoff run
+signoff/caprera_mls.toml --only lock,design,bench,coverage,mutants``). Of the 20, the command
+proved mutant 93 equivalent (the allocation's link bit taken in state FREE, which only an
+allocation leaves). The survivor, mutant 106, changes nothing that the ports can show, and the
+command reports no equivalence proof for it.
 
 .. list-table::
    :header-rows: 1
@@ -1018,13 +1018,7 @@ core, so it reports them as survivors.
    * - Mutant
      - Change
      - Why no port shows it
-   * - 94, mls_tag_table.sv line 239
-     - In state FREE, every slot takes the allocation's link bit (link_hi_d) in every cycle, not only
-       when it is allocated
-     - The link bit is read only to match a response, for a slot that is SENT, ERROR or ORPHAN. A
-       slot leaves FREE only through an allocation, which writes the same bit in both designs, so
-       the bit agrees in every state that reads it.
-   * - 108, mls_core.sv line 137
+   * - 106, mls_core.sv line 139
      - The reassembly buffer's own reset copy (reassembly_rst) stays low
      - This reset clears the arbitration bit between links n and n + 4 of each bank and the valid
        bits of the four SRAM wrappers' pipelines. The core stays in reset for the whole traffic

@@ -116,8 +116,18 @@ Eight threads, beside the CI-equivalent run:
      - 1,139
      - FULL -0.4 ps (TNS -0.4), COMPAT +20.3 ps; 16 chains of 2,197 to 2,308 flops; 60.5%
        utilization after placement (run r41: FULL +17.3 ps, 60.4%)
+   * - Tree stage
+     - 1,555
+     - cclk 248.5 to 331.7 ps (skew 83.2), lclk latest 461.3 ps; after repair FULL -4.7 ps (TNS -4.7),
+       COMPAT +11.9 ps, SHIFT hold +5.0 ps (run r41: FULL -6.6 ps)
 
 The floorplan check passed on the placed database (54.9% at the floorplan).
 
-Not run: the Murphi model of the link protocol (one generation bit; rumur is not installed), the
-four-state and rate-switch simulations on this RTL, and sign-off.
+On the RTL, the four-state simulation (no unknown control output after reset) and the rate-switch
+simulation (10 switches, shortest phase 500 ps, slowest switch 5.0 lclk_b cycles) passed. The CI
+run of dfd0f41 caught 30 of 30 mutants and 19 of 20 in control logic, proved one equivalent (93,
+the allocation's link bit in state FREE) and left mutant 106 (the reassembly buffer's reset copy)
+as before.
+
+Not run: the Murphi model of the link protocol (one generation bit; rumur is not installed) and
+sign-off.

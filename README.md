@@ -142,8 +142,8 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   figure).
 - The Murphi model of the link protocol has one generation bit, the RTL's low bit, and was not run
   on the current RTL; `make model` needs rumur, which is not installed here.
-- Two mutants survive: the tag table's allocation link bit and the reassembly unit's reset copy,
-  which the ports cannot show (specification, section Verification).
+- One mutant survives: the reassembly unit's reset copy, which the ports cannot show
+  (specification, section Verification).
 - The ECO and fix stages route every net again along the kept guides, and a repair estimates the
   nets that it changes from placement: the register port's read multiplexer, whose changed nets
   route 77 to 84 um on M2, read 131 ps slower routed than estimated on run r33. The fix stage

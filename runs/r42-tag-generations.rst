@@ -66,10 +66,10 @@ the floorplan stage.
      - 33,527
 
 The period-number trial lost about a fifth of its cycles, and its bench failed the workload and
-tokens runs, because a slot whose last READ fell eight
-periods back looks as if it had sent in the current period and is held; telling the two apart needs another flop per slot. Both runs of the chosen RTL are exact repeats
-of the trial that compared the whole generation, as the low-bit comparison changes nothing while a
-descriptor lives no longer than its allocation.
+tokens runs, because a slot whose last READ fell eight periods back looks as if it had sent in the
+current period and is held; telling the two apart needs another flop per slot. Both runs of the
+chosen RTL are exact repeats of the trial that compared the whole generation, as the low-bit
+comparison changes nothing while a descriptor lives no longer than its allocation.
 
 At QUIET_TIME 256 the chosen RTL loses fewer cycles than 154fa79 (0.106% against 0.119%, mean
 2.00213 against 2.00238). At QUIET_TIME 384 it loses 0.204% against 0.110%: its wait ends up to
@@ -118,8 +118,18 @@ Eight threads, beside the CI-equivalent run:
        utilization after placement (run r41: FULL +17.3 ps, 60.4%)
    * - Tree stage
      - 1,555
-     - cclk 248.5 to 331.7 ps (skew 83.2), lclk latest 461.3 ps; after repair FULL -4.7 ps (TNS -4.7),
-       COMPAT +11.9 ps, SHIFT hold +5.0 ps (run r41: FULL -6.6 ps)
+     - cclk 248.5 to 331.7 ps (skew 83.2), lclk latest 461.3 ps; after repair FULL -4.7 ps
+       (TNS -4.7), COMPAT +11.9 ps, SHIFT hold +5.0 ps (run r41: FULL -6.6 ps)
+   * - Global route
+     - 1,360
+     - no overflow, 0 antenna violations; FULL before repair -55.7 ps (TNS -2,730.4), after repair
+       -33.8 ps (TNS -1,296.1), hold -14.8 ps; COMPAT +16.1 ps, hold -14.8 ps; SHIFT hold -13.8 ps
+       (run r41: FULL -9.4 ps, hold -4.3 ps)
+
+The worst FULL path at global route runs from link 1's framer (first_late) through a write word's
+CRC step to tx_data[105] (bit 41 of link 1's word), 1,406.8 ps from the lclk edge with the launch clock at 458.4 ps; the tag
+table is not on it. It was not traced further, and detailed routing started on it as the flow
+does.
 
 The floorplan check passed on the placed database (54.9% at the floorplan).
 

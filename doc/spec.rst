@@ -928,7 +928,8 @@ to three decimals, and its log gives both intervals to five decimals and the cyc
      - 2,000 cells after 300
      - 1 (``+verilator+seed+1``, as the sign-off command runs it)
    * - Steady rate (``make workload-seeds``, outside CI)
-     - 100,000 cells after 300 (``+workload_cells=100000``)
+     - 100,000 cells after 300 (``+workload_cells=100000``), at the QUIET_TIME that
+       ``WORKLOAD_QUIET_TIME`` gives (``+workload_quiet_time``, 256 by default)
      - 1 to 32, six at a time
 
 The steady measurement takes about 15 s a seed. At that length the seeds agree within 0.15% at

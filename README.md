@@ -91,7 +91,7 @@ floorplan check and the SLVT share.
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the thirteen testbench runs under Verilator |
-| `make workload-seeds` | the workload over 32 seeds of 100,000 cells (outside CI, about 10 minutes) |
+| `make workload-seeds` | the workload over 32 seeds of 100,000 cells at one QUIET_TIME (`WORKLOAD_QUIET_TIME`, 256 by default; outside CI, about 10 minutes) |
 | `make synth` ... `make gds` | the flow stages (synth, floorplan, pdn, place, cts, grt, route, eco, fix, final, gds), each saving a database under build/flow and run again only when the content of an input changes |
 | `make signoff` | the flow to GDS, `signoff run` on the whole configuration, then every own check |
 | `make handoff` | GDS, LEF, netlists, Liberty and SPEF at SS and FF, SDC of each mode, each checked against its database |

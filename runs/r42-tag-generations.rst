@@ -125,6 +125,12 @@ Eight threads, beside the CI-equivalent run:
      - no overflow, 0 antenna violations; FULL before repair -55.7 ps (TNS -2,730.4), after repair
        -33.8 ps (TNS -1,296.1), hold -14.8 ps; COMPAT +16.1 ps, hold -14.8 ps; SHIFT hold -13.8 ps
        (run r41: FULL -9.4 ps, hold -4.3 ps)
+   * - Detailed route
+     - 2,516
+     - 0 violations, 0 antenna violations (run r41: 2,184 s)
+
+The ECO stage started on the route database at 21:51 and runs on as this record is written; the
+session's end will cut it, so its figures are not known here.
 
 The worst FULL path at global route runs from link 1's framer (first_late) through a write word's
 CRC step to tx_data[105] (bit 41 of link 1's word), 1,406.8 ps from the lclk edge with the launch clock at 458.4 ps; the tag

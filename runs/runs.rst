@@ -459,11 +459,11 @@ when the row was written.
      - 0 routing violations (route and ECO stages)
    * - r42
      - ad5cde7; make gds in the build folder of run r41
-     - global route (detailed route under way when the row was written)
+     - detailed route (ECO stage under way when the row was written)
      - 145,033
      - -33.8 (global route after repair; tree stage -4.7, placement -0.4)
      - -1,296.1
      - +16.1 (global route)
      - 223.6 x 289.4
      - 0 at global route
-     -
+     - 0 routing violations

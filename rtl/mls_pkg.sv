@@ -20,6 +20,10 @@ package mls_pkg;
   localparam int BEAT_WIDTH  = 256;
   localparam int WORD_WIDTH  = 64;
 
+  // The link protocol bounds a device's longest response time, copies included, below this many
+  // lclk cycles as well as below QUIET_TIME and twice the time-out interval.
+  localparam int RESPONSE_LIMIT = 256;
+
   // SRAM wrapper read latency: request cycle to data cycle
   localparam int SRAM_READ_LATENCY = 3;
 

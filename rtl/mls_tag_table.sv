@@ -47,6 +47,8 @@ module mls_tag_table
 );
 
   localparam int ROW_WIDTH = SLOT_WIDTH - 2;
+  localparam int SPAN_WIDTH = $clog2(RESPONSE_LIMIT + 33);
+  localparam int REUSE_WIDTH = $clog2((3 * (RESPONSE_LIMIT + 32) >> 5) + 2);
 
   // Bit 2 marks READY and ERROR, so the release lookup muxes a single bit.
   typedef enum logic [2:0] {
@@ -79,8 +81,9 @@ module mls_tag_table
   logic [15:0]          tick_count_q;
   logic                 tick_due;
   logic [NUM_BANKS-1:0] tick_q;
-  logic [15:0]          reuse_period_q;
-  logic [15:0]          reuse_count_q;
+  logic [SPAN_WIDTH-1:0]  reuse_span;
+  logic [REUSE_WIDTH-1:0] reuse_period_q;
+  logic [REUSE_WIDTH-1:0] reuse_count_q;
   logic                 reuse_due;
   logic [NUM_BANKS-1:0] reuse_tick_q;
 
@@ -144,20 +147,25 @@ module mls_tag_table
     end
   end
 
-  // time slot reuse in ticks of an eighth of QUIET_TIME and four cycles
+  // time slot reuse in ticks of 3/32 of the response bound and 32 cycles
   // A device sends every copy of a response within its longest response time, which is shorter
-  // than QUIET_TIME. The framer therefore holds a READ until three reuse ticks have passed since
-  // the last READ of its slot, more than a quarter of QUIET_TIME and eight cycles. Four such waits
-  // lie between two READs with the same tag, as the generation counts through four values, so no
-  // copy of the old response can complete the new read.
+  // than QUIET_TIME and than RESPONSE_LIMIT. The framer holds a READ, or the drop of a stale
+  // descriptor, until three reuse ticks have passed since its slot's last one. Every allocation of
+  // a slot ends in one such event before the slot is free again, and the generation counts through
+  // four values, so twelve ticks pass between two READs with the same tag: more than
+  // 11 x (3 x (min(QUIET_TIME, RESPONSE_LIMIT) + 32) / 32) cycles, more than the bound and 32 cycles.
+  // No copy of the old response can then complete the new read.
+  assign reuse_span = (cfg_quiet_time > 16'(RESPONSE_LIMIT)) ? SPAN_WIDTH'(RESPONSE_LIMIT + 32)
+                                                               : SPAN_WIDTH'(cfg_quiet_time) + SPAN_WIDTH'(32);
+
   always_ff @(posedge clk) begin
-    reuse_period_q <= 16'(({1'b0, cfg_quiet_time} + 17'd7) >> 3) + 16'd4;
+    reuse_period_q <= REUSE_WIDTH'(((SPAN_WIDTH + 1)'(reuse_span) + {reuse_span, 1'b0}) >> 5) + REUSE_WIDTH'(1);
   end
 
   always_ff @(posedge clk) begin
     if (rst) reuse_count_q <= '0;
-    else if (reuse_due) reuse_count_q <= 16'd1;
-    else reuse_count_q <= reuse_count_q + 16'd1;
+    else if (reuse_due) reuse_count_q <= REUSE_WIDTH'(1);
+    else reuse_count_q <= reuse_count_q + REUSE_WIDTH'(1);
   end
 
   assign reuse_due = reuse_count_q >= reuse_period_q;

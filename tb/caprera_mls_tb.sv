@@ -867,10 +867,10 @@ module caprera_mls_tb;
       wait_links_up("workload");
     end
 
-    // The rate must hold at the reset QUIET_TIME and at a larger one that the devices allow, as
-    // the read slots' reuse time grows with QUIET_TIME.
+    // The rate must hold at the reset QUIET_TIME and at larger ones that the devices allow, as the
+    // read slots' reuse time grows with QUIET_TIME up to the protocol's response bound.
     if ($value$plusargs("workload_quiet_time=%d", quiet)) quiet_times.push_back(quiet);
-    else quiet_times = '{QUIET_TIME_RESET, 384};
+    else quiet_times = '{QUIET_TIME_RESET, 384, 1024};
     write_worst = 0.0;
     read_worst = 0.0;
     foreach (quiet_times[q]) begin
@@ -1422,10 +1422,11 @@ module caprera_mls_tb;
     end
   endtask
 
-  // Read A's response has a copy within the device's response time. A's slot then serves reads B,
-  // C and D and is taken again by read E, the only free slot of the pair each time, so E carries
-  // A's tag unless the block holds the slot back. The copy must be dropped and E completed by its
-  // own response.
+  // Reads held at the other link of the pair take 31 of its 32 slots. Read A takes the last one, and
+  // its response has a copy within the protocol's response bound. The slot then serves reads B, C
+  // and D, and read E takes it again, so E carries A's tag unless the block holds the slot back. E is
+  // answered after the copy arrives. The copy must be dropped and E completed by its own response.
+  // QUIET_TIME is far above the bound, which alone then sets the slot's reuse time.
   task automatic copy_after_four_reuses();
     read_item_t  item;
     string       what;
@@ -1435,7 +1436,7 @@ module caprera_mls_tb;
     int          waited;
     int          errors_before;
     bit          own_data;
-    logic [8:0]  tag_b;
+    logic [8:0]  tag_d;
     realtime     first_read_time;
     what = "errors, copy after four reuses";
     copy_link = 6;
@@ -1448,29 +1449,6 @@ module caprera_mls_tb;
     wait_restart(what);
     device_counts_clear();
     wait_links_up(what);
-
-    // reads A take every slot of the pair, each answered at once with a copy 1000 cycles later
-    resp_delay_min[copy_link] = 2;
-    resp_delay_max[copy_link] = 2;
-    copy_delay[copy_link] = 1000;
-    hold[copy_link] = 1'b1;
-    sent_before = requests_received[copy_link];
-    for (int i = 0; i < 32; i++) begin
-      item.addr = address_on_link(copy_link);
-      item.queue = 5'(i);
-      read_directed.push_back(item);
-    end
-    while (!manager_idle() || requests_received[copy_link] < sent_before + token_limit[copy_link]) @(negedge cclk);
-    cycles(50);
-    first_read_time = $realtime;
-    hold[copy_link] = 1'b0;
-    waited = 0;
-    while ((sb_pending() != 0 || cell_open) && waited < 4000) begin
-      @(negedge cclk);
-      waited++;
-    end
-    note($sformatf("%s: 32 reads on link %0d left within %0d cycles, each response copied 1000 cycles later", what,
-                   copy_link, waited));
 
     // reads held at the other link take 31 slots
     hold[held_link] = 1'b1;
@@ -1488,34 +1466,31 @@ module caprera_mls_tb;
     if (requests_received[held_link] < sent_before + 31)
       fail($sformatf("%s: link %0d sent %0d of 31 reads", what, held_link, requests_received[held_link] - sent_before));
 
-    // reads B, C and D take the last slot in turn and are answered at once
+    // read A takes the last slot and is answered at once, with a copy 230 cycles later; reads B, C
+    // and D take it in turn and are answered at once; read E takes it again and is answered after
+    // the copy
     sent_before = requests_received[copy_link];
-    for (int reuse = 1; reuse <= 3; reuse++) begin
+    for (int reuse = 0; reuse <= 4; reuse++) begin
+      resp_delay_min[copy_link] = reuse == 4 ? 200 : 2;
+      resp_delay_max[copy_link] = reuse == 4 ? 200 : 2;
+      copy_delay[copy_link] = reuse == 0 ? 230 : 0;
       item.addr = address_on_link(copy_link);
       item.queue = 5'd31;
       read_directed.push_back(item);
       waited = 0;
-      while ((requests_received[copy_link] < sent_before + reuse || expected[31].size() != 0 || cell_open)
-             && waited < 6000) begin
+      while (requests_received[copy_link] < sent_before + reuse + 1 && waited < 6000) begin
+        @(negedge cclk);
+        waited++;
+      end
+      if (reuse == 0) first_read_time = $realtime;
+      if (reuse == 3) tag_d = last_read_tag[copy_link];
+      while (reuse < 4 && (expected[31].size() != 0 || cell_open) && waited < 6000) begin
         @(negedge cclk);
         waited++;
       end
     end
-    tag_b = last_read_tag[copy_link];
-
-    // read E takes the slot with the tag of its read A again and is answered after the copies
-    resp_delay_min[copy_link] = 1500;
-    resp_delay_max[copy_link] = 1500;
-    item.addr = address_on_link(copy_link);
-    item.queue = 5'd31;
-    read_directed.push_back(item);
-    waited = 0;
-    while (requests_received[copy_link] < sent_before + 4 && waited < 6000) begin
-      @(negedge cclk);
-      waited++;
-    end
-    note($sformatf("%s: read D sent with tag 0x%03x, read E with tag 0x%03x %0.0f ns after the reads A were answered",
-                   what, tag_b, last_read_tag[copy_link], $realtime - first_read_time));
+    note($sformatf("%s: read D sent with tag 0x%03x, read E with tag 0x%03x %0.0f ns after read A",
+                   what, tag_d, last_read_tag[copy_link], $realtime - first_read_time));
     errors_before = error_count;
     waited = 0;
     while ((expected[31].size() != 0 || cell_open) && waited < 4000) begin

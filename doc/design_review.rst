@@ -167,9 +167,10 @@ covers a finding, it says so.
      - A released read whose request or response is still outstanding leaves its slot ORPHAN until
        the framer drops the request, the response arrives, or a second time-out passes after the
        READ was sent. The framer drops a timed-out request without sending it. Against the second
-       case, the generation has two bits and a slot sends a READ only after its reuse time, more
-       than QUIET_TIME / 4 + 8 cycles after its previous READ, so a tag is sent again only more than
-       QUIET_TIME + 32 cycles after its last READ, longer than the device's longest response time.
+       case, the generation has two bits and a slot sends a READ only after its reuse time, three
+       ticks of floor(3 x (B + 32) / 32) + 1 cycles after its previous READ, where B is the smaller of
+       QUIET_TIME and 256. A tag is sent again only more than B + 32 cycles after its last READ,
+       longer than the device's longest response time, which the protocol keeps below both.
      - Bench runs errors (reads timed out on a disabled link are never sent, responses are repeated
        after their slot is reused, and a copy of a response arrives after its slot has served four
        more reads while the other slots of the pair are held) and stale (ORPHAN slots behind a

@@ -271,16 +271,17 @@ read for a pair with no free slot waits in the block and holds up the commands b
 therefore has at most 32 reads at its devices, and it reaches 32 when its devices hold their
 answers and have tokens for them.
 
-No READ for a slot is sent until more than QUIET_TIME / 4 + 8 lclk cycles after its previous READ.
-This reuse time is counted in ticks of QUIET_TIME / 8 + 4 cycles (the quotient rounded up), so it
-ends at most about 0.38 x QUIET_TIME + 15 cycles after that READ. The generation counts through four
-values from one read of a slot to the next, so a tag (slot number and generation) is never sent
-again until more than QUIET_TIME + 32 cycles after its last READ. The block prefers free slots that
-have passed their reuse time. A read that takes a slot still in its reuse time holds it, and its READ
-waits at its link, which sends none of its later requests meanwhile. A pair of links can therefore
-send at most 32 READs in any QUIET_TIME / 4 + 8 cycles, so a QUIET_TIME far above the device's real
-response time lowers the read rate of a busy pair. The specification's Throughput figure gives the
-cell interval at QUIET_TIME 256 and 384.
+A slot's READs are spaced by its reuse time. Let B be the smaller of QUIET_TIME and 256, the bounds
+on the device's longest response time (see `Tokens`_). A reuse tick comes every P = floor(3 x (B +
+32) / 32) + 1 lclk cycles, and no READ for a slot is sent until three ticks have passed since its
+previous READ. The reuse time therefore ends 2P + 3 to 3P + 2 cycles after that READ (59 to 86
+cycles at QUIET_TIME 256 and above). The generation counts through four values from one read of a
+slot to the next, so a tag (slot number and generation) is sent again only after twelve ticks, more
+than B + 32 cycles after its last READ. The block prefers free slots that have passed their reuse
+time. A read that takes a slot still in its reuse time holds it, and its READ waits at its link,
+which sends none of its later requests meanwhile. A pair of links can therefore send at most 32
+READs in any 2P + 3 cycles. A QUIET_TIME above 256 leaves the reuse time as it is at 256. The
+specification's Throughput figure gives the cell interval at QUIET_TIME 256, 384 and 1024.
 
 Egress
 ------
@@ -546,7 +547,8 @@ a run past the tail of a good packet are dropped and counted the same way.
 A good RESPONSE completes the read whose tag it carries if that read was sent on this link, is still
 waiting and has the same generation. Otherwise the response is dropped and counted in RX_UNMATCHED.
 A second copy of a response is therefore dropped. A copy that the device sends within its longest
-response time, which is shorter than QUIET_TIME (see `Tokens`_), finds the slot free or holding a
+response time, which is shorter than QUIET_TIME and than 256 cycles (see `Tokens`_), finds the
+slot free or holding a
 read of another generation (see `Read requests`_), so it is dropped and counted in RX_UNMATCHED.
 
 Links n and n + 4 share the 32 read slots of their pair. A good RESPONSE of a waiting read completes
@@ -585,7 +587,9 @@ cycles before the SYNC's header and QUIET_TIME cycles after it. Without an answe
 SYNC again QUIET_TIME + 4 cycles after the previous SYNC's header.
 
 The device must send every packet that answers a request, and any repeated copy of a packet, within
-its longest response time, which must be shorter than QUIET_TIME and than 2I.
+its longest response time, which must be shorter than QUIET_TIME, than 2I and than 256 lclk cycles.
+The last bound keeps the read slots' reuse time (see `Read requests`_), and with it the read rate,
+independent of QUIET_TIME.
 
 A returned token is usable within 5 lclk cycles. If a link has no token and a request waiting, and
 the tail of a good packet that returns a token is on rx_data in cycle t, the header of the waiting

@@ -251,12 +251,14 @@ A tick every ``timeout_interval`` cycles ages every QUEUED, SENT and ORPHAN slot
 out, so the time-out falls between two and three intervals.
 
 Each slot also keeps a two-bit rest count. The framer taking a READ for the slot, sent or dropped,
-clears it, and a reuse tick every ceil(``quiet_time`` / 8) + 4 cycles advances it up to 3. Below 3
-the slot is cooling, and the framer holds a READ for it (``send_wait``, ``desc_wait``), so a slot's
-READs are more than QUIET_TIME / 4 + 8 cycles apart and two READs with the same tag, four reads
-apart, more than QUIET_TIME + 32. Requests (``send_tag``, ``desc_tag``) compare only the low
-generation bit, since a descriptor never outlives the next allocation of its slot (an ORPHAN waits
-for the framer to drop it). Responses compare the whole generation. The offer on ``tag_next``
+clears it, and a reuse tick advances it up to 3. The tick comes every floor(3 x (B + 32) / 32) + 1
+cycles, where B is ``quiet_time`` capped at ``RESPONSE_LIMIT`` (256), the protocol's bound on the
+device's response time; the period register is five bits wide. Below 3 the slot is cooling, and the
+framer holds a READ for it (``send_wait``, ``desc_wait``). Every allocation ends in one such framer
+event before the slot is free again, so two READs with the same tag, four allocations apart, lie
+twelve ticks apart, more than B + 32 cycles. Requests (``send_tag``, ``desc_tag``) compare only the
+low generation bit, since a descriptor never outlives the next allocation of its slot (an ORPHAN
+waits for the framer to drop it). Responses compare the whole generation. The offer on ``tag_next``
 prefers a FREE slot that is not cooling.
 
 .. list-table::

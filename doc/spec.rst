@@ -729,8 +729,8 @@ against 139,936 cells and 32,832 um2 at 5 (run r25). Setting 6 would halve the l
 meet the target, so the RTL stays at 5.
 
 The slot reuse time (see the interface page, section Read requests) holds a READ at its link until
-more than QUIET_TIME / 4 + 8 cycles after its slot's previous READ. Its cost in cell interval is given
-in `Throughput figure`_.
+three reuse ticks after its slot's previous READ, 59 to 86 cycles at QUIET_TIME 256 and above. Its
+cost in cell interval is given in `Throughput figure`_.
 
 The cell count is
 about 2.6 times the planned 50,000 instances, and the request pool is not the cause. Of the 34,000
@@ -790,12 +790,12 @@ case (see `Verification`_).
        received before the answer are used as usual.
    * - A copy of a response that arrives after the slot was allocated twice matches the newer read,
        because a read that times out before its READ is sent toggles the generation with no packet.
-     - A slot sends a READ only after its reuse time, more than QUIET_TIME / 4 + 8 cycles after its
-       previous READ, and its 2-bit generation counts through four values, so a tag is sent again
-       only more than QUIET_TIME + 32 cycles after its last READ. A device sends every copy within
-       its longest response time, which is shorter than QUIET_TIME. A copy therefore finds its slot
-       free or holding another generation, whether the slot came back through time-outs or through
-       reads that completed quickly, and is dropped as unmatched.
+     - A slot sends a READ only after its reuse time, three ticks after its previous READ, and its
+       2-bit generation counts through four values, so a tag is sent again only more than B + 32
+       cycles after its last READ, where B is the smaller of QUIET_TIME and 256. A device sends every
+       copy within its longest response time, which is shorter than both. A copy therefore finds its
+       slot free or holding another generation, whether the slot came back through time-outs or
+       through reads that completed quickly, and is dropped as unmatched.
    * - An ORPHAN slot that times out while its descriptor still waits in the link list is freed and
        reused, and the old descriptor then names the newer read.
      - The second time-out frees an ORPHAN slot only when its READ was sent. A slot whose descriptor
@@ -940,9 +940,9 @@ size, and with ``BENCH_PROBE=1`` it binds ``tb/mls_throughput_probe.sv``, which 
 striper's stalls by cause and the links' waits. The probe reads inside the design, so it is never
 part of the sign-off bench.
 
-The workload run measures a window at the reset QUIET_TIME of 256 and then one at QUIET_TIME 384,
-which the devices' response time of at most 24 cycles allows, and prints the worse of the two. The
-table gives the current RTL's figures (run r42, commit ad5cde7), with those of the RTL of 154fa79,
+The workload run measures a window at the reset QUIET_TIME of 256 and then at QUIET_TIME 384 and
+1024, which the devices' response time of at most 24 cycles allows, and prints the worst of the
+three. The table gives the current RTL's figures (run r43), with those of the RTL of 154fa79,
 before the slot reuse time, on the same bench.
 
 .. list-table::
@@ -951,24 +951,33 @@ before the slot reuse time, on the same bench.
    * - Measurement
      - QUIET_TIME 256
      - QUIET_TIME 384
+     - QUIET_TIME 1024
    * - 2,000-cell window, seeds 1 to 8
      - 2.000 on every seed
-     - 2.000 on six seeds, 2.0015 (seed 5) and 2.0005 (seed 6)
+     - 2.000 on every seed
+     - 2.000 on seven seeds, 2.002 (seed 4)
    * - 2,000-cell window, seeds 9 to 40
      - above 2.0 on 6 seeds
-     - above 2.0 on 8 seeds
-   * - Steady rate, seeds 1 to 32
-     - 2.00043 to 2.00396, mean 2.00213 (0.106% of cycles lost)
-     - 2.00182 to 2.00606, mean 2.00408 (0.204% lost)
-   * - Steady rate of 154fa79, seeds 1 to 32
-     - 2.00103 to 2.00392, mean 2.00238 (0.119% lost)
-     - 2.00074 to 2.00402, mean 2.00220 (0.110% lost)
+     - above 2.0 on 5 seeds
+     - above 2.0 on 4 seeds
+   * - Steady rate
+     - 2.00096 to 2.00590, mean 2.00245 (0.123% of cycles lost), seeds 1 to 64
+     - 2.00040 to 2.00400, mean 2.00235 (0.118%), seeds 1 to 64
+     - 2.00074 to 2.00365, mean 2.00218 (0.109%), seeds 1 to 32
+   * - Steady rate of 154fa79
+     - 2.00074 to 2.00481, mean 2.00239 (0.120%), seeds 1 to 64
+     - 2.00040 to 2.00551, mean 2.00227 (0.114%), seeds 1 to 64
+     - not run
 
 The steady rate exceeds 2.0 on every seed, so the throughput target is not met (see `Cells and
-sizing`_). At QUIET_TIME 384 the slot reuse time adds to the loss: a pair that turns its slots over
-faster than once in QUIET_TIME / 4 + 8 cycles waits at its links. Finer reuse counts keep the loss
-near that of 154fa79 but do not fit the outline of RTL freeze (run r42). Cell intervals above
-QUIET_TIME 384 have not been measured.
+sizing`_). Since the protocol bounds the device's response time by 256 cycles, the slot reuse time
+is the same at every QUIET_TIME from 256 up, and the columns differ only by the course that each run
+takes: a different slot choice changes the devices' random answer times from there on. The seeds
+spread by about 0.001 a seed, about 0.00012 on the mean of 64. At QUIET_TIME 256 the stall probe
+(``BENCH_PROBE=1``) counts 125 and 165 cycles of link wait behind a READ in its slot's reuse time on
+seeds 3 and 41 of ad5cde7 (run r43), whose reuse time there was longer than the current one, against
+about 100,000 cycles of wait for write data, so the loss is that of the request pool, as before the
+reuse time.
 
 The model findings and the surviving mutants map onto these runs as follows.
 

@@ -33,7 +33,9 @@ trials of its slot reuse time, and then the flow of that RTL from synthesis to t
 round, which the session's end cut. Run r42 is a testbench run like r25 at QUIET_TIME 256 and
 384 on the RTL whose read tags carry two generation bits, with synthesis trials of its reuse count,
 and then the flow of that RTL from synthesis; its row gives the stage that the flow had reached
-when the row was written.
+when the row was written. Run r43 is a testbench run like r25 at QUIET_TIME 256, 384 and 1024 on the
+RTL whose reuse time stops at the protocol's 256-cycle response bound, and then the flow of that RTL
+from synthesis in an empty build folder; its row gives the stage reached when it was written.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,13 @@ when the row was written.
      - 223.6 x 289.4
      - 0 at global route
      - 0 routing violations
+   * - r43
+     - 7e6b726; make gds in an empty build folder
+     - tree stage (under way when the row was written)
+     - 144,652
+     - -56.7 (placement)
+     - -820.0 (placement)
+     - +12.7 (placement)
+     - 223.6 x 289.4
+     -
+     -

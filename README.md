@@ -22,7 +22,7 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | miss: above 2.0 on every seed of 100,000 cells (specification, section Throughput figure) | r42 |
+| Write and read cell interval, FULL, random addresses | 2.0 lclk cycles | miss: above 2.0 on every seed of 100,000 cells (specification, section Throughput figure) | r43 |
 | Egress release | one queue head every two cycles | 2.000 cycles per cell | bench run release |
 | Returned token usable | 5 lclk cycles | header 4 cycles after the tail | bench run tokens |
 | Rate switch, five each way | no lclk phase under 500 ps, 20 lclk_b cycles | shortest phase 500 ps, slowest switch 5.0 lclk_b cycles on run r36's routed netlist | r36 |
@@ -37,15 +37,17 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 | SRAM power | 3 mW per SRAM | met (sign-off, power) | r36 |
 | SLVT share | 28% of cells | 4.8% | r36 |
 | Scan chains | 16, none mixing cclk and lclk | 16 chains, 3 cclk of 2,307 to 2,308 flops and 13 lclk of 2,159 to 2,160; shift passes in Icarus with no unknown output on run r36's routed netlist | r36 |
-| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out at RTL freeze, 54.9% with the current RTL) | r27, r42 floorplan |
+| Die area at RTL freeze | 64,710 um2 | 223.56 x 289.44 um, 64,707 um2 (53.9% utilization outside the keep-out at RTL freeze, 54.9% with the current RTL) | r27, r43 floorplan |
 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit 10a51c6 (139,936 cells after synthesis)
-and has since been changed at its ports and in the reuse of read tags (runs/r41-port-fault-mends.rst
-and runs/r42-tag-generations.rst give the changes). The current netlist (ad5cde7) has 145,033 cells
-and fills 54.9% of the outline of RTL freeze, which the floorplan keeps. The layout figures above
-come from run r36, a layout of the RTL of 10a51c6; no layout of the current RTL has been finished.
+and has since been changed at its ports and in the reuse of read tags (runs/r41-port-fault-mends.rst,
+runs/r42-tag-generations.rst and runs/r43-response-bound.rst give the changes). The link protocol
+now bounds the device's response time by 256 cycles (interface page, Tokens), so the read slots'
+reuse time stops growing above QUIET_TIME 256. The current netlist (7e6b726) has 144,652 cells and
+fills 54.9% of the outline of RTL freeze, which the floorplan keeps. The layout figures above come
+from run r36, a layout of the RTL of 10a51c6; no layout of the current RTL has been finished.
 The figures come from the runs named, and runs/runs.rst gives each run's commit.
 
 Run r36 (`make gds` of 606a994) is the newest layout: run r31's databases up to the ECO stage,
@@ -70,8 +72,9 @@ the read multiplexer again (FULL -7.1 ps, one endpoint), and the two rounds took
 stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign-off run was made
 on it, so run r36 stays the layout of record.
 
-Run r42 is `make gds` of ad5cde7; runs/runs.rst and runs/r42-tag-generations.rst give the stage
-that it reached.
+Run r43 is `make gds` of 7e6b726, the current RTL, in an empty build folder; runs/runs.rst and
+runs/r43-response-bound.rst give the stage that it reached. Run r42 (`make gds` of ad5cde7, the RTL
+before) reached its ECO stage and is not taken further.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
@@ -126,20 +129,22 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   registers lie about 440 um of wire away (specification, section Clock trees). The cclk tree
   reaches 348.9 ps against 350, with 1.1 ps to spare (350.4 ps on run r33).
 - The steady cell interval exceeds 2.0 on every seed (specification, section Throughput figure).
-  The cause is the shared request pool and the reassembly slots of a backlogged pair of links. At
-  QUIET_TIME 384 the slot reuse time adds to it: a slot sends its next READ only more than
-  QUIET_TIME / 4 + 8 cycles after its last, so that a copy of a response never meets a read with
-  its tag, and a pair that turns its slots over faster waits at its links. QUIET_TIME is the only
-  bound on the device's response time that the block knows, so the rate falls as QUIET_TIME grows,
-  and no bound on QUIET_TIME is stated that would keep it. Finer reuse counts or a third generation
-  bit keep the loss at QUIET_TIME 384 near that of the RTL before the reuse time, but their netlists
-  would fill about 55.1% to 55.6% of the outline (from their synthesized area), against the
-  floorplan check's 54% within one point (run r42). Branch f9-throughput (run r37, not merged) lets the release favour banks short of slots and sets
-  REQ_QUEUE_ENTRIES to 7, which cuts the loss to 0.026% (3 of 32 seeds at 2.0) for 5,203 more
-  cells; the rest needs slots lent between banks, which the plan's review has not seen.
-- The workload run's window at QUIET_TIME 384 reads 2.000 on seed 1, which the bench and sign-off
-  use, but above 2.0 on seeds 5 and 6 and on 8 of seeds 9 to 40 (specification, section Throughput
-  figure).
+  The cause is the shared request pool and the reassembly slots of a backlogged pair of links, as
+  before the slot reuse time: over seeds 1 to 64 the mean lies within 0.0001 cycles of the RTL
+  before the reuse time at QUIET_TIME 256 and 384 (run r43), well inside the seeds' spread, and the
+  reuse time stays as at 256 for any larger QUIET_TIME, since the protocol bounds the device's
+  response time by 256 cycles. Branch f9-throughput (run r37, not merged)
+  lets the release favour banks short of slots and sets REQ_QUEUE_ENTRIES to 7, which cuts the loss
+  to 0.026% (3 of 32 seeds at 2.0) for 5,203 more cells; the rest needs slots lent between banks,
+  which the plan's review has not seen.
+- The slot reuse time holds every READ of a slot 59 to 86 cycles after the slot's previous READ,
+  where the copy rule needs only the READ four back with the same tag to be older than the device's
+  response time. A pair that reuses one slot faster therefore waits at its link although no copy
+  could meet the new read. Tracking the four READs takes more state per slot, and run r42's trials
+  of one more bit per slot already filled more of the outline than the floorplan check allows.
+- The workload run's 2,000-cell window reads 2.000 on seed 1, which the bench and sign-off use, at
+  all three QUIET_TIME values, but 2.002 on seed 4 at QUIET_TIME 1024 and above 2.0 on 4 to 6 of
+  seeds 9 to 40 at each (specification, section Throughput figure).
 - The Murphi model of the link protocol has one generation bit, the RTL's low bit, and was not run
   on the current RTL; `make model` needs rumur, which is not installed here.
 - One mutant survives: the reassembly unit's reset copy, which the ports cannot show

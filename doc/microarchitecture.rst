@@ -282,6 +282,11 @@ flops. The release picks one queue whose head is READY or ERROR every two cycles
 skipping a head whose bank has a receiver half waiting and not granted in that cycle, and only when the egress FIFO has room for
 its two beats and those already in flight. It reads the two halves in the next two cycles, with
 priority over receiver writes, and pushes them three cycles later. An ERROR cell pushes zero data.
+Two measures keep this pick, the block's longest lclk path, short without changing what it does:
+each receiver keeps a register copy of its write request (``ra_wr_req_copy``) for the bank check,
+which the placer can put beside the release, and the queue lists take the popped slot and the slot
+to fetch from the round-robin choice (``pick_choice``) before the gate that allows a pick, since
+both are used only after a pick.
 
 Configuration and counters
 --------------------------

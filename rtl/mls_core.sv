@@ -82,6 +82,7 @@ module mls_core (
   logic [NUM_LINKS-1:0][mls_pkg::TAG_WIDTH-1:0]             rx_done_tag;
   logic [NUM_LINKS-1:0]                  rx_done_match;
   logic [NUM_LINKS-1:0]                  ra_wr_req;
+  logic [NUM_LINKS-1:0]                  ra_wr_req_copy;
   logic [NUM_LINKS-1:0][SLOT_WIDTH-1:0]  ra_wr_slot;
   logic [NUM_LINKS-1:0]                  ra_wr_half;
   logic [NUM_LINKS-1:0][BEAT_WIDTH-1:0]  ra_wr_data;
@@ -97,6 +98,7 @@ module mls_core (
   logic [NUM_QUEUES-1:0]         head_ready;
   logic [NUM_QUEUES-1:0][1:0]    head_bank;
   logic [NUM_QUEUES-1:0]         pick;
+  logic [NUM_QUEUES-1:0]         pick_choice;
   logic [SLOT_WIDTH-1:0]         pop_slot;
   logic [SLOT_WIDTH-1:0]         lookup_slot;
   logic                          lookup_error;
@@ -244,6 +246,7 @@ module mls_core (
       .rx_done_tag      (rx_done_tag[l]),
       .rx_done_match    (rx_done_match[l]),
       .ra_wr_req        (ra_wr_req[l]),
+      .ra_wr_req_copy   (ra_wr_req_copy[l]),
       .ra_wr_slot       (ra_wr_slot[l]),
       .ra_wr_half       (ra_wr_half[l]),
       .ra_wr_data       (ra_wr_data[l]),
@@ -306,6 +309,7 @@ module mls_core (
     .head_ready      (head_ready),
     .head_bank       (head_bank),
     .pick            (pick),
+    .pick_choice     (pick_choice),
     .pop_slot        (pop_slot)
   );
 
@@ -315,6 +319,7 @@ module mls_core (
     .head_ready   (head_ready),
     .head_bank    (head_bank),
     .pick         (pick),
+    .pick_choice  (pick_choice),
     .pop_slot     (pop_slot),
     .lookup_slot  (lookup_slot),
     .lookup_error (lookup_error),
@@ -334,6 +339,7 @@ module mls_core (
     .clk          (clk),
     .rst          (reassembly_rst),
     .ra_wr_req    (ra_wr_req),
+    .ra_wr_req_copy (ra_wr_req_copy),
     .ra_wr_slot   (ra_wr_slot),
     .ra_wr_half   (ra_wr_half),
     .ra_wr_data   (ra_wr_data),

@@ -41,6 +41,7 @@ module mls_link #(
 
   // reassembly buffer
   output logic                 ra_wr_req,
+  output logic                 ra_wr_req_copy,
   output logic [6:0]           ra_wr_slot,
   output logic                 ra_wr_half,
   output logic [255:0]         ra_wr_data,
@@ -151,6 +152,7 @@ module mls_link #(
     .rx_done_tag      (rx_done_tag),
     .rx_done_match    (rx_done_match),
     .ra_wr_req        (ra_wr_req),
+    .ra_wr_req_copy   (ra_wr_req_copy),
     .ra_wr_slot       (ra_wr_slot),
     .ra_wr_half       (ra_wr_half),
     .ra_wr_data       (ra_wr_data),

@@ -19,6 +19,7 @@ module mls_queue_lists
 
   // pop of the picked queue
   input  logic [NUM_QUEUES-1:0]          pick,
+  input  logic [NUM_QUEUES-1:0]          pick_choice,
   output logic [SLOT_WIDTH-1:0]          pop_slot
 );
 
@@ -55,13 +56,16 @@ module mls_queue_lists
   assign fetched = next_q[fetch_slot_q];
 
   // select the picked queue's entries
+  // The slots come from the release's choice before its pick gate, which only decides whether
+  // they are used: pop_slot is read only in the cycles after a pick, and fetch_slot_q only with
+  // fetch_valid_q. This keeps the gate off the block's longest lclk path.
   always_comb begin
     picked_head = '0;
     picked_second = '0;
     picked_queue = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      picked_head = picked_head | (pick[q] ? head_q[q] : '0);
-      picked_second = picked_second | (pick[q] ? second_q[q] : '0);
+      picked_head = picked_head | (pick_choice[q] ? head_q[q] : '0);
+      picked_second = picked_second | (pick_choice[q] ? second_q[q] : '0);
       picked_queue = picked_queue | (pick[q] ? QUEUE_WIDTH'(q) : '0);
     end
   end

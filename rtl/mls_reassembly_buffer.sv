@@ -8,6 +8,7 @@ module mls_reassembly_buffer
 
   // receiver writes
   input  logic [NUM_LINKS-1:0]                  ra_wr_req,
+  input  logic [NUM_LINKS-1:0]                  ra_wr_req_copy,
   input  logic [NUM_LINKS-1:0][SLOT_WIDTH-1:0]  ra_wr_slot,
   input  logic [NUM_LINKS-1:0]                  ra_wr_half,
   input  logic [NUM_LINKS-1:0][BEAT_WIDTH-1:0]  ra_wr_data,
@@ -79,8 +80,11 @@ module mls_reassembly_buffer
     assign write_half[b] = write_addr[0];
 
     // A write granted in the pick cycle lands before the release reads, so only a write that
-    // waits keeps the release off this bank.
-    assign bank_writing[b] = (ra_wr_req[LOW] && !low_gnt) || (ra_wr_req[HIGH] && !high_gnt);
+    // waits keeps the release off this bank: both requests while the release reads the bank,
+    // else both links at once, as one of them is granted. The receivers' register copies of
+    // their requests feed it, which shortens the release's pick path.
+    assign bank_writing[b] = reading ? (ra_wr_req_copy[LOW] || ra_wr_req_copy[HIGH])
+                                     : (ra_wr_req_copy[LOW] && ra_wr_req_copy[HIGH]);
   end
 
   // select the bank that returned data

@@ -25,6 +25,7 @@ module mls_receiver (
 
   // reassembly buffer
   output logic         ra_wr_req,
+  output logic         ra_wr_req_copy,
   output logic [6:0]   ra_wr_slot,
   output logic         ra_wr_half,
   output logic [255:0] ra_wr_data,
@@ -234,6 +235,19 @@ module mls_receiver (
     if (rst) pending <= '0;
     else pending <= pending_next;
   end
+
+  // A register copy of ra_wr_req for the release's bank check, equal to it in every cycle. The
+  // release's pick is the block's longest lclk path, and this flop can sit beside it while the
+  // pending halves stay with the receiver.
+  (* keep *)
+  logic pending_any_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) pending_any_q <= 1'b0;
+    else pending_any_q <= |pending_next;
+  end
+
+  assign ra_wr_req_copy = pending_any_q;
 
   // Two halves of different responses can wait together. Write the older one first, since
   // the next response needs its register sooner.

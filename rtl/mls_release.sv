@@ -10,6 +10,7 @@ module mls_release
   input  logic [NUM_QUEUES-1:0]                 head_ready,
   input  logic [NUM_QUEUES-1:0][1:0]            head_bank,
   output logic [NUM_QUEUES-1:0]                 pick,
+  output logic [NUM_QUEUES-1:0]                 pick_choice,
   input  logic [SLOT_WIDTH-1:0]                 pop_slot,
 
   // tag table
@@ -96,6 +97,7 @@ module mls_release
   assign allowed = !first_valid_q && credit;
   assign picked = allowed && |eligible;
   assign pick = allowed ? choice : '0;
+  assign pick_choice = choice;
 
   always_ff @(posedge clk) begin
     if (rst) begin

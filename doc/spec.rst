@@ -1015,12 +1015,15 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutant group draws 30 mutants over all modules and 20 more in control logic
-from the RTL text, so the draw follows the RTL's lines. On the RTL of commit ad5cde7 this bench
-catches 30 of the 30 and 19 of the 20 (the CI run of commit dfd0f41, ``signoff run
-signoff/caprera_mls.toml --only lock,design,bench,coverage,mutants``). Of the 20, the command
-proved mutant 93 equivalent (the allocation's link bit taken in state FREE, which only an
-allocation leaves). The survivor, mutant 106, changes nothing that the ports can show, and the
-command reports no equivalence proof for it.
+from the RTL text, so the draw follows the RTL's lines. On the RTL of commit 7e6b726 this bench
+catches 30 of the 30 and 18 of the 20 (the CI run of commit c353cb0, ``signoff run
+signoff/caprera_mls.toml --only lock,design,bench,coverage,mutants``). Two survive. Mutant 93 takes
+the allocation's link bit in every cycle of state FREE instead of only at an allocation; the link
+bit is read only in the states that an allocation enters, where both designs hold the allocation's
+value, so no test can catch it. The command proved it equivalent in the CI run of dfd0f41, and its
+proof stayed undecided within its time in the run of c353cb0, on a machine loaded by two layout
+runs. Mutant 106 changes nothing that the ports can show, and the command reports no equivalence
+proof for it.
 
 .. list-table::
    :header-rows: 1
@@ -1028,6 +1031,10 @@ command reports no equivalence proof for it.
    * - Mutant
      - Change
      - Why no port shows it
+   * - 93, mls_tag_table.sv, the FREE state's allocation
+     - The slot's link bit takes ``tag_alloc_link_hi`` in every cycle of state FREE
+     - The bit is read only for a slot in SENT, ERROR or ORPHAN, which an allocation leads to, and
+       the allocation's cycle writes the same value in both designs
    * - 106, mls_core.sv line 139
      - The reassembly buffer's own reset copy (reassembly_rst) stays low
      - This reset clears the arbitration bit between links n and n + 4 of each bank and the valid

@@ -129,8 +129,15 @@ Eight threads, beside the CI-equivalent run:
      - 2,516
      - 0 violations, 0 antenna violations (run r41: 2,184 s)
 
-The ECO stage started on the route database at 21:51 and runs on as this record is written; the
-session's end will cut it, so its figures are not known here.
+The ECO stage started on the route database at 21:51 and was cut by that session's end. The next
+session ran it again from the route database (9,158 s under the load of other runs): the FULL
+repair took the estimate from -58.5 ps (274 failing) to -11.0 ps in two rounds, COMPAT met at
++30.3 ps, and the repair of all modes left +4.9 ps estimated. Routed and extracted, FULL read
+-44.4 ps (47 failing), all on the release pick's path from ``u_release.first_valid_q`` to
+``u_queue_lists.fetch_slot_q``; COMPAT +16.5 ps, SHIFT +312.3 ps, hold at FF +8.2 ps, 0 routing
+violations. That path carries about 130 ps of wire buffers, 52 ps after the credit gate and 79 ps
+ahead of ``fetch_slot_q``, whose flops sit toward the 128-entry next-slot array that they address.
+The fix stage was stopped at its start, as run r43 replaced the RTL.
 
 The worst FULL path at global route runs from link 1's framer (first_late) through a write word's
 CRC step to tx_data[105] (bit 41 of link 1's word), 1,406.8 ps from the lclk edge with the launch clock at 458.4 ps; the tag

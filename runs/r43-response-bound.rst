@@ -56,6 +56,10 @@ QUIET_TIME 1024 (3.546) and passes on 7e6b726 (2.000). The copy test fails on 15
 sent 160 ns after read A and completed by A's copy) and passes on 7e6b726 (read E sent 325 ns after
 read A).
 
+``make model`` installed rumur 2025.02.02 from Debian and passed both Murphi models (link_protocol:
+8,321,750 states in 212 s; release_pipeline: 1,292,898 states in 85 s; no error). The link model
+keeps one generation bit and no time, so it does not check the reuse time.
+
 Steady cell interval (lost cycles are the mean's share over 2.0):
 
 .. list-table::
@@ -90,4 +94,8 @@ Layout
 
 ``make gds`` of 7e6b726 in an empty build folder: placement left FULL at -56.7 ps (TNS -820.0),
 COMPAT +12.7 ps, on the release pick's path from a receiver's pending flag to
-``u_queue_lists.fetch_slot_q``, where run r42's placement had left -0.4 ps on the same path.
+``u_queue_lists.fetch_slot_q``, where run r42's placement had left -0.4 ps on the same path. The CI
+run of c353cb0 placed the same netlist to the same figures. The tree stage (2,879 s, under the load
+of other runs) built the trees with lclk 396.9 to 459.7 ps and cclk 288.1 to 331.2 ps and left FULL
+at -79.7 ps after repair (TNS -4,871.8, 590 endpoints), COMPAT +0.7 ps and SHIFT hold +4.8 ps after
+their repairs. The run was stopped at the start of its global route, and run r44 shortened the path.

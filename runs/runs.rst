@@ -35,7 +35,9 @@ round, which the session's end cut. Run r42 is a testbench run like r25 at QUIET
 and then the flow of that RTL from synthesis; its row gives the stage that the flow had reached
 when the row was written. Run r43 is a testbench run like r25 at QUIET_TIME 256, 384 and 1024 on the
 RTL whose reuse time stops at the protocol's 256-cycle response bound, and then the flow of that RTL
-from synthesis in an empty build folder; its row gives the stage reached when it was written.
+from synthesis in an empty build folder; its row gives the stage reached. Run r44 is the flow of
+the RTL with a shorter release pick path, from synthesis in an empty build folder; its row gives the
+stage reached when it was written.
 
 .. list-table::
    :header-rows: 1
@@ -461,21 +463,32 @@ from synthesis in an empty build folder; its row gives the stage reached when it
      - 0 routing violations (route and ECO stages)
    * - r42
      - ad5cde7; make gds in the build folder of run r41
-     - detailed route (ECO stage under way when the row was written)
+     - ECO stage; the fix stage stopped at its start
      - 145,033
-     - -33.8 (global route after repair; tree stage -4.7, placement -0.4)
-     - -1,296.1
-     - +16.1 (global route)
+     - -44.4 (ECO stage, extracted; estimated +4.9; global route after repair -33.8, tree stage
+       -4.7, placement -0.4)
+     - -1,296.1 (global route)
+     - +16.5 (ECO stage)
      - 223.6 x 289.4
      - 0 at global route
-     - 0 routing violations
+     - 0 routing violations (route and ECO stages)
    * - r43
      - 7e6b726; make gds in an empty build folder
-     - tree stage (under way when the row was written)
+     - tree stage; stopped at the start of global route
      - 144,652
-     - -56.7 (placement)
-     - -820.0 (placement)
-     - +12.7 (placement)
+     - -79.7 (tree stage after repair; placement -56.7)
+     - -4,871.8 (tree stage)
+     - +0.7 (tree stage, after its COMPAT repair)
+     - 223.6 x 289.4
+     -
+     -
+   * - r44
+     - 2aa89f7; make gds in an empty build folder
+     - placement (tree stage under way when the row was written)
+     - 144,986
+     - +15.1 (placement)
+     - 0.0 (placement)
+     - +22.7 (placement)
      - 223.6 x 289.4
      -
      -

@@ -1,0 +1,40 @@
+r44: a shorter release pick path, and make gds of it
+====================================================
+
+The release's pick is the block's longest lclk path: from a receiver's pending halves, or from
+``u_release.first_valid_q``, through the bank check, the round-robin choice over 32 queues and the
+second-slot multiplexer to ``u_queue_lists.fetch_slot_q``. Run r42's ECO stage read -44.4 ps on it
+routed (estimated +4.9 ps before its route), with about 130 ps of wire buffers on the path. Run r43
+placed the RTL of 7e6b726 at -56.7 ps on it (run r42's placement: -0.4 ps), and its tree stage left
+-79.7 ps with 590 endpoints failing, so run r43 was stopped at the start of its global route.
+
+What changed (RTL commit 2aa89f7), with the behaviour at the ports unchanged:
+
+- Each receiver keeps a register copy of its write request, ``pending_any_q`` (``|pending_next``,
+  kept through synthesis), for the bank check. The flop has no other load, so the placer can put it
+  beside the release while the pending halves stay with the receiver.
+- The bank check takes the simpler equal form: a bank is busy for the release when both links
+  request while the release reads the bank, or both links request at once otherwise.
+- The queue lists take the popped slot and the slot to fetch from the release's choice before the
+  gate that allows a pick (``pick_choice``); both are read only after a pick.
+
+Checks on 2aa89f7: the thirteen bench runs pass with seed 1; the four-state and rate-switch
+simulations of the RTL pass. The workload's steady rate repeats run r43's figures exactly on seeds 1
+to 6 at QUIET_TIME 256, as the change keeps every cycle. Synthesis gives 144,986 cells and
+33,422 um2 with the SRAMs, 54.9% of the outline at the floorplan.
+
+Layout
+------
+
+``make gds`` of 2aa89f7 in an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Placement
+     - 1,074
+     - FULL before repair -767.3 ps (run r43: -963.3), after repair +15.1 ps (run r43: -56.7, run
+       r42: -0.4); COMPAT +22.7 ps

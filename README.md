@@ -43,10 +43,12 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 
 The design is not signed off. The RTL was frozen at commit 10a51c6 (139,936 cells after synthesis)
 and has since been changed at its ports and in the reuse of read tags (runs/r41-port-fault-mends.rst,
-runs/r42-tag-generations.rst and runs/r43-response-bound.rst give the changes). The link protocol
+runs/r42-tag-generations.rst, runs/r43-response-bound.rst and runs/r44-release-pick-path.rst give
+the changes). The link protocol
 now bounds the device's response time by 256 cycles (interface page, Tokens), so the read slots'
-reuse time stops growing above QUIET_TIME 256. The current netlist (7e6b726) has 144,652 cells and
-fills 54.9% of the outline of RTL freeze, which the floorplan keeps. The layout figures above come
+reuse time stops growing above QUIET_TIME 256. The release pick path was then shortened without
+changing behaviour (runs/r44-release-pick-path.rst). The current netlist (2aa89f7) has 144,986
+cells and fills 54.9% of the outline of RTL freeze, which the floorplan keeps. The layout figures above come
 from run r36, a layout of the RTL of 10a51c6; no layout of the current RTL has been finished.
 The figures come from the runs named, and runs/runs.rst gives each run's commit.
 
@@ -72,9 +74,10 @@ the read multiplexer again (FULL -7.1 ps, one endpoint), and the two rounds took
 stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign-off run was made
 on it, so run r36 stays the layout of record.
 
-Run r43 is `make gds` of 7e6b726, the current RTL, in an empty build folder; runs/runs.rst and
-runs/r43-response-bound.rst give the stage that it reached. Run r42 (`make gds` of ad5cde7, the RTL
-before) reached its ECO stage and is not taken further.
+Run r44 is `make gds` of 2aa89f7, the current RTL, in an empty build folder; runs/runs.rst and
+runs/r44-release-pick-path.rst give the stage that it reached (placement: FULL +15.1 ps). Runs r42
+(ad5cde7, ECO stage FULL -44.4 ps routed) and r43 (7e6b726, tree stage FULL -79.7 ps) are not taken
+further.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
 interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
@@ -145,10 +148,16 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 - The workload run's 2,000-cell window reads 2.000 on seed 1, which the bench and sign-off use, at
   all three QUIET_TIME values, but 2.002 on seed 4 at QUIET_TIME 1024 and above 2.0 on 4 to 6 of
   seeds 9 to 40 at each (specification, section Throughput figure).
-- The Murphi model of the link protocol has one generation bit, the RTL's low bit, and was not run
-  on the current RTL; `make model` needs rumur, which is not installed here.
-- One mutant survives: the reassembly unit's reset copy, which the ports cannot show
-  (specification, section Verification).
+- The Murphi model of the link protocol has one generation bit, the RTL's low bit, and no time, so
+  it checks neither the slot reuse time nor the response bound; only the bench's copy test
+  exercises them, in one case. `make model` (rumur 2025.02.02 from Debian, installed by the target) passed both models in
+  run r43: link_protocol 8.3 million states, release_pipeline 1.3 million, no error.
+- Two mutants survive in the CI run of c353cb0 (18 of 20 in control logic caught, 30 of 30 over
+  all modules): the reassembly unit's reset copy (106), which the ports cannot show, and 93, the
+  tag table's link bit taken in every FREE cycle instead of only at an allocation. The command had
+  proved 93 equivalent in the CI run of dfd0f41; this time its proof stayed undecided within its
+  time, on a machine loaded by two layout runs. The link bit is read only in states that an
+  allocation enters, so no test can tell 93 apart (specification, section Verification).
 - The ECO and fix stages route every net again along the kept guides, and a repair estimates the
   nets that it changes from placement: the register port's read multiplexer, whose changed nets
   route 77 to 84 um on M2, read 131 ps slower routed than estimated on run r33. The fix stage

@@ -883,9 +883,11 @@ groups run it, while the bench group and a release leave it out. ``make bench`` 
      - No request beyond the limit, starved link sends a SYNC and recovers, token to header
        within 5 lclk cycles
    * - release
-     - Eight responses in one bank at once, a read appended to a queue in the cycle its last head
-       is picked
-     - Release rate, no lost read, data and order
+     - Queues loaded while egress is held, over every link and then in each bank alone; eight
+       responses in one bank at once, a read appended to a queue in the cycle its last head is
+       picked
+     - Release rate (one head every two cycles, also when every pick reads the bank of the one
+       before), no lost read, data and order
    * - backpressure
      - eg_ready held low and toggled with many ready heads
      - No beat lost or repeated, beats held while eg_valid is high

@@ -1801,18 +1801,23 @@ module caprera_mls_tb;
     check_counters("tokens");
   endtask
 
-  task automatic test_release();
+  // Load the queues while egress is held, then release them and measure the rate after the first
+  // eight cells, which the egress FIFO holds. With bank -1 the reads go to every link, 64 over the
+  // 32 queues; otherwise 32 go to the two links of that bank, one a queue, so that every pick reads
+  // the bank that the previous pick is still reading.
+  task automatic release_rate(input int bank);
     read_item_t item;
     realtime first;
     real interval;
     int start;
+    int total;
     int count;
-    wait_links_up("release");
-
-    // all 32 queues loaded while egress is held
+    string what;
+    total = bank < 0 ? 64 : 32;
+    what = bank < 0 ? "release" : $sformatf("release, bank %0d alone", bank);
     eg_mode = EG_HOLD;
-    for (int i = 0; i < 64; i++) begin
-      item.addr = address_on_link(i % 8);
+    for (int i = 0; i < total; i++) begin
+      item.addr = address_on_link(bank < 0 ? i % 8 : bank + 4 * (i % 2));
       item.queue = 5'(i % 32);
       read_directed.push_back(item);
     end
@@ -1821,12 +1826,21 @@ module caprera_mls_tb;
     cycles(100);
     start = cells_out;
     eg_mode = EG_ALWAYS;
-    while (cells_out < start + 64) @(negedge cclk);
-    count = 64 - 8;
+    while (cells_out < start + total) @(negedge cclk);
+    count = total - 8;
     first = cell_times[start + 8];
-    interval = (cell_times[start + 63] - first) / real'(count - 1);
-    note($sformatf("release: %0.3f cclk cycles per cell over %0d cells", interval, count));
-    if (interval > 2.0 + 1.0e-6) fail($sformatf("release: %0.3f cycles per cell", interval));
+    interval = (cell_times[start + total - 1] - first) / real'(count - 1);
+    note($sformatf("%s: %0.3f cclk cycles per cell over %0d cells", what, interval, count));
+    if (interval > 2.0 + 1.0e-6) fail($sformatf("%s: %0.3f cycles per cell", what, interval));
+  endtask
+
+  task automatic test_release();
+    read_item_t item;
+    wait_links_up("release");
+
+    // all 32 queues loaded, then each bank alone
+    release_rate(-1);
+    for (int bank = 0; bank < 4; bank++) release_rate(bank);
 
     // A read joins a queue around the cycle in which the queue's only head is picked. Sweep the
     // request over the response tail, since the pick cycle cannot be seen at the ports.

@@ -1017,15 +1017,14 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutant group draws 30 mutants over all modules and 20 more in control logic
-from the RTL text, so the draw follows the RTL's lines. On the RTL of commit 7e6b726 this bench
-catches 30 of the 30 and 18 of the 20 (the CI run of commit c353cb0, ``signoff run
-signoff/caprera_mls.toml --only lock,design,bench,coverage,mutants``). Two survive. Mutant 93 takes
-the allocation's link bit in every cycle of state FREE instead of only at an allocation; the link
-bit is read only in the states that an allocation enters, where both designs hold the allocation's
-value, so no test can catch it. The command proved it equivalent in the CI run of dfd0f41, and its
-proof stayed undecided within its time in the run of c353cb0, on a machine loaded by two layout
-runs. Mutant 106 changes nothing that the ports can show, and the command reports no equivalence
-proof for it.
+from the RTL text, so the draw follows the RTL's lines. On the RTL of commit 2aa89f7 this bench
+catches 30 of the 30 and 19 of the 20 (the CI run of commit 84d3b8f, ``signoff run
+signoff/caprera_mls.toml --only lock,design,bench,coverage,mutants``). Of the 20, the command proved
+mutant 93 equivalent; in the CI run of c353cb0, on a machine loaded by two layout runs, its proof
+stayed undecided and it counted as a survivor. The survivor, mutant 106, changes nothing that the
+ports can show, and the command reports no equivalence proof for it. Mutant 16 of the CI run of
+4e3545e, a bank check that treats bank 1 as busy whenever the release reads it, survived the bench
+of that commit and is caught by the release run's one-bank rate since 84d3b8f.
 
 .. list-table::
    :header-rows: 1

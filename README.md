@@ -75,7 +75,8 @@ stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign
 on it, so run r36 stays the layout of record.
 
 Run r44 is `make gds` of 2aa89f7, the current RTL, in an empty build folder; runs/runs.rst and
-runs/r44-release-pick-path.rst give the stage that it reached (placement: FULL +15.1 ps). Runs r42
+runs/r44-release-pick-path.rst give the stage that it reached (placement FULL +15.1 ps, tree stage
+-18.3 ps, global route -32.5 ps after repair with no overflow). Runs r42
 (ad5cde7, ECO stage FULL -44.4 ps routed) and r43 (7e6b726, tree stage FULL -79.7 ps) are not taken
 further.
 
@@ -152,12 +153,11 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
   it checks neither the slot reuse time nor the response bound; only the bench's copy test
   exercises them, in one case. `make model` (rumur 2025.02.02 from Debian, installed by the target) passed both models in
   run r43: link_protocol 8.3 million states, release_pipeline 1.3 million, no error.
-- Two mutants survive in the CI run of c353cb0 (18 of 20 in control logic caught, 30 of 30 over
-  all modules): the reassembly unit's reset copy (106), which the ports cannot show, and 93, the
-  tag table's link bit taken in every FREE cycle instead of only at an allocation. The command had
-  proved 93 equivalent in the CI run of dfd0f41; this time its proof stayed undecided within its
-  time, on a machine loaded by two layout runs. The link bit is read only in states that an
-  allocation enters, so no test can tell 93 apart (specification, section Verification).
+- One mutant survives: the reassembly unit's reset copy (106), which the ports cannot show
+  (specification, section Verification). The CI run of 84d3b8f caught 30 of 30 mutants over all
+  modules and 19 of 20 in control logic, with mutant 93 proved equivalent; in the CI run of
+  c353cb0, on a machine loaded by two layout runs, that proof stayed undecided and 93 counted as a
+  survivor.
 - The ECO and fix stages route every net again along the kept guides, and a repair estimates the
   nets that it changes from placement: the register port's read multiplexer, whose changed nets
   route 77 to 84 um on M2, read 131 ps slower routed than estimated on run r33. The fix stage

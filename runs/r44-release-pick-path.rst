@@ -54,3 +54,10 @@ Layout
        -32.5 ps (TNS -276.0; run r42: -33.8, TNS -1,296.1), hold -5.4 ps; COMPAT -3.1 ps; SHIFT
        hold -11.7 ps. The worst FULL paths run from link 4's framer (``first_late``) through the
        CRC step to tx_data[312] (-32.5 ps), as in run r42; the release pick path reads -13.2 ps.
+   * - Detailed route
+     - 2,918
+     - 0 routing violations; the antenna report is empty (run r42: 2,516 s)
+
+The ECO stage started on the route database at 05:11 and was running when this record was
+written; the session's end cuts it, and ``make gds`` goes on from the route database in the same
+build folder.

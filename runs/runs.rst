@@ -484,11 +484,11 @@ stage reached when it was written.
      -
    * - r44
      - 2aa89f7; make gds in an empty build folder
-     - global route (detailed route under way when the row was written)
+     - detailed route (ECO stage under way when the row was written)
      - 144,986
      - -32.5 (global route after repair; tree stage -18.3, placement +15.1)
      - -276.0 (global route)
      - -3.1 (global route)
      - 223.6 x 289.4
      - 0 at global route
-     -
+     - 0 routing violations

@@ -76,7 +76,8 @@ on it, so run r36 stays the layout of record.
 
 Run r44 is `make gds` of 2aa89f7, the current RTL, in an empty build folder; runs/runs.rst and
 runs/r44-release-pick-path.rst give the stage that it reached (placement FULL +15.1 ps, tree stage
--18.3 ps, global route -32.5 ps after repair with no overflow). Runs r42
+-18.3 ps, global route -32.5 ps after repair with no overflow, detailed route 0 violations; the ECO
+stage was running at this landing). Runs r42
 (ad5cde7, ECO stage FULL -44.4 ps routed) and r43 (7e6b726, tree stage FULL -79.7 ps) are not taken
 further.
 

@@ -61,3 +61,6 @@ Layout
 The ECO stage started on the route database at 05:11 and was running when this record was
 written; the session's end cuts it, and ``make gds`` goes on from the route database in the same
 build folder.
+
+The build folder was lost with its machine before the ECO stage ended, so this run reached no
+later stage. Run r45 runs the same flow of the same RTL again.

@@ -37,7 +37,10 @@ when the row was written. Run r43 is a testbench run like r25 at QUIET_TIME 256,
 RTL whose reuse time stops at the protocol's 256-cycle response bound, and then the flow of that RTL
 from synthesis in an empty build folder; its row gives the stage reached. Run r44 is the flow of
 the RTL with a shorter release pick path, from synthesis in an empty build folder; its row gives the
-stage reached when it was written.
+stage reached when it was written, since its build folder was lost with its machine in the ECO
+stage. Run r45 is the same flow of the same RTL again in an empty build folder on a new machine; its
+row gives the ECO stage's figures on the routed extraction and the stage reached when it was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +487,20 @@ stage reached when it was written.
      -
    * - r44
      - 2aa89f7; make gds in an empty build folder
-     - detailed route (ECO stage under way when the row was written)
+     - ECO stage started; its build folder was lost with its machine
      - 144,986
      - -32.5 (global route after repair; tree stage -18.3, placement +15.1)
+     - -276.0 (global route)
+     - -3.1 (global route)
+     - 223.6 x 289.4
+     - 0 at global route
+     - 0 routing violations
+   * - r45
+     - 209e1e1 (RTL of 2aa89f7); make gds in an empty build folder, run r44 again
+     - ECO stage (FULL repaired, under way when the row was written)
+     - 144,986
+     - -88.3 (the ECO stage's extraction of the route database; +5.6 on the FULL repair's
+       estimates; global route -32.5 after repair, as run r44)
      - -276.0 (global route)
      - -3.1 (global route)
      - 223.6 x 289.4

@@ -18,7 +18,9 @@ keep-out for the link PLL pair.
 ## Targets
 
 Each figure names the run that gave it; runs/runs.rst gives their commits and runs/ a record of
-each. No layout has passed the project's sign-off, `make signoff` from a clean checkout.
+each. No layout has passed the project's sign-off, `make signoff` from a clean checkout. The
+layout figures (runs r17, r36 and r40) are of the RTL of 10a51c6 or earlier, from before the port
+mends; no layout of the current RTL (2aa89f7) has been finished (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,49 +43,37 @@ each. No layout has passed the project's sign-off, `make signoff` from a clean c
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 10a51c6 (139,936 cells after synthesis)
-and has since been changed at its ports and in the reuse of read tags (runs/r41-port-fault-mends.rst,
-runs/r42-tag-generations.rst, runs/r43-response-bound.rst and runs/r44-release-pick-path.rst give
-the changes). The link protocol
-now bounds the device's response time by 256 cycles (interface page, Tokens), so the read slots'
-reuse time stops growing above QUIET_TIME 256. The release pick path was then shortened without
-changing behaviour (runs/r44-release-pick-path.rst). The current netlist (2aa89f7) has 144,986
-cells and fills 54.9% of the outline of RTL freeze, which the floorplan keeps. The layout figures above come
-from run r36, a layout of the RTL of 10a51c6; no layout of the current RTL has been finished.
-The figures come from the runs named, and runs/runs.rst gives each run's commit.
+The design is not signed off, and no layout of the current RTL has been finished.
 
-Run r36 (`make gds` of 606a994) is the newest layout: run r31's databases up to the ECO stage,
-then the fix stage, which repairs every mode on the whole extraction and routes every net again.
-Its first round met every mode on its own extraction (runs/r36-one-fix-round.rst). The whole
-`signoff run signoff/caprera_mls.toml --record` on this layout ended **SIGNOFF PASS** (28 groups
-passed, 2 h 27 min), and runs/signoff.csv holds the figures that it recorded. That run was made in
-the checkout that built the layout, whose build folder held run r31's databases, so it is the
-command's verdict on the layout and not the project's sign-off, which needs `make signoff` from a
-clean checkout. Of the own checks, only the clock tree check fails (lclk insertion 437.9 ps
-against 420). The hand-off views were written and checked from this database.
-
-The last whole `make signoff` (run r17, older trees) ended SIGNOFF FAIL; `make signoff` on run r36 lost its command's verdict to a full disk.
-
-Run r40 rebuilt the design from synthesis in an empty build folder (the earlier databases were lost
-with their machine), with each chain's scan output now gated by scan_mode (b8c0244). It tried a
-faster end of the flow on a branch that is not merged: resistance-aware global routing of the worst
-10% of nets, and the fix stage started on the route database without the ECO stage. One fix round
-left FULL at -6.9 ps on three descriptor registers and met COMPAT, SHIFT and hold, where run r38's
-first round had left -70.4 ps at the register port's read multiplexer. The second round missed at
-the read multiplexer again (FULL -7.1 ps, one endpoint), and the two rounds took as long as the ECO
-stage and one round (runs/r40-rebuild-critical-nets.rst). No finish, GDS or sign-off run was made
-on it, so run r36 stays the layout of record.
-
-Run r44 is `make gds` of 2aa89f7, the current RTL, in an empty build folder; runs/runs.rst and
-runs/r44-release-pick-path.rst give the stage that it reached (placement FULL +15.1 ps, tree stage
--18.3 ps, global route -32.5 ps after repair with no overflow, detailed route 0 violations; the ECO
-stage was running at this landing). Runs r42
-(ad5cde7, ECO stage FULL -44.4 ps routed) and r43 (7e6b726, tree stage FULL -79.7 ps) are not taken
-further.
+- RTL: the last change is 2aa89f7 (144,986 cells after synthesis, 54.9% of the outline at the
+  floorplan). Since the layout of record it mends the faults found at the ports: a copy of a
+  response could complete a later read that had reused its slot (read tags now carry a 2-bit
+  generation, and a slot's reuse time follows the protocol's 256-cycle response bound); a SYNC
+  answer late in its window was dropped; an ingress error beat just before a link reset went
+  uncounted; the ready outputs and CONTROL.rate acted at an edge where a reset was already asserted;
+  and a counter read held through a minimum block reset could return a stale value. It also shortens
+  the release pick path without changing behaviour. The interface page gives the behaviour at the
+  ports, and the testbench has a test of each fault.
+- Layout of record: run r36 (`make gds` of 606a994), a layout of the RTL of 10a51c6, from before
+  those mends. Every layout figure in the targets table is of that RTL or an earlier one. The whole
+  `signoff run signoff/caprera_mls.toml --record` on it ended **SIGNOFF PASS** (28 groups, 2 h 27
+  min; runs/signoff.csv holds its figures). That run was made in the checkout that built the
+  layout, so it is the command's verdict on that layout and not the project's sign-off, which is
+  `make signoff` from a clean checkout. Of the own checks on it, only the clock tree check fails
+  (lclk insertion 437.9 ps against 420).
+- Layout of the current RTL: run r45 (`make gds` of 209e1e1, the RTL of 2aa89f7, in an empty build
+  folder) reached the ECO stage (runs/r45-make-gds-again.rst). Placement left FULL at +15.1 ps, the
+  tree stage at -18.3 ps, and global routing at -32.5 ps after repair with no overflow; detailed
+  routing ended with 0 violations. The ECO stage's extraction of the route database read FULL
+  -88.3 ps (367 failing endpoints, the worst at the register port's read multiplexer), and its
+  FULL repair reached +5.6 ps on its estimates; the stage was running at this landing. The fix
+  stage, finish, GDS and sign-off have not run on the current RTL. Run r44 was the same flow, and
+  its build folder was lost with its machine during its ECO stage.
 
 Open, each in signoff/pending with its figure: the lclk insertion delay and the steady cell
-interval. Also open: a whole `make signoff` from a clean checkout, which does not fit in one
-session, and DRC on every window of one layout (502 of 667 drawn on run r36's).
+interval. Also open: a finished layout of the current RTL and its sign-off in FULL, COMPAT and
+SHIFT; `make signoff` from a clean checkout, which does not fit in one session; and DRC on every
+window of one layout (502 of 667 drawn on run r36's).
 
 ## Building and testing
 
@@ -185,7 +175,9 @@ Verilog; `make model` uses rumur from Debian. build/ holds every result and is n
 - A whole sign-off run takes about two and a half hours here (run r36), and the flow from a clean
   checkout about five more (run r31: placement 16 minutes, tree stage 31, global route 21,
   detailed route 47, ECO stage 119; run r36: fix stage 76), so `make signoff` from a clean
-  checkout does not fit in one session. The fix stage alone on the route database, with setup
+  checkout does not fit in one session. On the machine of run r45 the stages took longer
+  (placement 25 minutes, tree stage 41, global route 43, detailed route 97), so that run reached
+  only the ECO stage in a session. The fix stage alone on the route database, with setup
   repair ahead of useful skew, took about an hour less and 16,500 fewer cells over two rounds,
   but missed FULL setup at the register port's read multiplexer by 17.0 ps after two rounds and
   9.6 ps after three, which take as long as the ECO stage and one round (run r38, branch

@@ -38,7 +38,8 @@ longer on this machine (Intel Xeon at 2.00 GHz, 15 cores).
        routing 1 h 21 min
    * - ECO stage
      - started 19:05; see below
-     - the FULL repair ended after 2,876 s
+     - the FULL repair ended after 2,876 s and the COMPAT repair 1,090 s later; the repair of
+       every mode together was running at the landing
 
 The ECO stage
 -------------
@@ -58,6 +59,10 @@ wire and routes all nets again along the kept guides.
    eco: FULL repair added 17562 cells, removed 1 and changed 1034
    eco: after FULL repair, round 2, FULL, SS setup 5.6 ps (0 failing), SS hold 39.6 ps (0 failing), FF setup 217.2 ps (0 failing), FF hold 14.2 ps (0 failing)
    eco: FULL repaired after 2876 s
+   eco: before COMPAT repair, COMPAT, SS setup 25.0 ps (0 failing), SS hold 39.6 ps (0 failing), FF setup 228.2 ps (0 failing), FF hold 14.2 ps (0 failing)
+   eco: COMPAT repair added 42 cells, removed 0 and changed 0
+   eco: after COMPAT repair, round 1, COMPAT, SS setup 25.0 ps (0 failing), SS hold 39.5 ps (0 failing), FF setup 228.2 ps (0 failing), FF hold 14.9 ps (0 failing)
+   eco: COMPAT repaired after 1090 s
 
 The routed extraction misses FULL setup by 88.3 ps, against -32.5 ps on the global route's
 estimates, and the worst path is again the register port's read multiplexer (reg_rdata[9]), as on

@@ -38,8 +38,9 @@ longer on this machine (Intel Xeon at 2.00 GHz, 15 cores).
        routing 1 h 21 min
    * - ECO stage
      - started 19:05; see below
-     - the FULL repair ended after 2,876 s and the COMPAT repair 1,090 s later; the repair of
-       every mode together was running at the landing
+     - the FULL repair ended after 2,876 s, the COMPAT repair 1,090 s later and the repair of
+       every mode together 2,440 s after that (about 21:03); the stage's route of every net was
+       running at the landing
 
 The ECO stage
 -------------
@@ -63,6 +64,13 @@ wire and routes all nets again along the kept guides.
    eco: COMPAT repair added 42 cells, removed 0 and changed 0
    eco: after COMPAT repair, round 1, COMPAT, SS setup 25.0 ps (0 failing), SS hold 39.5 ps (0 failing), FF setup 228.2 ps (0 failing), FF hold 14.9 ps (0 failing)
    eco: COMPAT repaired after 1090 s
+   eco: before ALL repair, SHIFT, SS setup 298.1 ps (0 failing), SS hold -2.6 ps (16 failing), FF setup 554.9 ps (0 failing), FF hold 7.6 ps (0 failing)
+   eco:   worst SS hold u_ingress.beat_addr_q[9]$_DFF_P_/D
+   eco: ALL repair added 86 cells, removed 0 and changed 6
+   eco: after ALL repair, round 1, FULL, SS setup 8.3 ps (0 failing), SS hold 39.5 ps (0 failing), FF setup 217.2 ps (0 failing), FF hold 15.0 ps (0 failing)
+   eco: after ALL repair, round 1, COMPAT, SS setup 25.0 ps (0 failing), SS hold 39.5 ps (0 failing), FF setup 237.3 ps (0 failing), FF hold 15.0 ps (0 failing)
+   eco: after ALL repair, round 1, SHIFT, SS setup 298.1 ps (0 failing), SS hold 15.7 ps (0 failing), FF setup 554.9 ps (0 failing), FF hold 15.0 ps (0 failing)
+   eco: ALL repaired after 2440 s
 
 The routed extraction misses FULL setup by 88.3 ps, against -32.5 ps on the global route's
 estimates, and the worst path is again the register port's read multiplexer (reg_rdata[9]), as on

@@ -497,10 +497,10 @@ written.
      - 0 routing violations
    * - r45
      - 209e1e1 (RTL of 2aa89f7); make gds in an empty build folder, run r44 again
-     - ECO stage (FULL repaired, under way when the row was written)
+     - ECO stage (every mode repaired on estimates, its route under way when the row was written)
      - 144,986
-     - -88.3 (the ECO stage's extraction of the route database; +5.6 on the FULL repair's
-       estimates; global route -32.5 after repair, as run r44)
+     - -88.3 (the ECO stage's extraction of the route database; +8.3 on the repairs' estimates;
+       global route -32.5 after repair, as run r44)
      - -276.0 (global route)
      - -3.1 (global route)
      - 223.6 x 289.4

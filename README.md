@@ -66,7 +66,8 @@ The design is not signed off, and no layout of the current RTL has been finished
   tree stage at -18.3 ps, and global routing at -32.5 ps after repair with no overflow; detailed
   routing ended with 0 violations. The ECO stage's extraction of the route database read FULL
   -88.3 ps (367 failing endpoints, the worst at the register port's read multiplexer), and its
-  FULL repair reached +5.6 ps on its estimates; the stage was running at this landing. The fix
+  repairs reached FULL +8.3 ps, COMPAT +25.0 ps and SHIFT hold +15.7 ps on their estimates; its
+  route of every net was running at this landing, so no routed figure of them exists. The fix
   stage, finish, GDS and sign-off have not run on the current RTL. Run r44 was the same flow, and
   its build folder was lost with its machine during its ECO stage.
 
